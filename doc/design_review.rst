@@ -1,0 +1,127 @@
+Design review of the plan
+=========================
+
+The plan was reviewed against the requirements before the RTL was written, by working concrete cases through
+it. Each row below is a fault that a case showed, with the fix taken into the plan and the test or run that
+covers it. Rows R1 to R13 come from the first review. Rows C1 to C5 come from a second reading of the plan and
+the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A fill for stream 3 slot 5 is in F1 when T5 reallocates stream 3; F2 then marks the slot of the new
+       stream ready with the old line, which a lookup delivers with no error.
+     - high
+     - Each requested slot holds its ID; the write sets ready only if the slot still holds it; allocation and
+       invalidation win in the same cycle; a stream with a queued delivery is no victim.
+     - Murphi pipeline model; bench run ``test=stale``
+   * - R2
+     - A prefetched line written later by another core is delivered stale, since nothing invalidates it.
+     - high
+     - ``l2_inval_valid`` and ``l2_inval_line`` on the north edge, matched against every slot and delivery.
+     - bench run ``test=inval``; Murphi message model
+   * - R3
+     - With ``axi_bready`` registered, ``axi_bvalid`` stays high a cycle after the handshake and a second
+       response is taken; a registered ``l2_req_ready`` sends one ID twice.
+     - high
+     - Ready inputs drive the enables of the registers they hold; sinks register their own ready with a
+       two-entry skid buffer.
+     - bench run ``test=ready``
+   * - R4
+     - With a stride and a Markov candidate per miss and misses two cycles apart, the second miss's first
+       request leaves after 9 cycles.
+     - high
+     - At most two candidates a miss; a candidate leaving T5 takes the next issue slot.
+     - ``prefetch_latency`` figure of every run; ``test=latency``
+   * - R5
+     - One line held in two slots makes the LK2 OR encoder return a third line.
+     - medium
+     - T5 drops a line that any slot holds; LK2 uses a priority encoder.
+     - bench run ``test=duplicate``
+   * - R6
+     - A toggle handshake between the clocks replays a write after an AXI reset and answers OKAY for a write
+       lost to a core reset.
+     - high
+     - Level request and acknowledge; both ends idle during either reset; a request caught by a core reset is
+       answered SLVERR.
+     - bench run ``test=reset``
+   * - R7
+     - After a core reset, an old fill for ID 0 lands in the new line of ID 0; hits answered before the reset
+       are never delivered.
+     - high
+     - The L1 and L2 abandon their transactions during the core reset; a fill for an ID that is not
+       outstanding is dropped and counted.
+     - bench run ``test=reset``; Murphi message model
+   * - R8
+     - Two hits a cycle granted against a queue count that lags by a cycle overflow the hit queue.
+     - medium
+     - Grants against a credit count, lane 0 first.
+     - bench run ``test=queue``
+   * - R9
+     - 32 IDs hold one request every two cycles only for an L2 latency up to 60 cycles.
+     - medium
+     - The interface states the bound and the rate 32/(L+4) beyond it.
+     - ``test=workload``; ``test=latency`` at a longer L2 latency
+   * - R10
+     - The 10 and 12 um pin channels fall under the rule that gaps under 14 um are blocked, and a Markov clock
+       pin 84 um from a row sees about 130 ps of slew.
+     - high
+     - The channels hold rows whose taps the floorplan script places; a clock buffer beside each macro clock
+       pin.
+     - floorplan check in CI; clock-slew script on the routed design
+   * - R11
+     - The outline of 262 x 131 um gives 50.7% at the final drop, and the rows left are packed at 77 to 84%.
+     - high
+     - Utilization counts the core less macros and hard blockages; outline from the first synthesis; no region
+       above about 70%.
+     - utilization script; density map at placement
+   * - R12
+     - A 42-bit subtract with fan-out and zero detect takes about 932 ps in LK1 at the slow corner.
+     - medium
+     - Upper 32 bits compared for equality with the base and the base plus one, in parallel with a 10-bit
+       subtract.
+     - placed timing at the slow corner
+   * - R13
+     - The check-bit macro at the channel's south end overlaps a data macro by 1.6 um.
+     - medium
+     - The check-bit macro sits under one column; the columns start at y 22.
+     - floorplan check in CI
+   * - C1
+     - A hit on slot k waits behind 15 deliveries; T5 reuses the consumed slot for a new line whose fill lands
+       before the read, and the old delivery sends the new line under the old address.
+     - high
+     - A lock bit from the LK2 grant until beat 1 is read; allocation reuses no locked slot and picks no
+       victim with one, from the grant cycle on.
+     - Murphi pipeline model; bench run ``test=stale``
+   * - C2
+     - A delivery that has left the hit queue is not matched by an invalidation, so the L1 installs a line that
+       the L2 has given away.
+     - high
+     - The invalidation is matched against LK2, LK3, the queue and every delivery stage; the interface fixes
+       the window after which ``fill_error`` is set and leaves earlier beats to the L1.
+     - bench run ``test=inval``
+   * - C3
+     - Lookups made during the 256-cycle sweep are never answered, and the L1 has no way to know.
+     - high
+     - Responses are held back only while the core reset is asserted; during the sweep lookups are answered
+       miss.
+     - bench run ``test=reset``
+   * - C4
+     - T5 needs two lookup stages and an allocation in one cycle; splitting it puts the request at 9 cycles.
+     - medium
+     - The base compare moves to T4, in parallel with the filter, with the base that T5 allocates forwarded to
+       it.
+     - ``prefetch_latency`` figure; placed timing
+   * - C5
+     - With a registered ``train_ready`` and a skid buffer, a miss accepted one cycle after another waits two
+       read phases and its request leaves after 9 cycles.
+     - medium
+     - ``train_ready`` is high only in cycles followed by a read cycle, and the port has no skid buffer.
+     - ``prefetch_latency`` figure; ``test=latency``

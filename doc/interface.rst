@@ -1,0 +1,402 @@
+Variscite-L1PF interface
+========================
+
+The engine sits between the L1 data cache and the L2 of one core. It is one flat block, ``l1pf``, with two
+clocks that are ratio-locked: ``clk`` at 960 MHz and ``axi_clk`` at 480 MHz, whose rising edges fall on every
+other ``clk`` rising edge. Every port but the AXI4-Lite port and ``axi_rst_n`` belongs to ``clk``.
+
+In this note a cycle is a ``clk`` cycle, and an event "in cycle c" is sampled at the rising edge that ends
+cycle c. Line addresses are 42-bit cache-line numbers. Arithmetic on them is modulo 2\ :sup:`42`.
+
+Ports
+-----
+
+Every port is registered inside the block, except the three ready inputs named in the last column, which drive
+the enables of the output registers they hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - core clock, 1041.6 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - core reset, active low, synchronous to ``clk``
+   * - ``lookup0_valid``, ``lookup1_valid``
+     - in
+     - 1
+     - south
+     - lookup request on lane 0 and lane 1
+   * - ``lookup0_line``, ``lookup1_line``
+     - in
+     - 42
+     - south
+     - line looked up
+   * - ``lookup0_resp_valid``, ``lookup1_resp_valid``
+     - out
+     - 1
+     - south
+     - response, exactly 3 cycles after the request
+   * - ``lookup0_resp_hit``, ``lookup1_resp_hit``
+     - out
+     - 1
+     - south
+     - the line will be delivered on the fill port
+   * - ``train_valid``
+     - in
+     - 1
+     - south
+     - L1 miss
+   * - ``train_line``
+     - in
+     - 42
+     - south
+     - line of the miss
+   * - ``train_pc``
+     - in
+     - 16
+     - south
+     - hash of the load's PC
+   * - ``train_ready``
+     - out
+     - 1
+     - south
+     - a miss is accepted in a cycle with ``train_valid`` and ``train_ready`` both high
+   * - ``fill_valid``
+     - out
+     - 1
+     - south
+     - one beat of a delivered line
+   * - ``fill_beat``
+     - out
+     - 1
+     - south
+     - 0 for bytes 0 to 31, 1 for bytes 32 to 63
+   * - ``fill_line``
+     - out
+     - 42
+     - south
+     - line delivered
+   * - ``fill_data``
+     - out
+     - 256
+     - south
+     - beat data, corrected
+   * - ``fill_error``
+     - out
+     - 1
+     - south
+     - the L1 must drop the line and fetch it again
+   * - ``l2_req_valid``
+     - out
+     - 1
+     - north
+     - prefetch request
+   * - ``l2_req_ready``
+     - in
+     - 1
+     - north
+     - request taken; drives the enables of the request registers
+   * - ``l2_req_id``
+     - out
+     - 5
+     - north
+     - transaction ID
+   * - ``l2_req_line``
+     - out
+     - 42
+     - north
+     - line requested
+   * - ``l2_req_stream``
+     - out
+     - 4
+     - north
+     - stream that asked for it (for the final drop's feedback)
+   * - ``l2_fill_valid``
+     - in
+     - 1
+     - north
+     - fill beat
+   * - ``l2_fill_ready``
+     - out
+     - 1
+     - north
+     - registered; a beat is taken with both high
+   * - ``l2_fill_id``
+     - in
+     - 5
+     - north
+     - ID of the request
+   * - ``l2_fill_beat``
+     - in
+     - 1
+     - north
+     - beat number
+   * - ``l2_fill_data``
+     - in
+     - 256
+     - north
+     - beat data
+   * - ``l2_inval_valid``
+     - in
+     - 1
+     - north
+     - the L2 invalidates a line or hands it out for ownership
+   * - ``l2_inval_line``
+     - in
+     - 42
+     - north
+     - line invalidated
+   * - ``l2_evict_valid``, ``l2_evict_stream``
+     - in
+     - 1, 4
+     - north
+     - unused-eviction feedback; read by nothing in the base revision
+   * - ``mc_pressure``
+     - in
+     - 2
+     - north
+     - memory controller pressure; read by nothing in the base revision
+   * - ``axi_clk``
+     - in
+     - 1
+     - west
+     - AXI4-Lite clock, 2083.2 ps
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - west
+     - AXI reset, active low, synchronous to ``axi_clk``
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - both
+     - AXI4-Lite
+     - west
+     - register port, 12-bit address, 32-bit data; ``axi_bready`` and ``axi_rready`` drive the enables of the
+       response registers
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - scan shift; opens every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - west
+     - scan chains; ``scan_out`` is low in the RTL and driven by the chains after scan stitching
+
+L1 lookup
+---------
+
+A lookup presented in cycle c is answered in cycle c+3 on the same lane with ``resp_valid`` high for one cycle.
+Lookups are not flow-controlled: both lanes may present one every cycle.
+
+A lookup hits when a slot of some stream is ready and holds the line, ``CTRL.lookup_en`` is set and a hit-queue
+credit is left. A stream holds line ``base + offset`` in a slot, for offsets 0 to 1023. A hit consumes the slot:
+the slot becomes free for lookups at once, and the line is delivered once on the fill port.
+
+.. list-table:: Requests that meet
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - both lanes hit one slot in one cycle
+     - both answered hit, one delivery
+   * - both lanes hit different slots, two credits left
+     - two deliveries, lane 0 first
+   * - both lanes hit, one credit left
+     - lane 0 hit and delivered, lane 1 answered miss, its slot stays ready
+   * - a lookup repeats a line already consumed by an earlier hit
+     - miss
+   * - a lookup of a line whose fill beat 1 was taken in cycle f
+     - presented in cycle f+8 or later: hit; earlier: the order is free (either answer, and a hit delivers the
+       correct data)
+   * - a lookup of a line invalidated in cycle v
+     - presented in cycle v+1 or later: miss; in cycle v or earlier: the order is free, and a hit whose beat 1
+       leaves in cycle v+4 or later carries ``fill_error``
+   * - a lookup during the table sweep after reset
+     - answered miss
+   * - a lookup while ``rst_n`` is low, or in the first cycle in which ``rst_n`` is sampled high
+     - no response; a lookup one cycle later is answered
+
+The hit queue holds 8 deliveries. Its credits are taken at the grant and returned when a delivery reads beat 1.
+Lookups beyond the credits are answered miss and leave the slot ready.
+
+L1 fill
+-------
+
+Each delivered line appears as beat 0 in some cycle d and beat 1 in cycle d+1, with ``fill_line`` the line
+looked up. Deliveries leave in the order of their grants, at most one line every two cycles. ``fill_data`` is
+corrected by the SEC-DED code of the line store. ``fill_error`` is set on a beat when that beat had an error that
+the code can only detect. It is set on beat 1, and on beat 0 where it has not yet left, when the line was
+invalidated by the L2 after its grant (see L2 invalidation). The L1 drops a line whose either beat carries
+``fill_error``, and fetches it again. The fill port has no ready: the L1 always takes a beat.
+
+L1 miss training
+----------------
+
+``train_ready`` is high in every other cycle once the sweep after reset has ended, and low while ``rst_n`` is low
+and during the sweep. An accepted miss trains the stride predictor (indexed by ``train_pc[7:0]``, tagged by
+``train_pc[15:8]``) and the Markov predictor (indexed by ``train_line[10:0]``, tagged by ``train_line[33:11]``),
+and yields at most two candidate lines, as doc/plan.rst (Predictors) defines. The first candidate of a miss,
+when it is issued, leaves on ``l2_req_*`` exactly 7 cycles after the miss was accepted, provided that an ID is
+free and ``l2_req_ready`` is high. The second leaves one cycle after the first under the same conditions.
+
+L2 request
+----------
+
+``l2_req_valid`` stays high, with ID, line and stream unchanged, until a cycle with ``l2_req_ready`` high. No
+request is repeated or lost. The ID is free before the request and stays busy until beat 1 of its fill has been
+taken, so at most 32 requests are outstanding and no two carry one ID. The engine never requests a line that a
+slot already holds in any state but free. With the L2 returning beat 1 within L cycles of the request, one ID is
+busy for L+4 cycles, so the request rate is one every two cycles for L up to 60 and 32/(L+4) beyond.
+
+L2 fill
+-------
+
+A fill is two transfers of one ID, beat 0 then beat 1, with no transfer of another ID between them. Idle cycles
+may separate them. Fills of different IDs return in any order. ``l2_fill_ready`` is registered. It is low while
+``rst_n`` is low and during the sweep, and may fall at any time otherwise. The L2 may have one beat accepted after
+``l2_fill_ready`` falls, because the engine absorbs the transfer in flight.
+
+.. list-table:: Fills that meet other requests
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - fill for an ID that is not outstanding (after a core reset, or a bad ID)
+     - dropped, counted in ``FILL_DROP``
+   * - fill for a slot that was reallocated, reused or invalidated after the request
+     - dropped, counted in ``FILL_DROP``, its ID freed
+   * - invalidation or reallocation of the slot in the cycle the fill writes it
+     - the invalidation or the reallocation wins, the fill is dropped
+   * - lookup of the line while the fill is written
+     - see L1 lookup
+
+L2 invalidation
+---------------
+
+The L2 sends ``l2_inval_valid`` with the line for every line that it invalidates, or hands out for ownership, in
+this core. There is no ready. An invalidation presented in cycle v frees every slot that holds the line in any
+state, so a pending request is never sent, a requested fill is dropped and a ready line is never delivered again.
+Every delivery of the line whose beat 1 leaves the fill port in cycle v+4 or later carries ``fill_error`` on beat
+1. A delivery whose beat 1 leaves earlier is the L1's to match against the invalidation, which it also receives.
+
+AXI4-Lite registers
+-------------------
+
+The port is an AXI4-Lite slave on ``axi_clk``. Addresses are byte addresses of 32-bit registers; ``axi_wstrb``
+selects the bytes written. One write and one read may be in progress at a time. ``axi_awready``, ``axi_wready``
+and ``axi_arready`` are registered and low while either reset is asserted and during the sweep. A write is acknowledged
+with ``axi_bresp`` OKAY after it has taken effect in the core. An address not in the table gives SLVERR, and a read of
+one returns 0. A request that a core reset catches after it was accepted is answered SLVERR, and a write so caught
+has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4C315046
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x7
+     - [0] ``stride_en``, [1] ``markov_en``, [2] ``lookup_en``
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - [5:0] outstanding L2 IDs, [11:8] queued deliveries, [16] sweep busy
+   * - 0x00C
+     - ``ERR_INJECT``
+     - RW
+     - 0
+     - [0] flip bit 0 of beat 0 in the next line written, [1] flip bits 0 and 1 instead; cleared when used
+   * - 0x010
+     - ``HIT_COUNT``
+     - RW
+     - 0
+     - lookups answered hit
+   * - 0x014
+     - ``TRAIN_COUNT``
+     - RW
+     - 0
+     - misses accepted
+   * - 0x018
+     - ``ISSUE_COUNT``
+     - RW
+     - 0
+     - L2 requests taken
+   * - 0x01C
+     - ``FILL_DROP``
+     - RW
+     - 0
+     - fills dropped, unexpected or stale
+   * - 0x020
+     - ``ECC_CORRECTED``
+     - RW
+     - 0
+     - beats with a corrected error
+   * - 0x024
+     - ``ECC_UNCORRECTABLE``
+     - RW
+     - 0
+     - beats delivered with a detected, uncorrectable error
+   * - 0x028
+     - ``CAND_DROP``
+     - RW
+     - 0
+     - candidates dropped by the filter, as duplicates, or for want of a slot or victim
+   * - 0x02C
+     - ``INVAL_HIT``
+     - RW
+     - 0
+     - invalidations that freed a slot or flagged a delivery
+
+Counters are 32 bits and wrap. Writing a counter sets it to the written bytes. A write and a hardware update of one
+register in one cycle: the write wins. ``ERR_INJECT`` applies to the data written for the next fill after the
+write has taken effect, then clears.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - every slot free, all IDs free, queues and pipelines empty, counters and ``CTRL`` to reset values, then a
+       256-cycle sweep of the predictor tables; the AXI side answers an accepted request SLVERR
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+     - AXI slave idle, all AXI outputs low; the core keeps its registers and finishes or drops an access already
+       handed to it, without a response and without replay
+   * - both
+     - both minimums
+     - both effects
+
+While ``rst_n`` is asserted, the L1 and the L2 abandon their transactions with the engine: hits already answered
+are not delivered, and outstanding requests are discarded. The L2 may still return fills for them, which are
+dropped and counted. ``train_ready`` first rises within 260 cycles of the first cycle in which ``rst_n`` is
+sampled high. Lookups are answered from the cycle after that first cycle. The AXI ready signals rise within
+2 ``axi_clk`` cycles of the later of the two resets' release and the end of the sweep.

@@ -1,0 +1,326 @@
+Variscite-L1PF plan
+===================
+
+Variscite-L1PF is the L1 data prefetch and stream engine of one server core. It trains on L1 misses with a
+stride predictor and a Markov predictor, fetches the predicted lines from the L2 into 16 stream buffers, and
+answers two L1 lookups a cycle from those buffers. It is one flat level, ``l1pf``, in ASAP7 at 960 MHz, with
+15 SRAM macros. What the engine shows at its ports and registers is specified in the interface note
+(Variscite-L1PF interface). This plan gives the units, the pipelines, the tables and memories, the clocks and
+resets, and the floorplan.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - streams (``STREAMS``)
+     - 16; 12 to 16 allowed, set from the first synthesis
+   * - slots a stream
+     - 8, each a 10-bit offset from the stream's 42-bit base
+   * - lines held
+     - 128 (line index ``i = 8s + k`` for slot k of stream s)
+   * - hit queue
+     - 8 deliveries
+   * - recent-request filter
+     - 32 lines, replaced first in, first out
+   * - L2 IDs
+     - 32
+   * - stride table
+     - 256 entries in two 128x64 macros
+   * - Markov table
+     - 2,048 entries in eight 256x128 macros
+   * - priority counter
+     - 4 bits a stream
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``l1pf_lookup``
+     - two lanes, LK0 to LK3, stream compare, slot compare, grant against hit-queue credits
+   * - ``l1pf_stream_table``
+     - bases, slot offsets, slot states and IDs, lock bits, priority counters; T4 base compare and T5
+       allocation
+   * - ``l1pf_deliver``
+     - hit queue, two-beat reads, SEC-DED decode and correction, L1 fill port
+   * - ``l1pf_line_store``
+     - four data macros and the check-bit macro, phase schedule, SEC-DED encode, error injection
+   * - ``l1pf_train``
+     - miss port, read phase, table sweep after reset, dispatch to both predictors, candidate order
+   * - ``l1pf_stride``
+     - stride predictor
+   * - ``l1pf_markov``
+     - Markov predictor and its bank mux tree
+   * - ``l1pf_filter``
+     - recent-request filter, check and insert in one cycle
+   * - ``l1pf_issue``
+     - issue arbitration, ID table, L2 request port
+   * - ``l1pf_fill``
+     - L2 fill port with skid buffer, ID lookup, stale and unexpected fill drop, line write
+   * - ``l1pf_inval``
+     - invalidation port, match against slots and deliveries in flight
+   * - ``l1pf_axi``
+     - AXI4-Lite slave on ``axi_clk``
+   * - ``l1pf_regs``
+     - control, status and counters on ``clk``, request and acknowledge with the AXI side
+   * - ``l1pf_sram_*``, ``l1pf_clock_gate``, ``l1pf_reset_reg``
+     - wrappers of the macros, the ICG cell and the reset registers
+
+Predictors
+----------
+
+A miss with line ``L`` and PC hash ``P`` trains both predictors and yields at most two candidate lines. The
+stride candidate comes first when there is one, and the Markov candidate is then second. A second candidate
+equal to the first is dropped.
+
+Stride entry (64 bits): ``valid``, ``tag`` (8, ``P[15:8]``), ``last`` (42), ``stride`` (11, signed), ``conf``
+(2). The entry is ``P[7:0]``, in bank ``P[0]`` at row ``P[7:1]``.
+
+- Entry invalid or tag different: write ``{1, P[15:8], L, 0, 0}``. No candidate.
+- ``d = L - last`` is zero: no write and no candidate.
+- ``d`` within -1024 to 1023: if ``d == stride`` then ``conf`` counts up to 3, else ``stride = d`` and
+  ``conf = 0``. ``last = L``. The candidate is ``L + d`` when ``d == stride`` and the new ``conf`` is 2 or more.
+- ``d`` out of that range: ``stride = 0``, ``conf = 0``, ``last = L``. No candidate.
+
+Markov entry (128 bits): ``valid``, ``tag`` (23, ``L[33:11]``), four confidences (2 bits) and four deltas (24
+bits, signed). The entry is ``L[10:0]``, in bank ``L[2:0]`` at row ``L[10:3]``.
+
+- Prediction: if the entry of ``L`` is valid with a matching tag, the delta with the highest confidence among
+  those of 1 or more (ties to the lowest number) gives the candidate ``L + delta``.
+- Update: with ``M`` the previous accepted miss since reset, ``d = L - M``. If ``d`` is not zero and lies within
+  -2\ :sup:`23` to 2\ :sup:`23`-1, the entry of ``M`` learns ``d``. A valid entry with a matching tag counts up
+  the first delta equal to ``d`` that has a confidence of 1 or more, to at most 3, or else puts ``d`` with
+  confidence 1 in place of the lowest-numbered delta of lowest confidence. Any other entry is rewritten as
+  ``{1, M[33:11]}`` with delta 0 set to ``d`` at confidence 1 and the rest at 0. A delta out of range is dropped
+  and the entry is left as it is.
+
+``CTRL.stride_en`` and ``CTRL.markov_en`` gate the candidates only. Both tables train on every accepted miss.
+
+Filter and allocation
+---------------------
+
+Candidates pass the filter one a cycle, in order. A candidate equal to one of the 32 lines in the filter is
+dropped. Any other is inserted in place of the oldest and goes to allocation (T5), which works as follows:
+
+1. A candidate that a slot holds in any state but free is dropped.
+2. Otherwise the lowest-numbered stream whose range ``base`` to ``base + 1023`` holds the line and that has a
+   free, unlocked slot takes it in the lowest such slot, as pending.
+3. If some range holds the line but none of those streams has such a slot, the candidate is dropped.
+4. If no range holds it, the stream with the lowest priority counter among those with no locked slot (ties to
+   the lowest number) is reallocated: ``base`` is the line, slot 0 is pending at offset 0, and the other slots
+   are free. Its counter is set to 4, and every other stream's counter counts down by one, to at least 0. If every
+   stream has a locked slot, the candidate is dropped.
+
+Each drop counts in ``CAND_DROP``. A hit counts its stream's priority counter up by one, to at most 15.
+
+Slot states
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Left by
+   * - free
+     - holds nothing
+     - allocation (to pending)
+   * - pending
+     - allocated, waiting for issue
+     - issue (to requested), invalidation or reallocation (to free)
+   * - requested
+     - holds an L2 ID
+     - beat 1 written with that ID (to ready), invalidation or reallocation (to free)
+   * - ready
+     - line in the line store
+     - hit grant (to free with lock), invalidation or reallocation (to free)
+
+The lock bit is set at the LK2 grant and cleared when the delivery has read beat 1. A locked slot counts as free
+for lookups and for the duplicate check, but allocation does not reuse it, and its stream is never chosen as a
+victim, from the grant cycle on. This keeps a queued delivery from reading a line that a later fill wrote into
+the same slot.
+
+Pipelines
+---------
+
+Cycle numbers count from the cycle in which the request is on the port.
+
+Lookup, each lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - LK0
+     - 0
+     - input register
+   * - LK1
+     - 1
+     - upper 32 bits compared for equality with each base's upper bits and with those plus one; 10-bit subtract
+       of the lower bits; offset and in-range bit registered for each stream
+   * - LK2
+     - 2
+     - offset compared with the 8 slot offsets of each stream and their ready bits; priority encode; both lanes
+       on one slot resolved; grant against credits, lane 0 first; slot freed and locked
+   * - LK3
+     - 3
+     - response registers drive the port; grants pushed into the hit queue
+
+The base-plus-one compare lets a stream whose 1024-line range crosses a multiple of 1024 be matched without a
+42-bit subtract, which does not fit the cycle at the slow corner.
+
+Delivery: the queue head is popped in an even cycle D0, which reads beat 0 from data macro ``2(i mod 2)`` and
+the line's 64 check bits. D1 (odd) reads beat 1 from macro ``2(i mod 2)+1`` and registers beat 0 after the
+macro. Each beat is corrected in the stage after its register and registered at the fill port, so beat 0 leaves
+in cycle D0+3 and beat 1 in D0+4. One line leaves every two cycles.
+
+Training:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - T0
+     - 0
+     - input register; ``train_ready`` was high only because cycle 1 is a read cycle
+   * - T1
+     - 1 (even)
+     - stride and Markov addresses to the macros, with pending writes compared for forwarding
+   * - T2
+     - 2
+     - macro data registered after the bank mux
+   * - T3
+     - 3
+     - tag match, predictions and updates; candidate 1 registered
+   * - T4
+     - 4
+     - filter check and insert; base compare of the candidate against every stream, in parallel
+   * - T5
+     - 5
+     - duplicate check, slot choice or victim, table update
+   * - T6
+     - 6
+     - issue arbitration, ID taken, request registers loaded
+   * - T7
+     - 7
+     - ``l2_req_valid`` high
+
+The second candidate of a miss follows the first one cycle behind through T3 to T7. Table writes of the stride
+and Markov entries happen in the odd cycle T4. A miss in the next read cycle reads before that write lands, so
+T3 forwards the pending write to a read of the same entry. T4 compares a candidate against the base that T5
+writes in the same cycle, so that two candidates of one new stream fall into it. A candidate leaving T5 goes
+straight to T6 and takes the next issue slot when an ID is free and the request registers can load. Otherwise its
+slot stays pending. Pending slots are chosen by the highest priority counter, ties to the lowest stream and slot,
+take two cycles from choice to the request registers, and yield to a candidate leaving T5 in the cycle that they
+would load.
+
+Fill: F0 is the skid buffer and input register, F1 looks up the ID and encodes beat 0's or beat 1's check bits,
+F2 writes beat 0 in an odd cycle and beat 1 in the next even cycle, once both beats are in. The slot becomes ready
+at the end of the beat-1 write only if it still holds the ID in both cycles, so a reallocation or an invalidation
+in either cycle wins.
+
+Invalidation: I0 registers the line, I1 compares it against every slot (with the same base and offset compares
+as T4 and T5), the lanes in LK2, LK3, the hit queue and the delivery stages, and frees or flags what matches.
+
+Memories and access schedule
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - ``fakeram7_64x256``
+     - 4
+     - 33.25 x 46.80
+     - line data, beat b of line i in macro ``2(i mod 2)+b``, word ``i/2``
+   * - ``fakeram7_128x64``
+     - 1
+     - 16.72 x 21.60
+     - check bits, word i, byte w for 64-bit word w of the line
+   * - ``fakeram7_128x64``
+     - 2
+     - 16.72 x 21.60
+     - stride banks
+   * - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.00
+     - Markov banks
+
+Every macro is single-port. A phase bit, cleared by the core reset, marks even and odd cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Data macros
+     - Check-bit macro
+     - Predictor banks
+   * - even
+     - delivery reads beat 0, fill writes beat 1
+     - delivery reads
+     - training reads
+   * - odd
+     - delivery reads beat 1, fill writes beat 0
+     - fill writes
+     - training writes
+
+A read and a write never meet on one macro, because in each cycle the read and the write use beats of different
+numbers. The sweep after the core reset writes zero to every row of the predictor banks, one row a cycle for 256
+cycles, with ``train_ready`` low. The line store needs no sweep, since no slot is ready after reset.
+
+The check bits are a Hsiao (72,64) code on each 64-bit word. A single-bit error in a word is corrected and
+counted in ``ECC_CORRECTED``, once a beat. A double-bit error sets ``fill_error`` on the beat and counts in
+``ECC_UNCORRECTABLE``.
+
+The macro views are typical-only, and their timing carries a 10% derate. Figures that rest on them are
+estimates. The project writes its own simulation models of the three macros, because the kit ships empty stubs
+for two and a model that ORs writes for the third.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ps)
+     - Source
+     - Registers
+   * - ``clk``
+     - 1041.6
+     - south pin
+     - all but the AXI slave
+   * - ``axi_clk``
+     - 2083.2
+     - west pin, divided from ``clk`` outside
+     - ``l1pf_axi``
+
+The two clocks are created together in the SDC, so the paths between them are timed as ordinary single-cycle
+paths of the faster clock. The AXI side raises a level request, the core side answers with a level acknowledge,
+and each side sees the other's reset register on a timed path. The ``axi_clk`` tree root is delayed to match the
+mean insertion of the ``clk`` tree within 30 ps.
+
+Both resets are synchronous, because ASAP7 has no scan flop with an asynchronous reset. Each goes through one
+reset register in its own domain. The core reset's minimum of 8 ``clk`` cycles covers the reset register, the
+4-cycle pipelines that it clears, and two ``axi_clk`` edges, so that the AXI side sees it. The AXI reset's minimum
+of 4 ``axi_clk`` cycles covers its reset register and two edges at which the core side sees it.
+
+Test
+----
+
+Modes are ``func`` and ``shift``. ``scan_en`` opens every clock gate. The flow swaps plain flops for SDFH scan
+flops and stitches 16 chains by placement, 15 on ``clk`` and 1 on ``axi_clk``.
