@@ -258,15 +258,14 @@ L2 request
 request is repeated or lost. The ID is free before the request and stays busy until beat 1 of its fill has been
 taken, so at most 32 requests are outstanding and no two carry one ID. The engine never requests a line that a
 slot already holds in any state but free. With the L2 returning beat 1 within L cycles of the request, one ID is
-busy for L+4 cycles, so the request rate is one every two cycles for L up to 60 and 32/(L+4) beyond.
+busy for at most L+4 cycles, so the request rate is one every two cycles for L up to 60 and 32/(L+4) beyond.
 
 L2 fill
 -------
 
 A fill is two transfers of one ID, beat 0 then beat 1, with no transfer of another ID between them. Idle cycles
 may separate them. Fills of different IDs return in any order. ``l2_fill_ready`` is registered. It is low while
-``rst_n`` is low and during the sweep, and may fall at any time otherwise. The L2 may have one beat accepted after
-``l2_fill_ready`` falls, because the engine absorbs the transfer in flight.
+``rst_n`` is low and during the sweep, and may fall at any time otherwise.
 
 .. list-table:: Fills that meet other requests
    :header-rows: 1
@@ -286,8 +285,9 @@ L2 invalidation
 ---------------
 
 The L2 sends ``l2_inval_valid`` with the line for every line that it invalidates, or hands out for ownership, in
-this core. There is no ready. An invalidation presented in cycle v frees every slot that holds the line in any
-state, so a pending request is never sent, a requested fill is dropped and a ready line is never delivered again.
+this core. There is no ready. An invalidation presented in cycle v frees, at the end of cycle v+1, every slot that holds the
+line in any state. A fill requested before that is dropped, and a ready line is never delivered again. A request
+for the line sent in cycle v+2 or later fetches the line afresh, since it reaches the L2 after the invalidation.
 Every delivery of the line whose beat 1 leaves the fill port in cycle v+4 or later carries ``fill_error`` on beat
 1. A delivery whose beat 1 leaves earlier is the L1's to match against the invalidation, which it also receives.
 
@@ -297,8 +297,9 @@ AXI4-Lite registers
 The port is an AXI4-Lite slave on ``axi_clk``. Addresses are byte addresses of 32-bit registers; ``axi_wstrb``
 selects the bytes written. One write and one read may be in progress at a time. ``axi_awready``, ``axi_wready``
 and ``axi_arready`` are registered and low while either reset is asserted and during the sweep. A write is acknowledged
-with ``axi_bresp`` OKAY after it has taken effect in the core. An address not in the table gives SLVERR, and a read of
-one returns 0. A request that a core reset catches after it was accepted is answered SLVERR, and a write so caught
+with ``axi_bresp`` OKAY after it has taken effect in the core. An address not in the table, or not a multiple of 4, gives SLVERR, and a read of
+one returns 0. A write to ``ID`` or ``STATUS`` is answered OKAY and changes nothing. A read in the cycle of a write
+to the same register returns the value before the write. A request that a core reset catches after it was accepted is answered SLVERR, and a write so caught
 has no effect.
 
 .. list-table::
@@ -395,6 +396,9 @@ Resets
      - both minimums
      - both effects
 
+The reset register delays the core reset by one cycle, so ``train_ready``, ``l2_fill_ready`` and the AXI ready
+signals are low from the second cycle after ``rst_n`` is first sampled low (the third for the AXI ready signals,
+which follow ``axi_clk``). A transfer taken in those cycles is discarded, or answered SLVERR on the AXI port.
 While ``rst_n`` is asserted, the L1 and the L2 abandon their transactions with the engine: hits already answered
 are not delivered, and outstanding requests are discarded. The L2 may still return fills for them, which are
 dropped and counted. ``train_ready`` first rises within 260 cycles of the first cycle in which ``rst_n`` is

@@ -19,7 +19,7 @@ Sizes
    * - streams (``STREAMS``)
      - 16; 12 to 16 allowed, set from the first synthesis
    * - slots a stream
-     - 8, each a 10-bit offset from the stream's 42-bit base
+     - 8, each holding a line within 1024 lines above the stream's 42-bit base
    * - lines held
      - 128 (line index ``i = 8s + k`` for slot k of stream s)
    * - hit queue
@@ -78,7 +78,8 @@ Predictors
 
 A miss with line ``L`` and PC hash ``P`` trains both predictors and yields at most two candidate lines. The
 stride candidate comes first when there is one, and the Markov candidate is then second. A second candidate
-equal to the first is dropped.
+equal to the first is dropped without being counted. A miss predicts from its Markov entry as it stood before the
+miss's own update of that entry.
 
 Stride entry (64 bits): ``valid``, ``tag`` (8, ``P[15:8]``), ``last`` (42), ``stride`` (11, signed), ``conf``
 (2). The entry is ``P[7:0]``, in bank ``P[0]`` at row ``P[7:1]``.
@@ -106,19 +107,24 @@ bits, signed). The entry is ``L[10:0]``, in bank ``L[2:0]`` at row ``L[10:3]``.
 Filter and allocation
 ---------------------
 
-Candidates pass the filter one a cycle, in order. A candidate equal to one of the 32 lines in the filter is
+Candidates pass the filter one a cycle, in order. The core reset clears the filter, and invalidations leave it
+as it is. A candidate equal to one of the 32 lines in the filter is
 dropped. Any other is inserted in place of the oldest and goes to allocation (T5), which works as follows:
 
 1. A candidate that a slot holds in any state but free is dropped.
 2. Otherwise the lowest-numbered stream whose range ``base`` to ``base + 1023`` holds the line and that has a
    free, unlocked slot takes it in the lowest such slot, as pending.
 3. If some range holds the line but none of those streams has such a slot, the candidate is dropped.
-4. If no range holds it, the stream with the lowest priority counter among those with no locked slot (ties to
-   the lowest number) is reallocated: ``base`` is the line, slot 0 is pending at offset 0, and the other slots
-   are free. Its counter is set to 4, and every other stream's counter counts down by one, to at least 0. If every
-   stream has a locked slot, the candidate is dropped.
+4. If no range holds it, the stream with the lowest priority counter among those with no locked slot is
+   reallocated. Ties go to the first stream in the order that starts at the victim pointer and wraps at
+   ``STREAMS``. The pointer is cleared by the core reset and moves to the stream after each victim, so that
+   streams whose counters have all decayed to zero are reused in turn. The victim's ``base`` becomes the line,
+   slot 0 is pending at offset 0, and the other slots are free. Its counter is set to 4, and every other
+   stream's counter counts down by one, to at least 0. A stream with a locked slot, or with a slot granted in
+   the same cycle, is no victim, and if no stream is left the candidate is dropped.
 
-Each drop counts in ``CAND_DROP``. A hit counts its stream's priority counter up by one, to at most 15.
+Each drop counts in ``CAND_DROP``. The core reset clears the counters. A hit counts its stream's priority counter
+up by one, to at most 15, in the cycle after its grant, so two lanes answered hit on one slot count it up by two.
 
 Slot states
 -----------
@@ -165,18 +171,20 @@ Lookup, each lane:
      - input register
    * - LK1
      - 1
-     - upper 32 bits compared for equality with each base's upper bits and with those plus one; 10-bit subtract
-       of the lower bits; offset and in-range bit registered for each stream
+     - upper 32 bits compared for equality with each base's upper bits and with those plus one; lower 10 bits
+       compared with every slot's; results registered
    * - LK2
      - 2
-     - offset compared with the 8 slot offsets of each stream and their ready bits; priority encode; both lanes
-       on one slot resolved; grant against credits, lane 0 first; slot freed and locked
+     - slot matches combined with the ready bits; priority encode; both lanes on one slot resolved; grant
+       against credits, lane 0 first; slot freed and locked
    * - LK3
      - 3
      - response registers drive the port; grants pushed into the hit queue
 
-The base-plus-one compare lets a stream whose 1024-line range crosses a multiple of 1024 be matched without a
-42-bit subtract, which does not fit the cycle at the slow corner.
+A slot stores its line's lower 10 bits and one bit that says whether the line's upper 32 bits equal the base's
+or the base's plus one. Each stream keeps its upper bits and a registered copy of them plus one, written at
+reallocation. LK1, T4 and I1 are then equality compares only, and a range that crosses a multiple of 1024 lines
+needs no 42-bit subtract, which does not fit the cycle at the slow corner.
 
 Delivery: the queue head is popped in an even cycle D0, which reads beat 0 from data macro ``2(i mod 2)`` and
 the line's 64 check bits. D1 (odd) reads beat 1 from macro ``2(i mod 2)+1`` and registers beat 0 after the

@@ -1,0 +1,24 @@
+// Simulation model of the 64-word by 256-bit single-port SRAM macro.
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0] addr_in,
+  input  logic we_in,
+  input  logic [255:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [255:0] memory [64];
+
+  // A write leaves rd_out as it was, and a disabled cycle holds it.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
