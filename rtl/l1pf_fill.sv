@@ -49,8 +49,8 @@ module l1pf_fill (
   end
 
   // F0 INPUT REGISTER
-  // The input register loads only while l2_fill_ready is high, and the ready falls once the skid
-  // register is full, so the beat taken in the last ready cycle always finds room.
+  // The input register loads in every cycle with l2_fill_ready high. A beat that is not taken stays in it
+  // while the ready is low, and moves to the skid register only when a new beat may overwrite it.
   logic         input_clk;
   logic         input_valid;
   logic [4:0]   input_id;
@@ -76,6 +76,8 @@ module l1pf_fill (
   assign input_beat_valid = input_live & input_valid;
 
   // F0 SKID REGISTER
+  // The ready is registered, so it assumes a beat arrives whenever it is high. It falls only when the skid
+  // register and the input register could both be full, which costs one transfer slot for each stall.
   logic         skid_valid;
   logic [4:0]   skid_id;
   logic         skid_beat;
@@ -83,10 +85,12 @@ module l1pf_fill (
   logic         skid_clk;
   logic         skid_load;
   logic         skid_next;
+  logic         input_left;
   logic         take;
 
-  assign skid_load = input_beat_valid & (skid_valid ? take : ~take);
-  assign skid_next = skid_valid ? (~take | input_beat_valid) : (input_beat_valid & ~take);
+  assign input_left = input_beat_valid & (skid_valid | ~take);
+  assign skid_load  = l2_fill_ready & input_left;
+  assign skid_next  = (skid_valid & ~take) | skid_load;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -95,8 +99,8 @@ module l1pf_fill (
       l2_fill_ready <= 1'b0;
     end else begin
       skid_valid    <= skid_next;
-      input_live    <= l2_fill_ready | (input_live & skid_valid & ~take);
-      l2_fill_ready <= ~sweep_busy & ~skid_next;
+      input_live    <= l2_fill_ready | input_left;
+      l2_fill_ready <= ~sweep_busy & ~(skid_next & (l2_fill_ready | input_left));
     end
   end
 
