@@ -1,0 +1,3821 @@
+`timescale 1ns/1ps
+
+module l1pf_tb;
+  import l1pf_tb_pkg::*;
+
+  // CLOCKS
+  // Both clocks come from one process, so their rising edges fall in the same time step. The bench
+  // drives every input at a falling edge of clk and samples a quarter period later, because with
+  // --timing a value that a process drives at a rising edge can reach the flops of that same edge.
+  real period_ns;
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0416;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      cycle = cycle + 1;
+    end
+  end
+
+  // DUT
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  logic lookup0_valid = 1'b0;
+  logic [41:0] lookup0_line = '0;
+  logic lookup1_valid = 1'b0;
+  logic [41:0] lookup1_line = '0;
+  logic lookup0_resp_valid;
+  logic lookup0_resp_hit;
+  logic lookup1_resp_valid;
+  logic lookup1_resp_hit;
+  logic train_valid = 1'b0;
+  logic [41:0] train_line = '0;
+  logic [15:0] train_pc = '0;
+  logic train_ready;
+  logic fill_valid;
+  logic fill_beat;
+  logic [41:0] fill_line;
+  logic [255:0] fill_data;
+  logic fill_error;
+  logic l2_req_valid;
+  logic l2_req_ready = 1'b0;
+  logic [4:0] l2_req_id;
+  logic [41:0] l2_req_line;
+  logic [3:0] l2_req_stream;
+  logic l2_fill_valid = 1'b0;
+  logic l2_fill_ready;
+  logic [4:0] l2_fill_id = '0;
+  logic l2_fill_beat = 1'b0;
+  logic [255:0] l2_fill_data = '0;
+  logic l2_inval_valid = 1'b0;
+  logic [41:0] l2_inval_line = '0;
+  logic l2_evict_valid = 1'b0;
+  logic [3:0] l2_evict_stream = '0;
+  logic [1:0] mc_pressure = '0;
+  logic axi_awvalid = 1'b0;
+  logic axi_awready;
+  logic [11:0] axi_awaddr = '0;
+  logic axi_wvalid = 1'b0;
+  logic axi_wready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  logic axi_bvalid;
+  logic axi_bready = 1'b0;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid = 1'b0;
+  logic axi_arready;
+  logic [11:0] axi_araddr = '0;
+  logic axi_rvalid;
+  logic axi_rready = 1'b0;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  l1pf dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .lookup0_valid(lookup0_valid),
+    .lookup0_line(lookup0_line),
+    .lookup1_valid(lookup1_valid),
+    .lookup1_line(lookup1_line),
+    .lookup0_resp_valid(lookup0_resp_valid),
+    .lookup0_resp_hit(lookup0_resp_hit),
+    .lookup1_resp_valid(lookup1_resp_valid),
+    .lookup1_resp_hit(lookup1_resp_hit),
+    .train_valid(train_valid),
+    .train_line(train_line),
+    .train_pc(train_pc),
+    .train_ready(train_ready),
+    .fill_valid(fill_valid),
+    .fill_beat(fill_beat),
+    .fill_line(fill_line),
+    .fill_data(fill_data),
+    .fill_error(fill_error),
+    .l2_req_valid(l2_req_valid),
+    .l2_req_ready(l2_req_ready),
+    .l2_req_id(l2_req_id),
+    .l2_req_line(l2_req_line),
+    .l2_req_stream(l2_req_stream),
+    .l2_fill_valid(l2_fill_valid),
+    .l2_fill_ready(l2_fill_ready),
+    .l2_fill_id(l2_fill_id),
+    .l2_fill_beat(l2_fill_beat),
+    .l2_fill_data(l2_fill_data),
+    .l2_inval_valid(l2_inval_valid),
+    .l2_inval_line(l2_inval_line),
+    .l2_evict_valid(l2_evict_valid),
+    .l2_evict_stream(l2_evict_stream),
+    .mc_pressure(mc_pressure),
+    .axi_clk(axi_clk),
+    .axi_rst_n(axi_rst_n),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RANDOM NUMBERS
+  longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[63:32];
+  endfunction
+
+  function automatic int rnd(input int range);
+    if (range <= 1)
+      return 0;
+    return int'(random32() % range);
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return rnd(100) < percent;
+  endfunction
+
+  function automatic logic [41:0] random_line();
+    logic [41:0] line;
+    line = {random32(), random32()};
+    line[41:34] = 8'h0;
+    line[33:26] = 8'hA0 + 8'(rnd(16));
+    return line;
+  endfunction
+
+  // REPORTING
+  int errors = 0;
+  string test_name = "workload";
+  int seed = 1;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 30)
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("note: cycle %0d: %s", cycle, message);
+  endfunction
+
+  // OBSERVATIONS, ONE ENTRY A CYCLE
+  localparam int RING = 128;
+  localparam int LAG = 96;
+
+  function automatic int ix(input longint c);
+    return int'(c & longint'(RING - 1));
+  endfunction
+
+  bit ob_rst [RING];
+  bit ob_lk_valid [2][RING];
+  logic [41:0] ob_lk_line [2][RING];
+  bit ob_rsp_valid [2][RING];
+  bit ob_rsp_hit [2][RING];
+  bit ob_tr_valid [RING];
+  bit ob_tr_ready [RING];
+  logic [41:0] ob_tr_line [RING];
+  logic [15:0] ob_tr_pc [RING];
+  bit ob_rq_valid [RING];
+  bit ob_rq_ready [RING];
+  logic [4:0] ob_rq_id [RING];
+  logic [41:0] ob_rq_line [RING];
+  logic [3:0] ob_rq_stream [RING];
+  bit ob_fl_valid [RING];
+  bit ob_fl_ready [RING];
+  logic [4:0] ob_fl_id [RING];
+  bit ob_fl_beat [RING];
+  bit ob_iv_valid [RING];
+  logic [41:0] ob_iv_line [RING];
+  bit ob_dv [RING];
+  bit ob_db [RING];
+  logic [41:0] ob_dl [RING];
+  logic [255:0] ob_dd [RING];
+  bit ob_de [RING];
+  int ob_busy [RING];
+  int ob_freed [RING];
+
+  function automatic void sample(input longint c);
+    int i;
+    i = ix(c);
+    ob_rst[i] = rst_n;
+    ob_lk_valid[0][i] = lookup0_valid;
+    ob_lk_line[0][i] = lookup0_line;
+    ob_lk_valid[1][i] = lookup1_valid;
+    ob_lk_line[1][i] = lookup1_line;
+    ob_rsp_valid[0][i] = lookup0_resp_valid;
+    ob_rsp_hit[0][i] = lookup0_resp_hit;
+    ob_rsp_valid[1][i] = lookup1_resp_valid;
+    ob_rsp_hit[1][i] = lookup1_resp_hit;
+    ob_tr_valid[i] = train_valid;
+    ob_tr_ready[i] = train_ready;
+    ob_tr_line[i] = train_line;
+    ob_tr_pc[i] = train_pc;
+    ob_rq_valid[i] = l2_req_valid;
+    ob_rq_ready[i] = l2_req_ready;
+    ob_rq_id[i] = l2_req_id;
+    ob_rq_line[i] = l2_req_line;
+    ob_rq_stream[i] = l2_req_stream;
+    ob_fl_valid[i] = l2_fill_valid;
+    ob_fl_ready[i] = l2_fill_ready;
+    ob_fl_id[i] = l2_fill_id;
+    ob_fl_beat[i] = l2_fill_beat;
+    ob_iv_valid[i] = l2_inval_valid;
+    ob_iv_line[i] = l2_inval_line;
+    ob_dv[i] = fill_valid;
+    ob_db[i] = fill_beat;
+    ob_dl[i] = fill_line;
+    ob_dd[i] = fill_data;
+    ob_de[i] = fill_error;
+  endfunction
+
+  function automatic bit new_request(input longint c);
+    return ob_rq_valid[ix(c)] && !(ob_rq_valid[ix(c - 1)] && !ob_rq_ready[ix(c - 1)]);
+  endfunction
+
+  function automatic bit beat1_taken(input longint c);
+    return ob_fl_valid[ix(c)] && ob_fl_ready[ix(c)] && ob_fl_beat[ix(c)];
+  endfunction
+
+  typedef struct {
+    logic [41:0] line;
+    longint cycle;
+    int slot;       // slot it freed, or -1
+    bit ready;      // that slot was or may have been ready
+  } inval_t;
+  inval_t sh_invals [$];
+  inval_t live_invals [$];
+  inval_t sh_departed [$];        // deliveries that left the queue, with the cycle of beat 1
+  logic [41:0] realloc_freed [$]; // lines a reallocation freed in the current shadow cycle
+
+  // CORE RESET HISTORY
+  // r is the first cycle with rst_n sampled low and h the first with it sampled high again.
+  longint reset_r [$];
+  longint reset_h [$];
+  bit core_reset_low = 1'b0;
+  longint sweep_start = -1;
+  longint sweep_end = -1;
+
+  function automatic int response_rule(input longint c);
+    // 0 no response, 1 response required, 2 either
+    for (int n = reset_r.size() - 1; n >= 0 && n >= reset_r.size() - 3; n--) begin
+      longint r;
+      longint h;
+      r = reset_r[n];
+      h = reset_h[n];
+      if (c >= r - 1 && (h < 0 || c <= h))
+        return 0;
+      if (c == r - 2)
+        return 2;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit outputs_held_low(input longint c);
+    for (int n = reset_r.size() - 1; n >= 0 && n >= reset_r.size() - 3; n--) begin
+      if (c >= reset_r[n] + 2 && (reset_h[n] < 0 || c <= reset_h[n] + 1))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit in_sweep(input longint c);
+    // From the cycle rst_n is first sampled low until train_ready first rises
+    if (reset_r.size() == 0)
+      return 1'b0;
+    if (c < reset_r[reset_r.size() - 1])
+      return 1'b0;
+    return sweep_end < 0 || c < sweep_end;
+  endfunction
+
+  // L2 MODEL
+  int l2_latency_min = 6;
+  int l2_latency_max = 6;
+  int l2_ready_percent = 100;
+  int l2_gap_percent = 0;
+  bit l2_hold = 1'b0;
+  bit l2_random_order = 1'b0;
+  bit l2_keep_late = 1'b0;
+  bit l2_out [32];
+  logic [41:0] l2_line [32];
+  longint l2_due [32];
+  bit l2_hold_id [32];
+  longint l2_release_at [32];
+  int l2_busy = 0;
+  int l2_state = 0;          // 0 idle, 1 beat 0 on the port, 2 gap, 3 beat 1 on the port
+  int l2_fill_slot = 0;
+  bit l2_special = 1'b0;     // the fill on the port is for no outstanding request
+  logic [41:0] l2_special_line_now;
+  longint l2_requests_taken = 0;
+  longint l2_fills_done = 0;
+  longint l2_last_request = -1;
+
+  typedef struct {
+    logic [4:0] id;
+    logic [41:0] line;
+  } special_fill_t;
+  special_fill_t l2_specials [$];
+  special_fill_t l2_late [$];
+
+  typedef struct {
+    logic [41:0] line;
+    longint filled;
+    int tries;
+  } filled_line_t;
+  filled_line_t filled_lines [$];     // lines whose beat 1 was taken, for the lookup drivers
+
+  // Issue intervals and rates
+  longint issue_cycles [$];
+  longint train_cycles [$];
+  longint delivery_cycles [$];
+
+  logic l2_next_valid = 1'b0;
+  logic [4:0] l2_next_id = '0;
+  logic l2_next_beat = 1'b0;
+  logic [255:0] l2_next_data = '0;
+  logic l2_next_ready = 1'b0;
+
+  function automatic void l2_drive();
+    l2_fill_valid = l2_next_valid;
+    l2_fill_id = l2_next_id;
+    l2_fill_beat = l2_next_beat;
+    l2_fill_data = l2_next_data;
+    l2_req_ready = l2_next_ready;
+  endfunction
+
+  function automatic void l2_step(input longint c);
+    int i;
+    bit taken;
+    int choice;
+    longint best;
+    i = ix(c);
+    ob_freed[i] = 0;
+
+    if (!rst_n || outputs_held_low(c)) begin
+      // The L2 abandons every transaction while the core is in reset.
+      if (!rst_n && l2_keep_late) begin
+        // A few abandoned fills come back after the sweep, before the engine can have reused their IDs.
+        for (int id = 0; id < 32; id++) begin
+          if (l2_out[id] && l2_late.size() < 4) begin
+            special_fill_t late;
+            late.id = 5'(id);
+            late.line = l2_line[id];
+            l2_late.push_back(late);
+          end
+        end
+        l2_keep_late = 1'b0;
+      end
+      for (int id = 0; id < 32; id++)
+        l2_out[id] = 1'b0;
+      l2_busy = 0;
+      l2_state = 0;
+      l2_next_valid = 1'b0;
+      ob_busy[i] = 0;
+      l2_next_ready = 1'b0;
+      return;
+    end
+
+    // Request first seen on the port: its ID must be free
+    if (new_request(c)) begin
+      if (l2_out[l2_req_id])
+        fail($sformatf("L2 request ID %0d for line %h while the ID is still outstanding", l2_req_id, l2_req_line));
+      l2_busy++;
+      l2_last_request = c;
+    end
+
+    // Request taken
+    if (l2_req_valid && l2_req_ready) begin
+      int id;
+      id = int'(l2_req_id);
+      l2_out[id] = 1'b1;
+      l2_line[id] = l2_req_line;
+      l2_due[id] = c + longint'(l2_latency_min + rnd(l2_latency_max - l2_latency_min + 1)) - 1;
+      l2_hold_id[id] = l2_hold;
+      l2_release_at[id] = -1;
+      l2_requests_taken++;
+      issue_cycles.push_back(c);
+    end
+
+    // Fill beat taken
+    taken = l2_fill_valid && l2_fill_ready;
+    if (taken) begin
+      if (l2_state == 1) begin
+        l2_state = chance(l2_gap_percent) ? 2 : 3;
+      end else if (l2_state == 3) begin
+        if (!l2_special) begin
+          filled_line_t entry;
+          l2_out[l2_fill_slot] = 1'b0;
+          l2_busy--;
+          ob_freed[i] = 1;
+          entry.line = l2_line[l2_fill_slot];
+          entry.filled = c;
+          entry.tries = 0;
+          filled_lines.push_back(entry);
+          l2_fills_done++;
+        end
+        l2_state = 0;
+      end
+    end else if (l2_state == 2) begin
+      l2_state = chance(50) ? 3 : 2;
+    end
+    ob_busy[i] = l2_busy;
+
+    // Next beat
+    if (l2_state == 0 && l2_fill_ready) begin
+      if (l2_late.size() > 0 && sweep_end >= 0 && c >= sweep_end && l2_last_request >= sweep_end)
+        l2_late.delete();
+      if (l2_late.size() > 0 && sweep_end >= 0 && c >= sweep_end) begin
+        special_fill_t late;
+        late = l2_late.pop_front();
+        // A late fill is sent only while no new request holds its ID.
+        if (!l2_out[late.id]) begin
+          l2_special = 1'b1;
+          l2_fill_slot = int'(late.id);
+          l2_special_line_now = late.line;
+          l2_state = 1;
+        end
+      end else if (l2_specials.size() > 0) begin
+        special_fill_t bad;
+        bad = l2_specials.pop_front();
+        l2_special = 1'b1;
+        l2_fill_slot = int'(bad.id);
+        l2_special_line_now = bad.line;
+        l2_state = 1;
+      end else begin
+        choice = -1;
+        best = 0;
+        for (int id = 0; id < 32; id++) begin
+          if (l2_out[id] && !l2_hold_id[id] && l2_due[id] <= c + 1) begin
+            if (choice < 0 || (l2_random_order ? chance(40) : l2_due[id] < best)) begin
+              choice = id;
+              best = l2_due[id];
+            end
+          end else if (l2_out[id] && l2_hold_id[id] && l2_release_at[id] >= 0 && l2_release_at[id] <= c + 1) begin
+            choice = id;
+            best = 0;
+            break;
+          end
+        end
+        if (choice >= 0) begin
+          l2_special = 1'b0;
+          l2_fill_slot = choice;
+          l2_state = 1;
+          l2_hold_id[choice] = 1'b0;
+        end
+      end
+    end
+
+    if (l2_state == 1 || l2_state == 3) begin
+      logic [41:0] line;
+      line = l2_special ? l2_special_line_now : l2_line[l2_fill_slot];
+      l2_next_valid = 1'b1;
+      l2_next_id = 5'(l2_fill_slot);
+      l2_next_beat = (l2_state == 3);
+      l2_next_data = line_pattern(line, l2_state == 3);
+    end else begin
+      l2_next_valid = 1'b0;
+      l2_next_data = '0;
+    end
+
+    l2_next_ready = chance(l2_ready_percent);
+  endfunction
+
+  function automatic void l2_release(input int id, input longint at);
+    l2_release_at[id] = at;
+  endfunction
+
+  // LIVE PORT CHECKS
+  longint train_rise_deadline = -1;
+  bit train_ready_seen = 1'b0;
+  longint hit_responses = 0;
+  longint lookups_sent = 0;
+  longint lookup_latency_max = 0;
+  longint lookup_queue [2][$];
+
+  function automatic void live_checks(input longint c);
+    int i;
+    int p;
+    i = ix(c);
+    p = ix(c - 1);
+
+    // Resets
+    if (!rst_n && !core_reset_low) begin
+      core_reset_low = 1'b1;
+      reset_r.push_back(c);
+      reset_h.push_back(-1);
+      sweep_end = -1;
+      train_ready_seen = 1'b0;
+    end else if (rst_n && core_reset_low) begin
+      core_reset_low = 1'b0;
+      reset_h[reset_h.size() - 1] = c;
+      sweep_start = c;
+      train_rise_deadline = c + 260;
+    end
+
+    if (outputs_held_low(c)) begin
+      if (lookup0_resp_valid || lookup1_resp_valid || fill_valid || l2_req_valid || train_ready || l2_fill_ready)
+        fail("a core output is high while the core is held in reset");
+    end
+
+    // Training port
+    if (!core_reset_low && sweep_start >= 0) begin
+      if (!train_ready_seen) begin
+        if (train_ready) begin
+          train_ready_seen = 1'b1;
+          sweep_end = c;
+          if (c < sweep_start + 250)
+            fail($sformatf("train_ready rose %0d cycles after the reset, before the sweep can end", c - sweep_start));
+        end else if (c > train_rise_deadline) begin
+          fail("train_ready did not rise within 260 cycles of the reset");
+          train_rise_deadline = c + 1000000;
+        end
+        if (l2_fill_ready && c < sweep_start + 250)
+          fail("l2_fill_ready is high during the sweep");
+      end else if (train_ready == ob_tr_ready[p]) begin
+        fail("train_ready is not high in every other cycle");
+      end
+    end
+    if (train_valid && train_ready)
+      train_cycles.push_back(c);
+
+    // Request port holds its transfer until taken
+    if (ob_rq_valid[p] && !ob_rq_ready[p] && !outputs_held_low(c) && rst_n && ob_rst[p]) begin
+      if (!l2_req_valid || l2_req_id != ob_rq_id[p] || l2_req_line != ob_rq_line[p] || l2_req_stream != ob_rq_stream[p])
+        fail("l2_req_valid or its ID, line or stream changed before l2_req_ready");
+    end
+
+    // Lookup responses, latency measured against the oldest open lookup of the lane
+    for (int lane = 0; lane < 2; lane++) begin
+      bit valid;
+      valid = lane == 0 ? lookup0_valid : lookup1_valid;
+      if (valid) begin
+        lookup_queue[lane].push_back(c);
+        lookups_sent++;
+      end
+      while (lookup_queue[lane].size() > 0 && lookup_queue[lane][0] < c - 12)
+        void'(lookup_queue[lane].pop_front());
+      if (lane == 0 ? lookup0_resp_valid : lookup1_resp_valid) begin
+        if ((lane == 0 ? lookup0_resp_hit : lookup1_resp_hit))
+          hit_responses++;
+        while (lookup_queue[lane].size() > 0 && response_rule(lookup_queue[lane][0]) == 0)
+          void'(lookup_queue[lane].pop_front());
+        if (lookup_queue[lane].size() > 0) begin
+          longint latency;
+          latency = c - lookup_queue[lane].pop_front();
+          if (latency > lookup_latency_max)
+            lookup_latency_max = latency;
+        end
+      end
+    end
+
+    // Fill port
+    if (fill_valid && !fill_beat)
+      delivery_cycles.push_back(c);
+
+    if (l2_inval_valid) begin
+      inval_t record;
+      record.line = l2_inval_line;
+      record.cycle = c;
+      record.slot = -1;
+      record.ready = 1'b0;
+      live_invals.push_back(record);
+    end
+    while (live_invals.size() > 0 && live_invals[0].cycle < c - 400)
+      void'(live_invals.pop_front());
+  endfunction
+
+  // AXI MASTER
+  bit trace_axi = 1'b0;
+  initial trace_axi = $test$plusargs("trace_axi");
+  localparam int AXI_LOG = 64;
+  typedef struct {
+    bit used;
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    longint accept;
+    longint first;
+    longint done;
+    logic [1:0] resp;
+    logic [31:0] rdata;
+    bit aborted;
+    bit checked;
+  } axi_record_t;
+  axi_record_t axi_log [AXI_LOG];
+  int axi_log_next = 0;
+  bit axi_random_handshake = 1'b0;
+  int axi_ready_percent = 100;
+  int axi_writes_open = 0;
+  int axi_reads_open = 0;
+  bit axi_check_reads = 1'b1;
+
+  function automatic int axi_open(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                  input logic [3:0] strobe);
+    int n;
+    n = axi_log_next;
+    axi_log_next = (axi_log_next + 1) % AXI_LOG;
+    if (axi_log[n].used && !axi_log[n].checked)
+      fail("AXI log overrun in the testbench");
+    axi_log[n].used = 1'b1;
+    axi_log[n].write = write;
+    axi_log[n].address = address;
+    axi_log[n].data = data;
+    axi_log[n].strobe = strobe;
+    axi_log[n].accept = -1;
+    axi_log[n].first = -1;
+    axi_log[n].done = -1;
+    axi_log[n].resp = 2'b11;
+    axi_log[n].rdata = '0;
+    axi_log[n].aborted = 1'b0;
+    axi_log[n].checked = 1'b0;
+    return n;
+  endfunction
+
+  // One AXI cycle spans two clk cycles; the master drives at the clk falling edge after a rising
+  // axi_clk edge and decides a handshake a quarter period later.
+  task automatic axi_cycle();
+    @(negedge clk);
+    while (!axi_clk)
+      @(negedge clk);
+  endtask
+
+  task automatic settle();
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] resp, output bit aborted);
+    int n;
+    bit address_done;
+    bit data_done;
+    int address_wait;
+    int data_wait;
+    int timeout;
+    n = axi_open(1'b1, address, data, strobe);
+    address_done = 1'b0;
+    data_done = 1'b0;
+    address_wait = axi_random_handshake ? rnd(3) : 0;
+    data_wait = axi_random_handshake ? rnd(3) : 0;
+    aborted = 1'b0;
+    resp = 2'b11;
+    timeout = 0;
+    axi_cycle();
+    forever begin
+      axi_awvalid = !address_done && address_wait == 0;
+      axi_awaddr = address;
+      axi_wvalid = !data_done && data_wait == 0;
+      axi_wdata = data;
+      axi_wstrb = strobe;
+      settle();
+      if (!axi_rst_n) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (axi_awvalid && axi_awready)
+        address_done = 1'b1;
+      if (axi_wvalid && axi_wready)
+        data_done = 1'b1;
+      if (address_wait > 0)
+        address_wait--;
+      if (data_wait > 0)
+        data_wait--;
+      if (address_done && data_done)
+        break;
+      if (++timeout > 2000) begin
+        fail($sformatf("AXI write to %h was not accepted", address));
+        aborted = 1'b1;
+        break;
+      end
+      axi_cycle();
+    end
+    if (!aborted) begin
+      axi_log[n].accept = cycle + 1;
+      axi_writes_open++;
+      timeout = 0;
+      forever begin
+        axi_cycle();
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_bready = chance(axi_ready_percent);
+        settle();
+        if (!axi_rst_n) begin
+          aborted = 1'b1;
+          break;
+        end
+        if (axi_bvalid && axi_log[n].first < 0)
+          axi_log[n].first = cycle;
+        if (axi_bvalid && axi_bready) begin
+          resp = axi_bresp;
+          break;
+        end
+        if (++timeout > 2000) begin
+          fail($sformatf("AXI write to %h got no response", address));
+          aborted = 1'b1;
+          break;
+        end
+      end
+      axi_writes_open--;
+    end
+    axi_cycle();
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_log[n].done = cycle;
+    axi_log[n].resp = resp;
+    axi_log[n].aborted = aborted;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp,
+                          output bit aborted);
+    int n;
+    int address_wait;
+    int timeout;
+    n = axi_open(1'b0, address, '0, '0);
+    address_wait = axi_random_handshake ? rnd(3) : 0;
+    aborted = 1'b0;
+    resp = 2'b11;
+    data = '0;
+    timeout = 0;
+    axi_cycle();
+    forever begin
+      axi_arvalid = address_wait == 0;
+      axi_araddr = address;
+      settle();
+      if (!axi_rst_n) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (axi_arvalid && axi_arready)
+        break;
+      if (address_wait > 0)
+        address_wait--;
+      if (++timeout > 2000) begin
+        fail($sformatf("AXI read of %h was not accepted", address));
+        aborted = 1'b1;
+        break;
+      end
+      axi_cycle();
+    end
+    if (!aborted) begin
+      axi_log[n].accept = cycle + 1;
+      axi_reads_open++;
+      timeout = 0;
+      forever begin
+        axi_cycle();
+        axi_arvalid = 1'b0;
+        axi_rready = chance(axi_ready_percent);
+        settle();
+        if (!axi_rst_n) begin
+          aborted = 1'b1;
+          break;
+        end
+        if (axi_rvalid && axi_log[n].first < 0)
+          axi_log[n].first = cycle;
+        if (axi_rvalid && axi_rready) begin
+          resp = axi_rresp;
+          data = axi_rdata;
+          break;
+        end
+        if (++timeout > 2000) begin
+          fail($sformatf("AXI read of %h got no response", address));
+          aborted = 1'b1;
+          break;
+        end
+      end
+      axi_reads_open--;
+    end
+    axi_cycle();
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b0;
+    axi_log[n].done = cycle;
+    axi_log[n].resp = resp;
+    axi_log[n].rdata = data;
+    axi_log[n].aborted = aborted;
+  endtask
+
+  // Short forms that expect a clean transfer
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    logic [1:0] resp;
+    bit aborted;
+    axi_write(address, data, strobe, resp, aborted);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] resp;
+    bit aborted;
+    axi_read(address, data, resp, aborted);
+  endtask
+
+  // AXI port checks, at every axi_clk edge
+  bit ob_bvalid_previous = 1'b0;
+  bit ob_bready_previous = 1'b0;
+  logic [1:0] ob_bresp_previous;
+  bit ob_rvalid_previous = 1'b0;
+  bit ob_rready_previous = 1'b0;
+  logic [31:0] ob_rdata_previous;
+  logic [1:0] ob_rresp_previous;
+  bit axi_reset_sampled [2];
+  int axi_writes_unanswered = 0;
+  int axi_reads_unanswered = 0;
+
+  initial forever begin
+    bit held_in_reset;
+    axi_cycle();
+    settle();
+    if (trace_axi)
+      $display("axi %0d: ar %b%b r %b%b %h aw %b%b w %b%b b %b%b", cycle, axi_arvalid, axi_arready, axi_rvalid,
+               axi_rready, axi_rdata, axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_bvalid, axi_bready);
+    held_in_reset = !axi_reset_sampled[0] && !axi_reset_sampled[1];
+    if (held_in_reset) begin
+      if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid || axi_bresp != 0 || axi_rresp != 0
+          || axi_rdata != 0)
+        fail("an AXI output is not low while axi_rst_n is held low");
+      axi_writes_unanswered = 0;
+      axi_reads_unanswered = 0;
+    end
+    for (int n = reset_r.size() - 1; n >= 0 && n >= reset_r.size() - 2; n--) begin
+      if (cycle >= reset_r[n] + 6 && (reset_h[n] < 0 || cycle <= reset_h[n] + 250)) begin
+        if (axi_awready || axi_wready || axi_arready)
+          fail("an AXI ready is high while the core is in reset or sweeping");
+      end
+    end
+    if (axi_rst_n && axi_reset_sampled[0] && !held_in_reset) begin
+      if (ob_bvalid_previous && !ob_bready_previous && (!axi_bvalid || axi_bresp != ob_bresp_previous))
+        fail($sformatf("axi_bvalid or axi_bresp changed before axi_bready (%b %0d to %b %0d)", ob_bvalid_previous,
+                       ob_bresp_previous, axi_bvalid, axi_bresp));
+      if (ob_rvalid_previous && !ob_rready_previous
+          && (!axi_rvalid || axi_rdata != ob_rdata_previous || axi_rresp != ob_rresp_previous))
+        fail($sformatf("axi_rvalid, axi_rdata or axi_rresp changed before axi_rready (%b %h %0d to %b %h %0d)",
+                       ob_rvalid_previous, ob_rdata_previous, ob_rresp_previous, axi_rvalid, axi_rdata, axi_rresp));
+    end
+    if (axi_awvalid && axi_awready)
+      axi_writes_unanswered++;
+    if (axi_arvalid && axi_arready)
+      axi_reads_unanswered++;
+    if (axi_bvalid && axi_bready) begin
+      if (axi_writes_unanswered <= 0)
+        fail("AXI write response without a write");
+      axi_writes_unanswered--;
+    end
+    if (axi_rvalid && axi_rready) begin
+      if (axi_reads_unanswered <= 0)
+        fail("AXI read response without a read");
+      axi_reads_unanswered--;
+    end
+    if (!axi_rst_n) begin
+      axi_writes_unanswered = 0;
+      axi_reads_unanswered = 0;
+    end
+    axi_reset_sampled[1] = axi_reset_sampled[0];
+    axi_reset_sampled[0] = axi_rst_n;
+    ob_bvalid_previous = axi_bvalid;
+    ob_bready_previous = axi_bready;
+    ob_bresp_previous = axi_bresp;
+    ob_rvalid_previous = axi_rvalid;
+    ob_rready_previous = axi_rready;
+    ob_rdata_previous = axi_rdata;
+    ob_rresp_previous = axi_rresp;
+  end
+
+  // SHADOW OF THE ENGINE
+  // The shadow runs LAG cycles behind the ports, so for cycle t it sees what the ports did up to
+  // t + LAG. It keeps the slot table with the plan's stage cycles (LK2 at lookup + 2, T5 at miss +
+  // 5 and + 6, T6 one cycle before a request is on the port, I1 at invalidation + 1, D1 at beat 1
+  // minus 3). Where the interface leaves the outcome free, the shadow takes the design's answer.
+  localparam int ST_FREE = 0;
+  localparam int ST_PEND = 1;
+  localparam int ST_REQ = 2;
+  localparam int ERR_NONE = 1;
+  localparam int ERR_SINGLE = 2;
+  localparam int ERR_DOUBLE = 4;
+
+  logic [41:0] sh_base [16];
+  bit sh_base_valid [16];
+  int sh_prio_low [16];
+  int sh_prio_high [16];
+  longint sh_prio_hit [16];
+
+  int sl_state [128];
+  logic [9:0] sl_offset [128];
+  int sl_id [128];
+  bit sl_lock [128];
+  longint sl_filled [128];
+  longint sl_alloc [128];
+  int sl_miss [128];
+  bit sl_expect [128];
+  int sl_error [128];
+  int id_slot [32];
+  int cr_out = 0;
+
+  typedef struct {
+    logic [41:0] line;
+    int slot;
+    longint lookup;
+    longint grant;
+    int error;
+  } delivery_t;
+  delivery_t sh_deliveries [$];
+  int unlock_slot = -1;
+  bit unlock_due = 1'b0;
+  int issue_missed = -1;
+
+
+  typedef struct {
+    int number;
+    longint accept;
+    logic [41:0] line;
+    logic [15:0] pc;
+  } miss_t;
+  miss_t sh_misses [$];
+
+  typedef struct {
+    logic [41:0] line;
+    longint t5;
+    int number;
+    int position;
+  } candidate_t;
+  candidate_t sh_candidates [$];
+
+  int sh_miss_count = 0;
+  longint miss_accept [4096];
+  bit miss_eligible [4096];
+  bit miss_requested [4096];
+  longint prefetch_latency_max = 0;
+  int prefetch_blocked = 0;
+  int exact_issues = 0;
+
+  // Stride and Markov tables, filter
+  bit sp_valid [256];
+  logic [7:0] sp_tag [256];
+  logic [41:0] sp_last [256];
+  int sp_stride [256];
+  int sp_conf [256];
+  bit mk_valid [2048];
+  logic [22:0] mk_tag [2048];
+  int mk_conf [2048][4];
+  int mk_delta [2048][4];
+  bit mk_previous_valid = 1'b0;
+  logic [41:0] mk_previous;
+  logic [41:0] filter_line [32];
+  bit filter_valid [32];
+  int filter_next = 0;
+
+  // Control register, error injection and counters as the shadow knows them
+  logic [2:0] ctrl_value = 3'h7;
+  logic [2:0] ctrl_amb = 3'h0;
+  logic [2:0] ctrl_hist_value [RING];
+  logic [2:0] ctrl_hist_amb [RING];
+  int err_armed = 0;
+  bit err_unsure = 1'b0;
+  longint cnt_low [COUNTERS];
+  longint cnt_high [COUNTERS];
+  bit cnt_known [COUNTERS];
+  longint cnt_hist_low [COUNTERS][256];
+  longint cnt_hist_high [COUNTERS][256];
+  int busy_hist [256];
+  int freed_hist [256];
+  int cr_hist [256];
+  bit sweep_hist [256];
+
+  // Coverage of the cases that the directed tests aim at
+  int cov_credit_miss = 0;
+  int cov_double_grant = 0;
+  int cov_same_slot = 0;
+  int cov_inval_flag = 0;
+  int cov_inval_left_queue = 0;
+  int cov_stale_drop = 0;
+  int cov_victim_locked = 0;
+  int cov_dup_drop = 0;
+  int cov_ecc_single = 0;
+  int cov_ecc_double = 0;
+  int cov_pending_killed = 0;
+  int victims_unresolved = 0;
+  int cov_sweep_lookup = 0;
+
+  bit trace_shadow = 1'b0;
+  longint trace_until = 0;
+  initial begin
+    trace_shadow = $test$plusargs("trace_shadow");
+    if (!$value$plusargs("trace_until=%d", trace_until))
+      trace_until = 2000;
+  end
+
+  function automatic void trace(input longint t, input string message);
+    if (trace_shadow && t <= trace_until)
+      $display("shadow %0d: %s", t, message);
+  endfunction
+
+  function automatic logic [41:0] slot_line(input int slot);
+    return sh_base[slot / 8] + 42'(sl_offset[slot]);
+  endfunction
+
+  function automatic void count(input int counter, input int low, input int high);
+    cnt_low[counter] += low;
+    cnt_high[counter] += high;
+  endfunction
+
+  // A core reset frees every slot. The specification names no reset of the bases, and the shadow
+  // keeps them, so that a candidate after the reset may still fall into a range from before it.
+  bit shadow_started = 1'b0;
+
+  function automatic void shadow_reset();
+    for (int s = 0; s < 16; s++) begin
+      if (!shadow_started)
+        sh_base_valid[s] = 1'b0;
+      sh_prio_low[s] = 0;
+      sh_prio_high[s] = 0;
+      sh_prio_hit[s] = -1;
+    end
+    for (int i = 0; i < 128; i++) begin
+      sl_state[i] = ST_FREE;
+      sl_lock[i] = 1'b0;
+      sl_expect[i] = 1'b0;
+      sl_filled[i] = -1;
+      sl_error[i] = ERR_NONE;
+    end
+    for (int id = 0; id < 32; id++)
+      id_slot[id] = -1;
+    cr_out = 0;
+    sh_deliveries.delete();
+    sh_misses.delete();
+    sh_candidates.delete();
+    for (int e = 0; e < 256; e++)
+      sp_valid[e] = 1'b0;
+    for (int e = 0; e < 2048; e++)
+      mk_valid[e] = 1'b0;
+    mk_previous_valid = 1'b0;
+    for (int f = 0; f < 32; f++)
+      filter_valid[f] = 1'b0;
+    filter_next = 0;
+    ctrl_value = 3'h7;
+    ctrl_amb = 3'h0;
+    err_armed = 0;
+    err_unsure = 1'b0;
+    for (int n = 0; n < COUNTERS; n++) begin
+      cnt_low[n] = 0;
+      cnt_high[n] = 0;
+      cnt_known[n] = 1'b1;
+    end
+  endfunction
+
+  function automatic void shadow_start();
+    shadow_reset();
+    shadow_started = 1'b1;
+  endfunction
+
+  // PREDICTORS
+  function automatic bit stride_train(input logic [41:0] line, input logic [15:0] pc, output logic [41:0] candidate);
+    int e;
+    logic signed [42:0] delta;
+    e = int'(pc[7:0]);
+    candidate = '0;
+    if (!sp_valid[e] || sp_tag[e] != pc[15:8]) begin
+      sp_valid[e] = 1'b1;
+      sp_tag[e] = pc[15:8];
+      sp_last[e] = line;
+      sp_stride[e] = 0;
+      sp_conf[e] = 0;
+      return 1'b0;
+    end
+    delta = line_diff(line, sp_last[e]);
+    if (delta == 0)
+      return 1'b0;
+    if (delta >= -1024 && delta <= 1023) begin
+      bit found;
+      found = 1'b0;
+      if (int'(delta) == sp_stride[e]) begin
+        sp_conf[e] = sp_conf[e] < 3 ? sp_conf[e] + 1 : 3;
+        if (sp_conf[e] >= 2) begin
+          candidate = line + 42'(delta);
+          found = 1'b1;
+        end
+      end else begin
+        sp_stride[e] = int'(delta);
+        sp_conf[e] = 0;
+      end
+      sp_last[e] = line;
+      return found;
+    end
+    sp_stride[e] = 0;
+    sp_conf[e] = 0;
+    sp_last[e] = line;
+    return 1'b0;
+  endfunction
+
+  function automatic bit markov_predict(input logic [41:0] line, output logic [41:0] candidate);
+    int e;
+    int best;
+    e = int'(line[10:0]);
+    candidate = '0;
+    if (!mk_valid[e] || mk_tag[e] != line[33:11])
+      return 1'b0;
+    best = -1;
+    for (int d = 0; d < 4; d++) begin
+      if (mk_conf[e][d] >= 1 && (best < 0 || mk_conf[e][d] > mk_conf[e][best]))
+        best = d;
+    end
+    if (best < 0)
+      return 1'b0;
+    candidate = line + 42'(longint'(mk_delta[e][best]));
+    return 1'b1;
+  endfunction
+
+  function automatic void markov_update(input logic [41:0] line);
+    logic [41:0] previous;
+    logic signed [42:0] delta;
+    int e;
+    int victim;
+    previous = mk_previous;
+    if (!mk_previous_valid) begin
+      mk_previous_valid = 1'b1;
+      mk_previous = line;
+      return;
+    end
+    mk_previous = line;
+    delta = line_diff(line, previous);
+    if (delta == 0 || delta < -(43'sd1 <<< 23) || delta >= (43'sd1 <<< 23))
+      return;
+    e = int'(previous[10:0]);
+    if (mk_valid[e] && mk_tag[e] == previous[33:11]) begin
+      for (int d = 0; d < 4; d++) begin
+        if (mk_conf[e][d] >= 1 && mk_delta[e][d] == int'(delta)) begin
+          mk_conf[e][d] = mk_conf[e][d] < 3 ? mk_conf[e][d] + 1 : 3;
+          return;
+        end
+      end
+      victim = 0;
+      for (int d = 1; d < 4; d++) begin
+        if (mk_conf[e][d] < mk_conf[e][victim])
+          victim = d;
+      end
+      mk_delta[e][victim] = int'(delta);
+      mk_conf[e][victim] = 1;
+      return;
+    end
+    mk_valid[e] = 1'b1;
+    mk_tag[e] = previous[33:11];
+    mk_conf[e][0] = 1;
+    mk_delta[e][0] = int'(delta);
+    for (int d = 1; d < 4; d++) begin
+      mk_conf[e][d] = 0;
+      mk_delta[e][d] = 0;
+    end
+  endfunction
+
+  function automatic bit filter_pass(input logic [41:0] line);
+    for (int f = 0; f < 32; f++) begin
+      if (filter_valid[f] && filter_line[f] == line)
+        return 1'b0;
+    end
+    filter_line[filter_next] = line;
+    filter_valid[filter_next] = 1'b1;
+    filter_next = (filter_next + 1) % 32;
+    return 1'b1;
+  endfunction
+
+  // T3 of a miss: both tables train, the enabled candidates go to the filter.
+  function automatic void shadow_t3(input miss_t miss, input longint t);
+    logic [41:0] stride_candidate;
+    logic [41:0] markov_candidate;
+    bit stride_found;
+    bit markov_found;
+    logic [2:0] value;
+    logic [2:0] amb;
+    int position;
+    value = ctrl_hist_value[ix(t)];
+    amb = ctrl_hist_amb[ix(t)];
+    stride_found = stride_train(miss.line, miss.pc, stride_candidate);
+    markov_found = markov_predict(miss.line, markov_candidate);
+    markov_update(miss.line);
+    if ((stride_found && amb[0]) || (markov_found && amb[1]))
+      fail("testbench: a miss reached T3 while a CTRL write was in progress");
+    position = 0;
+    if (stride_found && value[0]) begin
+      candidate_t candidate;
+      candidate.line = stride_candidate;
+      candidate.t5 = miss.accept + 5;
+      candidate.number = miss.number;
+      candidate.position = 0;
+      if (filter_pass(stride_candidate))
+        sh_candidates.push_back(candidate);
+      else
+        count(C_CAND_DROP, 1, 1);
+      position = 1;
+    end
+    if (markov_found && value[1]) begin
+      if (position == 1 && markov_candidate == stride_candidate) begin
+        count(C_CAND_DROP, 0, 1);
+      end else begin
+        candidate_t candidate;
+        candidate.line = markov_candidate;
+        candidate.t5 = miss.accept + 5 + position;
+        candidate.number = miss.number;
+        candidate.position = position;
+        if (filter_pass(markov_candidate))
+          sh_candidates.push_back(candidate);
+        else
+          count(C_CAND_DROP, 1, 1);
+      end
+    end
+  endfunction
+
+  // Free a slot; a requested slot's fill is then dropped, unless it was already written.
+  function automatic void free_slot(input int slot, input longint t);
+    if (sl_state[slot] != ST_FREE)
+      trace(t, $sformatf("free slot %0d line %h state %0d", slot, slot_line(slot), sl_state[slot]));
+    if (sl_state[slot] == ST_REQ) begin
+      if (sl_filled[slot] < 0) begin
+        id_slot[sl_id[slot]] = -2;
+      end else if (t <= sl_filled[slot] + 1) begin
+        count(C_FILL_DROP, 1, 1);
+        cov_stale_drop++;
+      end else if (t <= sl_filled[slot] + 9) begin
+        count(C_FILL_DROP, 0, 1);
+      end
+    end
+    sl_state[slot] = ST_FREE;
+    sl_expect[slot] = 1'b0;
+    sl_filled[slot] = -1;
+    sl_error[slot] = ERR_NONE;
+  endfunction
+
+  // IDs that the engine may still hold in cycle x: those the L2 has not returned, and those returned
+  // in the last 6 cycles.
+  function automatic bit busy_view_full(input longint x);
+    int busy;
+    busy = ob_busy[ix(x)];
+    for (longint y = x - 5; y <= x; y++)
+      busy += ob_freed[ix(y)];
+    return busy >= 32;
+  endfunction
+
+  // T5 of a candidate
+  function automatic void shadow_t5(input candidate_t candidate, input longint t);
+    int holder;
+    int chosen;
+    int victim;
+    bit possible [16];
+    int possible_count;
+    chosen = -1;
+    for (int i = 0; i < 128; i++) begin
+      if (sl_state[i] != ST_FREE && slot_line(i) == candidate.line) begin
+        count(C_CAND_DROP, 1, 1);
+        cov_dup_drop++;
+        return;
+      end
+    end
+    holder = 0;
+    for (int s = 0; s < 16 && chosen < 0; s++) begin
+      if (sh_base_valid[s] && 42'(candidate.line - sh_base[s]) < 42'd1024) begin
+        holder = 1;
+        for (int k = 0; k < 8; k++) begin
+          if (sl_state[8 * s + k] == ST_FREE && !sl_lock[8 * s + k]) begin
+            chosen = 8 * s + k;
+            break;
+          end
+        end
+      end
+    end
+    if (chosen < 0 && holder) begin
+      trace(t, $sformatf("T5 %h of miss %0d dropped, no free slot", candidate.line, candidate.number));
+      count(C_CAND_DROP, 1, 1);
+      return;
+    end
+    if (chosen < 0) begin
+      // Victim: lowest priority counter among streams with no locked slot, ties to the lowest number
+      possible_count = 0;
+      for (int s = 0; s < 16; s++) begin
+        bit locked;
+        locked = 1'b0;
+        for (int k = 0; k < 8; k++)
+          locked |= sl_lock[8 * s + k];
+        possible[s] = !locked;
+      end
+      for (int s = 0; s < 16; s++) begin
+        if (possible[s]) begin
+          bit can;
+          can = 1'b1;
+          for (int u = 0; u < 16; u++) begin
+            bit unlocked;
+            unlocked = 1'b1;
+            for (int k = 0; k < 8; k++)
+              unlocked &= !sl_lock[8 * u + k];
+            if (u != s && unlocked) begin
+              if (u < s && !(sh_prio_low[s] < sh_prio_high[u]))
+                can = 1'b0;
+              if (u > s && !(sh_prio_low[s] <= sh_prio_high[u]))
+                can = 1'b0;
+            end
+          end
+          possible[s] = can;
+        end
+      end
+      victim = -1;
+      for (int s = 0; s < 16; s++) begin
+        if (possible[s]) begin
+          possible_count++;
+          if (victim < 0)
+            victim = s;
+        end
+      end
+      for (int s = 0; s < 16; s++) begin
+        bit locked;
+        locked = 1'b0;
+        for (int k = 0; k < 8; k++)
+          locked |= sl_lock[8 * s + k];
+        if (locked && (victim < 0 || sh_prio_low[s] <= sh_prio_low[victim]))
+          cov_victim_locked++;
+      end
+      if (victim < 0) begin
+        count(C_CAND_DROP, 1, 1);
+        return;
+      end
+      if (possible_count > 1) begin
+        // The counters are not known exactly; the candidate's request, if it comes within the
+        // lookahead, shows the stream.
+        bit resolved;
+        resolved = 1'b0;
+        for (longint x = t + 2; x < t + LAG && !resolved; x++) begin
+          if (new_request(x) && ob_rq_line[ix(x)] == candidate.line) begin
+            resolved = 1'b1;
+            if (possible[ob_rq_stream[ix(x)]])
+              victim = int'(ob_rq_stream[ix(x)]);
+          end
+        end
+        if (!resolved)
+          victims_unresolved++;
+      end
+      if (trace_shadow && t <= trace_until) begin
+        string counters;
+        counters = "";
+        for (int u = 0; u < 16; u++)
+          counters = {counters, $sformatf(" %0d-%0d", sh_prio_low[u], sh_prio_high[u])};
+        trace(t, $sformatf("victim stream %0d for %h, counters%s", victim, candidate.line, counters));
+      end
+      for (int k = 0; k < 8; k++) begin
+        if (sl_state[8 * victim + k] != ST_FREE)
+          realloc_freed.push_back(slot_line(8 * victim + k));
+        free_slot(8 * victim + k, t);
+      end
+      sh_base[victim] = candidate.line;
+      sh_base_valid[victim] = 1'b1;
+      for (int s = 0; s < 16; s++) begin
+        if (s == victim) begin
+          sh_prio_low[s] = 4;
+          sh_prio_high[s] = 4;
+        end else if (sh_prio_hit[s] == t) begin
+          // A hit in the same cycle: the order of the two updates is open.
+          int low;
+          int high;
+          low = sh_prio_low[s] - 1 > 0 ? sh_prio_low[s] - 1 : 0;
+          high = sh_prio_high[s];
+          sh_prio_low[s] = low;
+          sh_prio_high[s] = high;
+        end else begin
+          sh_prio_low[s] = sh_prio_low[s] > 0 ? sh_prio_low[s] - 1 : 0;
+          sh_prio_high[s] = sh_prio_high[s] > 0 ? sh_prio_high[s] - 1 : 0;
+        end
+      end
+      chosen = 8 * victim;
+    end
+    trace(t, $sformatf("T5 %h of miss %0d to slot %0d expect %0d (busy %0d, port %b%b)", candidate.line,
+                       candidate.number, chosen, (!ob_rq_valid[ix(t + 1)] || ob_rq_ready[ix(t + 1)])
+                       && !busy_view_full(t + 1), ob_busy[ix(t + 1)], ob_rq_valid[ix(t + 1)], ob_rq_ready[ix(t + 1)]));
+    sl_state[chosen] = ST_PEND;
+    sl_offset[chosen] = 10'(candidate.line - sh_base[chosen / 8]);
+    sl_alloc[chosen] = t;
+    sl_miss[chosen] = candidate.number;
+    sl_filled[chosen] = -1;
+    sl_error[chosen] = ERR_NONE;
+    // Issued at T6 when the request registers can load and an ID is free
+    sl_expect[chosen] = (!ob_rq_valid[ix(t + 1)] || ob_rq_ready[ix(t + 1)]) && !busy_view_full(t + 1);
+    if (sl_expect[chosen]) begin
+      if (!miss_requested[candidate.number % 4096])
+        miss_eligible[candidate.number % 4096] = 1'b1;
+    end
+  endfunction
+
+  // T6: a request appears on the port one cycle later
+  function automatic void shadow_issue(input longint t);
+    int expected;
+    int found;
+    logic [41:0] line;
+    int stream;
+    int id;
+    expected = -1;
+    for (int i = 0; i < 128; i++) begin
+      if (sl_expect[i] && sl_alloc[i] == t - 1 && sl_state[i] == ST_PEND)
+        expected = i;
+    end
+    if (!new_request(t + 1)) begin
+      // Judged at the end of the cycle: a reallocation or invalidation in this cycle may cancel it.
+      issue_missed = expected;
+      return;
+    end
+    line = ob_rq_line[ix(t + 1)];
+    stream = int'(ob_rq_stream[ix(t + 1)]);
+    id = int'(ob_rq_id[ix(t + 1)]);
+    found = -1;
+    if (expected >= 0) begin
+      if (slot_line(expected) != line || expected / 8 != stream)
+        fail($sformatf("request %h stream %0d, expected candidate %h stream %0d two cycles after its T5",
+                       line, stream, slot_line(expected), expected / 8));
+      else
+        found = expected;
+      exact_issues++;
+    end
+    if (found < 0) begin
+      for (int k = 0; k < 8; k++) begin
+        if (sl_state[8 * stream + k] == ST_PEND && slot_line(8 * stream + k) == line)
+          found = 8 * stream + k;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("request for line %h stream %0d that no slot holds as pending", line, stream));
+      return;
+    end
+    trace(t, $sformatf("issue %h slot %0d id %0d", line, found, id));
+    sl_state[found] = ST_REQ;
+    sl_id[found] = id;
+    sl_expect[found] = 1'b0;
+    if (id_slot[id] >= 0)
+      fail($sformatf("ID %0d issued again while its slot still waits for the fill", id));
+    id_slot[id] = found;
+    if (!miss_requested[sl_miss[found] % 4096]) begin
+      miss_requested[sl_miss[found] % 4096] = 1'b1;
+      if (miss_eligible[sl_miss[found] % 4096]) begin
+        longint latency;
+        latency = t + 1 - miss_accept[sl_miss[found] % 4096];
+        if (latency > prefetch_latency_max)
+          prefetch_latency_max = latency;
+      end else begin
+        prefetch_blocked++;
+      end
+    end
+    for (int i = 0; i < 128; i++) begin
+      if (sl_expect[i] && sl_alloc[i] == t - 1)
+        sl_expect[i] = 1'b0;
+    end
+  endfunction
+
+  // Beat 1 of a fill taken
+  function automatic void shadow_fill(input longint t);
+    int id;
+    int slot;
+    if (!beat1_taken(t))
+      return;
+    id = int'(ob_fl_id[ix(t)]);
+    slot = id_slot[id];
+    trace(t, $sformatf("fill id %0d slot %0d", id, slot));
+    id_slot[id] = -1;
+    if (slot < 0) begin
+      count(C_FILL_DROP, 1, 1);
+      if (slot == -2)
+        cov_stale_drop++;
+      return;
+    end
+    sl_filled[slot] = t;
+    sl_error[slot] = ERR_NONE;
+    if (err_unsure) begin
+      sl_error[slot] = ERR_NONE | ERR_SINGLE | ERR_DOUBLE;
+    end else if (err_armed != 0) begin
+      sl_error[slot] = err_armed == 1 ? ERR_SINGLE : ERR_DOUBLE;
+      err_armed = 0;
+    end
+  endfunction
+
+  // Invalidations as presented on the port, so ahead of the shadow
+  function automatic bit inval_between(input logic [41:0] line, input longint low, input longint high);
+    foreach (live_invals[n]) begin
+      if (live_invals[n].line == line && live_invals[n].cycle >= low && live_invals[n].cycle <= high)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // LK2: lookups of cycle t - 2, answered in t + 1
+  localparam int OUT_MISS = 0;
+  localparam int OUT_HIT = 1;
+  localparam int OUT_FREE = 2;
+
+  function automatic void shadow_lookup(input longint t);
+    longint c;
+    int rule;
+    int slot [2];
+    int outcome [2];
+    bit valid [2];
+    bit answer [2];
+    int credits_low;
+    int credits_high;
+    int returns;
+    bit same;
+    c = t - 2;
+    rule = response_rule(c);
+    // A delivery returns its credit in D1, three cycles before its beat 1 leaves; whether a grant in
+    // that same cycle can use it is open.
+    returns = 0;
+    if (ob_dv[ix(t + 3)] && ob_db[ix(t + 3)])
+      returns++;
+    credits_low = 8 - cr_out;
+    credits_high = credits_low + returns;
+    if (in_sweep(c) && (ob_lk_valid[0][ix(c)] || ob_lk_valid[1][ix(c)]) && rule == 1)
+      cov_sweep_lookup++;
+    for (int lane = 0; lane < 2; lane++) begin
+      valid[lane] = ob_lk_valid[lane][ix(c)];
+      answer[lane] = ob_rsp_hit[lane][ix(t + 1)];
+      if (rule == 1 && valid[lane] && !ob_rsp_valid[lane][ix(t + 1)])
+        fail($sformatf("lookup on lane %0d of line %h in cycle %0d got no response 3 cycles later", lane,
+                       ob_lk_line[lane][ix(c)], c));
+      if ((rule == 0 || !valid[lane]) && ob_rsp_valid[lane][ix(t + 1)])
+        fail($sformatf("response on lane %0d in cycle %0d without a lookup 3 cycles before", lane, t + 1));
+      if (rule != 1 || !valid[lane] || !ob_rsp_valid[lane][ix(t + 1)])
+        valid[lane] = 1'b0;
+    end
+    if (!valid[0] && !valid[1])
+      return;
+
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [41:0] line;
+      slot[lane] = -1;
+      outcome[lane] = OUT_MISS;
+      if (!valid[lane])
+        continue;
+      line = ob_lk_line[lane][ix(c)];
+      for (int i = 0; i < 128; i++) begin
+        if (sl_state[i] == ST_REQ && slot_line(i) == line)
+          slot[lane] = i;
+      end
+      if (slot[lane] >= 0) begin
+        longint filled;
+        filled = sl_filled[slot[lane]];
+        if (filled >= 0 && c >= filled + 8)
+          outcome[lane] = OUT_HIT;
+        else if (filled >= 0 && c >= filled)
+          outcome[lane] = OUT_FREE;
+      end
+      // An invalidation presented from this cycle to 3 cycles later leaves the answer open, also when
+      // the shadow has already freed the slot.
+      if (inval_between(line, c, c + 3) && outcome[lane] == OUT_HIT)
+        outcome[lane] = OUT_FREE;
+      foreach (sh_invals[n]) begin
+        if (slot[lane] < 0 && sh_invals[n].line == line && sh_invals[n].cycle == c && sh_invals[n].slot >= 0
+            && sh_invals[n].ready) begin
+          slot[lane] = sh_invals[n].slot;
+          outcome[lane] = OUT_FREE;
+        end
+      end
+      if (ctrl_hist_amb[ix(t)][2] || ctrl_hist_amb[ix(c)][2] || ctrl_hist_amb[ix(t - 1)][2]) begin
+        if (outcome[lane] == OUT_HIT)
+          outcome[lane] = OUT_FREE;
+      end else if (!ctrl_hist_value[ix(t)][2]) begin
+        outcome[lane] = OUT_MISS;
+      end
+    end
+
+    trace(t, $sformatf("LK2 of %0d: lanes %b%b lines %h %h slots %0d %0d outcome %0d %0d answer %b%b credits %0d-%0d",
+                       c, valid[0], valid[1], ob_lk_line[0][ix(c)], ob_lk_line[1][ix(c)], slot[0], slot[1], outcome[0],
+                       outcome[1], answer[0], answer[1], credits_low, credits_high));
+    same = valid[0] && valid[1] && slot[0] >= 0 && slot[0] == slot[1];
+    if (valid[0] && valid[1] && slot[0] < 0 && ob_lk_line[0][ix(c)] == ob_lk_line[1][ix(c)] && answer[0] != answer[1])
+      fail($sformatf("lanes looking up one line %h in one cycle got different answers", ob_lk_line[0][ix(c)]));
+    if (same && answer[0] != answer[1])
+      fail($sformatf("lanes looking up one line %h in one cycle got different answers", ob_lk_line[0][ix(c)]));
+
+    // Credits, lane 0 first
+    for (int lane = 0; lane < 2; lane++) begin
+      int needed;
+      if (!valid[lane] || outcome[lane] == OUT_MISS)
+        continue;
+      needed = 1;
+      if (lane == 1 && !same && answer[0] && valid[0])
+        needed = 2;
+      if (lane == 1 && same)
+        continue;
+      if (credits_high < needed) begin
+        outcome[lane] = OUT_MISS;
+        if (answer[lane] == 1'b0)
+          cov_credit_miss++;
+      end else if (credits_low < needed && outcome[lane] == OUT_HIT) begin
+        outcome[lane] = OUT_FREE;
+      end
+    end
+    if (same)
+      outcome[1] = outcome[0];
+
+    for (int lane = 0; lane < 2; lane++) begin
+      if (!valid[lane])
+        continue;
+      if (outcome[lane] == OUT_HIT && !answer[lane])
+        fail($sformatf("lookup on lane %0d of line %h in cycle %0d answered miss, expected hit (filled in %0d, credits %0d)",
+                       lane, ob_lk_line[lane][ix(c)], c, slot[lane] >= 0 ? sl_filled[slot[lane]] : -1, credits_low));
+      if (outcome[lane] == OUT_MISS && answer[lane])
+        fail($sformatf("lookup on lane %0d of line %h in cycle %0d answered hit, expected miss", lane,
+                       ob_lk_line[lane][ix(c)], c));
+    end
+
+    // Grants, lane 0 first
+    for (int lane = 0; lane < 2; lane++) begin
+      delivery_t delivery;
+      int stream;
+      if (!valid[lane] || !answer[lane])
+        continue;
+      count(C_HIT, 1, 1);
+      if (lane == 1 && same) begin
+        cov_same_slot++;
+        sh_prio_high[slot[0] / 8] = sh_prio_high[slot[0] / 8] < 15 ? sh_prio_high[slot[0] / 8] + 1 : 15;
+        continue;
+      end
+      if (slot[lane] < 0)
+        continue;
+      delivery.line = ob_lk_line[lane][ix(c)];
+      delivery.slot = slot[lane];
+      delivery.lookup = c;
+      delivery.grant = t;
+      delivery.error = sl_error[slot[lane]];
+      sh_deliveries.push_back(delivery);
+      cr_out++;
+      stream = slot[lane] / 8;
+      sh_prio_low[stream] = sh_prio_low[stream] < 15 ? sh_prio_low[stream] + 1 : 15;
+      sh_prio_high[stream] = sh_prio_high[stream] < 15 ? sh_prio_high[stream] + 1 : 15;
+      sh_prio_hit[stream] = t;
+      if (sl_state[slot[lane]] == ST_REQ || sl_state[slot[lane]] == ST_FREE) begin
+        if (sl_state[slot[lane]] == ST_REQ && slot_line(slot[lane]) != delivery.line)
+          delivery.slot = -1;
+        else begin
+          sl_state[slot[lane]] = ST_FREE;
+          sl_filled[slot[lane]] = -1;
+          sl_lock[slot[lane]] = 1'b1;
+        end
+      end else begin
+        delivery.slot = -1;
+      end
+    end
+    if (valid[0] && valid[1] && answer[0] && answer[1] && !same)
+      cov_double_grant++;
+  endfunction
+
+  // I1: an invalidation of cycle t - 1 frees every slot holding the line
+  function automatic void shadow_inval(input longint t);
+    logic [41:0] line;
+    bit freed;
+    bit flagged_sure;
+    bit flagged_maybe;
+    inval_t record;
+    if (!ob_iv_valid[ix(t - 1)])
+      return;
+    line = ob_iv_line[ix(t - 1)];
+    record.line = line;
+    record.cycle = t - 1;
+    record.slot = -1;
+    record.ready = 1'b0;
+    freed = 1'b0;
+    for (int i = 0; i < 128; i++) begin
+      if (sl_state[i] != ST_FREE && slot_line(i) == line) begin
+        if (sl_state[i] == ST_PEND)
+          cov_pending_killed++;
+        record.slot = i;
+        record.ready = sl_state[i] == ST_REQ && sl_filled[i] >= 0;
+        free_slot(i, t);
+        freed = 1'b1;
+      end
+    end
+    sh_invals.push_back(record);
+    // A queued delivery leaves beat 1 in t + 3 or later and must be flagged; one that already left
+    // the queue may be.
+    flagged_sure = 1'b0;
+    flagged_maybe = 1'b0;
+    foreach (sh_deliveries[n]) begin
+      if (sh_deliveries[n].line == line)
+        flagged_sure = 1'b1;
+    end
+    // A reallocation freeing the line in the same cycle: which of the two freed it is open.
+    foreach (realloc_freed[n])
+      if (realloc_freed[n] == line)
+        flagged_maybe = 1'b1;
+    foreach (sh_departed[n]) begin
+      if (sh_departed[n].line == line && sh_departed[n].cycle >= t + 2)
+        flagged_sure = 1'b1;
+      else if (sh_departed[n].line == line && sh_departed[n].cycle >= t - 1)
+        flagged_maybe = 1'b1;
+    end
+    if (freed || flagged_sure)
+      count(C_INVAL_HIT, 1, 1);
+    else if (flagged_maybe)
+      count(C_INVAL_HIT, 0, 1);
+    trace(t, $sformatf("invalidation of %h: freed %b queued %b departed %b, INVAL_HIT %0d to %0d", line, freed,
+                       flagged_sure, flagged_maybe, cnt_low[C_INVAL_HIT], cnt_high[C_INVAL_HIT]));
+  endfunction
+
+  // Beats leaving the fill port: beat 0 in t + 2 and beat 1 in t + 3, so D1 is cycle t.
+  function automatic void shadow_delivery(input longint t);
+    longint b0;
+    longint b1;
+    delivery_t head;
+    logic [41:0] line;
+    b0 = t + 2;
+    b1 = t + 3;
+    if (ob_dv[ix(b0)] && ob_db[ix(b0)] && !(ob_dv[ix(b0 - 1)] && !ob_db[ix(b0 - 1)]) && ob_rst[ix(b0 - 2)])
+      fail("fill beat 1 without beat 0 in the cycle before");
+    if (!ob_dv[ix(b0)] || ob_db[ix(b0)]) begin
+      if (sh_deliveries.size() > 0 && sh_deliveries[0].grant < t - 48) begin
+        fail($sformatf("hit on line %h granted in cycle %0d was never delivered", sh_deliveries[0].line,
+                       sh_deliveries[0].grant));
+        void'(sh_deliveries.pop_front());
+        cr_out--;
+      end
+      return;
+    end
+    line = ob_dl[ix(b0)];
+    if (sh_deliveries.size() == 0) begin
+      fail($sformatf("delivery of line %h without a hit", line));
+      return;
+    end
+    head = sh_deliveries.pop_front();
+    begin
+      inval_t departed;
+      departed.line = head.line;
+      departed.cycle = b1;
+      departed.slot = head.slot;
+      departed.ready = 1'b0;
+      sh_departed.push_back(departed);
+      while (sh_departed.size() > 8)
+        void'(sh_departed.pop_front());
+    end
+    if (line != head.line)
+      fail($sformatf("delivery of line %h, expected %h (granted in %0d)", line, head.line, head.grant));
+    if (!(ob_dv[ix(b1)] && ob_db[ix(b1)] && ob_dl[ix(b1)] == line)) begin
+      if (ob_rst[ix(b0)] && ob_rst[ix(b0 - 1)])
+        fail($sformatf("beat 1 of line %h does not follow beat 0", line));
+    end
+
+    for (int beat = 0; beat < 2; beat++) begin
+      longint when;
+      bit error;
+      bit required;
+      bit allowed;
+      logic [255:0] data;
+      when = beat == 0 ? b0 : b1;
+      if (!(ob_dv[ix(when)] && ob_db[ix(when)] == beat))
+        continue;
+      error = ob_de[ix(when)];
+      data = ob_dd[ix(when)];
+      required = inval_between(head.line, head.lookup, when - 4);
+      allowed = inval_between(head.line, head.lookup - 3, when - 1);
+      if (required) begin
+        cov_inval_flag++;
+        if (when == b1 && inval_between(head.line, t - 1, t - 1))
+          cov_inval_left_queue++;
+      end
+      if (beat == 0 && (head.error & ERR_DOUBLE) != 0)
+        allowed = 1'b1;
+      if (beat == 0 && head.error == ERR_DOUBLE)
+        required = 1'b1;
+      if (required && !error)
+        fail($sformatf("beat %0d of line %h in cycle %0d lacks fill_error", beat, head.line, when));
+      if (error && !allowed)
+        fail($sformatf("beat %0d of line %h in cycle %0d carries fill_error without a cause", beat, head.line, when));
+      if (!error && data != line_pattern(head.line, beat[0]))
+        fail($sformatf("beat %0d of line %h carries wrong data %h", beat, head.line, data));
+      if (beat == 0) begin
+        if (head.error == ERR_SINGLE) begin
+          count(C_ECC_CORR, 1, 1);
+          cov_ecc_single++;
+        end else if (head.error == ERR_DOUBLE) begin
+          count(C_ECC_UNC, 1, 1);
+          cov_ecc_double++;
+        end else if (head.error != ERR_NONE) begin
+          count(C_ECC_CORR, 0, 1);
+          count(C_ECC_UNC, 0, 1);
+        end
+      end
+    end
+    unlock_slot = head.slot;
+    unlock_due = 1'b1;
+  endfunction
+
+  // Register effects and read checks
+  function automatic void shadow_axi(input longint t);
+    for (int n = 0; n < AXI_LOG; n++) begin
+      if (!axi_log[n].used || axi_log[n].checked)
+        continue;
+      if (axi_log[n].write) begin
+        int counter;
+        logic [31:0] merged;
+        counter = reg_counter(axi_log[n].address);
+        if (axi_log[n].accept == t && !caught_by_reset(axi_log[n].accept, t)) begin
+          if (axi_log[n].address == REG_CTRL && axi_log[n].strobe[0])
+            ctrl_amb |= ctrl_value ^ axi_log[n].data[2:0];
+          if (axi_log[n].address == REG_ERR_INJECT && axi_log[n].strobe[0])
+            err_unsure = 1'b1;
+        end
+        if (axi_log[n].aborted && axi_log[n].done >= 0 && axi_log[n].done <= t) begin
+          // An AXI reset caught the write: the core may or may not have taken it.
+          if (axi_log[n].accept >= 0) begin
+            if (counter >= 0)
+              cnt_known[counter] = 1'b0;
+          end
+          axi_log[n].checked = 1'b1;
+          continue;
+        end
+        if (axi_log[n].first == t) begin
+          if (axi_log[n].resp == RESP_OKAY && reg_mapped(axi_log[n].address)
+              && !caught_by_reset(axi_log[n].accept, axi_log[n].first)) begin
+            if (axi_log[n].address == REG_CTRL) begin
+              if (axi_log[n].strobe[0])
+                ctrl_value = axi_log[n].data[2:0];
+              ctrl_amb = 3'h0;
+            end else if (axi_log[n].address == REG_ERR_INJECT) begin
+              if (axi_log[n].strobe[0])
+                err_armed = axi_log[n].data[1] ? 2 : axi_log[n].data[0] ? 1 : 0;
+              err_unsure = 1'b0;
+            end else if (counter >= 0) begin
+              longint window_high;
+              window_high = cnt_high[counter] - cnt_hist_high[counter][(axi_log[n].accept - 8) & 255];
+              if (axi_log[n].strobe == 4'hF) begin
+                cnt_low[counter] = longint'(axi_log[n].data);
+                cnt_high[counter] = longint'(axi_log[n].data) + window_high;
+                cnt_known[counter] = 1'b1;
+              end else if (cnt_known[counter] && cnt_low[counter] == cnt_high[counter] && window_high == 0
+                           && cnt_hist_low[counter][(axi_log[n].accept - 8) & 255] == cnt_low[counter]) begin
+                merged = 32'(cnt_low[counter]);
+                for (int b = 0; b < 4; b++)
+                  if (axi_log[n].strobe[b])
+                    merged[b*8 +: 8] = axi_log[n].data[b*8 +: 8];
+                cnt_low[counter] = longint'(merged);
+                cnt_high[counter] = longint'(merged);
+              end else begin
+                cnt_known[counter] = 1'b0;
+              end
+            end
+          end else if (axi_log[n].address == REG_CTRL) begin
+            ctrl_amb = 3'h0;
+          end else if (axi_log[n].address == REG_ERR_INJECT) begin
+            err_unsure = 1'b0;
+          end
+        end
+        if (axi_log[n].done >= 0 && axi_log[n].first >= 0 && t >= axi_log[n].first + 8 && t >= axi_log[n].done) begin
+          check_write_response(n);
+          axi_log[n].checked = 1'b1;
+        end
+      end else begin
+        if (axi_log[n].aborted && axi_log[n].done >= 0 && axi_log[n].done <= t) begin
+          axi_log[n].checked = 1'b1;
+          continue;
+        end
+        if (axi_log[n].done >= 0 && axi_log[n].first >= 0 && t >= axi_log[n].first + 8 && t >= axi_log[n].done) begin
+          check_read(n, t);
+          axi_log[n].checked = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit caught_by_reset(input longint accept, input longint last);
+    for (int n = 0; n < reset_r.size(); n++)
+      if (reset_r[n] >= accept - 1 && reset_r[n] <= last)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // 0 OKAY required, 1 SLVERR required, 2 either
+  function automatic int reset_answer(input longint accept, input longint first);
+    for (int n = 0; n < reset_r.size(); n++) begin
+      if (reset_r[n] + 1 >= accept && reset_r[n] <= first) begin
+        if (first >= reset_r[n] + 5)
+          return 1;
+        return 2;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void check_write_response(input int n);
+    int rule;
+    rule = reset_answer(axi_log[n].accept, axi_log[n].first);
+    if (!reg_mapped(axi_log[n].address)) begin
+      if (axi_log[n].resp != RESP_SLVERR)
+        fail($sformatf("write to unmapped address %h answered %0d, expected SLVERR", axi_log[n].address,
+                       axi_log[n].resp));
+      return;
+    end
+    if (axi_log[n].address == REG_ID || axi_log[n].address == REG_STATUS) begin
+      // The specification does not say how a write to a read-only register is answered.
+      if (axi_log[n].resp != RESP_OKAY && axi_log[n].resp != RESP_SLVERR)
+        fail("write to a read-only register answered neither OKAY nor SLVERR");
+      return;
+    end
+    if (rule == 1 && axi_log[n].resp != RESP_SLVERR)
+      fail($sformatf("write to %h caught by a core reset answered %0d, expected SLVERR", axi_log[n].address,
+                     axi_log[n].resp));
+    if (rule == 0 && axi_log[n].resp != RESP_OKAY)
+      fail($sformatf("write to %h answered %0d, expected OKAY", axi_log[n].address, axi_log[n].resp));
+    if (rule == 2 && axi_log[n].resp != RESP_OKAY && axi_log[n].resp != RESP_SLVERR)
+      fail($sformatf("write to %h answered %0d", axi_log[n].address, axi_log[n].resp));
+  endfunction
+
+  function automatic void check_read(input int n, input longint t);
+    int rule;
+    logic [11:0] address;
+    logic [31:0] data;
+    longint low_cycle;
+    longint high_cycle;
+    address = axi_log[n].address;
+    data = axi_log[n].rdata;
+    rule = reset_answer(axi_log[n].accept, axi_log[n].first);
+    if (!reg_mapped(address)) begin
+      if (axi_log[n].resp != RESP_SLVERR || data != 0)
+        fail($sformatf("read of unmapped address %h gave %h with response %0d, expected 0 and SLVERR", address,
+                       data, axi_log[n].resp));
+      return;
+    end
+    if (rule == 1) begin
+      if (axi_log[n].resp != RESP_SLVERR)
+        fail($sformatf("read of %h caught by a core reset answered %0d, expected SLVERR", address, axi_log[n].resp));
+      return;
+    end
+    if (rule == 2 && axi_log[n].resp == RESP_SLVERR)
+      return;
+    if (axi_log[n].resp != RESP_OKAY) begin
+      fail($sformatf("read of %h answered %0d, expected OKAY", address, axi_log[n].resp));
+      return;
+    end
+    if (rule == 2 || !axi_check_reads)
+      return;
+    low_cycle = axi_log[n].accept - 8;
+    high_cycle = axi_log[n].first + 8;
+    if (high_cycle > t - 1)
+      high_cycle = t - 1;
+    for (int k = 0; k < reset_r.size(); k++)
+      if (reset_r[k] > axi_log[n].accept - 8 && reset_r[k] <= high_cycle)
+        return;
+    case (address)
+      REG_ID: begin
+        if (data != ID_VALUE)
+          fail($sformatf("ID reads %h", data));
+      end
+      REG_CTRL: begin
+        bit steady;
+        steady = 1'b1;
+        for (longint x = axi_log[n].accept; x <= axi_log[n].first; x++)
+          if (ctrl_hist_amb[ix(x)] != 0 || ctrl_hist_value[ix(x)] != ctrl_hist_value[ix(axi_log[n].first)])
+            steady = 1'b0;
+        if (steady && data[2:0] != ctrl_hist_value[ix(axi_log[n].first)])
+          fail($sformatf("CTRL reads %h, expected %h", data, ctrl_hist_value[ix(axi_log[n].first)]));
+      end
+      REG_STATUS: begin
+        int busy_low;
+        int busy_high;
+        int queued_high;
+        bit sweeping;
+        busy_low = 32;
+        busy_high = 0;
+        queued_high = 0;
+        sweeping = 1'b0;
+        for (longint x = low_cycle; x <= high_cycle; x++) begin
+          int busy;
+          busy = busy_hist[x & 255];
+          if (busy < busy_low)
+            busy_low = busy;
+          for (longint y = x - 6; y <= x; y++)
+            busy += freed_hist[y & 255];
+          if (busy > busy_high)
+            busy_high = busy;
+          if (cr_hist[x & 255] > queued_high)
+            queued_high = cr_hist[x & 255];
+          sweeping |= sweep_hist[x & 255];
+        end
+        if (busy_high > 32)
+          busy_high = 32;
+        if (int'(data[5:0]) < busy_low - 1 || int'(data[5:0]) > busy_high + 1)
+          fail($sformatf("STATUS shows %0d outstanding IDs, expected %0d to %0d", data[5:0], busy_low, busy_high));
+        if (int'(data[11:8]) > queued_high || data[11:8] > 8)
+          fail($sformatf("STATUS shows %0d queued deliveries, expected at most %0d", data[11:8], queued_high));
+        if (!sweeping && data[16])
+          fail("STATUS shows the sweep busy after it ended");
+      end
+      REG_ERR_INJECT: begin
+        if (!err_unsure && data[1:0] != (err_armed == 2 ? 2'b10 : err_armed == 1 ? 2'b01 : 2'b00)
+            && !(err_armed == 2 && data[1:0] == 2'b11))
+          fail($sformatf("ERR_INJECT reads %h, expected %0d armed", data, err_armed));
+      end
+      default: begin
+        int counter;
+        longint low;
+        longint high;
+        counter = reg_counter(address);
+        // A write to the same counter while the read is in flight leaves either value possible.
+        for (int w = 0; w < AXI_LOG; w++)
+          if (axi_log[w].used && axi_log[w].write && axi_log[w].address == address && axi_log[w].accept >= 0
+              && axi_log[w].accept <= high_cycle + 8 && (axi_log[w].first < 0 || axi_log[w].first >= low_cycle - 8))
+            counter = -1;
+        if (counter >= 0 && cnt_known[counter]) begin
+          low = cnt_hist_low[counter][low_cycle & 255];
+          high = cnt_hist_high[counter][high_cycle & 255];
+          if (32'(longint'(data) - low) > 32'(high - low))
+            fail($sformatf("counter at %h reads %0d, expected %0d to %0d", address, data, 32'(low), 32'(high)));
+        end
+      end
+    endcase
+  endfunction
+
+  // One shadow cycle
+  function automatic void shadow_step(input longint t);
+    int h;
+    h = int'(t & 255);
+
+    // Reset: cycle t is the first with rst_n low. Nothing of it or later lands until the release.
+    if (!ob_rst[ix(t)]) begin
+      shadow_reset();
+      ctrl_hist_value[ix(t)] = ctrl_value;
+      ctrl_hist_amb[ix(t)] = ctrl_amb;
+      busy_hist[h] = 0;
+      freed_hist[h] = 0;
+      cr_hist[h] = 8;
+      sweep_hist[h] = 1'b1;
+      for (int n = 0; n < COUNTERS; n++) begin
+        cnt_hist_low[n][h] = 0;
+        cnt_hist_high[n][h] = 0;
+      end
+      shadow_axi(t);
+      return;
+    end
+
+    // Control register as seen in this cycle
+    shadow_axi(t);
+    ctrl_hist_value[ix(t)] = ctrl_value;
+    ctrl_hist_amb[ix(t)] = ctrl_amb;
+
+    if (!ob_rst[ix(t - 1)] || !ob_rst[ix(t - 2)] || (t >= 1 && outputs_held_low(t))) begin
+      // First cycles after the release: the reset register still holds the core.
+      busy_hist[h] = ob_busy[ix(t)];
+      freed_hist[h] = 0;
+      cr_hist[h] = 0;
+      sweep_hist[h] = 1'b1;
+      for (int n = 0; n < COUNTERS; n++) begin
+        cnt_hist_low[n][h] = cnt_low[n];
+        cnt_hist_high[n][h] = cnt_high[n];
+      end
+      shadow_lookup_rule_only(t);
+      return;
+    end
+
+    while (sh_invals.size() > 0 && sh_invals[0].cycle < t - 200)
+      void'(sh_invals.pop_front());
+
+    realloc_freed.delete();
+    shadow_delivery(t);
+    shadow_issue(t);
+    shadow_lookup(t);
+    shadow_fill(t);
+    while (sh_candidates.size() > 0 && sh_candidates[0].t5 < t)
+      void'(sh_candidates.pop_front());
+    while (sh_candidates.size() > 0 && sh_candidates[0].t5 == t) begin
+      candidate_t candidate;
+      candidate = sh_candidates.pop_front();
+      shadow_t5(candidate, t);
+    end
+    shadow_inval(t);
+    if (issue_missed >= 0) begin
+      if (sl_state[issue_missed] == ST_PEND && sl_alloc[issue_missed] == t - 1)
+        fail($sformatf("candidate %h of miss %0d was not requested 2 cycles after its T5 (ID free, port free)",
+                       slot_line(issue_missed), sl_miss[issue_missed]));
+      sl_expect[issue_missed] = 1'b0;
+      issue_missed = -1;
+    end
+    if (unlock_due) begin
+      if (unlock_slot >= 0)
+        sl_lock[unlock_slot] = 1'b0;
+      cr_out--;
+      unlock_due = 1'b0;
+    end
+
+    // T0 and T3 of misses
+    if (ob_tr_valid[ix(t)] && ob_tr_ready[ix(t)]) begin
+      miss_t miss;
+      miss.number = sh_miss_count++;
+      miss.accept = t;
+      miss.line = ob_tr_line[ix(t)];
+      miss.pc = ob_tr_pc[ix(t)];
+      miss_accept[miss.number % 4096] = t;
+      miss_eligible[miss.number % 4096] = 1'b0;
+      miss_requested[miss.number % 4096] = 1'b0;
+      sh_misses.push_back(miss);
+      count(C_TRAIN, 1, 1);
+    end
+    while (sh_misses.size() > 0 && sh_misses[0].accept + 3 <= t) begin
+      miss_t miss;
+      miss = sh_misses.pop_front();
+      if (miss.accept + 3 == t)
+        shadow_t3(miss, t);
+    end
+
+    if (ob_rq_valid[ix(t)] && ob_rq_ready[ix(t)])
+      count(C_ISSUE, 1, 1);
+
+    busy_hist[h] = ob_busy[ix(t)];
+    freed_hist[h] = ob_freed[ix(t)];
+    cr_hist[h] = cr_out;
+    sweep_hist[h] = in_sweep(t);
+    for (int n = 0; n < COUNTERS; n++) begin
+      cnt_hist_low[n][h] = cnt_low[n];
+      cnt_hist_high[n][h] = cnt_high[n];
+    end
+  endfunction
+
+  function automatic void shadow_lookup_rule_only(input longint t);
+    longint c;
+    int rule;
+    c = t - 2;
+    rule = response_rule(c);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (rule == 0 && ob_rsp_valid[lane][ix(t + 1)])
+        fail($sformatf("response on lane %0d in cycle %0d to a lookup made while the core was in reset", lane, t + 1));
+      if (rule == 1 && ob_lk_valid[lane][ix(c)]) begin
+        if (!ob_rsp_valid[lane][ix(t + 1)])
+          fail($sformatf("lookup on lane %0d in cycle %0d got no response", lane, c));
+        else if (ob_rsp_hit[lane][ix(t + 1)])
+          fail($sformatf("lookup on lane %0d in cycle %0d during the sweep answered hit", lane, c));
+      end
+    end
+  endfunction
+
+  bit trace_l2 = 1'b0;
+  longint trace_from = 0;
+  initial begin
+    trace_l2 = $test$plusargs("trace_l2");
+    void'($value$plusargs("trace_from=%d", trace_from));
+  end
+
+  // CLOCK DOMAIN MONITOR
+  // At each falling edge the L2 model drives the values it chose for this cycle; a quarter period
+  // later, once every driver has acted, the monitor samples the cycle.
+  initial forever begin
+    longint c;
+    @(negedge clk);
+    l2_drive();
+    settle();
+    c = cycle;
+    sample(c);
+    live_checks(c);
+    l2_step(c);
+    per_cycle_checks(c);
+    if (trace_l2 && c >= trace_from && c < trace_from + 60)
+      $display("l2 %0d: fill v%b r%b id%0d b%b | req v%b r%b id%0d | out v%b b%b %h e%b | train v%b r%b", c, l2_fill_valid,
+               l2_fill_ready, l2_fill_id, l2_fill_beat, l2_req_valid, l2_req_ready, l2_req_id, fill_valid, fill_beat,
+               fill_line, fill_error, train_valid, train_ready);
+    if (c >= LAG)
+      shadow_step(c - LAG);
+  end
+
+  // STIMULUS HELPERS
+  // Every helper returns at a falling edge; what it drives then is on the ports for that cycle.
+  task automatic tick(input int count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Present one miss and wait until it is accepted.
+  task automatic train(input logic [41:0] line, input logic [15:0] pc, output longint accepted);
+    @(negedge clk);
+    train_valid = 1'b1;
+    train_line = line;
+    train_pc = pc;
+    forever begin
+      settle();
+      if (train_ready && rst_n) begin
+        accepted = cycle;
+        break;
+      end
+      @(negedge clk);
+    end
+    @(negedge clk);
+    train_valid = 1'b0;
+  endtask
+
+  task automatic train_now(input logic [41:0] line, input logic [15:0] pc);
+    longint accepted;
+    train(line, pc, accepted);
+  endtask
+
+  // Lookups on both lanes for one cycle; lookup_hold leaves them on for back-to-back cycles.
+  task automatic lookup_hold(input bit valid0, input logic [41:0] line0, input bit valid1, input logic [41:0] line1);
+    @(negedge clk);
+    lookup0_valid = valid0;
+    lookup0_line = line0;
+    lookup1_valid = valid1;
+    lookup1_line = line1;
+  endtask
+
+  task automatic lookup_release();
+    @(negedge clk);
+    lookup0_valid = 1'b0;
+    lookup1_valid = 1'b0;
+  endtask
+
+  task automatic lookup(input bit valid0, input logic [41:0] line0, input bit valid1, input logic [41:0] line1);
+    lookup_hold(valid0, line0, valid1, line1);
+    lookup_release();
+  endtask
+
+  task automatic invalidate(input logic [41:0] line);
+    @(negedge clk);
+    l2_inval_valid = 1'b1;
+    l2_inval_line = line;
+    @(negedge clk);
+    l2_inval_valid = 1'b0;
+  endtask
+
+  // Core reset held low for a given number of clk cycles, then wait for the sweep to end.
+  task automatic core_reset(input int length = 8, input bit wait_sweep = 1'b1);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+    if (wait_sweep)
+      wait_sweep_end();
+  endtask
+
+  task automatic wait_sweep_end();
+    @(negedge clk);
+    settle();
+    while (!train_ready_seen) begin
+      @(negedge clk);
+      settle();
+    end
+  endtask
+
+  // AXI reset held low for a given number of axi_clk cycles
+  task automatic axi_reset(input int length = 4);
+    axi_cycle();
+    axi_rst_n = 1'b0;
+    repeat (length) axi_cycle();
+    axi_rst_n = 1'b1;
+  endtask
+
+  // Wait until nothing is in flight: no fill owed, nothing queued, the shadow caught up.
+  task automatic wait_quiet(input int limit = 3000);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 30) begin
+      @(negedge clk);
+      settle();
+      waited++;
+      if (l2_busy == 0 && l2_state == 0 && !fill_valid && !l2_req_valid && sh_deliveries.size() == 0
+          && l2_specials.size() == 0 && !train_valid)
+        quiet++;
+      else
+        quiet = 0;
+      if (waited > limit) begin
+        fail("engine did not become idle");
+        break;
+      end
+    end
+  endtask
+
+  // Expect a register value once the shadow has caught up; used where the test knows the value.
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit aborted;
+    axi_read(address, data, resp, aborted);
+    if (aborted || resp != RESP_OKAY || data != expected)
+      fail($sformatf("%s: register %h reads %h (response %0d), expected %h", what, address, data, resp, expected));
+  endtask
+
+  // Lines filled at least 8 cycles ago, for lookups that must hit
+  filled_line_t last_pick;
+
+  function automatic bit pick_filled(input int age, output logic [41:0] line);
+    while (filled_lines.size() > 0 && filled_lines[0].filled < cycle - 4000)
+      void'(filled_lines.pop_front());
+    for (int n = 0; n < filled_lines.size(); n++) begin
+      if (filled_lines[n].filled <= cycle - age) begin
+        line = filled_lines[n].line;
+        last_pick = filled_lines[n];
+        filled_lines.delete(n);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A lookup of a filled line that was refused, for want of a credit, goes back on the list.
+  typedef struct {
+    filled_line_t entry;
+    longint due;
+  } retry_t;
+  retry_t lookup_retries [$];
+
+  // BACKGROUND TRAFFIC
+  // Knobs that the tests set
+  bit traffic_on = 1'b0;
+  int traffic_train_percent = 100;
+  int traffic_lookup_percent = 60;
+  int traffic_random_lookup_percent = 20;
+  int traffic_inval_percent = 0;
+  int traffic_streams = 8;
+  int traffic_stride_max = 1;
+  int traffic_markov_percent = 0;
+  int traffic_axi_period = 0;
+  int traffic_lookup_age = 8;
+  bit traffic_same_line = 1'b1;     // lane 1 may look up lane 0's line
+  logic [41:0] traffic_region = 42'h0A8_0000_0000;
+  logic [41:0] stream_next [16];
+  int stream_stride [16];
+  logic [15:0] stream_pc [16];
+  int stream_turn = 0;
+  logic [41:0] chain [32];
+  int chain_length = 0;
+  int chain_position = 0;
+  logic [41:0] recent_consumed [$];
+
+  function automatic void traffic_setup(input int streams, input int stride_max);
+    traffic_streams = streams;
+    traffic_stride_max = stride_max;
+    for (int s = 0; s < 16; s++) begin
+      stream_next[s] = traffic_region + 42'(s) * 42'h10_0000 + 42'(rnd(4096)) + 42'h100;
+      stream_stride[s] = 1 + rnd(stride_max);
+      if (stride_max > 1 && chance(30))
+        stream_stride[s] = -stream_stride[s];
+      stream_pc[s] = 16'(16'h1000 + 16'h0111 * s + rnd(8) * 16'h1000);
+      stream_pc[s][7:0] = 8'(s * 13 + 7);
+    end
+    chain_length = 24;
+    for (int n = 0; n < chain_length; n++)
+      chain[n] = traffic_region + 42'h40_0000 + 42'(rnd(1 << 20));
+    chain_position = 0;
+  endfunction
+
+  // The traffic drivers touch the ports only while traffic_on is set, so that directed tests can
+  // drive the same ports when it is clear.
+  task automatic traffic_train();
+    bit holding;
+    bit was_on;
+    holding = 1'b0;
+    was_on = 1'b0;
+    forever begin
+      @(negedge clk);
+      if (!traffic_on || traffic_train_percent == 0) begin
+        if (was_on)
+          train_valid = 1'b0;
+        was_on = 1'b0;
+        holding = 1'b0;
+        continue;
+      end
+      was_on = 1'b1;
+      if (!holding) begin
+        if (!rst_n || !chance(traffic_train_percent)) begin
+          train_valid = 1'b0;
+        end else if (chance(traffic_markov_percent)) begin
+          train_valid = 1'b1;
+          train_line = chain[chain_position];
+          train_pc = 16'(16'h8000 + rnd(1 << 14));
+          chain_position = (chain_position + 1) % chain_length;
+          holding = 1'b1;
+        end else begin
+          int s;
+          s = stream_turn;
+          stream_turn = (stream_turn + 1) % traffic_streams;
+          train_valid = 1'b1;
+          train_line = stream_next[s];
+          train_pc = stream_pc[s];
+          stream_next[s] = stream_next[s] + 42'(longint'(stream_stride[s]));
+          holding = 1'b1;
+        end
+      end
+      settle();
+      if (holding && train_ready && rst_n)
+        holding = 1'b0;
+    end
+  endtask
+
+  task automatic traffic_lookup();
+    bit was_on;
+    was_on = 1'b0;
+    forever begin
+      logic [41:0] line0;
+      logic [41:0] line1;
+      bit valid0;
+      bit valid1;
+      @(negedge clk);
+      if (!traffic_on) begin
+        if (was_on) begin
+          lookup0_valid = 1'b0;
+          lookup1_valid = 1'b0;
+          l2_inval_valid = 1'b0;
+        end
+        was_on = 1'b0;
+        continue;
+      end
+      was_on = 1'b1;
+      while (lookup_retries.size() > 0 && lookup_retries[0].due <= cycle) begin
+        retry_t retry;
+        retry = lookup_retries.pop_front();
+        if (retry.due == cycle && lookup0_resp_valid && !lookup0_resp_hit && retry.entry.tries < 6) begin
+          retry.entry.tries++;
+          filled_lines.push_front(retry.entry);
+        end
+      end
+      valid0 = 1'b0;
+      valid1 = 1'b0;
+      if (chance(traffic_lookup_percent)) begin
+        valid0 = pick_filled(traffic_lookup_age, line0);
+        if (valid0) begin
+          retry_t retry;
+          retry.entry = last_pick;
+          retry.due = cycle + 3;
+          lookup_retries.push_back(retry);
+        end
+      end
+      if (chance(traffic_random_lookup_percent)) begin
+        valid1 = 1'b1;
+        case (rnd(4))
+          0: line1 = random_line();
+          1: line1 = valid0 && traffic_same_line ? line0 : random_line();
+          2: line1 = recent_consumed.size() > 0 ? recent_consumed[rnd(recent_consumed.size())] : random_line();
+          default: begin
+            if (!pick_filled(rnd(12), line1))
+              line1 = random_line();
+          end
+        endcase
+      end
+      if (valid0) begin
+        recent_consumed.push_back(line0);
+        if (recent_consumed.size() > 16)
+          void'(recent_consumed.pop_front());
+      end
+      lookup0_valid = valid0;
+      lookup0_line = line0;
+      lookup1_valid = valid1;
+      lookup1_line = line1;
+      if (traffic_inval_percent > 0 && chance(traffic_inval_percent)) begin
+        l2_inval_valid = 1'b1;
+        case (rnd(3))
+          0: l2_inval_line = random_line();
+          1: l2_inval_line = filled_lines.size() > 0 ? filled_lines[rnd(filled_lines.size())].line : random_line();
+          default: l2_inval_line = l2_req_line;
+        endcase
+      end else begin
+        l2_inval_valid = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic traffic_axi();
+    logic [31:0] data;
+    logic [11:0] address;
+    forever begin
+      if (traffic_axi_period == 0 || !traffic_on) begin
+        @(negedge clk);
+        continue;
+      end
+      repeat (traffic_axi_period / 2 + rnd(traffic_axi_period)) @(negedge clk);
+      if (!traffic_on || !rst_n || !axi_rst_n)
+        continue;
+      address = 12'(4 * rnd(12));
+      if (chance(10))
+        address = 12'h030 + 12'(4 * rnd(16));
+      reg_read(address, data);
+    end
+  endtask
+
+  // FIGURES
+  function automatic real interval(ref longint events [$], input longint first, input longint last);
+    longint low;
+    longint high;
+    int n;
+    n = 0;
+    low = -1;
+    high = -1;
+    foreach (events[k]) begin
+      if (events[k] >= first && events[k] <= last) begin
+        if (low < 0)
+          low = events[k];
+        high = events[k];
+        n++;
+      end
+    end
+    if (n < 2)
+      return 1.0e9;
+    return real'(high - low) / real'(n - 1);
+  endfunction
+
+  task automatic finish_run();
+    // Let the shadow catch up with the ports before judging.
+    repeat (LAG + 8) @(negedge clk);
+    if (lookups_sent > 0)
+      $display("FIGURE lookup_latency %0d", lookup_latency_max);
+    else
+      fail("no lookup was made, so lookup_latency was not measured");
+    if (prefetch_latency_max > 0)
+      $display("FIGURE prefetch_latency %0d", prefetch_latency_max);
+    else
+      fail("no miss was requested with an ID and the request port free, so prefetch_latency was not measured");
+    test_requirements();
+    if (lookup_latency_max != 3)
+      fail($sformatf("lookup latency %0d, the specification fixes 3", lookup_latency_max));
+    if (prefetch_latency_max > 8)
+      fail($sformatf("prefetch latency %0d exceeds 8", prefetch_latency_max));
+    $display("FIGURE cycles %0d", cycle);
+    $display("note: lookups %0d, hits %0d, requests %0d, fills %0d, exact issues %0d, misses requested later %0d",
+             lookups_sent, hit_responses, l2_requests_taken, l2_fills_done, exact_issues, prefetch_blocked);
+    $display("note: coverage credit-miss %0d double-grant %0d same-slot %0d inval-flag %0d inval-after-pop %0d stale %0d",
+             cov_credit_miss, cov_double_grant, cov_same_slot, cov_inval_flag, cov_inval_left_queue, cov_stale_drop);
+    $display("note: coverage victim-locked %0d duplicate %0d ecc-single %0d ecc-double %0d pending-killed %0d",
+             cov_victim_locked, cov_dup_drop, cov_ecc_single, cov_ecc_double, cov_pending_killed);
+    $display("note: lookups during a sweep %0d", cov_sweep_lookup);
+    if (victims_unresolved > 0)
+      $display("note: %0d victim choices rested on a priority counter that the specification leaves open by one",
+               victims_unresolved);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  function automatic void require(input bit condition, input string what);
+    if (!condition)
+      fail($sformatf("test did not reach its case: %s", what));
+  endfunction
+
+  // Each directed test must have reached the cases it was written for.
+  function automatic void test_requirements();
+    case (test_name)
+      "predict": require(predict_request_next > 200, "requests of the case");
+      "ecc": require(cov_ecc_single >= 4 && cov_ecc_double >= 4, "corrected and uncorrectable deliveries");
+      "hitqueue": begin
+        require(cov_credit_miss > 4, "lookups refused for want of a credit");
+        require(cov_double_grant > 4, "two grants in one cycle");
+        require(cov_same_slot > 2, "both lanes on one slot");
+      end
+      "stale": begin
+        require(cov_stale_drop > 4, "stale fills dropped");
+        require(cov_victim_locked > 4, "victims refused for a locked slot");
+      end
+      "inval": begin
+        require(cov_inval_flag > 10, "deliveries flagged by an invalidation");
+        require(cov_inval_left_queue > 0, "an invalidation after the delivery left the hit queue");
+        require(cov_pending_killed >= 2, "pending slots freed by an invalidation");
+      end
+      "latency": require(exact_issues > 150, "requests issued 7 and 8 cycles after their miss");
+      "reset_core", "reset_both": require(cov_sweep_lookup > 20, "lookups during the sweep");
+      default: ;
+    endcase
+  endfunction
+
+  // BACKGROUND PROCESSES
+  initial traffic_train();
+  initial traffic_lookup();
+  initial traffic_axi();
+
+  initial begin
+    while (cycle < 200000 && errors < 30)
+      tick(100);
+    if (errors < 30)
+      fail("watchdog: the test did not finish");
+    finish_run();
+  end
+
+  // TESTS
+  int live_miss_count = 0;
+  longint live_miss_accept [4096];
+
+  function automatic void per_cycle_checks(input longint c);
+    if (train_valid && train_ready && rst_n)
+      live_miss_accept[live_miss_count++ % 4096] = c;
+    predict_check(c);
+  endfunction
+
+  // Lookup that checks its own answer 3 cycles later
+  task automatic lookup_expect(input bit valid0, input logic [41:0] line0, input bit valid1, input logic [41:0] line1,
+                               output bit hit0, output bit hit1);
+    lookup(valid0, line0, valid1, line1);
+    tick(2);
+    settle();
+    hit0 = lookup0_resp_valid && lookup0_resp_hit;
+    hit1 = lookup1_resp_valid && lookup1_resp_hit;
+  endtask
+
+  // Present a miss so that it is accepted in cycle at, or in the next cycle if train_ready is low then.
+  task automatic train_at(input logic [41:0] line, input logic [15:0] pc, input longint at, output longint accepted);
+    while (cycle < at - 1)
+      @(negedge clk);
+    train(line, pc, accepted);
+  endtask
+
+  // Three misses of one PC at stride 1 prime its stride entry; the fourth yields line + 4.
+  task automatic prime(input logic [15:0] pc, input logic [41:0] base);
+    for (int step = 0; step < 3; step++)
+      train_now(base + 42'(step), pc);
+  endtask
+
+  function automatic int l2_id_of(input logic [41:0] line);
+    for (int id = 0; id < 32; id++)
+      if (l2_out[id] && l2_line[id] == line)
+        return id;
+    return -1;
+  endfunction
+
+  task automatic wait_request(input logic [41:0] line, output int id);
+    int waited;
+    waited = 0;
+    id = -1;
+    while (id < 0 && waited < 400) begin
+      @(negedge clk);
+      settle();
+      id = l2_id_of(line);
+      waited++;
+    end
+    if (id < 0)
+      fail($sformatf("no request for line %h", line));
+  endtask
+
+  task automatic wait_filled(input logic [41:0] line);
+    int waited;
+    bit found;
+    waited = 0;
+    found = 1'b0;
+    while (!found && waited < 1000) begin
+      @(negedge clk);
+      settle();
+      foreach (filled_lines[n])
+        if (filled_lines[n].line == line)
+          found = 1'b1;
+      waited++;
+    end
+    if (!found)
+      fail($sformatf("line %h was never filled", line));
+    tick(10);
+  endtask
+
+  function automatic void forget_filled(input logic [41:0] line);
+    for (int n = filled_lines.size() - 1; n >= 0; n--)
+      if (filled_lines[n].line == line)
+        filled_lines.delete(n);
+  endfunction
+
+  // SUSTAINED WORKLOAD
+  task automatic test_workload();
+    longint start;
+    longint window_first;
+    longint window_last;
+    real train_figure;
+    real issue_figure;
+    real delivery_figure;
+    // Five streams at most, because more new ranges at once make the victim rule evict a stream
+    // before its next candidate arrives.
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    l2_ready_percent = 100;
+    traffic_region = 42'h0A8_0000_0000;
+    traffic_setup(5, 1);
+    traffic_lookup_age = 8;
+    traffic_lookup_percent = 0;
+    traffic_random_lookup_percent = 30;
+    traffic_axi_period = 80;
+    start = cycle;
+    traffic_on = 1'b1;
+    // Lookups start a little late, so that a few ready lines wait in the slots and the hit queue
+    // never runs dry. Lines arrive as fast as the fill port can deliver them, so this backlog
+    // stays, and it must leave slots free for new candidates.
+    while (cycle < start + 100)
+      tick();
+    traffic_lookup_percent = 100;
+    window_first = start + 500;
+    window_last = start + 3500;
+    while (cycle < window_last)
+      tick();
+    traffic_on = 1'b0;
+    train_figure = interval(train_cycles, window_first, window_last);
+    issue_figure = interval(issue_cycles, window_first, window_last);
+    delivery_figure = interval(delivery_cycles, window_first, window_last);
+    $display("FIGURE train_interval %0.3f", train_figure);
+    $display("FIGURE issue_interval %0.3f", issue_figure);
+    $display("FIGURE delivery_interval %0.3f", delivery_figure);
+    if (train_figure > 2.0 || issue_figure > 2.0 || delivery_figure > 2.0)
+      fail("a sustained interval is above 2 cycles");
+    wait_quiet();
+    traffic_lookup_percent = 100;
+    traffic_random_lookup_percent = 0;
+    traffic_train_percent = 0;
+    traffic_on = 1'b1;
+    tick(200);
+    traffic_on = 1'b0;
+    wait_quiet();
+    for (int n = 0; n < 12; n++) begin
+      logic [31:0] data;
+      reg_read(12'(4 * n), data);
+    end
+  endtask
+
+  // PREDICTIONS AGAINST THE REFERENCE MODEL
+  logic [127:0] predict_ops [0:2047];
+  logic [63:0] predict_requests [0:2047];
+  logic [7:0] predict_responses [0:255];
+  logic [47:0] predict_deliveries [0:255];
+  bit predict_on = 1'b0;
+  int predict_request_next = 0;
+  int predict_delivery_next = 0;
+
+  function automatic void predict_check(input longint cycle);
+    if (predict_on && new_request(cycle) && rst_n) begin
+      logic [63:0] expected;
+      int number;
+      longint due;
+      expected = predict_requests[predict_request_next];
+      if (expected == '1) begin
+        fail($sformatf("request %h beyond the model's sequence", l2_req_line));
+      end else begin
+        number = int'(expected[63:48]);
+        due = live_miss_accept[number % 4096] + 7 + longint'(expected[47]);
+        if (l2_req_line != expected[41:0] || l2_req_stream != expected[45:42])
+          fail($sformatf("request %0d is line %h stream %0d, the model gives line %h stream %0d (miss %0d)",
+                         predict_request_next, l2_req_line, l2_req_stream, expected[41:0], expected[45:42], number));
+        else if (cycle != due)
+          fail($sformatf("request %0d for line %h came %0d cycles after its miss, expected %0d", predict_request_next,
+                         l2_req_line, cycle - live_miss_accept[number % 4096], 7 + expected[47]));
+        predict_request_next++;
+      end
+    end
+    if (predict_on && fill_valid && !fill_beat) begin
+      if (predict_deliveries[predict_delivery_next] == '1)
+        fail($sformatf("delivery of %h beyond the model's sequence", fill_line));
+      else if (fill_line != predict_deliveries[predict_delivery_next][41:0])
+        fail($sformatf("delivery %0d is line %h, the model gives %h", predict_delivery_next, fill_line,
+                       predict_deliveries[predict_delivery_next][41:0]));
+      predict_delivery_next++;
+    end
+  endfunction
+
+  task automatic test_predict();
+    int op_next;
+    int response_next;
+    $readmemh("tests/cases/predict_ops.hex", predict_ops);
+    $readmemh("tests/cases/predict_requests.hex", predict_requests);
+    $readmemh("tests/cases/predict_responses.hex", predict_responses);
+    $readmemh("tests/cases/predict_deliveries.hex", predict_deliveries);
+    l2_latency_min = 6;
+    l2_latency_max = 6;
+    l2_ready_percent = 100;
+    predict_on = 1'b1;
+    op_next = 0;
+    response_next = 0;
+    forever begin
+      logic [127:0] op;
+      logic [7:0] code;
+      logic [15:0] argument;
+      logic [7:0] flags;
+      logic [41:0] line_a;
+      logic [41:0] line_b;
+      op = predict_ops[op_next++];
+      code = op[127:120];
+      argument = op[119:104];
+      flags = op[103:96];
+      line_a = op[89:48];
+      line_b = op[41:0];
+      if (code == 8'hFF || $isunknown(code))
+        break;
+      case (code)
+        8'h01: begin
+          tick(int'(flags));
+          train_now(line_a, argument);
+        end
+        8'h02: tick(int'(argument));
+        8'h03: wait_quiet();
+        8'h04: begin
+          reg_write(REG_CTRL, 32'(argument));
+          tick(4);
+        end
+        8'h05: begin
+          bit hit0;
+          bit hit1;
+          lookup_expect(flags[0], line_a, flags[1], line_b, hit0, hit1);
+          if ({hit1, hit0} != predict_responses[response_next][1:0])
+            fail($sformatf("lookup %0d of %h, %h answered %b, the model gives %b", response_next, line_a, line_b,
+                           {hit1, hit0}, predict_responses[response_next][1:0]));
+          response_next++;
+          tick(int'(argument) > 3 ? int'(argument) - 3 : 1);
+        end
+        8'h06: invalidate(line_a);
+        8'h07: core_reset(8);
+        8'h08: begin
+          logic [31:0] data;
+          reg_read(12'(argument), data);
+          if (longint'(data) < longint'(line_a) || longint'(data) > longint'(line_b))
+            fail($sformatf("register %h reads %0d, the model gives %0d to %0d", argument, data, line_a, line_b));
+        end
+        default: fail($sformatf("unknown case operation %h", code));
+      endcase
+    end
+    wait_quiet();
+    if (predict_requests[predict_request_next] != '1)
+      fail($sformatf("only %0d of the model's requests were made", predict_request_next));
+    if (predict_deliveries[predict_delivery_next] != '1)
+      fail($sformatf("only %0d of the model's deliveries were made", predict_delivery_next));
+    if (predict_responses[response_next] != 8'hFF)
+      fail("the case has lookups left");
+  endtask
+
+  // DATA INTEGRITY, SEC-DED AND REGISTERS
+  task automatic test_ecc();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit aborted;
+    logic [41:0] base;
+    int singles;
+    int doubles;
+    l2_latency_min = 8;
+    l2_latency_max = 8;
+
+    // Reset values
+    expect_reg(REG_ID, ID_VALUE, "ID");
+    expect_reg(REG_CTRL, 32'h7, "CTRL after reset");
+    expect_reg(REG_ERR_INJECT, 32'h0, "ERR_INJECT after reset");
+    for (int n = 0; n < COUNTERS; n++)
+      expect_reg(REG_HIT_COUNT + 12'(4 * n), 32'h0, "counter after reset");
+    reg_read(REG_STATUS, data);
+    if (data[5:0] != 0 || data[11:8] != 0 || data[16])
+      fail($sformatf("STATUS after the sweep reads %h", data));
+
+    // Unmapped addresses and read-only registers
+    for (int n = 0; n < 5; n++) begin
+      logic [11:0] address;
+      address = n == 0 ? 12'h030 : n == 1 ? 12'h034 : n == 2 ? 12'h0FC : n == 3 ? 12'h400 : 12'hFFC;
+      axi_read(address, data, resp, aborted);
+      if (resp != RESP_SLVERR || data != 0)
+        fail($sformatf("read of %h: %h response %0d", address, data, resp));
+      axi_write(address, 32'hFFFF_FFFF, 4'hF, resp, aborted);
+      if (resp != RESP_SLVERR)
+        fail($sformatf("write to %h answered %0d", address, resp));
+    end
+    reg_write(REG_ID, 32'h0);
+    expect_reg(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_read(REG_STATUS, data);
+    if (data[5:0] != 0 || data[11:8] != 0)
+      fail($sformatf("STATUS after a write reads %h", data));
+
+    // Byte strobes
+    for (int n = 0; n < COUNTERS; n++) begin
+      logic [11:0] address;
+      address = REG_HIT_COUNT + 12'(4 * n);
+      reg_write(address, 32'h1122_3344);
+      expect_reg(address, 32'h1122_3344, "counter written");
+      reg_write(address, 32'hAABB_CCDD, 4'b0101);
+      expect_reg(address, 32'h11BB_33DD, "counter with strobes 0101");
+      reg_write(address, 32'h5566_7788, 4'b1000);
+      expect_reg(address, 32'h55BB_33DD, "counter with strobe 1000");
+      reg_write(address, 32'h0);
+    end
+    reg_write(REG_CTRL, 32'h0, 4'h0);
+    expect_reg(REG_CTRL, 32'h7, "CTRL after a write without strobes");
+    reg_write(REG_ERR_INJECT, 32'h1);
+    expect_reg(REG_ERR_INJECT, 32'h1, "ERR_INJECT armed");
+    reg_write(REG_ERR_INJECT, 32'h0);
+    expect_reg(REG_ERR_INJECT, 32'h0, "ERR_INJECT cleared by a write");
+
+    // Counter wrap
+    reg_write(REG_TRAIN_COUNT, 32'hFFFF_FFFE);
+    for (int n = 0; n < 3; n++)
+      train_now(42'h0B0_0000_0000 + 42'(n * 3000), 16'h7700 + 16'(n));
+    tick(10);
+    expect_reg(REG_TRAIN_COUNT, 32'h1, "TRAIN_COUNT after wrapping");
+    wait_quiet();
+
+    // Error injection, one line at a time
+    base = 42'h0B1_0000_0040;
+    prime(16'h0A5A, base);
+    singles = 0;
+    doubles = 0;
+    for (int n = 0; n < 10; n++) begin
+      logic [41:0] line;
+      int kind;
+      bit hit0;
+      bit hit1;
+      kind = n % 5 == 4 ? 0 : n % 5 == 3 ? 3 : n % 5 == 2 ? 2 : 1;
+      wait_quiet();
+      if (kind != 0)
+        reg_write(REG_ERR_INJECT, 32'(kind));
+      line = base + 42'(4 + n);
+      train_now(base + 42'(3 + n), 16'h0A5A);
+      wait_filled(line);
+      expect_reg(REG_ERR_INJECT, 32'h0, "ERR_INJECT after the fill it applied to");
+      lookup_expect(1'b1, line, 1'b0, '0, hit0, hit1);
+      if (!hit0)
+        fail($sformatf("line %h with an injected error was not hit", line));
+      tick(12);
+      if (kind == 1)
+        singles++;
+      if (kind >= 2)
+        doubles++;
+      expect_reg(REG_ECC_CORRECTED, 32'(singles), "ECC_CORRECTED");
+      expect_reg(REG_ECC_UNCORRECTABLE, 32'(doubles), "ECC_UNCORRECTABLE");
+    end
+
+    // A counter write while the hardware counts: the write wins, later hits add to it
+    traffic_region = 42'h0B4_0000_0000;
+    traffic_setup(5, 3);
+    traffic_lookup_percent = 80;
+    traffic_axi_period = 0;
+    traffic_on = 1'b1;
+    tick(600);
+    reg_write(REG_HIT_COUNT, 32'd100000);
+    tick(300);
+    reg_read(REG_HIT_COUNT, data);
+    if (data < 100000 || data > 100000 + 600)
+      fail($sformatf("HIT_COUNT after a write during hits reads %0d", data));
+
+    // Random latencies and ready patterns for the data check
+    l2_latency_min = 3;
+    l2_latency_max = 50;
+    l2_random_order = 1'b1;
+    l2_ready_percent = 70;
+    l2_gap_percent = 30;
+    tick(1500);
+    traffic_on = 1'b0;
+    wait_quiet();
+    for (int n = 0; n < 12; n++)
+      reg_read(12'(4 * n), data);
+  endtask
+
+  // HIT QUEUE FULL WITH TWO HITS A CYCLE
+  task automatic build_ready_lines(input logic [41:0] region, input int streams, ref logic [41:0] lines [$]);
+    for (int s = 0; s < streams; s++)
+      prime(16'h3000 + 16'(s * 16'h0101), region + 42'(s) * 42'h4_0000);
+    for (int step = 0; step < 8; step++)
+      for (int s = 0; s < streams; s++) begin
+        train_now(region + 42'(s) * 42'h4_0000 + 42'(3 + step), 16'h3000 + 16'(s * 16'h0101));
+        lines.push_back(region + 42'(s) * 42'h4_0000 + 42'(4 + step));
+      end
+    wait_quiet();
+    foreach (lines[n])
+      forget_filled(lines[n]);
+  endtask
+
+  task automatic test_hitqueue();
+    logic [41:0] lines [$];
+    bit hit0;
+    bit hit1;
+    l2_latency_min = 8;
+    l2_latency_max = 8;
+    for (int round = 0; round < 4; round++) begin
+      core_reset(8);
+      lines.delete();
+      build_ready_lines(42'h0C0_0000_0000 + 42'(round) * 42'h100_0000, 4, lines);
+      // Two hits a cycle, with one lane repeating the other's line in some cycles
+      tick(round % 2);
+      for (int n = 0; n < 12; n++) begin
+        if (n == 5 + round)
+          lookup_hold(1'b1, lines[2 * n], 1'b1, lines[2 * n]);
+        else
+          lookup_hold(1'b1, lines[2 * n], 1'b1, lines[2 * n + 1]);
+      end
+      lookup_release();
+      tick(4);
+      wait_quiet();
+      // Lines refused for want of a credit are still ready.
+      for (int n = 0; n < 24; n++) begin
+        lookup(1'b1, lines[n], 1'b0, '0);
+        tick(3);
+      end
+      wait_quiet();
+      // Lookups turned off, on lines that are still ready
+      reg_write(REG_CTRL, 32'h3);
+      tick(4);
+      for (int n = 24; n < 32; n++) begin
+        lookup_expect(1'b1, lines[n], 1'b1, lines[n], hit0, hit1);
+        if (hit0 || hit1)
+          fail("a lookup hit with CTRL.lookup_en clear");
+      end
+      reg_write(REG_CTRL, 32'h7);
+      tick(4);
+      // Both lanes on one slot with credits left: both answered hit, one delivery
+      for (int n = 24; n < 28; n++) begin
+        lookup_expect(1'b1, lines[n], 1'b1, lines[n], hit0, hit1);
+        if (!hit0 || !hit1)
+          fail($sformatf("both lanes on ready line %h answered %b%b", lines[n], hit1, hit0));
+      end
+      // Back-to-back pairs, then a line consumed a cycle earlier
+      for (int n = 28; n < 32; n += 2)
+        lookup_hold(1'b1, lines[n], 1'b1, lines[n + 1]);
+      lookup_hold(1'b1, lines[31], 1'b1, lines[28]);
+      lookup_release();
+      wait_quiet();
+    end
+  endtask
+
+  // ALL 32 IDS AND A LONG L2 LATENCY
+  task automatic test_ids();
+    logic [31:0] data;
+    longint first;
+    longint last;
+    real rate_figure;
+    int held [$];
+    l2_latency_min = 10;
+    l2_latency_max = 10;
+    l2_hold = 1'b1;
+    traffic_region = 42'h0D0_0000_0000;
+    traffic_setup(5, 1);
+    traffic_lookup_percent = 0;
+    traffic_random_lookup_percent = 0;
+    traffic_on = 1'b1;
+    while (l2_requests_taken < 32)
+      tick();
+    tick(80);
+    traffic_on = 1'b0;
+    tick(20);
+    if (l2_busy != 32)
+      fail($sformatf("%0d IDs outstanding with every fill held, expected 32", l2_busy));
+    if (l2_req_valid && l2_out[l2_req_id])
+      fail("a request is on the port with all 32 IDs outstanding");
+    reg_read(REG_STATUS, data);
+    if (data[5:0] != 6'd32)
+      fail($sformatf("STATUS shows %0d outstanding IDs, expected 32", data[5:0]));
+
+    // Release the fills out of order
+    l2_hold = 1'b0;
+    for (int id = 0; id < 32; id++)
+      held.push_back(id);
+    held.shuffle();
+    foreach (held[n])
+      l2_release(held[n], cycle + 10 + 3 * n);
+    traffic_lookup_percent = 100;
+    traffic_on = 1'b1;
+    tick(400);
+    traffic_on = 1'b0;
+    wait_quiet();
+
+    // Fills for IDs that are not outstanding
+    for (int n = 0; n < 3; n++) begin
+      special_fill_t bad;
+      bad.id = 5'(rnd(32));
+      bad.line = random_line();
+      l2_specials.push_back(bad);
+    end
+    wait_quiet();
+    reg_read(REG_FILL_DROP, data);
+
+    // Long latency: 32 IDs limit the rate to 32 / (L + 4)
+    l2_latency_min = 100;
+    l2_latency_max = 100;
+    traffic_lookup_percent = 100;
+    traffic_random_lookup_percent = 10;
+    traffic_on = 1'b1;
+    first = cycle + 600;
+    last = cycle + 3000;
+    while (cycle < last)
+      tick();
+    traffic_on = 1'b0;
+    rate_figure = interval(issue_cycles, first, last);
+    $display("note: issue interval at L2 latency 100 is %0.3f cycles, the specification gives %0.3f", rate_figure,
+             104.0 / 32.0);
+    if (rate_figure > 104.0 / 32.0 * 1.02)
+      fail($sformatf("issue interval %0.3f at L2 latency 100 is slower than 32/(L+4)", rate_figure));
+    if (rate_figure < 100.0 / 32.0 * 0.98)
+      fail($sformatf("issue interval %0.3f at L2 latency 100 is faster than 32 IDs allow", rate_figure));
+    wait_quiet(6000);
+    reg_read(REG_STATUS, data);
+  endtask
+
+  // STALE AND UNEXPECTED FILLS
+  task automatic stale_fill_case(input int delta);
+    logic [41:0] region;
+    logic [41:0] x;
+    logic [41:0] trigger;
+    int id;
+    longint due;
+    longint at;
+    longint accepted;
+    bit hit0;
+    bit hit1;
+    core_reset(8);
+    region = 42'h0E0_0000_0000 + 42'(delta + 16) * 42'h100_0000;
+    l2_latency_min = 6;
+    l2_latency_max = 6;
+    x = region + 42'd4;
+    l2_hold = 1'b1;
+    prime(16'h0101, region);
+    train_now(region + 42'd3, 16'h0101);
+    wait_request(x, id);
+    l2_hold = 1'b0;
+    // Four more streams take the next victims, so that stream 0 is the victim after them.
+    for (int s = 1; s <= 4; s++) begin
+      prime(16'(16'h0101 * (s + 1)), region + 42'(s) * 42'h1_0000);
+      train_now(region + 42'(s) * 42'h1_0000 + 42'd3, 16'(16'h0101 * (s + 1)));
+    end
+    prime(16'h0606, region + 42'h8_0000);
+    tick(30);
+    due = cycle + 30;
+    l2_release(id, due - 1);
+    at = due + delta - 5;
+    trigger = region + 42'h8_0004;
+    l2_hold = 1'b1;
+    fork
+      train_at(region + 42'h8_0003, 16'h0606, at, accepted);
+      begin
+        int trigger_id;
+        wait_request(trigger, trigger_id);
+        l2_hold = 1'b0;
+        if (trigger_id >= 0)
+          l2_release(trigger_id, cycle + 30);
+      end
+    join
+    // Stale line and the new stream's slot 0 must both miss until the new fill lands.
+    tick(3);
+    for (int n = 0; n < 24; n++)
+      lookup_hold(1'b1, trigger, 1'b1, x);
+    lookup_release();
+    wait_quiet();
+    lookup_expect(1'b1, trigger, 1'b1, x, hit0, hit1);
+    if (!hit0 || hit1)
+      fail($sformatf("after the reallocation the new line hit %0d and the stale line hit %0d", hit0, hit1));
+    wait_quiet();
+  endtask
+
+  task automatic queued_victim_case(input int offset, input bit refill);
+    logic [41:0] region;
+    logic [41:0] x;
+    logic [41:0] fillers [$];
+    longint grant_at;
+    longint accepted;
+    core_reset(8);
+    region = 42'h0F0_0000_0000 + 42'(offset + 32 * refill) * 42'h100_0000;
+    l2_latency_min = refill ? 2 : 6;
+    l2_latency_max = l2_latency_min;
+    x = region + 42'd4;
+    prime(16'h0101, region);
+    train_now(region + 42'd3, 16'h0101);
+    if (refill) begin
+      // Every slot of stream 0 held, so the locked slot is the only one a new candidate could take.
+      for (int step = 1; step < 8; step++)
+        train_now(region + 42'(3 + step), 16'h0101);
+    end
+    for (int s = 1; s <= 2; s++) begin
+      prime(16'(16'h0101 * (s + 1)), region + 42'(s) * 42'h1_0000);
+      for (int step = 0; step < 4; step++) begin
+        train_now(region + 42'(s) * 42'h1_0000 + 42'(3 + step), 16'(16'h0101 * (s + 1)));
+        fillers.push_back(region + 42'(s) * 42'h1_0000 + 42'(4 + step));
+      end
+    end
+    for (int s = 3; s <= 6; s++)
+      prime(16'(16'h0101 * (s + 1)), region + 42'(s) * 42'h1_0000);
+    wait_quiet();
+    foreach (fillers[n])
+      forget_filled(fillers[n]);
+    forget_filled(x);
+    // Seven hits ahead of line x keep its delivery queued.
+    grant_at = cycle + 6;
+    fork
+      begin
+        for (int n = 0; n < 6; n += 2)
+          lookup(1'b1, fillers[n], 1'b1, fillers[n + 1]);
+        lookup(1'b1, fillers[6], 1'b1, x);
+      end
+      begin
+        if (!refill) begin
+          // Three reallocations after the hit bring stream 0's counter back to 0.
+          for (int s = 3; s <= 5; s++)
+            train_now(region + 42'(s) * 42'h1_0000 + 42'd3, 16'(16'h0101 * (s + 1)));
+          train_at(region + 42'h6_0003, 16'h0707, grant_at + 10 + offset - 5, accepted);
+        end else begin
+          train_at(region + 42'(11), 16'h0101, grant_at + offset - 5, accepted);
+        end
+      end
+    join
+    tick(40);
+    wait_quiet();
+    if (refill) begin
+      bit hit0;
+      bit hit1;
+      lookup_expect(1'b1, region + 42'(12), 1'b0, '0, hit0, hit1);
+    end
+    wait_quiet();
+  endtask
+
+  task automatic test_stale();
+    logic [31:0] data;
+    for (int delta = -6; delta <= 12; delta++)
+      stale_fill_case(delta);
+    for (int offset = 0; offset <= 16; offset++)
+      queued_victim_case(offset, 1'b0);
+    for (int offset = 0; offset <= 20; offset++)
+      queued_victim_case(offset, 1'b1);
+
+    // Fills that arrive after a core reset for the requests it abandoned
+    core_reset(8);
+    l2_latency_min = 6;
+    l2_latency_max = 6;
+    l2_hold = 1'b1;
+    traffic_region = 42'h0F8_0000_0000;
+    traffic_setup(4, 1);
+    traffic_lookup_percent = 0;
+    traffic_random_lookup_percent = 0;
+    traffic_on = 1'b1;
+    while (l2_requests_taken < 6 || l2_busy < 6)
+      tick();
+    traffic_on = 1'b0;
+    l2_keep_late = 1'b1;
+    l2_hold = 1'b0;
+    core_reset(8);
+    wait_quiet();
+    expect_reg(REG_FILL_DROP, 32'h4, "FILL_DROP after late fills");
+    traffic_region = 42'h0F9_0000_0000;
+    traffic_setup(4, 1);
+    traffic_lookup_percent = 100;
+    traffic_on = 1'b1;
+    tick(600);
+    traffic_on = 1'b0;
+    wait_quiet();
+    reg_read(REG_FILL_DROP, data);
+  endtask
+
+  // INVALIDATIONS
+  task automatic test_inval();
+    logic [41:0] lines [$];
+    logic [41:0] fillers [$];
+    logic [31:0] data;
+    bit hit0;
+    bit hit1;
+    l2_latency_min = 8;
+    l2_latency_max = 8;
+
+    // Ready lines, with the lookup from 3 cycles before to 2 cycles after the invalidation
+    lines.delete();
+    build_ready_lines(42'h100_0000_0000, 4, lines);
+    for (int offset = -3; offset <= 2; offset++) begin
+      for (int repeat_case = 0; repeat_case < 2; repeat_case++) begin
+        logic [41:0] line;
+        line = lines.pop_front();
+        fork
+          begin
+            tick(4);
+            invalidate(line);
+          end
+          begin
+            tick(4 + offset);
+            lookup_expect(1'b1, line, 1'b0, '0, hit0, hit1);
+            if (offset >= 1 && hit0)
+              fail($sformatf("lookup %0d cycles after an invalidation hit", offset));
+          end
+        join
+        tick(20);
+      end
+    end
+    wait_quiet();
+
+    // Queued and departing deliveries
+    for (int offset = -3; offset <= 22; offset++) begin
+      logic [41:0] line;
+      core_reset(8);
+      lines.delete();
+      build_ready_lines(42'h101_0000_0000 + 42'(offset + 3) * 42'h10_0000, 2, lines);
+      line = lines[7];
+      fork
+        begin
+          for (int n = 0; n < 6; n += 2)
+            lookup(1'b1, lines[8 + n], 1'b1, lines[9 + n]);
+          lookup(1'b1, lines[14], 1'b1, line);
+        end
+        begin
+          tick(3 + offset);
+          invalidate(line);
+        end
+      join
+      wait_quiet();
+      lookup_expect(1'b1, line, 1'b0, '0, hit0, hit1);
+      if (hit0)
+        fail("an invalidated line hit again");
+    end
+
+    // Requested lines, invalidated around the cycle their fill lands
+    for (int offset = -4; offset <= 10; offset++) begin
+      logic [41:0] region;
+      logic [41:0] line;
+      int id;
+      longint due;
+      core_reset(8);
+      region = 42'h102_0000_0000 + 42'(offset + 4) * 42'h10_0000;
+      line = region + 42'd4;
+      l2_hold = 1'b1;
+      prime(16'h0909, region);
+      train_now(region + 42'd3, 16'h0909);
+      wait_request(line, id);
+      l2_hold = 1'b0;
+      due = cycle + 10;
+      l2_release(id, due - 1);
+      while (cycle < due + offset - 1)
+        tick();
+      invalidate(line);
+      tick(12);
+      for (int n = 0; n < 4; n++) begin
+        lookup_expect(1'b1, line, 1'b0, '0, hit0, hit1);
+        if (hit0)
+          fail($sformatf("line invalidated %0d cycles after its fill hit", offset));
+      end
+      wait_quiet();
+    end
+
+    // Pending lines behind a request that the L2 does not take
+    core_reset(8);
+    l2_ready_percent = 0;
+    lines.delete();
+    prime(16'h0A0A, 42'h103_0000_0000);
+    for (int step = 0; step < 6; step++) begin
+      train_now(42'h103_0000_0003 + 42'(step), 16'h0A0A);
+      lines.push_back(42'h103_0000_0004 + 42'(step));
+    end
+    tick(20);
+    invalidate(lines[0]);
+    invalidate(lines[2]);
+    invalidate(lines[4]);
+    tick(10);
+    l2_ready_percent = 100;
+    wait_quiet();
+    for (int n = 0; n < 6; n++) begin
+      lookup_expect(1'b1, lines[n], 1'b0, '0, hit0, hit1);
+      if (hit0 == (n % 2 == 0))
+        fail($sformatf("line %0d of the pending run: hit %0d", n, hit0));
+    end
+
+    // Lines that no slot holds
+    for (int n = 0; n < 8; n++) begin
+      invalidate(random_line());
+      tick(3);
+    end
+    wait_quiet();
+    for (int n = 0; n < 12; n++)
+      reg_read(12'(4 * n), data);
+
+    // Random traffic with invalidations
+    traffic_region = 42'h104_0000_0000;
+    traffic_setup(5, 2);
+    traffic_lookup_percent = 70;
+    traffic_random_lookup_percent = 20;
+    traffic_inval_percent = 4;
+    traffic_on = 1'b1;
+    tick(2500);
+    traffic_on = 1'b0;
+    wait_quiet();
+    for (int n = 0; n < 12; n++)
+      reg_read(12'(4 * n), data);
+  endtask
+
+  // RANDOM READY PATTERNS ON EVERY HANDSHAKE
+  task automatic test_random();
+    logic [31:0] data;
+    l2_latency_min = 3;
+    l2_latency_max = 45;
+    l2_random_order = 1'b1;
+    l2_ready_percent = 55;
+    l2_gap_percent = 35;
+    axi_random_handshake = 1'b1;
+    axi_ready_percent = 50;
+    traffic_region = 42'h110_0000_0000;
+    traffic_setup(5, 6);
+    traffic_train_percent = 70;
+    traffic_markov_percent = 20;
+    traffic_lookup_percent = 60;
+    traffic_random_lookup_percent = 40;
+    traffic_inval_percent = 3;
+    traffic_axi_period = 40;
+    traffic_lookup_age = 4;
+    // Both lanes on one slot leave the priority counter open by one, and with slow fills the
+    // shadow could not always see which victim that chose.
+    traffic_same_line = 1'b0;
+    traffic_on = 1'b1;
+    for (int n = 0; n < 8; n++) begin
+      tick(1000);
+      reg_write(REG_FILL_DROP + 12'(4 * rnd(2)), random32());
+    end
+    traffic_on = 1'b0;
+    wait_quiet();
+    traffic_lookup_percent = 100;
+    traffic_random_lookup_percent = 0;
+    traffic_train_percent = 0;
+    traffic_inval_percent = 0;
+    traffic_on = 1'b1;
+    tick(300);
+    traffic_on = 1'b0;
+    wait_quiet();
+    for (int n = 0; n < 12; n++)
+      reg_read(12'(4 * n), data);
+  endtask
+
+  // BACK-TO-BACK MISSES WITH BOTH PREDICTORS
+  task automatic test_latency();
+    logic [31:0] data;
+    l2_latency_min = 4;
+    l2_latency_max = 12;
+    l2_random_order = 1'b1;
+    traffic_lookup_percent = 100;
+    traffic_random_lookup_percent = 10;
+    traffic_train_percent = 0;
+    traffic_region = 42'h120_0000_0000;
+    traffic_setup(1, 1);
+    traffic_on = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      logic [41:0] base;
+      logic [41:0] distance;
+      logic [15:0] pc;
+      base = 42'h121_0000_0000 + 42'(round) * 42'h100_0000 + 42'(rnd(1 << 16));
+      distance = 42'h2_0000 + 42'(rnd(1 << 12)) + 42'd1;
+      pc = 16'(16'h4000 + round * 16'h0111);
+      // Teach the Markov table each line's successor, with PCs that never form a stride
+      for (int step = 0; step < 20; step++) begin
+        train_now(base + 42'(1023 * step), 16'(16'h5000 + rnd(1 << 12)));
+        train_now(base + 42'(1023 * step) + distance, 16'(16'h5000 + rnd(1 << 12)));
+      end
+      tick(40);
+      // Back-to-back misses, each with a stride and a Markov candidate
+      for (int burst = 0; burst < 2; burst++) begin
+        for (int step = 0; step < 10; step++)
+          train_now(base + 42'(1023 * (burst * 10 + step)), pc);
+        tick(60);
+      end
+    end
+    traffic_on = 1'b0;
+    wait_quiet();
+    for (int n = 0; n < 12; n++)
+      reg_read(12'(4 * n), data);
+  endtask
+
+  // CORE RESET ALONE
+  task automatic reset_traffic(input logic [41:0] region);
+    l2_latency_min = 4;
+    l2_latency_max = 30;
+    l2_random_order = 1'b1;
+    l2_ready_percent = 80;
+    traffic_region = region;
+    traffic_setup(5, 3);
+    traffic_train_percent = 80;
+    traffic_markov_percent = 10;
+    traffic_lookup_percent = 60;
+    traffic_random_lookup_percent = 30;
+    traffic_inval_percent = 1;
+    traffic_lookup_age = 6;
+  endtask
+
+  // Called at the falling edge of the first cycle with rst_n high. A lookup in that cycle gets no
+  // response and one a cycle later is answered; a miss and an AXI write are presented from it on.
+  logic [41:0] before_reset [$];   // lines that were ready when the core reset came
+
+  task automatic first_accesses_after_core_reset();
+    logic [1:0] resp;
+    bit aborted;
+    longint accepted;
+    lookup0_valid = 1'b1;
+    lookup0_line = random_line();
+    lookup1_valid = 1'b0;
+    train_valid = 1'b1;
+    train_line = random_line();
+    train_pc = 16'(rnd(1 << 16));
+    fork
+      begin
+        lookup_hold(1'b1, random_line(), 1'b1, random_line());
+        lookup_release();
+        // During the sweep every lookup is answered miss, also of lines that were ready before.
+        while (!train_ready_seen && before_reset.size() > 0) begin
+          tick(6);
+          lookup(1'b1, before_reset.pop_front(), 1'b1, random_line());
+        end
+      end
+      begin
+        while (!(train_ready && rst_n)) begin
+          @(negedge clk);
+          settle();
+        end
+        @(negedge clk);
+        train_valid = 1'b0;
+      end
+      begin
+        axi_write(REG_CTRL, 32'h7, 4'hF, resp, aborted);
+        accepted = axi_log[(axi_log_next + AXI_LOG - 1) % AXI_LOG].accept;
+        if (!aborted && (sweep_end < 0 || accepted > sweep_end + 6))
+          fail($sformatf("AXI write presented after a reset was taken %0d cycles after the sweep ended",
+                         accepted - sweep_end));
+      end
+    join
+  endtask
+
+  // A reset of the core in mid-traffic. The traffic drivers stop two cycles before the release, so
+  // that the first accesses after it are the test's own.
+  task automatic core_reset_in_traffic(input int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    before_reset.delete();
+    foreach (filled_lines[n])
+      if (filled_lines[n].filled < cycle - 10 && before_reset.size() < 24)
+        before_reset.push_back(filled_lines[n].line);
+    repeat (length - 2) @(negedge clk);
+    traffic_on = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    filled_lines.delete();
+    first_accesses_after_core_reset();
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit aborted;
+    longint duration;
+
+    // Mid-traffic
+    reset_traffic(42'h130_0000_0000);
+    traffic_axi_period = 30;
+    traffic_on = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      longint released;
+      tick(500 + rnd(200));
+      if (n == 1)
+        l2_keep_late = 1'b1;
+      core_reset_in_traffic(n < 2 ? 8 : 8 + rnd(6));
+      // A candidate in the cycle of the reset may leave its base behind, so train elsewhere after it.
+      traffic_region = traffic_region + 42'h100_0000;
+      traffic_setup(5, 3);
+      traffic_on = 1'b1;
+    end
+    traffic_on = 1'b0;
+    wait_quiet();
+    for (int n = 0; n < 12; n++)
+      reg_read(12'(4 * n), data);
+
+    // A write in each cycle between the clocks
+    axi_write(REG_CTRL, 32'h7, 4'hF, resp, aborted);
+    duration = axi_log[(axi_log_next + AXI_LOG - 1) % AXI_LOG].first - axi_log[(axi_log_next + AXI_LOG - 1) % AXI_LOG].accept;
+    note($sformatf("an AXI write takes %0d clk cycles from acceptance to response", duration));
+    for (int k = -4; k <= duration + 4; k++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        longint accepted;
+        fork
+          begin
+            if (kind == 0)
+              axi_write(REG_CTRL, 32'h3, 4'hF, resp, aborted);
+            else
+              axi_read(REG_HIT_COUNT, data, resp, aborted);
+          end
+          begin
+            // The address is presented at the first drive point and taken at the end of that AXI cycle.
+            axi_cycle();
+            tick(4 + k);
+            rst_n = 1'b0;
+            tick(8);
+            rst_n = 1'b1;
+          end
+        join
+        wait_sweep_end();
+        expect_reg(REG_CTRL, 32'h7, "CTRL after a core reset caught a write");
+        expect_reg(REG_HIT_COUNT, 32'h0, "HIT_COUNT after a core reset");
+      end
+    end
+  endtask
+
+  // AXI RESET ALONE
+  task automatic test_reset_axi();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit aborted;
+    longint duration;
+    reset_traffic(42'h140_0000_0000);
+    traffic_axi_period = 0;
+    traffic_on = 1'b1;
+    tick(300);
+    axi_write(REG_CTRL, 32'h7, 4'hF, resp, aborted);
+    duration = axi_log[(axi_log_next + AXI_LOG - 1) % AXI_LOG].done - axi_log[(axi_log_next + AXI_LOG - 1) % AXI_LOG].accept;
+    for (int k = 0; k <= 2 * int'(duration) / 2 + 4; k++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        fork
+          begin
+            if (kind == 0)
+              axi_write(REG_CTRL, 32'h3, 4'hF, resp, aborted);
+            else
+              axi_read(REG_ID, data, resp, aborted);
+          end
+          begin
+            axi_cycle();
+            repeat (k) axi_cycle();
+            axi_rst_n = 1'b0;
+            repeat (4) axi_cycle();
+            axi_rst_n = 1'b1;
+          end
+        join
+        // The first access after the release
+        begin
+          longint released;
+          longint accepted;
+          released = cycle;
+          axi_write(REG_CTRL, 32'h7, 4'hF, resp, aborted);
+          accepted = axi_log[(axi_log_next + AXI_LOG - 1) % AXI_LOG].accept;
+          if (aborted || resp != RESP_OKAY)
+            fail("the first AXI write after an AXI reset failed");
+          if (accepted > released + 8)
+            fail($sformatf("the first AXI write after an AXI reset was taken %0d cycles after the release",
+                           accepted - released));
+        end
+        expect_reg(REG_CTRL, 32'h7, "CTRL after an AXI reset");
+        expect_reg(REG_ID, ID_VALUE, "ID after an AXI reset");
+        tick(20 + rnd(10));
+      end
+    end
+
+    // No replay of an interrupted counter write
+    traffic_on = 1'b0;
+    wait_quiet();
+    for (int k = 0; k < 12; k++) begin
+      logic [31:0] previous;
+      reg_read(REG_FILL_DROP, previous);
+      fork
+        axi_write(REG_FILL_DROP, 32'h0000_1000 * (k + 1), 4'hF, resp, aborted);
+        begin
+          axi_cycle();
+          repeat (k) axi_cycle();
+          axi_rst_n = 1'b0;
+          repeat (4) axi_cycle();
+          axi_rst_n = 1'b1;
+        end
+      join
+      tick(20);
+      begin
+        special_fill_t bad;
+        bad.id = 5'(rnd(32));
+        bad.line = random_line();
+        l2_specials.push_back(bad);
+      end
+      wait_quiet();
+      reg_read(REG_FILL_DROP, data);
+      if (data != previous + 1 && data != 32'h0000_1000 * (k + 1) + 1)
+        fail($sformatf("FILL_DROP reads %h after an interrupted write, expected %h or %h", data, previous + 1,
+                       32'h0000_1000 * (k + 1) + 1));
+      reg_write(REG_FILL_DROP, data);
+    end
+  endtask
+
+  // BOTH RESETS
+  task automatic test_reset_both();
+    logic [31:0] data;
+    reset_traffic(42'h150_0000_0000);
+    traffic_axi_period = 25;
+    for (int n = 0; n < 8; n++) begin
+      int skew;
+      traffic_on = 1'b1;
+      tick(400 + rnd(300));
+      skew = n < 2 ? 0 : rnd(7) - 3;
+      if (n == 3)
+        l2_keep_late = 1'b1;
+      fork
+        begin
+          axi_cycle();
+          if (skew > 0)
+            tick(skew);
+          core_reset_in_traffic(8);
+        end
+        begin
+          axi_cycle();
+          if (skew < 0)
+            tick(-skew);
+          axi_reset(4);
+        end
+      join
+      traffic_region = traffic_region + 42'h100_0000;
+      traffic_setup(5, 3);
+      if (n % 2 == 1) begin
+        traffic_on = 1'b0;
+        wait_quiet();
+        expect_reg(REG_CTRL, 32'h7, "CTRL after both resets");
+        expect_reg(REG_ERR_INJECT, 32'h0, "ERR_INJECT after both resets");
+      end
+    end
+    traffic_on = 1'b0;
+    wait_quiet();
+    for (int n = 0; n < 12; n++)
+      reg_read(12'(4 * n), data);
+  endtask
+
+  // MAIN
+  // Every array of the bench is set here, because a build may start variables at random values.
+  function automatic void init_bench_state();
+    ob_rst = '{default: 1'b0};
+    ob_lk_valid = '{default: '{default: 1'b0}};
+    ob_lk_line = '{default: '{default: '0}};
+    ob_rsp_valid = '{default: '{default: 1'b0}};
+    ob_rsp_hit = '{default: '{default: 1'b0}};
+    ob_tr_valid = '{default: 1'b0};
+    ob_tr_ready = '{default: 1'b0};
+    ob_tr_line = '{default: '0};
+    ob_tr_pc = '{default: '0};
+    ob_rq_valid = '{default: 1'b0};
+    ob_rq_ready = '{default: 1'b0};
+    ob_rq_id = '{default: '0};
+    ob_rq_line = '{default: '0};
+    ob_rq_stream = '{default: '0};
+    ob_fl_valid = '{default: 1'b0};
+    ob_fl_ready = '{default: 1'b0};
+    ob_fl_id = '{default: '0};
+    ob_fl_beat = '{default: 1'b0};
+    ob_iv_valid = '{default: 1'b0};
+    ob_iv_line = '{default: '0};
+    ob_dv = '{default: 1'b0};
+    ob_db = '{default: 1'b0};
+    ob_dl = '{default: '0};
+    ob_dd = '{default: '0};
+    ob_de = '{default: 1'b0};
+    ob_busy = '{default: 0};
+    ob_freed = '{default: 0};
+    l2_out = '{default: 1'b0};
+    l2_line = '{default: '0};
+    l2_due = '{default: 0};
+    l2_hold_id = '{default: 1'b0};
+    l2_release_at = '{default: -1};
+    axi_reset_sampled = '{default: 1'b0};
+    for (int n = 0; n < AXI_LOG; n++) begin
+      axi_log[n].used = 1'b0;
+      axi_log[n].checked = 1'b1;
+    end
+    sh_base = '{default: '0};
+    sl_offset = '{default: '0};
+    sl_id = '{default: 0};
+    sl_alloc = '{default: 0};
+    sl_miss = '{default: 0};
+    miss_accept = '{default: 0};
+    miss_eligible = '{default: 1'b0};
+    miss_requested = '{default: 1'b0};
+    live_miss_accept = '{default: 0};
+    ctrl_hist_value = '{default: 3'h7};
+    ctrl_hist_amb = '{default: 3'h0};
+    cnt_hist_low = '{default: '{default: 0}};
+    cnt_hist_high = '{default: '{default: 0}};
+    busy_hist = '{default: 0};
+    freed_hist = '{default: 0};
+    cr_hist = '{default: 0};
+    sweep_hist = '{default: 1'b1};
+    stream_next = '{default: '0};
+    stream_stride = '{default: 1};
+    stream_pc = '{default: '0};
+    chain = '{default: '0};
+  endfunction
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (longint'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    void'(random32());
+    init_bench_state();
+    shadow_start();
+
+    // Both resets at their minimum lengths, released together: axi_rst_n low for the axi_clk edges
+    // that end cycles 0, 2, 4 and 6, and rst_n low for the clk edges that end cycles 0 to 7.
+    repeat (4) axi_cycle();
+    axi_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_sweep_end();
+
+    case (test_name)
+      "workload": test_workload();
+      "predict": test_predict();
+      "ecc": test_ecc();
+      "hitqueue": test_hitqueue();
+      "ids": test_ids();
+      "stale": test_stale();
+      "inval": test_inval();
+      "random": test_random();
+      "latency": test_latency();
+      "reset_core": test_reset_core();
+      "reset_axi": test_reset_axi();
+      "reset_both": test_reset_both();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_quiet();
+    for (int i = 0; i < 128; i++)
+      if (sl_state[i] == ST_PEND)
+        fail($sformatf("slot %0d holds line %h pending with every ID free: its request was lost", i, slot_line(i)));
+    finish_run();
+  end
+endmodule
