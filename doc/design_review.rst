@@ -125,3 +125,19 @@ the requirements.
      - medium
      - ``train_ready`` is high only in cycles followed by a read cycle, and the port has no skid buffer.
      - ``prefetch_latency`` figure; ``test=latency``
+   * - M1
+     - The Murphi message model, with fills of requests discarded by a core reset allowed after the release:
+       ID 0 is requested for line B, the core resets, ID 0 is issued again for line A after the sweep, and the
+       old fill of ID 0 passes the ID check, so slot A becomes ready with B's data.
+     - high
+     - The interface now requires the L2 to send no beat of a discarded request after ``rst_n`` is released.
+       The engine cannot tell such a fill from a new one, so there is no fix inside the block.
+     - Murphi message model (both contracts); bench run ``test=stale`` (fills for IDs not outstanding)
+   * - M2
+     - The Murphi pipeline model at its sizes (queue of 2) cannot show the lock rule of C1, because a refill
+       takes 8 to 9 cycles while the last queued read comes within 6. At the real queue of 8 the last read
+       comes about 18 cycles after its grant.
+     - note
+     - None needed; the untimed message model shows the failure without the lock, and the bench runs the
+       8-entry queue.
+     - Murphi message model; bench run ``test=stale``

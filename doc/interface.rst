@@ -288,8 +288,8 @@ The L2 sends ``l2_inval_valid`` with the line for every line that it invalidates
 this core. There is no ready. An invalidation presented in cycle v frees, at the end of cycle v+1, every slot that holds the
 line in any state. A fill requested before that is dropped, and a ready line is never delivered again. A request
 for the line sent in cycle v+2 or later fetches the line afresh, since it reaches the L2 after the invalidation.
-Every delivery of the line whose beat 1 leaves the fill port in cycle v+4 or later carries ``fill_error`` on beat
-1. A delivery whose beat 1 leaves earlier is the L1's to match against the invalidation, which it also receives.
+Every delivery of the line granted before cycle v+1 whose beat 1 leaves the fill port in cycle v+4 or later
+carries ``fill_error`` on beat 1. A line requested again after the invalidation is delivered without it. A delivery whose beat 1 leaves earlier is the L1's to match against the invalidation, which it also receives.
 
 AXI4-Lite registers
 -------------------
@@ -400,7 +400,9 @@ The reset register delays the core reset by one cycle, so ``train_ready``, ``l2_
 signals are low from the second cycle after ``rst_n`` is first sampled low (the third for the AXI ready signals,
 which follow ``axi_clk``). A transfer taken in those cycles is discarded, or answered SLVERR on the AXI port.
 While ``rst_n`` is asserted, the L1 and the L2 abandon their transactions with the engine: hits already answered
-are not delivered, and outstanding requests are discarded. The L2 may still return fills for them, which are
-dropped and counted. ``train_ready`` first rises within 260 cycles of the first cycle in which ``rst_n`` is
+are not delivered, and outstanding requests are discarded. A fill for an ID that is not outstanding is dropped and
+counted. The L2 must send no beat of a request that the reset discarded after ``rst_n`` is released,
+because the engine issues the same IDs again after the sweep and cannot tell an old fill from a new one.
+``train_ready`` first rises within 260 cycles of the first cycle in which ``rst_n`` is
 sampled high. Lookups are answered from the cycle after that first cycle. The AXI ready signals rise within
 2 ``axi_clk`` cycles of the later of the two resets' release and the end of the sweep.
