@@ -65,64 +65,76 @@ module l1pf_issue #(
 
   // BACKGROUND CHOICE
   // The pending slot of the stream with the highest counter is chosen, ties to the lowest stream and
-  // slot. The slot chosen in the last cycle and the direct candidate are left out, as both may load now.
-  logic               choice_valid;
-  logic [6:0]         choice_index;
-  logic [SLOTS-1:0]   candidate;
-  logic [STREAMS-1:0] stream_any;
-  logic [STREAMS-1:0] winner;
-  logic [SLOTS-1:0]   first_candidate;
-  logic [7:0]         winner_slot;
-  logic [3:0]         winner_stream_index;
-  logic [2:0]         winner_slot_index;
+  // slot. Two choices are formed side by side, one over every pending slot and one without the slot that
+  // may load in this cycle, so that l2_req_ready only selects between them at the choice register.
+  logic             choice_valid;
+  logic [6:0]       choice_index;
+  logic [6:0]       start_index;
+  logic             take;
+  logic [1:0]       variant_valid;
+  logic [1:0][6:0]  variant_index;
 
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_candidate
-    assign candidate[slot] = slot_pending[slot]
-                           & ~(choice_valid & (choice_index == 7'(slot)))
-                           & ~(direct_valid & (direct_index == 7'(slot)));
-  end
+  for (genvar variant = 0; variant < 2; variant++) begin : g_variant
+    logic [SLOTS-1:0]   candidate;
+    logic [STREAMS-1:0] stream_any;
+    logic [STREAMS-1:0] winner;
+    logic [SLOTS-1:0]   first_candidate;
+    logic [7:0]         winner_slot;
+    logic [3:0]         winner_stream_index;
+    logic [2:0]         winner_slot_index;
 
-  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_winner
-    logic [STREAMS-1:0] beaten;
-
-    assign stream_any[stream]             = |candidate[stream*8 +: 8];
-    assign first_candidate[stream*8 +: 8] = 8'(first_set(128'(candidate[stream*8 +: 8])));
-
-    for (genvar other = 0; other < STREAMS; other++) begin : g_other
-      if (other == stream) begin : g_self
-        assign beaten[other] = 1'b0;
-      end else if (other > stream) begin : g_above
-        assign beaten[other] = stream_any[other] & counter_lower[stream][other];
-      end else begin : g_below
-        assign beaten[other] = stream_any[other] & ~counter_lower[other][stream];
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_candidate
+      if (variant == 0) begin : g_all
+        assign candidate[slot] = slot_pending[slot];
+      end else begin : g_loading
+        assign candidate[slot] = slot_pending[slot] & (start_index != 7'(slot));
       end
     end
 
-    assign winner[stream] = stream_any[stream] & ~(|beaten);
-  end
+    for (genvar stream = 0; stream < STREAMS; stream++) begin : g_winner
+      logic [STREAMS-1:0] beaten;
 
-  always_comb begin
-    winner_slot = '0;
-    for (int stream = 0; stream < STREAMS; stream++) begin
-      if (winner[stream]) begin
-        winner_slot = winner_slot | first_candidate[stream*8 +: 8];
+      assign stream_any[stream]             = |candidate[stream*8 +: 8];
+      assign first_candidate[stream*8 +: 8] = 8'(first_set(128'(candidate[stream*8 +: 8])));
+
+      for (genvar other = 0; other < STREAMS; other++) begin : g_other
+        if (other == stream) begin : g_self
+          assign beaten[other] = 1'b0;
+        end else if (other > stream) begin : g_above
+          assign beaten[other] = stream_any[other] & counter_lower[stream][other];
+        end else begin : g_below
+          assign beaten[other] = stream_any[other] & ~counter_lower[other][stream];
+        end
+      end
+
+      assign winner[stream] = stream_any[stream] & ~(|beaten);
+    end
+
+    always_comb begin
+      winner_slot = '0;
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        if (winner[stream]) begin
+          winner_slot = winner_slot | first_candidate[stream*8 +: 8];
+        end
       end
     end
-  end
 
-  assign winner_stream_index = 4'(encode(128'(winner)));
-  assign winner_slot_index   = 3'(encode(128'(winner_slot)));
+    assign winner_stream_index    = 4'(encode(128'(winner)));
+    assign winner_slot_index      = 3'(encode(128'(winner_slot)));
+    assign variant_valid[variant] = |stream_any;
+    assign variant_index[variant] = {winner_stream_index, winner_slot_index};
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       choice_valid <= 1'b0;
     end else begin
-      choice_valid <= |stream_any;
+      choice_valid <= variant_valid[take];
     end
   end
 
   always_ff @(posedge clk) begin
-    choice_index <= {winner_stream_index, winner_slot_index};
+    choice_index <= variant_index[take];
   end
 
   // NEXT FREE ID
@@ -136,7 +148,6 @@ module l1pf_issue #(
   logic [31:0]  spare_open;
   logic [31:0]  spare_free;
   logic [4:0]   spare_index;
-  logic         take;
 
   assign spare_open  = ~id_busy & ~free_next;
   assign spare_free  = 32'(first_set(128'(spare_open)));
@@ -165,7 +176,6 @@ module l1pf_issue #(
   logic [41:0]  choice_line;
   logic         start;
   logic         load_open;
-  logic [6:0]   start_index;
   logic [41:0]  start_line;
 
   assign choice_pending = slot_pending[choice_index];
