@@ -33,7 +33,7 @@ the requirements.
      - high
      - Ready inputs drive the enables of the registers they hold; sinks register their own ready with a
        two-entry skid buffer.
-     - bench run ``test=ready``
+     - bench run ``test=random`` (random ready on every handshake)
    * - R4
      - With a stride and a Markov candidate per miss and misses two cycles apart, the second miss's first
        request leaves after 9 cycles.
@@ -44,31 +44,31 @@ the requirements.
      - One line held in two slots makes the LK2 OR encoder return a third line.
      - medium
      - T5 drops a line that any slot holds; LK2 uses a priority encoder.
-     - bench run ``test=duplicate``
+     - bench run ``test=predict``
    * - R6
      - A toggle handshake between the clocks replays a write after an AXI reset and answers OKAY for a write
        lost to a core reset.
      - high
      - Level request and acknowledge; both ends idle during either reset; a request caught by a core reset is
        answered SLVERR.
-     - bench run ``test=reset``
+     - bench runs ``test=reset_core``, ``test=reset_axi`` and ``test=reset_both``
    * - R7
      - After a core reset, an old fill for ID 0 lands in the new line of ID 0; hits answered before the reset
        are never delivered.
      - high
      - The L1 and L2 abandon their transactions during the core reset; a fill for an ID that is not
        outstanding is dropped and counted.
-     - bench run ``test=reset``; Murphi message model
+     - bench runs ``test=reset_core`` and ``test=reset_both``; Murphi message model
    * - R8
      - Two hits a cycle granted against a queue count that lags by a cycle overflow the hit queue.
      - medium
      - Grants against a credit count, lane 0 first.
-     - bench run ``test=queue``
+     - bench run ``test=hitqueue``
    * - R9
      - 32 IDs hold one request every two cycles only for an L2 latency up to 60 cycles.
      - medium
      - The interface states the bound and the rate 32/(L+4) beyond it.
-     - ``test=workload``; ``test=latency`` at a longer L2 latency
+     - ``test=workload``; ``test=ids`` at an L2 latency of 100 cycles
    * - R10
      - The 10 and 12 um pin channels fall under the rule that gaps under 14 um are blocked, and a Markov clock
        pin 84 um from a row sees about 130 ps of slew.
@@ -112,7 +112,7 @@ the requirements.
      - high
      - Responses are held back only while the core reset is asserted; during the sweep lookups are answered
        miss.
-     - bench run ``test=reset``
+     - bench runs ``test=reset_core``, ``test=reset_axi`` and ``test=reset_both``
    * - C4
      - T5 needs two lookup stages and an allocation in one cycle; splitting it puts the request at 9 cycles.
      - medium

@@ -2,7 +2,7 @@ Variscite-L1PF plan
 ===================
 
 Variscite-L1PF is the L1 data prefetch and stream engine of one server core. It trains on L1 misses with a
-stride predictor and a Markov predictor, fetches the predicted lines from the L2 into 16 stream buffers, and
+stride predictor and a Markov predictor, fetches the predicted lines from the L2 into 12 stream buffers, and
 answers two L1 lookups a cycle from those buffers. It is one flat level, ``l1pf``, in ASAP7 at 960 MHz, with
 15 SRAM macros. What the engine shows at its ports and registers is specified in the interface note
 (Variscite-L1PF interface). This plan gives the units, the pipelines, the tables and memories, the clocks and
@@ -17,7 +17,7 @@ Sizes
    * - Item
      - Value
    * - streams (``STREAMS``)
-     - 16; 12 to 16 allowed, set from the first synthesis
+     - 12, the smallest count allowed (12 to 16); the first synthesis at 16 gave 76,588 cells against about 45,000 planned
    * - slots a stream
      - 8, each holding a line within 1024 lines above the stream's 42-bit base
    * - lines held

@@ -95,7 +95,7 @@ def build(**options):
     engine = case.engine
 
     # STRIDE PATTERNS, INTERLEAVED
-    region = [0x0100000 + 0x40000 * number for number in range(16)]
+    region = [0x0100000 + 0x40000 * number for number in range(8)]
     patterns = [(0x1101, region[0] + 17, 1), (0x2202, region[1] + 300, 3), (0x3303, region[2] + 900, -2),
                 (0x4404, region[3] + 5, 1023), (0x5505, region[4] + 4000, -1024), (0x6606, region[5] + 11, 5)]
     for step in range(14):
@@ -254,7 +254,8 @@ def build(**options):
     assert any(line == target and outcome == model.DROP_DUPLICATE for _, _, line, outcome in new), new
     case.wait(20)
     case.quiesce()
-    assert case.lookup(target, None)[0]
+    hits = case.lookup(target, None)
+    assert hits[0]
     case.quiesce()
     fill_filter(0x3E00000)
     before = list(engine.outcomes)
@@ -263,7 +264,8 @@ def build(**options):
     assert any(line == target and outcome in (model.ALLOCATED, model.REALLOCATED) for _, _, line, outcome in new), new
     case.wait(20)
     case.quiesce()
-    assert case.lookup(target, None)[0]
+    hits = case.lookup(target, None)
+    assert hits[0]
     case.quiesce()
     case.check()
 
@@ -285,8 +287,10 @@ def build(**options):
     case.inval(victim)
     case.inval(0x3FF0000)
     case.wait(8)
-    assert not case.lookup(victim, None)[0]
-    assert case.lookup(held[4], None)[0]
+    hits = case.lookup(victim, None)
+    assert not hits[0]
+    hits = case.lookup(held[4], None)
+    assert hits[0]
     case.quiesce()
     case.check()
 
@@ -299,9 +303,150 @@ def build(**options):
     held = table.held_lines()
     case.quiesce()
     case.lookup(held[0], held[-1])
-    # Last, because the specification leaves open how far a double hit on one slot counts up
     case.lookup(held[1], held[1])
     case.lookup(held[1], None)
+    case.quiesce()
+    case.check()
+
+    # VICTIM ORDER
+    # From a reset the new ranges take the streams in turn. Hits then raise some counters, so that
+    # later victims skip those streams. In the first round a double hit on one slot counts two and
+    # puts stream 0 above stream 1. In the second the victim lies two streams past the pointer, and
+    # the next tie is decided by the pointer's move to the stream after the victim.
+    def new_range(number, misses=5):
+        start = 0x5000000 + 0x10000 * number
+        before = len(engine.requests)
+        stride_train(case, 0x2100 + number, start, 1, misses)
+        return [line for _, _, _, line in engine.requests[before:]]
+
+    def victim_round(first, hits, reallocations, misses=5):
+        case.reset()
+        lines = [new_range(first + number, misses) for number in range(model.STREAMS)]
+        assert table.pointer == 0
+        case.wait(20)
+        case.quiesce()
+        for stream, slots in hits:
+            case.lookup(lines[stream][slots[0]], lines[stream][slots[1]] if len(slots) > 1 else None)
+        case.quiesce()
+        number = first + model.STREAMS
+        victims = []
+        for _ in range(reallocations):
+            new_range(number, 4)
+            victims.append(engine.requests[-1][2])
+            number += 1
+        case.quiesce()
+        case.check()
+        return number, victims
+
+    number, victims = victim_round(0, [(0, (0, 0)), (1, (0,)), (2, (1,)), (3, (0,)), (4, (1,)), (5, (0,)),
+                                       (6, (0,)), (7, (1,))], 3)
+    assert victims[0] == 1, victims
+    number, victims = victim_round(number, [(0, (0,)), (1, (1,)), (3, (0, 1)), (4, (0, 1)), (5, (1, 0)),
+                                            (6, (0, 1)), (7, (1, 1)), (8, (0,))], 14)
+    assert victims[:2] == [2, 0], victims
+    # Counters of 5 everywhere but stream 9, which has 4, with the pointer at stream 0
+    hits = [(stream, slots) for stream in range(8) for slots in ((0, 0), (1, 1), (2,))]
+    hits += [(8, (0, 0)), (8, (1, 1)), (9, (0, 0)), (10, (0, 0)), (11, (0,))]
+    number, victims = victim_round(number, hits, 3, 6)
+    assert victims[0] == 9, victims
+    held = [line for line in table.held_lines() if 0x5000000 <= line < 0x6000000]
+    case.quiesce()
+    for first, second in zip(held[0::2], held[1::2]):
+        case.lookup(first, second)
+    case.quiesce()
+    for _ in range(8):
+        new_range(number, 4)
+        number += 1
+    case.quiesce()
+    case.check()
+
+    # EVERY FILTER ENTRY
+    # Thirty-two candidates of one stream fill the filter from a reset, the eight lines that the
+    # stream holds are consumed, and a second PC then predicts the same lines. The filter must drop
+    # every one, because the stream's free slots would take any that got through.
+    case.reset()
+    case.ctrl(0x5)
+    start = 0x7000000
+    stride_train(case, 0x2301, start, 1, 35)
+    case.wait(20)
+    held = table.held_lines()
+    assert len(held) == model.SLOTS
+    case.quiesce()
+    for first, second in zip(held[0::2], held[1::2]):
+        case.lookup(first, second)
+    case.quiesce()
+    before = len(engine.outcomes)
+    stride_train(case, 0x2302, start, 1, 35)
+    new = engine.outcomes[before:]
+    assert len(new) == 32 and all(outcome == model.DROP_FILTER for _, _, _, outcome in new), new
+    case.ctrl(0x7)
+    case.check()
+
+    # EVERY SLOT
+    # Each stream fills its eight slots from a base four lines below a multiple of 1024, so that
+    # slots 4 to 7 hold lines of the next block. In each of two rounds half the slots are invalidated
+    # and every line is then looked up. Lane 1 hits the odd slots in the first round and lane 0 the
+    # even slots in the second, so both lanes hit lines of both blocks in every stream.
+    def every_slot_round(first, invalidated):
+        case.reset()
+        lines = []
+        for number in range(model.STREAMS):
+            start = 0x6000000 + 0x10000 * (first + number) + 1020 - 4
+            before = len(engine.requests)
+            stride_train(case, 0x2400 + number, start, 1, 11)
+            lines.append([line for _, _, _, line in engine.requests[before:]])
+            assert len(lines[-1]) == model.SLOTS
+        case.wait(20)
+        case.quiesce()
+        for stream_lines in lines:
+            for slot in range(invalidated, model.SLOTS, 2):
+                case.inval(stream_lines[slot])
+        case.wait(8)
+        for stream_lines in lines:
+            for slot in range(0, model.SLOTS, 2):
+                hits = case.lookup(stream_lines[slot], stream_lines[slot + 1])
+                assert hits == (invalidated == 1, invalidated == 0), hits
+        case.quiesce()
+        # The last line of each range goes to a free slot of its stream. The line after it needs a
+        # victim, which is tried for the upper half of the streams, last first, so that the victims
+        # come from the lower half.
+        for number, stream_lines in enumerate(lines):
+            last = stream_lines[0] + 1023
+            outcomes = stride_train(case, 0x2600 + first + number, last - 4, 1, 4)
+            assert outcomes[3] == [(0, last, model.ALLOCATED, number)], outcomes
+        for number in reversed(range(model.STREAMS // 2, model.STREAMS)):
+            last = lines[number][0] + 1023
+            outcomes = case.miss(last, 0x2600 + first + number)
+            assert outcomes[0][1:3] == (last + 1, model.REALLOCATED) and outcomes[0][3] < model.STREAMS // 2, outcomes
+        case.quiesce()
+        case.check()
+
+    every_slot_round(0, 0)
+    every_slot_round(model.STREAMS, 1)
+
+    # DUPLICATE IN THE CYCLE AFTER AN ALLOCATION
+    # One miss gives a stride candidate that takes slot 0 of stream 0 and, a cycle later, a Markov
+    # candidate equal to the line in slot 2, which has left the filter. T5 must find the second in
+    # slot 2, next to the slot that it wrote at the edge before.
+    case.reset()
+    base = 0x7800000
+    stride_train(case, 0x2501, base - 4, 1, 6)
+    case.wait(20)
+    case.quiesce()
+    hits = case.lookup(base, None)
+    assert hits[0]
+    case.quiesce()
+    trigger = base + 0x100
+    duplicate = base + 2
+    case.miss(trigger, 0x2502)
+    case.miss(duplicate, 0x2503)
+    stride_train(case, 0x2504, 0x7900000, 1, 35)
+    case.wait(20)
+    assert duplicate not in engine.filter.lines
+    stride_train(case, 0x2505, trigger - 15, 5, 3)
+    results = case.miss(trigger, 0x2505)
+    assert results == [(0, trigger + 5, model.ALLOCATED, 0), (1, duplicate, model.DROP_DUPLICATE, None)], results
+    assert table.find(trigger + 5) == (0, 0)
     case.quiesce()
     case.check()
     case.end()
@@ -338,9 +483,8 @@ def write(directory, case):
 def main():
     case = build()
     # The specification leaves these open, so every reading must give the same requests and lookups:
-    # the count of a double hit on one slot, the reset value of a base, and whether the core reset
-    # empties the filter.
-    for options in ({"same_slot_hit_count": 2}, {"base_reset": 0}, {"filter_kept": True}):
+    # the reset value of a base, and whether the core reset empties the filter.
+    for options in ({"base_reset": 0}, {"filter_kept": True}):
         other = build(**options)
         assert case.engine.requests == other.engine.requests, "requests depend on %s" % options
         assert case.engine.responses == other.engine.responses, "lookups depend on %s" % options

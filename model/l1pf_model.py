@@ -2,7 +2,7 @@ from collections import deque
 
 LINE_BITS = 42
 LINE_MASK = (1 << LINE_BITS) - 1
-STREAMS = 16
+STREAMS = 12
 SLOTS = 8
 FILTER_DEPTH = 32
 RANGE = 1024
@@ -132,8 +132,7 @@ class RecentFilter:
 # A held slot is pending, requested or ready.
 class StreamTable:
 
-    def __init__(self, same_slot_hit_count=1, base_reset=None):
-        self.same_slot_hit_count = same_slot_hit_count
+    def __init__(self, base_reset=None):
         self.base_reset = base_reset
         self.reset()
 
@@ -142,6 +141,7 @@ class StreamTable:
         # stream's range hold lines near it, which base_reset lets the generator compare against.
         self.base = [self.base_reset] * STREAMS
         self.priority = [0] * STREAMS
+        self.pointer = 0
         self.state = [[FREE] * SLOTS for _ in range(STREAMS)]
         self.offset = [[0] * SLOTS for _ in range(STREAMS)]
 
@@ -172,7 +172,10 @@ class StreamTable:
         if holders:
             return DROP_NO_SLOT, None, None, []
         # Locks last only while a delivery is queued; the untimed model has none at allocation.
-        victim = min(range(STREAMS), key=lambda stream: (self.priority[stream], stream))
+        # Equal counters go to the first stream from the pointer on.
+        victim = min(range(STREAMS),
+                     key=lambda stream: (self.priority[stream], (stream - self.pointer) % STREAMS))
+        self.pointer = (victim + 1) % STREAMS
         freed = [self.slot_line(victim, slot) for slot in range(SLOTS) if self.state[victim][slot] == HELD]
         self.base[victim] = line
         self.state[victim] = [HELD] + [FREE] * (SLOTS - 1)
@@ -205,12 +208,12 @@ class StreamTable:
 # its fills have landed and the lookups are spaced so that the hit queue never runs out of credits.
 class Engine:
 
-    def __init__(self, same_slot_hit_count=1, base_reset=None, filter_kept=False):
+    def __init__(self, base_reset=None, filter_kept=False):
         self.stride = StridePredictor()
         self.markov = MarkovPredictor()
         self.filter = RecentFilter()
         self.filter_kept = filter_kept
-        self.table = StreamTable(same_slot_hit_count, base_reset)
+        self.table = StreamTable(base_reset)
         self.ctrl = 0x7
         self.requests = []      # (miss number, position, stream, line) in issue order
         self.deliveries = []    # lines in delivery order
@@ -273,7 +276,8 @@ class Engine:
         slot0 = self.table.find(line0) if valid0 and enabled else None
         slot1 = self.table.find(line1) if valid1 and enabled else None
         if slot0 is not None and slot0 == slot1:
-            self.table.consume(slot0[0], slot0[1], self.table.same_slot_hit_count)
+            # both lanes answered hit, so the stream counts two hits
+            self.table.consume(slot0[0], slot0[1], 2)
             self.deliveries.append(line0)
         else:
             for found, line in ((slot0, line0), (slot1, line1)):

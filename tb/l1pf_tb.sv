@@ -914,21 +914,41 @@ module l1pf_tb;
   localparam int ERR_SINGLE = 2;
   localparam int ERR_DOUBLE = 4;
 
-  logic [41:0] sh_base [16];
-  bit sh_base_valid [16];
-  int sh_prio_low [16];
-  int sh_prio_high [16];
-  longint sh_prio_hit [16];
+  // The top's stream count, which the bench may not override
+  localparam int STREAMS = 12;
+  localparam int SLOTS = STREAMS * 8;
 
-  int sl_state [128];
-  logic [9:0] sl_offset [128];
-  int sl_id [128];
-  bit sl_lock [128];
-  longint sl_filled [128];
-  longint sl_alloc [128];
-  int sl_miss [128];
-  bit sl_expect [128];
-  int sl_error [128];
+  // A priority counter is kept as a range, because the order of a hit's count and a reallocation's
+  // decay at one edge is open where either reaches a limit of the counter.
+  logic [41:0] sh_base [STREAMS];
+  bit sh_base_valid [STREAMS];
+  int sh_prio_low [STREAMS];
+  int sh_prio_high [STREAMS];
+  int sh_hits_now [STREAMS];       // hits granted in this cycle
+  int sh_hits_due [STREAMS];       // hits granted in the last cycle, counted at the end of this one
+  int sh_pointer = 0;              // victim pointer
+
+  // Pending slots and counters as they stood in the last cycle and in this one, for the issue order
+  bit pend_last [SLOTS];
+  bit pend_now [SLOTS];
+  int prio_last_low [STREAMS];
+  int prio_last_high [STREAMS];
+  int prio_now_low [STREAMS];
+  int prio_now_high [STREAMS];
+  longint pend_last_cycle = -1;
+  longint pend_now_cycle = -1;
+  int issue_order_misses = 0;
+  int cov_issue_choice = 0;         // requests chosen against a pending slot of another stream
+
+  int sl_state [SLOTS];
+  logic [9:0] sl_offset [SLOTS];
+  int sl_id [SLOTS];
+  bit sl_lock [SLOTS];
+  longint sl_filled [SLOTS];
+  longint sl_alloc [SLOTS];
+  int sl_miss [SLOTS];
+  bit sl_expect [SLOTS];
+  int sl_error [SLOTS];
   int id_slot [32];
   int cr_out = 0;
 
@@ -1044,14 +1064,16 @@ module l1pf_tb;
   bit shadow_started = 1'b0;
 
   function automatic void shadow_reset();
-    for (int s = 0; s < 16; s++) begin
+    for (int s = 0; s < STREAMS; s++) begin
       if (!shadow_started)
         sh_base_valid[s] = 1'b0;
       sh_prio_low[s] = 0;
       sh_prio_high[s] = 0;
-      sh_prio_hit[s] = -1;
+      sh_hits_now[s] = 0;
+      sh_hits_due[s] = 0;
     end
-    for (int i = 0; i < 128; i++) begin
+    sh_pointer = 0;
+    for (int i = 0; i < SLOTS; i++) begin
       sl_state[i] = ST_FREE;
       sl_lock[i] = 1'b0;
       sl_expect[i] = 1'b0;
@@ -1274,15 +1296,61 @@ module l1pf_tb;
     return busy >= 32;
   endfunction
 
+  function automatic bit stream_locked(input int stream);
+    for (int k = 0; k < 8; k++)
+      if (sl_lock[8 * stream + k])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Place of a stream in the tie order, which starts at the victim pointer
+  function automatic int tie_rank(input int stream);
+    return (stream - sh_pointer + STREAMS) % STREAMS;
+  endfunction
+
+  function automatic int clamp_counter(input int value);
+    return value < 0 ? 0 : value > 15 ? 15 : value;
+  endfunction
+
+  // Hits of the last cycle and a reallocation's decay at one edge. The net count, the hit first and
+  // the decay first differ only at 0 and 15, so the range takes in all three.
+  function automatic void count_hits_and_decay(input int stream, input int hits);
+    int low;
+    int high;
+    low = sh_prio_low[stream];
+    high = sh_prio_high[stream];
+    sh_prio_low[stream] = clamp_counter(low + hits - 1);
+    if (clamp_counter(clamp_counter(low + hits) - 1) < sh_prio_low[stream])
+      sh_prio_low[stream] = clamp_counter(clamp_counter(low + hits) - 1);
+    if (clamp_counter(clamp_counter(low - 1) + hits) < sh_prio_low[stream])
+      sh_prio_low[stream] = clamp_counter(clamp_counter(low - 1) + hits);
+    sh_prio_high[stream] = clamp_counter(high + hits - 1);
+    if (clamp_counter(clamp_counter(high + hits) - 1) > sh_prio_high[stream])
+      sh_prio_high[stream] = clamp_counter(clamp_counter(high + hits) - 1);
+    if (clamp_counter(clamp_counter(high - 1) + hits) > sh_prio_high[stream])
+      sh_prio_high[stream] = clamp_counter(clamp_counter(high - 1) + hits);
+  endfunction
+
+  // End of a shadow cycle: last cycle's hits reach the counters, this cycle's wait for the next.
+  function automatic void count_hits();
+    for (int s = 0; s < STREAMS; s++) begin
+      sh_prio_low[s] = clamp_counter(sh_prio_low[s] + sh_hits_due[s]);
+      sh_prio_high[s] = clamp_counter(sh_prio_high[s] + sh_hits_due[s]);
+      sh_hits_due[s] = sh_hits_now[s];
+      sh_hits_now[s] = 0;
+    end
+  endfunction
+
   // T5 of a candidate
   function automatic void shadow_t5(input candidate_t candidate, input longint t);
     int holder;
     int chosen;
     int victim;
-    bit possible [16];
+    bit eligible [STREAMS];
+    bit possible [STREAMS];
     int possible_count;
     chosen = -1;
-    for (int i = 0; i < 128; i++) begin
+    for (int i = 0; i < SLOTS; i++) begin
       if (sl_state[i] != ST_FREE && slot_line(i) == candidate.line) begin
         count(C_CAND_DROP, 1, 1);
         cov_dup_drop++;
@@ -1290,7 +1358,7 @@ module l1pf_tb;
       end
     end
     holder = 0;
-    for (int s = 0; s < 16 && chosen < 0; s++) begin
+    for (int s = 0; s < STREAMS && chosen < 0; s++) begin
       if (sh_base_valid[s] && 42'(candidate.line - sh_base[s]) < 42'd1024) begin
         holder = 1;
         for (int k = 0; k < 8; k++) begin
@@ -1307,48 +1375,37 @@ module l1pf_tb;
       return;
     end
     if (chosen < 0) begin
-      // Victim: lowest priority counter among streams with no locked slot, ties to the lowest number
-      possible_count = 0;
-      for (int s = 0; s < 16; s++) begin
-        bit locked;
-        locked = 1'b0;
-        for (int k = 0; k < 8; k++)
-          locked |= sl_lock[8 * s + k];
-        possible[s] = !locked;
-      end
-      for (int s = 0; s < 16; s++) begin
-        if (possible[s]) begin
-          bit can;
-          can = 1'b1;
-          for (int u = 0; u < 16; u++) begin
-            bit unlocked;
-            unlocked = 1'b1;
-            for (int k = 0; k < 8; k++)
-              unlocked &= !sl_lock[8 * u + k];
-            if (u != s && unlocked) begin
-              if (u < s && !(sh_prio_low[s] < sh_prio_high[u]))
-                can = 1'b0;
-              if (u > s && !(sh_prio_low[s] <= sh_prio_high[u]))
-                can = 1'b0;
-            end
-          end
-          possible[s] = can;
+      // Victim: lowest priority counter among streams with no locked slot, ties to the first stream
+      // from the pointer on. A slot granted in this cycle is locked here already, because LK2 of this
+      // cycle has run.
+      for (int s = 0; s < STREAMS; s++)
+        eligible[s] = !stream_locked(s);
+      for (int s = 0; s < STREAMS; s++) begin
+        possible[s] = eligible[s];
+        for (int u = 0; u < STREAMS && possible[s]; u++) begin
+          if (u == s || !eligible[u])
+            continue;
+          if (tie_rank(u) < tie_rank(s) && !(sh_prio_low[s] < sh_prio_high[u]))
+            possible[s] = 1'b0;
+          if (tie_rank(u) > tie_rank(s) && !(sh_prio_low[s] <= sh_prio_high[u]))
+            possible[s] = 1'b0;
         end
       end
       victim = -1;
-      for (int s = 0; s < 16; s++) begin
+      possible_count = 0;
+      for (int rank = 0; rank < STREAMS; rank++) begin
+        int s;
+        s = (sh_pointer + rank) % STREAMS;
         if (possible[s]) begin
           possible_count++;
-          if (victim < 0)
+          if (victim < 0 || sh_prio_low[s] < sh_prio_low[victim])
             victim = s;
         end
       end
-      for (int s = 0; s < 16; s++) begin
-        bit locked;
-        locked = 1'b0;
-        for (int k = 0; k < 8; k++)
-          locked |= sl_lock[8 * s + k];
-        if (locked && (victim < 0 || sh_prio_low[s] <= sh_prio_low[victim]))
+      // A locked stream that the rule would otherwise have taken
+      for (int s = 0; s < STREAMS; s++) begin
+        if (!eligible[s] && (victim < 0 || sh_prio_high[s] < sh_prio_low[victim]
+                             || (sh_prio_high[s] == sh_prio_low[victim] && tie_rank(s) < tie_rank(victim))))
           cov_victim_locked++;
       end
       if (victim < 0) begin
@@ -1361,7 +1418,7 @@ module l1pf_tb;
         bit resolved;
         resolved = 1'b0;
         for (longint x = t + 2; x < t + LAG && !resolved; x++) begin
-          if (new_request(x) && ob_rq_line[ix(x)] == candidate.line) begin
+          if (new_request(x) && ob_rq_line[ix(x)] == candidate.line && int'(ob_rq_stream[ix(x)]) < STREAMS) begin
             resolved = 1'b1;
             if (possible[ob_rq_stream[ix(x)]])
               victim = int'(ob_rq_stream[ix(x)]);
@@ -1373,9 +1430,10 @@ module l1pf_tb;
       if (trace_shadow && t <= trace_until) begin
         string counters;
         counters = "";
-        for (int u = 0; u < 16; u++)
-          counters = {counters, $sformatf(" %0d-%0d", sh_prio_low[u], sh_prio_high[u])};
-        trace(t, $sformatf("victim stream %0d for %h, counters%s", victim, candidate.line, counters));
+        for (int u = 0; u < STREAMS; u++)
+          counters = {counters, $sformatf(" %0d-%0d%s", sh_prio_low[u], sh_prio_high[u], eligible[u] ? "" : "L")};
+        trace(t, $sformatf("victim stream %0d for %h, pointer %0d, counters%s", victim, candidate.line, sh_pointer,
+                           counters));
       end
       for (int k = 0; k < 8; k++) begin
         if (sl_state[8 * victim + k] != ST_FREE)
@@ -1384,23 +1442,20 @@ module l1pf_tb;
       end
       sh_base[victim] = candidate.line;
       sh_base_valid[victim] = 1'b1;
-      for (int s = 0; s < 16; s++) begin
+      for (int s = 0; s < STREAMS; s++) begin
         if (s == victim) begin
           sh_prio_low[s] = 4;
           sh_prio_high[s] = 4;
-        end else if (sh_prio_hit[s] == t) begin
-          // A hit in the same cycle: the order of the two updates is open.
-          int low;
-          int high;
-          low = sh_prio_low[s] - 1 > 0 ? sh_prio_low[s] - 1 : 0;
-          high = sh_prio_high[s];
-          sh_prio_low[s] = low;
-          sh_prio_high[s] = high;
+          sh_hits_due[s] = 0;
+        end else if (sh_hits_due[s] > 0) begin
+          count_hits_and_decay(s, sh_hits_due[s]);
+          sh_hits_due[s] = 0;
         end else begin
-          sh_prio_low[s] = sh_prio_low[s] > 0 ? sh_prio_low[s] - 1 : 0;
-          sh_prio_high[s] = sh_prio_high[s] > 0 ? sh_prio_high[s] - 1 : 0;
+          sh_prio_low[s] = clamp_counter(sh_prio_low[s] - 1);
+          sh_prio_high[s] = clamp_counter(sh_prio_high[s] - 1);
         end
       end
+      sh_pointer = (victim + 1) % STREAMS;
       chosen = 8 * victim;
     end
     trace(t, $sformatf("T5 %h of miss %0d to slot %0d expect %0d (busy %0d, port %b%b)", candidate.line,
@@ -1420,6 +1475,56 @@ module l1pf_tb;
     end
   endfunction
 
+  // State at the start of a shadow cycle, which is the state during that cycle
+  function automatic void snapshot_pending(input longint t);
+    pend_last = pend_now;
+    prio_last_low = prio_now_low;
+    prio_last_high = prio_now_high;
+    pend_last_cycle = pend_now_cycle;
+    for (int i = 0; i < SLOTS; i++)
+      pend_now[i] = sl_state[i] == ST_PEND;
+    prio_now_low = sh_prio_low;
+    prio_now_high = sh_prio_high;
+    pend_now_cycle = t;
+  endfunction
+
+  // A pending slot that loads the request registers in cycle t was chosen in cycle t - 1, from the
+  // slots pending then, by the highest counter and then the lowest stream and slot. A slot that was
+  // better then and is still pending now should have gone first. Slots in T6 in cycle t - 1 are left
+  // out, because a direct candidate that could not load may or may not take part in that choice.
+  function automatic void check_issue_order(input int issued, input longint t);
+    int stream;
+    bit contested;
+    stream = issued / 8;
+    contested = 1'b0;
+    if (pend_last_cycle != t - 1 || !pend_last[issued])
+      return;
+    for (int i = 0; i < SLOTS; i++) begin
+      int other;
+      bit better;
+      other = i / 8;
+      if (i == issued || !pend_last[i] || sl_state[i] != ST_PEND || sl_alloc[i] >= t - 2)
+        continue;
+      if (other != stream && !contested) begin
+        contested = 1'b1;
+        cov_issue_choice++;
+      end
+      if (other == stream)
+        better = i < issued;
+      else
+        better = prio_last_low[other] > prio_last_high[stream]
+                 || (other < stream && prio_last_low[other] == prio_last_high[stream]
+                     && prio_last_high[other] == prio_last_low[stream]);
+      if (better) begin
+        // One failure names the case, and the count of the others is printed at the end.
+        if (issue_order_misses++ == 0)
+          fail($sformatf("request in cycle %0d for slot %0d (stream %0d, counter %0d) ahead of slot %0d (stream %0d, counter %0d), which was pending in the cycle of the choice and still is",
+                         t + 1, issued, stream, prio_last_low[stream], i, other, prio_last_low[other]));
+        return;
+      end
+    end
+  endfunction
+
   // T6: a request appears on the port one cycle later
   function automatic void shadow_issue(input longint t);
     int expected;
@@ -1428,7 +1533,7 @@ module l1pf_tb;
     int stream;
     int id;
     expected = -1;
-    for (int i = 0; i < 128; i++) begin
+    for (int i = 0; i < SLOTS; i++) begin
       if (sl_expect[i] && sl_alloc[i] == t - 1 && sl_state[i] == ST_PEND)
         expected = i;
     end
@@ -1440,6 +1545,10 @@ module l1pf_tb;
     line = ob_rq_line[ix(t + 1)];
     stream = int'(ob_rq_stream[ix(t + 1)]);
     id = int'(ob_rq_id[ix(t + 1)]);
+    if (stream >= STREAMS) begin
+      fail($sformatf("request for line %h names stream %0d of %0d", line, stream, STREAMS));
+      return;
+    end
     found = -1;
     if (expected >= 0) begin
       if (slot_line(expected) != line || expected / 8 != stream)
@@ -1459,6 +1568,8 @@ module l1pf_tb;
       fail($sformatf("request for line %h stream %0d that no slot holds as pending", line, stream));
       return;
     end
+    if (expected < 0 && sl_alloc[found] != t - 1)
+      check_issue_order(found, t);
     trace(t, $sformatf("issue %h slot %0d id %0d", line, found, id));
     sl_state[found] = ST_REQ;
     sl_id[found] = id;
@@ -1477,7 +1588,7 @@ module l1pf_tb;
         prefetch_blocked++;
       end
     end
-    for (int i = 0; i < 128; i++) begin
+    for (int i = 0; i < SLOTS; i++) begin
       if (sl_expect[i] && sl_alloc[i] == t - 1)
         sl_expect[i] = 1'b0;
     end
@@ -1566,7 +1677,7 @@ module l1pf_tb;
       if (!valid[lane])
         continue;
       line = ob_lk_line[lane][ix(c)];
-      for (int i = 0; i < 128; i++) begin
+      for (int i = 0; i < SLOTS; i++) begin
         if (sl_state[i] == ST_REQ && slot_line(i) == line)
           slot[lane] = i;
       end
@@ -1647,7 +1758,7 @@ module l1pf_tb;
       count(C_HIT, 1, 1);
       if (lane == 1 && same) begin
         cov_same_slot++;
-        sh_prio_high[slot[0] / 8] = sh_prio_high[slot[0] / 8] < 15 ? sh_prio_high[slot[0] / 8] + 1 : 15;
+        sh_hits_now[slot[0] / 8]++;
         continue;
       end
       if (slot[lane] < 0)
@@ -1660,9 +1771,7 @@ module l1pf_tb;
       sh_deliveries.push_back(delivery);
       cr_out++;
       stream = slot[lane] / 8;
-      sh_prio_low[stream] = sh_prio_low[stream] < 15 ? sh_prio_low[stream] + 1 : 15;
-      sh_prio_high[stream] = sh_prio_high[stream] < 15 ? sh_prio_high[stream] + 1 : 15;
-      sh_prio_hit[stream] = t;
+      sh_hits_now[stream]++;
       if (sl_state[slot[lane]] == ST_REQ || sl_state[slot[lane]] == ST_FREE) begin
         if (sl_state[slot[lane]] == ST_REQ && slot_line(slot[lane]) != delivery.line)
           delivery.slot = -1;
@@ -1694,8 +1803,10 @@ module l1pf_tb;
     record.slot = -1;
     record.ready = 1'b0;
     freed = 1'b0;
-    for (int i = 0; i < 128; i++) begin
-      if (sl_state[i] != ST_FREE && slot_line(i) == line) begin
+    // I1 compares the slots as they stand in this cycle, so a slot that T5 writes at the same edge
+    // keeps its new line.
+    for (int i = 0; i < SLOTS; i++) begin
+      if (sl_state[i] != ST_FREE && slot_line(i) == line && !(sl_state[i] == ST_PEND && sl_alloc[i] == t)) begin
         if (sl_state[i] == ST_PEND)
           cov_pending_killed++;
         record.slot = i;
@@ -2088,6 +2199,7 @@ module l1pf_tb;
       void'(sh_invals.pop_front());
 
     realloc_freed.delete();
+    snapshot_pending(t);
     shadow_delivery(t);
     shadow_issue(t);
     shadow_lookup(t);
@@ -2113,6 +2225,7 @@ module l1pf_tb;
       cr_out--;
       unlock_due = 1'b0;
     end
+    count_hits();
 
     // T0 and T3 of misses
     if (ob_tr_valid[ix(t)] && ob_tr_ready[ix(t)]) begin
@@ -2549,9 +2662,13 @@ module l1pf_tb;
              cov_credit_miss, cov_double_grant, cov_same_slot, cov_inval_flag, cov_inval_left_queue, cov_stale_drop);
     $display("note: coverage victim-locked %0d duplicate %0d ecc-single %0d ecc-double %0d pending-killed %0d",
              cov_victim_locked, cov_dup_drop, cov_ecc_single, cov_ecc_double, cov_pending_killed);
-    $display("note: lookups during a sweep %0d", cov_sweep_lookup);
+    $display("note: lookups during a sweep %0d, issue choices against another stream %0d", cov_sweep_lookup,
+             cov_issue_choice);
+    if (issue_order_misses > 0)
+      $display("note: %0d requests in all were issued ahead of a pending slot that the choice ranks first",
+               issue_order_misses);
     if (victims_unresolved > 0)
-      $display("note: %0d victim choices rested on a priority counter that the specification leaves open by one",
+      $display("note: %0d victim choices rested on a priority counter that the specification leaves open at its limits",
                victims_unresolved);
     if (errors == 0)
       $display("BENCH PASS");
@@ -2570,6 +2687,7 @@ module l1pf_tb;
     case (test_name)
       "predict": require(predict_request_next > 200, "requests of the case");
       "ecc": require(cov_ecc_single >= 4 && cov_ecc_double >= 4, "corrected and uncorrectable deliveries");
+      "ids": require(cov_issue_choice > 20, "requests chosen among pending slots of several streams");
       "hitqueue": begin
         require(cov_credit_miss > 4, "lookups refused for want of a credit");
         require(cov_double_grant > 4, "two grants in one cycle");
@@ -3102,6 +3220,77 @@ module l1pf_tb;
       fail($sformatf("issue interval %0.3f at L2 latency 100 is faster than 32 IDs allow", rate_figure));
     wait_quiet(6000);
     reg_read(REG_STATUS, data);
+
+    // Issue order: with every ID held, thirteen new ranges leave pending slots in five streams whose
+    // counters differ, and the IDs then come back one at a time, so that each request is a fresh
+    // choice among them.
+    core_reset(8);
+    l2_latency_min = 10;
+    l2_latency_max = 10;
+    l2_hold = 1'b1;
+    for (int s = 0; s <= STREAMS; s++) begin
+      logic [41:0] start;
+      start = 42'h0D8_0000_0000 + 42'(s) * 42'h1_0000;
+      prime(16'(16'h2101 + s), start);
+      for (int step = 0; step < 4; step++)
+        train_now(start + 42'(3 + step), 16'(16'h2101 + s));
+    end
+    tick(40);
+    held.delete();
+    for (int id = 0; id < 32; id++)
+      if (l2_out[id])
+        held.push_back(id);
+    held.shuffle();
+    l2_hold = 1'b0;
+    foreach (held[n])
+      l2_release(held[n], cycle + 10 + 12 * n);
+    wait_quiet(6000);
+
+    // The same with a counter of s in stream s, set by hits, and pending slots in every stream
+    core_reset(8);
+    l2_latency_min = 10;
+    l2_latency_max = 10;
+    for (int s = 0; s < STREAMS; s++) begin
+      prime(16'(16'h2201 + s), 42'h0DA_0000_0000 + 42'(s) * 42'h1_0000);
+      for (int step = 0; step < 4; step++)
+        train_now(42'h0DA_0000_0003 + 42'(s) * 42'h1_0000 + 42'(step), 16'(16'h2201 + s));
+    end
+    wait_quiet();
+    for (int s = 0; s < STREAMS; s++) begin
+      logic [41:0] line;
+      int hits;
+      bit hit0;
+      bit hit1;
+      // Twelve new ranges leave counters of 0 in streams 0 to 7 and 1 to 4 in streams 8 to 11.
+      hits = s < 8 ? s : 7;
+      line = 42'h0DA_0000_0004 + 42'(s) * 42'h1_0000;
+      forget_filled(line);
+      forget_filled(line + 42'd1);
+      forget_filled(line + 42'd2);
+      forget_filled(line + 42'd3);
+      while (hits > 0) begin
+        lookup_expect(1'b1, line, hits > 1, line, hit0, hit1);
+        if (!hit0 || (hits > 1 && !hit1))
+          fail($sformatf("ready line %h of stream %0d answered %b%b", line, s, hit1, hit0));
+        hits -= hits > 1 ? 2 : 1;
+        line += 42'd1;
+      end
+    end
+    wait_quiet();
+    l2_hold = 1'b1;
+    for (int step = 0; step < 4; step++)
+      for (int s = 0; s < STREAMS; s++)
+        train_now(42'h0DA_0000_0007 + 42'(s) * 42'h1_0000 + 42'(step), 16'(16'h2201 + s));
+    tick(40);
+    held.delete();
+    for (int id = 0; id < 32; id++)
+      if (l2_out[id])
+        held.push_back(id);
+    held.shuffle();
+    l2_hold = 1'b0;
+    foreach (held[n])
+      l2_release(held[n], cycle + 10 + 12 * n);
+    wait_quiet(6000);
   endtask
 
   // STALE AND UNEXPECTED FILLS
@@ -3125,20 +3314,21 @@ module l1pf_tb;
     train_now(region + 42'd3, 16'h0101);
     wait_request(x, id);
     l2_hold = 1'b0;
-    // Four more streams take the next victims, so that stream 0 is the victim after them.
-    for (int s = 1; s <= 4; s++) begin
+    // Every other stream takes one victim, so that the pointer is back at stream 0, whose counter
+    // has decayed to 0, and stream 0 is the victim after them.
+    for (int s = 1; s < STREAMS; s++) begin
       prime(16'(16'h0101 * (s + 1)), region + 42'(s) * 42'h1_0000);
       train_now(region + 42'(s) * 42'h1_0000 + 42'd3, 16'(16'h0101 * (s + 1)));
     end
-    prime(16'h0606, region + 42'h8_0000);
+    prime(16'h0D0D, region + 42'h10_0000);
     tick(30);
     due = cycle + 30;
     l2_release(id, due - 1);
     at = due + delta - 5;
-    trigger = region + 42'h8_0004;
+    trigger = region + 42'h10_0004;
     l2_hold = 1'b1;
     fork
-      train_at(region + 42'h8_0003, 16'h0606, at, accepted);
+      train_at(region + 42'h10_0003, 16'h0D0D, at, accepted);
       begin
         int trigger_id;
         wait_request(trigger, trigger_id);
@@ -3184,8 +3374,16 @@ module l1pf_tb;
         fillers.push_back(region + 42'(s) * 42'h1_0000 + 42'(4 + step));
       end
     end
-    for (int s = 3; s <= 6; s++)
-      prime(16'(16'h0101 * (s + 1)), region + 42'(s) * 42'h1_0000);
+    if (!refill) begin
+      // Streams 3 to 10 take the next victims, which leaves the pointer at stream 11 and every
+      // counter of streams 0 to 6 at 0.
+      for (int s = 3; s < STREAMS - 1; s++) begin
+        prime(16'(16'h0101 * (s + 1)), region + 42'(s) * 42'h1_0000);
+        train_now(region + 42'(s) * 42'h1_0000 + 42'd3, 16'(16'h0101 * (s + 1)));
+      end
+      prime(16'(16'h0101 * STREAMS), region + 42'(STREAMS - 1) * 42'h1_0000);
+      prime(16'(16'h0101 * (STREAMS + 1)), region + 42'(STREAMS) * 42'h1_0000);
+    end
     wait_quiet();
     foreach (fillers[n])
       forget_filled(fillers[n]);
@@ -3200,10 +3398,18 @@ module l1pf_tb;
       end
       begin
         if (!refill) begin
-          // Three reallocations after the hit bring stream 0's counter back to 0.
-          for (int s = 3; s <= 5; s++)
-            train_now(region + 42'(s) * 42'h1_0000 + 42'd3, 16'(16'h0101 * (s + 1)));
-          train_at(region + 42'h6_0003, 16'h0707, grant_at + 10 + offset - 5, accepted);
+          longint x_lookup;
+          // Stream 11 is reallocated after the hit on line x has counted, which brings stream 0's
+          // counter back to 0 and the pointer to stream 0. The next victim is stream 0 once its
+          // delivery has read beat 1, and stream 3 before.
+          while (!(lookup1_valid && lookup1_line == x)) begin
+            @(negedge clk);
+            settle();
+          end
+          x_lookup = cycle;
+          train_at(region + 42'(STREAMS - 1) * 42'h1_0000 + 42'd3, 16'(16'h0101 * STREAMS), x_lookup + 1, accepted);
+          train_at(region + 42'(STREAMS) * 42'h1_0000 + 42'd3, 16'(16'h0101 * (STREAMS + 1)), x_lookup + 4 + offset,
+                   accepted);
         end else begin
           train_at(region + 42'(11), 16'h0101, grant_at + offset - 5, accepted);
         end
@@ -3406,9 +3612,6 @@ module l1pf_tb;
     traffic_inval_percent = 3;
     traffic_axi_period = 40;
     traffic_lookup_age = 4;
-    // Both lanes on one slot leave the priority counter open by one, and with slow fills the
-    // shadow could not always see which victim that chose.
-    traffic_same_line = 1'b0;
     traffic_on = 1'b1;
     for (int n = 0; n < 8; n++) begin
       tick(1000);
@@ -3813,7 +4016,7 @@ module l1pf_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
-    for (int i = 0; i < 128; i++)
+    for (int i = 0; i < SLOTS; i++)
       if (sl_state[i] == ST_PEND)
         fail($sformatf("slot %0d holds line %h pending with every ID free: its request was lost", i, slot_line(i)));
     finish_run();
