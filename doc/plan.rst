@@ -327,6 +327,50 @@ reset register in its own domain. The core reset's minimum of 8 ``clk`` cycles c
 4-cycle pipelines that it clears, and two ``axi_clk`` edges, so that the AXI side sees it. The AXI reset's minimum
 of 4 ``axi_clk`` cycles covers its reset register and two edges at which the core side sees it.
 
+Floorplan
+---------
+
+The outline was sized from the trial placement at 12 streams, which held 8,955 um2 of cells and taps. The final
+drop adds about 8%, so at 54% of the free area the core needs 17,900 um2 besides the 18,544 um2 of macros. That
+gives a 2:1 core of 270.0 x 135.0 um (500 rows), on which the base places at 50.2%. The die adds 2.16 um east and
+west and 1.08 um north and south (274.32 x 137.16 um). Utilization counts standard cells over the core less the
+macros and hard blockages. Coordinates below are core coordinates in um, x east and y north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Reason
+   * - Markov banks
+     - four facing pairs from x 96.2 to 270, y 51 to 135, the west bank of each pair mirrored
+     - both pin edges face a 10 um channel that holds the pair's 2:1 mux and the macro input buffers; the pair
+       outputs meet at the row's south-west corner, where the filter and the issue logic stand
+   * - line data
+     - two columns of two, x 17.7 to 96.2, y 21.6 to 115.2, the west column mirrored, the east column against
+       the Markov row
+     - pin edges face a 12 um channel with the write fan-out and the read mux; L2 fill logic above, delivery
+       logic below, over their pins
+   * - check bits
+     - under the west column, pin edge in line with it
+     - beside the delivery band that decodes it
+   * - stride banks
+     - stacked at the south-east corner, flush with the east edge, pins facing west
+     - next to the training logic under the training pins
+
+Every macro keeps a vertical pin edge (R0 or MY), so its M4 pins stay on the preferred direction. Rows keep 1 um
+from each macro edge that faces logic. The floorplan script places a tap in every row that the tap step leaves
+bare, the short rows of the macro channels included, and blocks the sliver between the stride banks and the
+Markov row.
+
+Pins sit on M5 tracks on the north and south edges and on M4 tracks on the west edge. The south edge carries,
+from west to east, the L1 fill port under the line store, the lookups with ``clk`` and ``rst_n`` at the centre,
+and the training port. The north edge carries the L2 fill port over the line store, then the L2 requests,
+invalidations and feedback. The west edge carries the test ports low and the AXI4-Lite port high.
+
+The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps at 10.8 um, and M8 and M9 straps at
+20 um that carry the supply in. M5 straps cross the macros' M4 supply pins. Signals route on M1 to M7.
+
 Test
 ----
 
