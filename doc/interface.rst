@@ -247,7 +247,7 @@ L1 miss training
 ``train_ready`` is high in every other cycle once the sweep after reset has ended, and low while ``rst_n`` is low
 and during the sweep. An accepted miss trains the stride predictor (indexed by ``train_pc[7:0]``, tagged by
 ``train_pc[15:8]``) and the Markov predictor (indexed by ``train_line[10:0]``, tagged by ``train_line[33:11]``),
-and yields at most two candidate lines, as doc/plan.rst (Predictors) defines. The first candidate of a miss,
+and yields at most two candidate lines, as the plan (Variscite-L1PF plan, Predictors) defines. The first candidate of a miss,
 when it is issued, leaves on ``l2_req_*`` exactly 7 cycles after the miss was accepted, provided that an ID is
 free and ``l2_req_ready`` is high. The second leaves one cycle after the first under the same conditions.
 

@@ -14,7 +14,7 @@ Two runs led here. The first placement at 16 streams on the plan's 258 x 129 um 
 
 Its worst path ran from the LK1 registers through the LK2 grant into the priority counters
 (``u_stream_table.counter[7]_reg/D``, -172 ps after repair, from -763 ps before it). We set ``STREAMS = 12``
-(see first_synthesis.rst) and moved the hit count into the counters one cycle after the grant, which the
+(see First synthesis and the stream count) and moved the hit count into the counters one cycle after the grant, which the
 specification allows because the counters only rank streams. The outline was then sized from the measured
 area: 8,955 um2 of cells and taps, 8% more at the final drop, at 54% of the free area, gives 17,900 um2 free
 beside 18,544 um2 of macros, so the core is 270.0 x 135.0 um (500 rows) and the die 274.32 x 137.16 um.

@@ -23,7 +23,7 @@ Runs
      - not reached
      - not reached
      - 10,338
-     - first_synthesis.rst
+     - First synthesis and the stream count
    * - 12 streams, 270 x 135 um, clean checkout
      - ``9524764``
      - detailed placement
@@ -33,7 +33,7 @@ Runs
      - not reached
      - not reached
      - 8,896
-     - placement.rst
+     - Placement of the base at 12 streams
    * - 12 streams, clock tree
      - ``996107f``
      - clock tree with repair
@@ -43,7 +43,7 @@ Runs
      - not reached
      - not reached
      - not recorded
-     - clock_tree.rst
+     - First clock tree
    * - 12 streams, 270 x 135 um
      - ``996107f``
      - detailed placement
@@ -53,4 +53,4 @@ Runs
      - not reached
      - not reached
      - 8,822
-     - placement.rst
+     - Placement of the base at 12 streams

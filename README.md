@@ -26,9 +26,9 @@ lock,design,bench,mutants` and the placement figures from `make place` in a clea
 | Delivery interval | at most 2.0 cycles | 2.000 | bench `test=workload` |
 | Lookup to response | at most 6 cycles | 3 cycles | every bench run |
 | Miss to first prefetch request | at most 8 cycles | 7 cycles (8 for a second candidate) | every bench run |
-| Setup at SS, 0.63 V, 100 C | slack of 0 or more | +7.5 ps, TNS 0 (placed, ideal clocks); -142 ps after the clock tree on an earlier RTL | runs/placement.rst, runs/clock_tree.rst |
-| Hold at FF | slack of 0 or more | -6.9 ps after the clock tree on an earlier RTL | runs/clock_tree.rst |
-| Placed cells | about 49,000 in the base | 63,628 (59,890 after synthesis) | runs/placement.rst |
+| Setup at SS, 0.63 V, 100 C | slack of 0 or more | +7.5 ps, TNS 0 (placed, ideal clocks); -142 ps after the clock tree on an earlier RTL | run records: Placement of the base at 12 streams; First clock tree |
+| Hold at FF | slack of 0 or more | -6.9 ps after the clock tree on an earlier RTL | run record: First clock tree |
+| Placed cells | about 49,000 in the base | 63,628 (59,890 after synthesis) | run record: Placement of the base at 12 streams |
 | Utilization | about 50% in the base, 54% at the final drop | 50.6% placed | scripts/check_utilization.py |
 | SLVT share | at most 35% of cells | 0.8% placed | scripts/check_vt.py |
 | Static IR drop | at most 3% per rail | not run yet | |
@@ -36,12 +36,12 @@ lock,design,bench,mutants` and the placement figures from `make place` in a clea
 | Placed density | no region above about 70% | 10 bins of 10 um above 70%, highest 79.3% (listed in signoff/pending) | scripts/density_map.py |
 
 The cell count misses the estimate by 27% even at the smallest stream count the architects accept (12), see
-runs/first_synthesis.rst.
+the run record First synthesis and the stream count.
 
 ## What is closed and what is open
 
 Closed, with the figures above:
-- the specification (doc/plan.rst, doc/interface.rst) and the review table (doc/design_review.rst);
+- the specification (Variscite-L1PF plan, Variscite-L1PF interface) and the review table (Design review of the plan);
 - the Murphi models of the L2 messages and of the slot pipeline (`make model`, outside CI);
 - the full RTL at 12 streams, its testbench and reference model, with `signoff run --only lock,design,bench`
   passing and the mutant bars at 30 of 30 and 20 of 20;
@@ -68,7 +68,7 @@ Open:
   lookups during the sweep. Every run passes on its own seed and on seeds 42 to 48.
 - Coverage has not been measured, and gate-level simulation has not been run.
 - The Murphi pipeline model runs a hit queue of 2, at which the lock rule cannot be shown; the untimed
-  message model shows it (doc/design_review.rst, M2).
+  message model shows it (Design review of the plan, row M2).
 
 ## Use
 
