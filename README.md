@@ -44,7 +44,8 @@ Closed, with the figures above:
 - the specification (Variscite-L1PF plan, Variscite-L1PF interface) and the review table (Design review of the plan);
 - the Murphi models of the L2 messages and of the slot pipeline (`make model`, outside CI);
 - the full RTL at 12 streams, its testbench and reference model, with `signoff run --only lock,design,bench`
-  passing and the mutant bars at 30 of 30 and 20 of 20;
+  passing, the mutant bars at 30 of 30 and 20 of 20, and coverage of 99.7% of lines and 99.6% of branches
+  (`signoff run --only coverage` on commit `b4890aa`; two AXI lines uncovered), all in CI;
 - the four-state reset check (tests/xcheck/run.sh);
 - the flow through detailed placement on the designed floorplan, with the project's utilization, Vt and
   floorplan checks and `signoff run --early` on the placed database.
@@ -54,7 +55,7 @@ Open:
   above 70% (signoff/pending);
 - setup after the clock tree: -142 ps at the slow corner on the clock-gate enables and the Markov write data;
 - the clock tree, routing, GDS and a whole `signoff run`, so no sign-off figure exists yet;
-- coverage (not yet in CI) and gate-level simulation;
+- gate-level simulation;
 - the scan shift simulation through every chain;
 - static IR drop, DRC and LVS;
 - the final RTL drop and its frozen-outline re-closure.
@@ -66,7 +67,7 @@ Open:
   free with nothing pending for 1,685 of about 2,700 window cycles. With seed 21 the workload's issue interval
   is 2.001, since one candidate found no free slot. With seed 27 `reset_core` misses its required count of
   lookups during the sweep. Every run passes on its own seed and on seeds 42 to 48.
-- Coverage has not been measured, and gate-level simulation has not been run.
+- Gate-level simulation has not been run.
 - The Murphi pipeline model runs a hit queue of 2, at which the lock rule cannot be shown; the untimed
   message model shows it (Design review of the plan, row M2).
 
