@@ -35,7 +35,7 @@ lock,design,bench,mutants` and the placement figures from `make place` in a clea
 | DRC, LVS, antennas | clean | not run yet | |
 | Placed density | no region above about 70% | 10 bins of 10 um above 70%, highest 79.3% (listed in signoff/pending) | scripts/density_map.py |
 
-The cell count misses the estimate by 27% even at the smallest stream count the architects accept (12), see
+The cell count misses the estimate by 27% even at the smallest stream count allowed (12), see
 the run record First synthesis and the stream count.
 
 ## What is closed and what is open
