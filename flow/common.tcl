@@ -3,7 +3,7 @@ set build $::env(FLOW_BUILD)
 set macros {fakeram7_64x256 fakeram7_128x64 fakeram_256x128}
 set_thread_count 8
 
-# LEF, read by the floorplan only; later stages take it from the database
+# LEF, read by the floorplan only, since later stages take it from the database
 proc read_lefs {} {
     read_lef $::platform/lef/asap7_tech_1x_201209.lef
     foreach vt {L R SL} { read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }

@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
 
 # REGISTER TREE
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -balance_levels
+    -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable
 
 # Collects the nets that drive register clock pins below a root net, through the tree's buffers.
 proc leaf_nets {net} {
@@ -98,8 +98,9 @@ set ::clock_tree_built 1
 read_constraints func
 
 # MACRO CLOCK ALIGNMENT
-# A leaf of the register tree clocks a macro one buffer after the registers. Each macro buffer moves up the
-# tree to the level whose arrival, plus the buffer's own delay, lands nearest the registers' mean.
+# A leaf of the register tree clocks a macro one buffer and a wire after the registers. A macro buffer that
+# lands more than 15 ps after the registers' mean moves up the tree one level a round, and ends on the level
+# that came nearest the mean without being late.
 proc rise_arrival {pin} {
     sta::worst_slack_cmd max
     set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
@@ -114,36 +115,74 @@ proc tree_driver {net} {
 }
 
 set register_mean [mean_clock_arrival clk slow]
+# An arrival that is early, or late by at most 15 ps, can be padded up to the mean, so it beats any later one.
+proc closer {late other} {
+    if {($late <= 15.0) != ($other <= 15.0)} { return [expr {$late <= 15.0}] }
+    if {$late <= 15.0} { return [expr {$late > $other}] }
+    return [expr {$late < $other}]
+}
+
+proc macro_input {name} {
+    return [[[ord::get_db_block] findInst [string map {.u_macro .clock_buffer} $name]] findITerm A]
+}
+
+set best {}
+set moving {}
 foreach entry $macro_clocks {
-    set inst [lindex $entry 0]
-    set buffer [$block findInst [string map {.u_macro .clock_buffer} [$inst getName]]]
-    set input [$buffer findITerm A]
-    set net [$input getNet]
-    set driver [tree_driver $net]
-    if {$driver eq ""} continue
-    set macro_arrival [rise_arrival [$inst getName]/clk]
-    set own_delay [expr {$macro_arrival - [rise_arrival [[$driver getInst] getName]/Y]}]
-    set best $net
-    set best_error [expr {abs($macro_arrival - $register_mean)}]
-    while {$driver ne ""} {
+    set name [[lindex $entry 0] getName]
+    dict set best $name [list [[macro_input $name] getNet] [expr {[rise_arrival $name/clk] - $register_mean}]]
+    lappend moving $name
+}
+for {set round 1} {$round <= 4 && [llength $moving]} {incr round} {
+    set moved {}
+    foreach name $moving {
+        set input [macro_input $name]
+        set late [expr {[rise_arrival $name/clk] - $register_mean}]
+        set driver [tree_driver [$input getNet]]
+        if {$late <= 15.0 || $driver eq ""} continue
         set parent [[[$driver getInst] findITerm A] getNet]
-        set parent_driver [tree_driver $parent]
-        if {$parent_driver eq ""} break
-        set estimate [expr {[rise_arrival [[$parent_driver getInst] getName]/Y] + $own_delay}]
-        if {abs($estimate - $register_mean) < $best_error} {
-            set best $parent
-            set best_error [expr {abs($estimate - $register_mean)}]
-        }
-        set driver $parent_driver
-    }
-    if {$best ne $net} {
+        if {[tree_driver $parent] eq ""} continue
         $input disconnect
-        $input connect $best
+        $input connect $parent
+        lappend moved $name
     }
-    puts [format "cts: %s clocked from %s, %.1f ps from the register mean before the move" \
-        [$inst getName] [$best getName] [expr {$macro_arrival - $register_mean}]]
+    estimate_parasitics -placement
+    set moving {}
+    foreach name $moved {
+        set late [expr {[rise_arrival $name/clk] - $register_mean}]
+        if {[closer $late [lindex [dict get $best $name] 1]]} {
+            dict set best $name [list [[macro_input $name] getNet] $late]
+        }
+        if {$late > 15.0} { lappend moving $name }
+    }
+}
+dict for {name choice} $best {
+    set input [macro_input $name]
+    if {[$input getNet] ne [lindex $choice 0]} {
+        $input disconnect
+        $input connect [lindex $choice 0]
+    }
 }
 estimate_parasitics -placement
+
+# A level can be a long step, so a macro left early gets delay buffers after its own clock buffer, one a
+# round, until it is within 15 ps of the mean.
+set padding 0
+for {set round 1} {$round <= 8} {incr round} {
+    set early {}
+    foreach entry $macro_clocks {
+        set name [[lindex $entry 0] getName]
+        if {[rise_arrival $name/clk] - $register_mean < -15.0} { lappend early $name }
+    }
+    if {![llength $early]} break
+    foreach name $early {
+        set net [[[$block findInst $name] findITerm clk] getNet]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+            -buffer_name [string map {.u_macro .clock_delay} $name]_[incr padding]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
 foreach entry $macro_clocks {
     set name [[lindex $entry 0] getName]
     puts [format "cts: %s clock arrives %.1f ps after the register mean" $name [expr {[rise_arrival $name/clk] - $register_mean}]]

@@ -2,7 +2,8 @@ source flow/common.tcl
 read_stage 5_1_grt
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 64 \
-    -output_drc $build/5_2_route_drc.rpt -verbose 1
+# The router follows the global route's guides on M2 to M7, and reaches the cells' M1 pins from there.
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -droute_end_iter 64 -output_drc $build/5_2_route_drc.rpt -verbose 1
 
 write_db $build/5_2_route.odb

@@ -6,13 +6,13 @@ link_design l1pf
 apply_settings
 
 # OUTLINE
-# The trial placement of the base gave 8,955 um2 of cells and taps. The final drop adds 8%, and 54% of the
-# free area then leaves 17,900 um2 free, so with 18,544 um2 of macros the core is 2:1 at 500 rows
-# (270.0 x 135.0 um), and the base sits at 50%. The die adds a margin of 1.08 um north and south and
-# 2.16 um east and west, and is 2:1 as well.
-set site_width 0.054
+# The first routed pass of the base came to about 10,100 um2 of cells, taps, tree and repair buffers on the
+# first outline, 56% of its free area. The outline is sized to that figure. With 18,544 um2 of macros, a 2:1
+# core of 520 rows (280.8 x 140.4 um) leaves 20,880 um2 free, so the base sits near 49% and the final drop,
+# 8% larger, near 53%. The die adds a margin of 1.08 um north and south and 2.16 um east and west, and is
+# 2:1 as well.
 set row_height 0.27
-set core_rows 500
+set core_rows 520
 set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {2 * $core_height}]
 set margin_y 1.08
@@ -85,13 +85,14 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 
 # LINE STORE
-# Two columns of two data macros, the east column against the Markov row. Pin edges face a 12 um channel
-# that holds the write fan-out and the read mux. Beats 0 and 1 of even lines sit in the west column.
+# Two columns of two data macros, the east column against the Markov row and the west one against the core
+# edge. Their pin edges face a channel of about 30 um that holds the write fan-out, the read mux and the
+# check-bit logic. A 12 um channel left the trial global route with over 4,000 horizontal overflows there,
+# since some 2,000 macro pins open into it. Beats 0 and 1 of even lines sit in the west column.
 lassign [macro_size [dict get $data 0]] data_width data_height
 lassign [macro_size $check] check_width check_height
-set line_channel 12.0
 set east_column_x [expr {$markov_x - $data_width}]
-set west_column_x [expr {$east_column_x - $line_channel - $data_width}]
+set west_column_x 0.0
 set column_y [expr {ceil($check_height / $row_height) * $row_height}]
 place_in_core [dict get $data 0] $west_column_x $column_y MY
 place_in_core [dict get $data 1] $west_column_x [expr {$column_y + $data_height}] MY
@@ -203,8 +204,9 @@ place_group south [expr {$centre + 40.0}] [expr {$core_width - $stride_width - 8
 place_group north 6.0 [expr {$markov_x - 8.0}] {l2_fill_valid l2_fill_ready l2_fill_id* l2_fill_beat l2_fill_data*}
 place_group north [expr {$markov_x - 6.0}] [expr {$markov_x + 34.0}] {l2_req_valid l2_req_ready l2_req_id* l2_req_stream* l2_req_line* l2_inval_valid l2_inval_line* l2_evict_valid l2_evict_stream* mc_pressure*}
 
-# West: test ports low, the AXI port high beside the north-west band.
-place_group west 4.0 40.0 {scan_en scan_in* scan_out*}
-place_group west 60.0 [expr {$core_height - 4.0}] {axi_clk axi_rst_n axi_aw* axi_w* axi_b* axi_ar* axi_r*}
+# West: no pin beside the west column. The AXI port sits low beside the south band, test ports high.
+set column_top [expr {$column_y + 2 * $data_height}]
+place_group west 1.0 [expr {$column_y - 1.0}] {axi_clk axi_rst_n axi_aw* axi_w* axi_b* axi_ar* axi_r*}
+place_group west [expr {$column_top + 1.5}] [expr {$core_height - 1.0}] {scan_en scan_in* scan_out*}
 
 write_db $build/2_1_floorplan.odb

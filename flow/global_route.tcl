@@ -14,7 +14,6 @@ estimate_parasitics -global_routing
 # scan_en stays free, as after the tree, so the shift paths keep their hold repair.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 # The platform bars every *xp* cell, the hold buffers (HB) among them. They are freed for hold repair,
@@ -23,7 +22,9 @@ unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 repair_timing -hold -hold_margin 3
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/5_1_congestion_repaired.rpt
+# The incremental route after repair stopped on congestion (GRT-0116) with 891 hold buffers added, while a
+# whole route of the same design converged in under 3 minutes, so the repaired design is routed afresh.
+global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing
 
 write_db $build/5_1_grt.odb

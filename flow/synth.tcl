@@ -24,7 +24,8 @@ set macros {fakeram7_64x256 fakeram7_128x64 fakeram_256x128}
 foreach lib $cell_libs { read_liberty -lib $lib }
 foreach macro $macros { read_liberty -lib $platform/lib/NLDM/$macro.lib }
 
-# DFFHQx4 has no scan twin, and the scan swap needs DFFHQN; SDF and ICG cells are placed by hand only.
+# DFFHQx4 has no scan twin, so flops map to DFFHQN for the scan swap. SDF and ICG cells come only from the
+# scan swap and the clock gate wrapper.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
 set dont_use_args {}
 foreach cell $dont_use { lappend dont_use_args -dont_use $cell }

@@ -6,7 +6,7 @@ module l1pf_clock_gate (
   output logic gated_clk
 );
 
-  ICGx1_ASAP7_75t_R u_cell (
+  ICGx1_ASAP7_75t_L u_cell (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),

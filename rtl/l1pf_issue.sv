@@ -225,7 +225,6 @@ module l1pf_issue #(
   logic [31:0][6:0] id_slot;
 
   for (genvar id = 0; id < 32; id++) begin : g_id
-    logic       id_clk;
     logic       id_take;
     logic [6:0] slot;
 
@@ -241,15 +240,11 @@ module l1pf_issue #(
       end
     end
 
-    l1pf_clock_gate u_id_gate (
-      .clk         (clk),
-      .enable      (id_take),
-      .test_enable (test_enable),
-      .gated_clk   (id_clk)
-    );
-
-    always_ff @(posedge id_clk) begin
-      slot <= start_index;
+    // The take depends on l2_req_ready, which arrives too late for a clock gate's enable.
+    always_ff @(posedge clk) begin
+      if (id_take) begin
+        slot <= start_index;
+      end
     end
 
     assign id_slot[id] = slot;

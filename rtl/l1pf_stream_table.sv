@@ -288,16 +288,20 @@ module l1pf_stream_table #(
     end
   end
 
+  // The T5 decision comes too late for a clock gate's enable, which is timed against the gate's early clock,
+  // so the gates of T5's registers open on t5_valid and the decision selects the data.
   l1pf_clock_gate u_direct_gate (
     .clk         (clk),
-    .enable      (allocate | reallocate),
+    .enable      (t5_valid),
     .test_enable (test_enable),
     .gated_clk   (direct_clk)
   );
 
   always_ff @(posedge direct_clk) begin
-    direct_index <= reallocate ? {victim_index, 3'd0} : place_index;
-    direct_line  <= t5_line;
+    if (allocate | reallocate) begin
+      direct_index <= reallocate ? {victim_index, 3'd0} : place_index;
+      direct_line  <= t5_line;
+    end
   end
 
   // PRIORITY COUNTERS
@@ -346,23 +350,26 @@ module l1pf_stream_table #(
     end
   end
 
+  logic [STREAMS-1:0] stream_clk;             // opens in T5 for base and slot lines
+
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_base
-    logic        base_clk;
     logic [31:0] high;
     logic [31:0] next;
     logic [9:0]  low;
 
     l1pf_clock_gate u_base_gate (
       .clk         (clk),
-      .enable      (reallocate_stream[stream]),
+      .enable      (t5_valid),
       .test_enable (test_enable),
-      .gated_clk   (base_clk)
+      .gated_clk   (stream_clk[stream])
     );
 
-    always_ff @(posedge base_clk) begin
-      high <= t5_line[41:10];
-      next <= t5_next;
-      low  <= t5_line[9:0];
+    always_ff @(posedge stream_clk[stream]) begin
+      if (reallocate_stream[stream]) begin
+        high <= t5_line[41:10];
+        next <= t5_next;
+        low  <= t5_line[9:0];
+      end
     end
 
     assign base_high[stream] = high;
@@ -377,8 +384,6 @@ module l1pf_stream_table #(
   logic [SLOTS-1:0] unlock_hit;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_state
-    logic       line_clk;
-    logic       id_clk;
     logic       line_write;
     logic [9:0] low;
     logic       upper;
@@ -422,30 +427,22 @@ module l1pf_stream_table #(
       assign line_write = place[slot];
     end
 
-    l1pf_clock_gate u_line_gate (
-      .clk         (clk),
-      .enable      (line_write),
-      .test_enable (test_enable),
-      .gated_clk   (line_clk)
-    );
-
-    always_ff @(posedge line_clk) begin
-      low   <= t5_line[9:0];
-      upper <= place[slot] & range_upper[slot / 8];
+    // Slot lines are written only in T5, on the stream's gated clock.
+    always_ff @(posedge stream_clk[slot / 8]) begin
+      if (line_write) begin
+        low   <= t5_line[9:0];
+        upper <= place[slot] & range_upper[slot / 8];
+      end
     end
 
     assign slot_low[slot]   = low;
     assign slot_upper[slot] = upper;
 
-    l1pf_clock_gate u_id_gate (
-      .clk         (clk),
-      .enable      (issue_hit[slot]),
-      .test_enable (test_enable),
-      .gated_clk   (id_clk)
-    );
-
-    always_ff @(posedge id_clk) begin
-      id <= issue_id;
+    // Five bits are too few for a gate of their own, and the issue grant comes late.
+    always_ff @(posedge clk) begin
+      if (issue_hit[slot]) begin
+        id <= issue_id;
+      end
     end
 
     assign slot_id[slot] = id;

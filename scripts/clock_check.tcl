@@ -2,6 +2,7 @@ source flow/common.tcl
 read_stage $::env(FLOW_STAGE)
 set ::clock_tree_built 1
 read_constraints func
+estimate_parasitics -placement
 
 # INSERTION AND SKEW BY DOMAIN
 # Latencies are those of each register's active edge, midway between early and late, as the port budgets use.

@@ -1,5 +1,5 @@
 // Behavioural clock gate for four-state simulation, since the kit model needs timing checks to drive its delayed inputs.
-module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
   reg open_q;
