@@ -322,6 +322,13 @@ paths of the faster clock. The AXI side raises a level request, the core side an
 and each side sees the other's reset register on a timed path. The ``axi_clk`` tree root is delayed to match the
 mean insertion of the ``clk`` tree within 30 ps.
 
+Register groups are clock gated through ``l1pf_clock_gate``. A gate's clock arrives one gate and one gated
+subtree ahead of its registers' clocks, so its enable has about 200 ps less than a register's data input after
+the tree. We therefore drive enables from registers or shallow logic only. T5's allocation decision and the issue
+take (which depends on ``l2_req_ready``) are too late for that. The base and slot-line registers of a stream share
+one gate, opened by ``t5_valid``, and the decision selects their data. The slot IDs and the issue ID table, five
+and seven bits a group, are enable registers without a gate.
+
 Both resets are synchronous, because ASAP7 has no scan flop with an asynchronous reset. Each goes through one
 reset register in its own domain. The core reset's minimum of 8 ``clk`` cycles covers the reset register, the
 4-cycle pipelines that it clears, and two ``axi_clk`` edges, so that the AXI side sees it. The AXI reset's minimum
@@ -330,10 +337,12 @@ of 4 ``axi_clk`` cycles covers its reset register and two edges at which the cor
 Floorplan
 ---------
 
-The outline was sized from the trial placement at 12 streams, which held 8,955 um2 of cells and taps. The final
-drop adds about 8%, so at 54% of the free area the core needs 17,900 um2 besides the 18,544 um2 of macros. That
-gives a 2:1 core of 270.0 x 135.0 um (500 rows), on which the base places at 50.2%. The die adds 2.16 um east and
-west and 1.08 um north and south (274.32 x 137.16 um). Utilization counts standard cells over the core less the
+The first outline was sized from the trial placement at 12 streams, 8,955 um2 of cells and taps, to a core of
+270.0 x 135.0 um (500 rows). The first routed pass on it came to about 10,100 um2 once the clock tree, hold
+buffers and repair were in, 56% of the free area, and its 12 um line-store channel did not route. The outline
+was then sized to the routed figure. With 18,544 um2 of macros, a 2:1 core of 280.8 x 140.4 um (520 rows) leaves
+20,880 um2 free, so the routed base sits near 49% and the final drop, 8% larger, near 53%. The die adds 2.16 um
+east and west and 1.08 um north and south (285.12 x 142.56 um). Utilization counts standard cells over the core less the
 macros and hard blockages. Coordinates below are core coordinates in um, x east and y north.
 
 .. list-table::
@@ -343,14 +352,15 @@ macros and hard blockages. Coordinates below are core coordinates in um, x east 
      - Place
      - Reason
    * - Markov banks
-     - four facing pairs from x 96.2 to 270, y 51 to 135, the west bank of each pair mirrored
+     - four facing pairs from x 107.0 to 280.8, y 56.4 to 140.4, the west bank of each pair mirrored
      - both pin edges face a 10 um channel that holds the pair's 2:1 mux and the macro input buffers; the pair
        outputs meet at the row's south-west corner, where the filter and the issue logic stand
    * - line data
-     - two columns of two, x 17.7 to 96.2, y 21.6 to 115.2, the west column mirrored, the east column against
-       the Markov row
-     - pin edges face a 12 um channel with the write fan-out and the read mux; L2 fill logic above, delivery
-       logic below, over their pins
+     - two columns of two, y 21.6 to 115.2, the west column mirrored on the core's west edge (x 0 to 33.3),
+       the east column against the Markov row (x 73.8 to 107.0)
+     - pin edges face a 40 um channel with the write fan-out, the read mux and the check-bit logic; L2 fill
+       logic above, delivery logic below, over their pins. Some 2,000 macro pins open into the channel, and a
+       12 um channel left global routing with over 4,000 overflows there
    * - check bits
      - under the west column, pin edge in line with it
      - beside the delivery band that decodes it
@@ -366,7 +376,8 @@ Markov row.
 Pins sit on M5 tracks on the north and south edges and on M4 tracks on the west edge. The south edge carries,
 from west to east, the L1 fill port under the line store, the lookups with ``clk`` and ``rst_n`` at the centre,
 and the training port. The north edge carries the L2 fill port over the line store, then the L2 requests,
-invalidations and feedback. The west edge carries the test ports low and the AXI4-Lite port high.
+invalidations and feedback. The west edge carries no pin beside the west line-store column: the AXI4-Lite port
+sits below it, beside the south band, and the test ports above it.
 
 The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps at 10.8 um, and M8 and M9 straps at
 20 um that carry the supply in. M5 straps cross the macros' M4 supply pins. Signals route on M1 to M7.

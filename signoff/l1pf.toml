@@ -1,12 +1,16 @@
-include = "signoff/l1pf.limits.toml"
+include = ["signoff/l1pf.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 related_clocks = [["clk", "axi_clk"]]    # axi_clk is clk divided by two outside, edges aligned
 
+# The flow's build folder; another run is judged with -D build=FOLDER.
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
