@@ -4,7 +4,8 @@ Design review of the plan
 The plan was reviewed against the requirements before the RTL was written, by working concrete cases through
 it. Each row below is a fault that a case showed, with the fix taken into the plan and the test or run that
 covers it. Rows R1 to R13 come from the first review. Rows C1 to C5 come from a second reading of the plan and
-the requirements.
+the requirements. Rows F1 to F7 come from a review of the new outline and of the clock-gating rule, which the
+first routed pass called for.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +142,52 @@ the requirements.
      - None needed; the untimed message model shows the failure without the lock, and the bench runs the
        8-entry queue.
      - Murphi message model; bench run ``test=stale``
+   * - F1
+     - The plan gave utilization figures without saying at which stage they hold. The placed base reads 42.9%
+       of the free area on the new outline, about 7 points under the requirement's 50%, while the routed
+       base reads about 49%.
+     - medium
+     - The plan now states the measure (cells, taps, tree and repair buffers over the core less macros and hard
+       blockages) and that the outline is sized on the routed layout, since the tree and repair add some 10%
+       here. CI holds the placed design to 45 to 54%.
+     - ``make check-utilization`` (CI) and ``make final-utilization`` (``make signoff``)
+   * - F2
+     - At the plan's rounded coordinates the east line-store column (73.8 to 107.05) overlaps the Markov row
+       (from 107.0) by 0.05 um.
+     - low
+     - The plan gives the coordinates that the floorplan script computes: east column 73.79 to 107.04 against
+       the row at 107.04.
+     - floorplan stage (``place_macro``); sign-off ``macros``
+   * - F3
+     - Macro origins that are multiples of 48 nm in core coordinates put the macros' M4 pins 24 nm off the
+       track grid, which starts in die coordinates.
+     - low
+     - No change to the layout: the script snaps each origin to 48 nm in die coordinates, which puts the pins
+       on their tracks, and moves a macro on the north edge down rather than up. The plan now says so.
+     - sign-off ``routing`` (pin access)
+   * - F4
+     - The rule that enables come from registers left other late signals unnamed, among them the issue take,
+       which opens the L2 request gate.
+     - medium
+     - The plan names the gate that keeps a late-ish enable (the request gate, reached from ``l2_req_ready``
+       through two gates). No gate enable is among the failing endpoints after the tree.
+     - tree and routed timing reports (runs/)
+   * - F5
+     - A stream gate opened by ``t5_valid`` stays shut during the core reset, so the bases keep their old
+       values.
+     - low
+     - None needed: the reset clears ``stream_valid``, which qualifies every range match, so an old base is
+       never used, and slot states reset to free.
+     - tests/xcheck; bench runs ``test=reset_core`` and ``test=reset_both``
+   * - F6
+     - With the stream gates opened by ``t5_valid`` alone, all 12 streams' 1,944 base and slot-line flops
+       clock on every T5 cycle, about 1 to 2 mW more than gating by the written stream.
+     - low
+     - Each stream's gate opens only when T5 holds a candidate in its range or in none (both from T4's
+       registers). The 480 slot-ID flops and the 224 flops of the issue ID table stay enable registers.
+     - every bench run
+   * - F7
+     - The L2 request pins lie over the Markov row, so their port registers sit up to 84 um inside.
+     - low
+     - None needed: 85 um of M5 adds about 10 ps, within the ports' budgets.
+     - sign-off ``slack`` and ``clocks`` (port registers)

@@ -323,11 +323,13 @@ and each side sees the other's reset register on a timed path. The ``axi_clk`` t
 mean insertion of the ``clk`` tree within 30 ps.
 
 Register groups are clock gated through ``l1pf_clock_gate``. A gate's clock arrives one gate and one gated
-subtree ahead of its registers' clocks, so its enable has about 200 ps less than a register's data input after
-the tree. We therefore drive enables from registers or shallow logic only. T5's allocation decision and the issue
-take (which depends on ``l2_req_ready``) are too late for that. The base and slot-line registers of a stream share
-one gate, opened by ``t5_valid``, and the decision selects their data. The slot IDs and the issue ID table, five
-and seven bits a group, are enable registers without a gate.
+subtree ahead of its registers' clocks, so after the tree its enable has about 200 ps less than a register's
+data input. Enables therefore come from registers or shallow logic. T5's allocation decision is too late for
+that. The base and slot-line registers of a stream share one gate, opened when T5 holds a candidate in the
+stream's range or in no stream's range (from T4's registers), and the decision selects their data. The slot IDs
+and the issue ID table, five and seven bits a group, are enable registers without a gate, because the issue take
+depends on ``l2_req_ready``. The L2 request registers keep their gate on the take: ``l2_req_ready`` arrives at
+half the period and reaches the gate through two gates.
 
 Both resets are synchronous, because ASAP7 has no scan flop with an asynchronous reset. Each goes through one
 reset register in its own domain. The core reset's minimum of 8 ``clk`` cycles covers the reset register, the
@@ -342,8 +344,9 @@ The first outline was sized from the trial placement at 12 streams, 8,955 um2 of
 buffers and repair were in, 56% of the free area, and its 12 um line-store channel did not route. The outline
 was then sized to the routed figure. With 18,544 um2 of macros, a 2:1 core of 280.8 x 140.4 um (520 rows) leaves
 20,880 um2 free, so the routed base sits near 49% and the final drop, 8% larger, near 53%. The die adds 2.16 um
-east and west and 1.08 um north and south (285.12 x 142.56 um). Utilization counts standard cells over the core less the
-macros and hard blockages. Coordinates below are core coordinates in um, x east and y north.
+east and west and 1.08 um north and south (285.12 x 142.56 um). Utilization counts cells, taps, tree and
+repair buffers over the core less the macros and hard blockages, and the outline is sized on the routed layout,
+because the tree and repair add some 10% to the placed area. Coordinates below are core coordinates in um, x east and y north.
 
 .. list-table::
    :header-rows: 1
@@ -352,12 +355,12 @@ macros and hard blockages. Coordinates below are core coordinates in um, x east 
      - Place
      - Reason
    * - Markov banks
-     - four facing pairs from x 107.0 to 280.8, y 56.4 to 140.4, the west bank of each pair mirrored
+     - four facing pairs from x 107.04 to 280.8, y 56.38 to 140.38, the west bank of each pair mirrored
      - both pin edges face a 10 um channel that holds the pair's 2:1 mux and the macro input buffers; the pair
        outputs meet at the row's south-west corner, where the filter and the issue logic stand
    * - line data
      - two columns of two, y 21.6 to 115.2, the west column mirrored on the core's west edge (x 0 to 33.3),
-       the east column against the Markov row (x 73.8 to 107.0)
+       the east column against the Markov row (x 73.79 to 107.04)
      - pin edges face a 40 um channel with the write fan-out, the read mux and the check-bit logic; L2 fill
        logic above, delivery logic below, over their pins. Some 2,000 macro pins open into the channel, and a
        12 um channel left global routing with over 4,000 overflows there
@@ -368,7 +371,8 @@ macros and hard blockages. Coordinates below are core coordinates in um, x east 
      - stacked at the south-east corner, flush with the east edge, pins facing west
      - next to the training logic under the training pins
 
-Every macro keeps a vertical pin edge (R0 or MY), so its M4 pins stay on the preferred direction. Rows keep 1 um
+Every macro keeps a vertical pin edge (R0 or MY), so its M4 pins stay on the preferred direction. Each origin
+is snapped to 48 nm in die coordinates, which puts the macro's M4 pins on their tracks. Rows keep 1 um
 from each macro edge that faces logic. The floorplan script places a tap in every row that the tap step leaves
 bare, the short rows of the macro channels included, and blocks the sliver between the stride banks and the
 Markov row.

@@ -350,7 +350,12 @@ module l1pf_stream_table #(
     end
   end
 
-  logic [STREAMS-1:0] stream_clk;             // opens in T5 for base and slot lines
+  // A stream's base and slot lines can change only when T5 holds a candidate in its range, or in no range
+  // at all, when the stream may be the victim. Both come from T4's registers.
+  logic [STREAMS-1:0] stream_clk;
+  logic               no_range;
+
+  assign no_range = ~(|in_range);
 
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_base
     logic [31:0] high;
@@ -359,7 +364,7 @@ module l1pf_stream_table #(
 
     l1pf_clock_gate u_base_gate (
       .clk         (clk),
-      .enable      (t5_valid),
+      .enable      (t5_valid & (in_range[stream] | no_range)),
       .test_enable (test_enable),
       .gated_clk   (stream_clk[stream])
     );
