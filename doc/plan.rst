@@ -340,13 +340,13 @@ Floorplan
 ---------
 
 The first outline was sized from the trial placement at 12 streams, 8,955 um2 of cells and taps, to a core of
-270.0 x 135.0 um (500 rows). The first routed pass on it came to about 10,100 um2 once the clock tree, hold
-buffers and repair were in, 56% of the free area, and its 12 um line-store channel did not route. The outline
-was then sized to the routed figure. With 18,544 um2 of macros, a 2:1 core of 280.8 x 140.4 um (520 rows) leaves
-20,880 um2 free, so the routed base sits near 49% and the final drop, 8% larger, near 53%. The die adds 2.16 um
-east and west and 1.08 um north and south (285.12 x 142.56 um). Utilization counts cells, taps, tree and
-repair buffers over the core less the macros and hard blockages, and the outline is sized on the routed layout,
-because the tree and repair add some 10% to the placed area. Coordinates below are core coordinates in um, x east and y north.
+270.0 x 135.0 um (500 rows). The first routed pass on it came to 12.6% more than its placement once the clock
+tree, hold buffers and repair were in, and its 12 um line-store channel did not route. The outline is therefore
+sized on the routed layout. The placement of the current RTL holds 9,687 um2 of cells and taps, so the routed base
+is taken as 10,900 um2 and the final drop, 8% larger, as 11,800 um2. With 18,544 um2 of macros, a 2:1 core of
+285.12 x 142.56 um (528 rows) leaves 22,105 um2 free, so the base sits near 49% and the final drop near 53%. The
+die adds 2.16 um east and west and 1.08 um north and south (289.44 x 144.72 um). Utilization counts cells, taps, tree and
+repair buffers over the core less the macros and hard blockages. Coordinates below are core coordinates in um, x east and y north.
 
 .. list-table::
    :header-rows: 1

@@ -6,13 +6,13 @@ link_design l1pf
 apply_settings
 
 # OUTLINE
-# The first routed pass of the base came to about 10,100 um2 of cells, taps, tree and repair buffers on the
-# first outline, 56% of its free area. The outline is sized to that figure. With 18,544 um2 of macros, a 2:1
-# core of 520 rows (280.8 x 140.4 um) leaves 20,880 um2 free, so the base sits near 49% and the final drop,
-# 8% larger, near 53%. The die adds a margin of 1.08 um north and south and 2.16 um east and west, and is
-# 2:1 as well.
+# The routed base came to 12.6% more than its placement on the first outline (tree, hold and repair
+# buffers). The placement of this RTL holds 9,687 um2 of cells and taps, so the routed base is taken as
+# 10,900 um2 and the final drop, 8% larger, as 11,800 um2. With 18,544 um2 of macros, a 2:1 core of 528 rows
+# (285.12 x 142.56 um) leaves 22,105 um2 free, so the base sits near 49% and the final drop near 53%. The die
+# adds a margin of 1.08 um north and south and 2.16 um east and west, and is 2:1 as well.
 set row_height 0.27
-set core_rows 520
+set core_rows 528
 set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {2 * $core_height}]
 set margin_y 1.08
