@@ -155,8 +155,8 @@ first routed pass called for.
      - At the plan's rounded coordinates the east line-store column (73.8 to 107.05) overlaps the Markov row
        (from 107.0) by 0.05 um.
      - low
-     - The plan gives the coordinates that the floorplan script computes: east column 73.79 to 107.04 against
-       the row at 107.04.
+     - The plan gives the coordinates that the floorplan script computes, which abut the east column and the
+       row exactly (x 111.36 on the 528-row outline).
      - floorplan stage (``place_macro``); sign-off ``macros``
    * - F3
      - Macro origins that are multiples of 48 nm in core coordinates put the macros' M4 pins 24 nm off the

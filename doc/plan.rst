@@ -355,13 +355,13 @@ repair buffers over the core less the macros and hard blockages. Coordinates bel
      - Place
      - Reason
    * - Markov banks
-     - four facing pairs from x 107.04 to 280.8, y 56.38 to 140.38, the west bank of each pair mirrored
+     - four facing pairs from x 111.36 to 285.12, y 58.54 to 142.54, the west bank of each pair mirrored
      - both pin edges face a 10 um channel that holds the pair's 2:1 mux and the macro input buffers; the pair
        outputs meet at the row's south-west corner, where the filter and the issue logic stand
    * - line data
      - two columns of two, y 21.6 to 115.2, the west column mirrored on the core's west edge (x 0 to 33.3),
-       the east column against the Markov row (x 73.79 to 107.04)
-     - pin edges face a 40 um channel with the write fan-out, the read mux and the check-bit logic; L2 fill
+       the east column against the Markov row (x 78.11 to 111.36)
+     - pin edges face a 45 um channel with the write fan-out, the read mux and the check-bit logic; L2 fill
        logic above, delivery logic below, over their pins. Some 2,000 macro pins open into the channel, and a
        12 um channel left global routing with over 4,000 overflows there
    * - check bits
