@@ -150,6 +150,16 @@ module l1pf_tb;
     return random_state[63:32];
   endfunction
 
+  // Idle AXI payloads come from a generator of their own, so the traffic of a seed stays as it was.
+  logic [63:0] idle_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned idle_value();
+    idle_state ^= idle_state << 13;
+    idle_state ^= idle_state >> 7;
+    idle_state ^= idle_state << 17;
+    return idle_state[63:32];
+  endfunction
+
   function automatic int rnd(input int range);
     if (range <= 1)
       return 0;
@@ -687,10 +697,10 @@ module l1pf_tb;
     axi_cycle();
     forever begin
       axi_awvalid = !address_done && address_wait == 0;
-      axi_awaddr = address;
+      axi_awaddr = axi_awvalid ? address : 12'(idle_value());
       axi_wvalid = !data_done && data_wait == 0;
-      axi_wdata = data;
-      axi_wstrb = strobe;
+      axi_wdata = axi_wvalid ? data : idle_value();
+      axi_wstrb = axi_wvalid ? strobe : 4'(idle_value());
       settle();
       if (!axi_rst_n) begin
         aborted = 1'b1;
@@ -721,6 +731,9 @@ module l1pf_tb;
         axi_cycle();
         axi_awvalid = 1'b0;
         axi_wvalid = 1'b0;
+        axi_awaddr = 12'(idle_value());
+        axi_wdata = idle_value();
+        axi_wstrb = 4'(idle_value());
         axi_bready = chance(axi_ready_percent);
         settle();
         if (!axi_rst_n) begin
@@ -764,7 +777,7 @@ module l1pf_tb;
     axi_cycle();
     forever begin
       axi_arvalid = address_wait == 0;
-      axi_araddr = address;
+      axi_araddr = axi_arvalid ? address : 12'(idle_value());
       settle();
       if (!axi_rst_n) begin
         aborted = 1'b1;
