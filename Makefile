@@ -3,6 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include flow/Makefile.flow
+include flow/views.mk
 -include model/murphi/model.mk
 
 SIGNOFF_OUT := build/signoff
@@ -26,7 +27,7 @@ ci:
 # FULL SIGN-OFF
 # Every stage is rebuilt as its inputs require (all of them in a clean checkout), then the sign-off run and
 # the project's own checks. Each check runs even when an earlier one failed, and the target fails if any did.
-signoff: gds
+signoff: gds views
 	@failed=0; \
 	for step in "signoff run signoff/l1pf.toml --out $(SIGNOFF_OUT)/l1pf" \
 	            "$(MAKE) --no-print-directory final-utilization" \
