@@ -14,8 +14,9 @@ estimate_parasitics -global_routing
 # scan_en stays free, as after the tree, so the shift paths keep their hold repair.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+# Setup repair on these estimates made no progress past its first pass in 17 minutes (2,489 endpoints from
+# -224 ps), so setup is repaired after the tree and, for what the wires add, on the extracted layout.
 repair_design
-repair_timing -setup -setup_margin 5
 # The platform bars every *xp* cell, the hold buffers (HB) among them. They are freed for hold repair,
 # which then needs far fewer cells.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
