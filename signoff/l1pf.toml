@@ -39,3 +39,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched by placement after synthesis"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["l2_evict_valid", "l2_evict_stream*", "mc_pressure*"]
+reason = "the accuracy feedback of the final drop reads these pins, which the base has and leaves unread (Variscite-L1PF interface, Ports)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register port answers OKAY or SLVERR only (Variscite-L1PF interface, AXI4-Lite registers), so bit 0 of each response is always 0"
+

@@ -3969,7 +3969,9 @@ module l1pf_tb;
     l2_due = '{default: 0};
     l2_hold_id = '{default: 1'b0};
     l2_release_at = '{default: -1};
-    axi_reset_sampled = '{default: 1'b0};
+    // Reset counts as held only once the bench has seen it low at two edges, since a netlist starts from
+    // random flop states.
+    axi_reset_sampled = '{default: 1'b1};
     for (int n = 0; n < AXI_LOG; n++) begin
       axi_log[n].used = 1'b0;
       axi_log[n].checked = 1'b1;
