@@ -24,9 +24,9 @@ view.set_config("text-visible", "false")
 view.max_hier()
 view.zoom_fit()
 
-# Only the cells' first metal and the macros' blockages are shown, so that the placement reads at a small
-# size under the supply straps.
-shown = ("M1 ", "M4 ")
+# A placement shows the cells' first metal and the macros' M4 blockages. A routed layout shows the signal
+# layers M3 and M4 instead, which carry no supply straps.
+shown = tuple(f"{name} " for name in globals().get("layers", "M1,M4").split(","))
 for layer in view.each_layer():
     name = layer.source.split("@")[0].upper() + " "
     layer.visible = name.startswith(shown) or "OUTLINE" in name

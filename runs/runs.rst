@@ -54,3 +54,33 @@ Runs
      - not reached
      - 8,822
      - Placement of the base at 12 streams
+   * - 12 streams, 500 rows, line-store channel of 12 um, then 30 um
+     - ``9524764``
+     - global route, then detailed route stopped in its third iteration
+     - -70.9 after the tree; -341 at global route
+     - -3,132 after the tree; -80,405 at global route
+     - +3.8 (FF) after the tree; -49.8 (FF) at global route
+     - 5,131 with the 12 um channel; 0 with 30 um
+     - 3,409 when stopped
+     - 10,191 at global route
+     - Line-store channel and the first global route
+   * - gate enables in the data path, 520 rows
+     - ``d2c0f52``
+     - clock tree with repair; stopped in global route
+     - -122.3
+     - -145,600
+     - -109.8 (FF)
+     - 0
+     - not reached
+     - 9,539 placed
+     - Clock tree and clock-gate enables
+   * - first routed pass, 528 rows
+     - ``0554c85``
+     - GDS and a whole sign-off run (SIGNOFF FAIL, 7 checks listed)
+     - -218.1
+     - -286,300
+     - -37.6 (FF)
+     - 0
+     - 2,123 router markers; sign-off: 30 rule markers, 7 shorts, 2 DRC markers
+     - 10,403 (sign-off); 10,553 with taps
+     - First routed pass and sign-off
