@@ -86,7 +86,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
 
 # LINE STORE
 # Two columns of two data macros, the east column against the Markov row and the west one against the core
-# edge. Their pin edges face a channel of about 30 um that holds the write fan-out, the read mux and the
+# edge. Their pin edges face a channel of about 45 um that holds the write fan-out, the read mux and the
 # check-bit logic. A 12 um channel left the trial global route with over 4,000 horizontal overflows there,
 # since some 2,000 macro pins open into it. Beats 0 and 1 of even lines sit in the west column.
 lassign [macro_size [dict get $data 0]] data_width data_height

@@ -77,7 +77,8 @@ Sign-off
 --------
 
 ``signoff run signoff/l1pf.toml --record`` on that layout took 11 minutes and ended ``SIGNOFF FAIL``: 21 checks
-passed and 7 failed. Each failure is a row of signoff/pending.
+passed and 7 failed. Each failure is a row of signoff/pending. Run again with that list, it ended
+``SIGNOFF OPEN`` (22 passed, 7 open), with ``record`` passing against runs/signoff.csv.
 
 ::
 
@@ -120,4 +121,8 @@ What follows
   points there, or a denser grid over the corner, are the candidates.
 - Routing: a detailed route to the end, which needs a session of its own at this size.
 
-Not run: the hand-off views (``make views``) on this layout.
+``make views`` then wrote the hand-off views of this layout in 3 min 43 s. Its corner sessions read the same
+slack as sign-off::
+
+    slow setup wns -218.1 tns -275622.8 hold wns -16.7
+    fast setup wns 138.6 tns 0.0 hold wns -37.6

@@ -13,8 +13,8 @@ The picture shows the routed base revision (M3 and M4 wires and the macro outlin
 **Status: not signed off.** The base revision has been through the whole flow to GDS and one whole
 `signoff run`, which ended SIGNOFF FAIL with seven checks failing: setup (-218 ps at SS) and hold (-37.6 ps at FF),
 slew and capacitance, clock slew and port-register skew, VDD IR drop (5.9%), and the routing, DRC and LVS markers
-that a detailed route stopped after three passes left. Each is a row of signoff/pending. The final RTL drop has
-not been started.
+that a detailed route stopped after three passes left. Each is a row of signoff/pending, and the same run with
+the list read back ends SIGNOFF OPEN (22 checks passed, 7 open). The final RTL drop has not been started.
 
 ## Targets and results
 
@@ -75,7 +75,9 @@ Closed, with the figures above:
 - the four-state reset check (tests/xcheck/run.sh) and the scan shift of all 16 chains (tests/scan);
 - the flow to GDS, with the clock tree built from the floorplan, macros on the register tree, the `axi_clk`
   root matched to `clk`, fill, and a GDS whose cells pass sign-off's comparison with the kit;
-- one whole sign-off run of the routed base, every failure listed in signoff/pending.
+- one whole sign-off run of the routed base, every failure listed in signoff/pending;
+- the hand-off views of that layout (`make views`, 3 min 43 s): GDS, LEF, netlist, SDC, SPEF and a timing model
+  per corner, whose sessions read -218.1 ps of setup at SS and -37.6 ps of hold at FF, as sign-off does.
 
 Open (signoff/pending):
 - setup at SS (-218 ps) on T5's allocation decision, and hold at FF (-37.6 ps);
@@ -84,7 +86,6 @@ Open (signoff/pending):
 - VDD IR drop at the south-east stride banks (5.9%);
 - detailed routing to the end, which leaves DRC, LVS and routing markers now;
 - one placed-density bin at 74.9%;
-- the hand-off views (`make views`) exist but were not run on this layout;
 - the final RTL drop and its re-closure in the frozen outline.
 
 ## Known weaknesses
