@@ -117,8 +117,11 @@ What follows
   tail slots' lines on the registered free-slot choice, which leaves only the reallocation on the late select.
 - Hold and slew: repair on the route that the router follows, rather than on one that is replaced.
 - Clock slew and port skew: the gated subtrees need buffers on their long nets; the tree leaves 352 to 491 ps.
-- IR drop: VDD peaks at the stride banks in the south-east corner, 20 um from the nearest feed points; the M9
-  points there, or a denser grid over the corner, are the candidates.
+- IR drop: VDD peaked at the stride banks in the south-east corner. The feed-point grid had started at the
+  first VDD strap from the west, which left 39 um between its last column and the east edge. Centred on the die
+  (scripts/power_sources.py), with the same 40 um pitch and 28 points, it gives 4.46% (31.2 mV) in a run of
+  ``signoff run --only ir`` on the same layout; VSS stays at 2.98%. A denser strap set over the macros in the
+  south-east corner is the next candidate.
 - Routing: a detailed route to the end, which needs a session of its own at this size.
 
 ``make views`` then wrote the hand-off views of this layout in 3 min 43 s. Its corner sessions read the same

@@ -24,14 +24,17 @@ def straps(block, net_name):
     return sorted(found)
 
 
-# One point every PITCH_UM along every other strap, so that each rail is fed on a square grid. The VSS grid
-# sits half a pitch east of the VDD grid, as the straps alternate.
+# One point every PITCH_UM along every other strap, so that each rail is fed on a square grid. Of the straps
+# that can carry the grid, the set that leaves the least distance to the east and west die edges is taken.
 def points(block, net_name):
     found = []
     lines = straps(block, net_name)
     spacing = lines[1][0] - lines[0][0] if len(lines) > 1 else PITCH_UM
     step = max(1, round(PITCH_UM / spacing))
-    for x, bottom, top in lines[::step]:
+    width = microns(block, block.getDieArea().xMax())
+    choices = [lines[start::step] for start in range(step)]
+    chosen = min(choices, key=lambda columns: max(columns[0][0], width - columns[-1][0]))
+    for x, bottom, top in chosen:
         y = bottom + PITCH_UM / 2
         while y < top:
             found.append((round(x, 3), round(y, 3)))

@@ -12,7 +12,7 @@ The picture shows the routed base revision (M3 and M4 wires and the macro outlin
 
 **Status: not signed off.** The base revision has been through the whole flow to GDS and one whole
 `signoff run`, which ended SIGNOFF FAIL with seven checks failing: setup (-218 ps at SS) and hold (-37.6 ps at FF),
-slew and capacitance, clock slew and port-register skew, VDD IR drop (5.9%), and the routing, DRC and LVS markers
+slew and capacitance, clock slew and port-register skew, VDD IR drop (4.5%), and the routing, DRC and LVS markers
 that a detailed route stopped after three passes left. Each is a row of signoff/pending, and the same run with
 the list read back ends SIGNOFF OPEN (22 checks passed, 7 open). The final RTL drop has not been started.
 
@@ -36,7 +36,7 @@ minutes.
 | Hold at FF | slack of 0 or more | **-37.6 ps**, 168 endpoints (func and shift) | sign-off `slack` |
 | Port-register skew | within 5% of the period | **93.5 ps** from the mean, 130 of 1,818 registers | sign-off `clocks` |
 | Clock slew | sign-off's 60 ps | **276 ps** at TT, 426 of 9,105 clock pins | sign-off `clocks` |
-| Static IR drop | at most 3% per rail | **VDD 5.90%**, VSS 2.98% | sign-off `ir` |
+| Static IR drop | at most 3% per rail | **VDD 4.46%**, VSS 2.98% | sign-off `ir` (run again with centred feed points) |
 | DRC, LVS, routing | clean | **2 DRC markers, 7 shorts, 30 router rule markers** | sign-off `drc`, `lvs`, `routing` |
 | Placed cells | about 49,000 in the base | 77,334 routed (66,574 after synthesis) | sign-off `placement` |
 | Utilization | about 50% in the base, 54% at the final drop | 47.7% routed (43.7% placed) | make final-utilization |
@@ -59,7 +59,7 @@ report, a review or a failing test. The outline, pin positions and macro placeme
 | Routed base, standard cells | 10,403 um2 (sign-off), 10,553 um2 with taps |
 | Routed base, utilization | 47.7% of the core less the macros |
 | Final drop, expected | about 51.6% (8% more cells) |
-| Static IR drop | VDD 5.90%, VSS 2.98% (over the 3% limit on VDD) |
+| Static IR drop | VDD 4.46%, VSS 2.98% (over the 3% limit on VDD) |
 
 The final drop lands under the specification's 54%, because the outline was sized when the routed area was
 expected near 10,900 um2; the difference is within the routed growth that timing closure is still to add.
@@ -83,7 +83,7 @@ Open (signoff/pending):
 - setup at SS (-218 ps) on T5's allocation decision, and hold at FF (-37.6 ps);
 - slew (302 pins) and one capacitance overrun;
 - clock slew behind the gates and the port-register skew;
-- VDD IR drop at the south-east stride banks (5.9%);
+- VDD IR drop at the south-east stride banks (4.46%);
 - detailed routing to the end, which leaves DRC, LVS and routing markers now;
 - one placed-density bin at 74.9%;
 - the final RTL drop and its re-closure in the frozen outline.
