@@ -20,8 +20,8 @@ the list read back ends SIGNOFF OPEN (22 checks passed, 7 open). The final RTL d
 
 Layout and sign-off figures come from `make gds` and `signoff run signoff/l1pf.toml --record` on the RTL of
 commit `0554c85` with the scripts of `3353c9e` (runs: First routed pass and sign-off; runs/signoff.csv). The
-bench, coverage and mutant figures come from the same sign-off run. CI passed on a clean clone of `286398d` in 27
-minutes.
+bench, coverage and mutant figures come from the same sign-off run. `.ci/run` passed on a clean clone of
+`3213857` with an empty HOME in 17 minutes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
