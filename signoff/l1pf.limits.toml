@@ -112,3 +112,10 @@ max = 6
 [[goal]]
 figure = "bench_max_prefetch_latency"
 max = 8
+
+# OUTLINE, from the utilization of 54% at the final drop: the routed base holds 10,553 um2 of cells and
+# taps, the final drop about 8% more, and the macros 18,544 um2, so the 2:1 core is about 281.9 x 140.9 um
+# (522 rows of 0.27 um), the base near 50%, and the die within 41,000 um2 with its margins.
+[[goal]]
+figure = "die_area_um2"
+max = 41000
