@@ -216,7 +216,7 @@ Training:
      - filter check and insert; base compare of the candidate against every stream, in parallel
    * - T5
      - 5
-     - duplicate check, slot choice or victim, table update
+     - duplicate check, slot choice or victim, slot states; bases and slot lines a cycle later
    * - T6
      - 6
      - issue arbitration, ID taken, request registers loaded
@@ -227,11 +227,19 @@ Training:
 The second candidate of a miss follows the first one cycle behind through T3 to T7. Table writes of the stride
 and Markov entries happen in the odd cycle T4. A miss in the next read cycle reads before that write lands, so
 T3 forwards the pending write to a read of the same entry. T4 compares a candidate against the base that T5
-writes in the same cycle, so that two candidates of one new stream fall into it. A candidate leaving T5 goes
-straight to T6 and takes the next issue slot when an ID is free and the request registers can load. Otherwise its
-slot stays pending. Pending slots are chosen by the highest priority counter, ties to the lowest stream and slot,
-take two cycles from choice to the request registers, and yield to a candidate leaving T5 in the cycle that they
-would load.
+writes in the same cycle, so that two candidates of one new stream fall into it.
+
+Bases and slot lines are written at the edge after T5, from registers that T5 loads: the candidate line, its
+upper bits plus one, the slot's upper bit, the slot index and the reallocated stream. T4 and I1 compare this
+pending write in place of the stream or slot that it goes to, so they see the table as if T5 had written it.
+LK1 may miss the writes of the last two T5 cycles, but those slots are pending or requested in LK2, never ready,
+and every other slot of a reallocated stream is free. The background issue choice never reads a line whose
+write is pending, because the write comes with a candidate leaving T5, which wins T6.
+
+A candidate leaving T5 goes straight to T6 and takes the next issue slot when an ID is free and the request
+registers can load. Otherwise its slot stays pending. Pending slots are chosen by the highest priority counter,
+ties to the lowest stream and slot, take two cycles from choice to the request registers, and yield to a
+candidate leaving T5 in the cycle that they would load.
 
 Fill: F0 is the skid buffer and input register, F1 looks up the ID and encodes beat 0's or beat 1's check bits,
 F2 writes beat 0 in an odd cycle and beat 1 in the next even cycle, once both beats are in. The slot becomes ready
@@ -239,7 +247,8 @@ at the end of the beat-1 write only if it still holds the ID in both cycles, so 
 in either cycle wins.
 
 Invalidation: I0 registers the line, I1 compares it against every slot (with the same base and offset compares
-as T4 and T5), the lanes in LK2, LK3, the hit queue and the delivery stages, and frees or flags what matches.
+as T4 and T5, and the slot whose line is still to be written against the candidate line), the lanes in LK2, LK3,
+the hit queue and the delivery stages, and frees or flags what matches.
 
 Memories and access schedule
 ----------------------------
@@ -325,11 +334,11 @@ mean insertion of the ``clk`` tree within 30 ps.
 Register groups are clock gated through ``l1pf_clock_gate``. A gate's clock arrives one gate and one gated
 subtree ahead of its registers' clocks, so after the tree its enable has about 200 ps less than a register's
 data input. Enables therefore come from registers or shallow logic. T5's allocation decision is too late for
-that. The base and slot-line registers of a stream share one gate, opened when T5 holds a candidate in the
-stream's range or in no stream's range (from T4's registers), and the decision selects their data. The slot IDs
-and the issue ID table, five and seven bits a group, are enable registers without a gate, because the issue take
-depends on ``l2_req_ready``. The L2 request registers keep their gate on the take: ``l2_req_ready`` arrives at
-half the period and reaches the gate through two gates.
+that, and its fan-out to the bases and slot lines of every stream spans the die. These registers are therefore
+written a cycle after T5 from the registers that T5 loads, and the gate of each stream opens on the registered
+slot index. The slot IDs and the issue ID table, five and seven bits a group, are enable registers without a
+gate, because the issue take depends on ``l2_req_ready``. The L2 request registers keep their gate on the take:
+``l2_req_ready`` arrives at half the period and reaches the gate through two gates.
 
 Both resets are synchronous, because ASAP7 has no scan flop with an asynchronous reset. Each goes through one
 reset register in its own domain. The core reset's minimum of 8 ``clk`` cycles covers the reset register, the

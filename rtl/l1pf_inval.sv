@@ -15,6 +15,9 @@ module l1pf_inval #(
   input  logic [STREAMS*8-1:0][9:0] slot_low,
   input  logic [STREAMS*8-1:0]      slot_upper,
   input  logic [STREAMS*8-1:0]      slot_busy,
+  input  logic                      direct_valid,
+  input  logic [6:0]                direct_index,
+  input  logic [41:0]               direct_line,
   output logic [STREAMS*8-1:0]      inval_slots,
 
   // deliveries in flight
@@ -45,13 +48,17 @@ module l1pf_inval #(
   end
 
   // I1 SLOTS
+  // The slot that T5 allocated at the last edge gets its line at the next one, so it is matched against
+  // the direct line. Every other slot of a reallocated stream is free.
   logic               active;
   logic [31:0]        high;
   logic [STREAMS-1:0] same_high;
   logic [STREAMS-1:0] next_high;
+  logic               direct_match;
 
-  assign active    = i0_valid & ~core_reset;
-  assign high      = i0_line[41:10];
+  assign active       = i0_valid & ~core_reset;
+  assign high         = i0_line[41:10];
+  assign direct_match = (direct_line == i0_line);
 
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_stream
     assign same_high[stream] = (high == base_high[stream]);
@@ -59,9 +66,14 @@ module l1pf_inval #(
   end
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    assign inval_slots[slot] = active & slot_busy[slot]
-                             & (slot_low[slot] == i0_line[9:0])
-                             & (slot_upper[slot] ? next_high[slot / 8] : same_high[slot / 8]);
+    logic pending;
+    logic line_match;
+
+    assign pending    = direct_valid & (direct_index == 7'(slot));
+    assign line_match = (slot_low[slot] == i0_line[9:0])
+                      & (slot_upper[slot] ? next_high[slot / 8] : same_high[slot / 8]);
+
+    assign inval_slots[slot] = active & slot_busy[slot] & (pending ? direct_match : line_match);
   end
 
   // I1 DELIVERIES

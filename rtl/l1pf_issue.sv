@@ -178,6 +178,8 @@ module l1pf_issue #(
   logic         load_open;
   logic [41:0]  start_line;
 
+  // Bases and slot lines land an edge after T5. A write is pending only while direct_valid is high, and
+  // the direct candidate then wins, so the choice line is never read before its write.
   assign choice_pending = slot_pending[choice_index];
   assign choice_high    = slot_upper[choice_index] ? base_next[choice_index[6:3]]
                                                    : base_high[choice_index[6:3]];

@@ -87,7 +87,8 @@ module l1pf_lookup #(
   // LK1
   // The upper 32 bits are compared with each base and with each base plus one, so that a range across a
   // multiple of 1024 lines needs no 42-bit subtract. The lower 10 bits are compared with every slot here
-  // too. A slot written at the next edge is pending then, never ready, so LK2 needs no second look at it.
+  // too. The table lands an edge after T5, so LK1 misses the writes of the last two T5 decisions. Those
+  // slots are pending or requested in LK2, never ready, so LK2 needs no second look at them.
   logic [1:0]                lk1_valid;
   logic [1:0]                lk1_enable;
   logic                      lk1_pair;

@@ -98,6 +98,10 @@ module l1pf_stream_table #(
   logic [SLOTS-1:0][4:0]   slot_id;
   logic [SLOTS-1:0]        slot_lock;
   logic [STREAMS-1:0][3:0] counter;
+  logic [STREAMS-1:0]      reallocated;              // stream reallocated at the last edge
+  logic [31:0]             direct_next;              // direct_line's upper bits plus one
+  logic                    direct_upper;             // slot bit of the direct line
+  logic [SLOTS-1:0]        line_pending;             // slot line written at the next edge
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_view
     assign slot_ready[slot]   = (slot_state[slot] == READY);
@@ -116,11 +120,17 @@ module l1pf_stream_table #(
   // The candidate is compared with every base and with the line in T5, which may become a base at this
   // edge. T5 picks the forwarded result for the stream that it reallocated. The lower 10 bits are compared
   // with every slot here as well, and T5 checks the one slot written at this edge against its line.
+  // Bases and slot lines land one edge after T5, so the write still pending from the last T5 decision is
+  // compared from the direct registers in place of the stream or slot that it goes to.
   logic [31:0]        t4_high;
   logic [31:0]        t5_next;
   logic [STREAMS-1:0] t4_same;
   logic [STREAMS-1:0] t4_next;
   logic [STREAMS-1:0] t4_wrap;
+  logic               written_same;
+  logic               written_next;
+  logic               written_wrap;
+  logic               written_low;
   logic               forward_same;
   logic               forward_next;
   logic               forward_wrap;
@@ -129,10 +139,19 @@ module l1pf_stream_table #(
   assign t4_high = t4_line[41:10];
   assign t5_next = plus_one(t5_line[41:10]);
 
+  assign written_same = (t4_high == direct_line[41:10]);
+  assign written_next = (t4_high == direct_next);
+  assign written_wrap = (t4_line[9:0] < direct_line[9:0]);
+  assign written_low  = (t4_line[9:0] == direct_line[9:0]);
+
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_t4
-    assign t4_same[stream] = (t4_high == base_high[stream]);
-    assign t4_next[stream] = (t4_high == base_next[stream]);
-    assign t4_wrap[stream] = (t4_line[9:0] < base_low[stream]);
+    assign t4_same[stream] = reallocated[stream] ? written_same : (t4_high == base_high[stream]);
+    assign t4_next[stream] = reallocated[stream] ? written_next : (t4_high == base_next[stream]);
+    assign t4_wrap[stream] = reallocated[stream] ? written_wrap : (t4_line[9:0] < base_low[stream]);
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_pending
+    assign line_pending[slot] = direct_valid & (direct_index == 7'(slot));
   end
 
   assign forward_same = (t4_high == t5_line[41:10]);
@@ -153,14 +172,13 @@ module l1pf_stream_table #(
   logic               stage_forward_same;
   logic               stage_forward_next;
   logic               stage_forward_wrap;
-  logic [STREAMS-1:0] reallocated;             // stream whose base T5 wrote at the last edge
 
   always_ff @(posedge t4_clk) begin
     stage_same         <= t4_same;
     stage_next         <= t4_next;
     stage_wrap         <= t4_wrap;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      stage_low_match[slot] <= (slot_low[slot] == t4_line[9:0]);
+      stage_low_match[slot] <= line_pending[slot] ? written_low : (slot_low[slot] == t4_line[9:0]);
     end
     stage_forward_same <= forward_same;
     stage_forward_next <= forward_next;
@@ -189,7 +207,7 @@ module l1pf_stream_table #(
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_t5_holds
     assign holds_line[slot] = slot_busy[slot]
                             & stage_low_match[slot]
-                            & ~(direct_valid & (direct_index == 7'(slot)))
+                            & ~line_pending[slot]
                             & (slot_upper[slot] ? next_high[slot / 8] : same_high[slot / 8]);
   end
 
@@ -301,6 +319,8 @@ module l1pf_stream_table #(
     if (allocate | reallocate) begin
       direct_index <= reallocate ? {victim_index, 3'd0} : place_index;
       direct_line  <= t5_line;
+      direct_next  <= t5_next;
+      direct_upper <= allocate & (|(place_stream & range_upper));
     end
   end
 
@@ -350,12 +370,14 @@ module l1pf_stream_table #(
     end
   end
 
-  // A stream's base and slot lines can change only when T5 holds a candidate in its range, or in no range
-  // at all, when the stream may be the victim. Both come from T4's registers.
+  // TABLE WRITE
+  // Bases and slot lines are written at the edge after T5, from the direct registers, so that the write
+  // enables and the stream gates come from registers and the write has a whole cycle to reach every stream.
+  // T4 and the invalidation match compare the pending write. The lookup lanes cannot see it: a slot written
+  // late, and every slot of a reallocated stream, is free, pending or requested in LK2, never ready. Nor can
+  // the background issue choice, because a write is pending only while direct_valid is high, and the direct
+  // candidate then wins T6.
   logic [STREAMS-1:0] stream_clk;
-  logic               no_range;
-
-  assign no_range = ~(|in_range);
 
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_base
     logic [31:0] high;
@@ -364,16 +386,16 @@ module l1pf_stream_table #(
 
     l1pf_clock_gate u_base_gate (
       .clk         (clk),
-      .enable      (t5_valid & (in_range[stream] | no_range)),
+      .enable      (direct_valid & (direct_index[6:3] == 4'(stream))),
       .test_enable (test_enable),
       .gated_clk   (stream_clk[stream])
     );
 
     always_ff @(posedge stream_clk[stream]) begin
-      if (reallocate_stream[stream]) begin
-        high <= t5_line[41:10];
-        next <= t5_next;
-        low  <= t5_line[9:0];
+      if (reallocated[stream]) begin
+        high <= direct_line[41:10];
+        next <= direct_next;
+        low  <= direct_line[9:0];
       end
     end
 
@@ -389,7 +411,6 @@ module l1pf_stream_table #(
   logic [SLOTS-1:0] unlock_hit;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_state
-    logic       line_write;
     logic [9:0] low;
     logic       upper;
     logic [4:0] id;
@@ -426,17 +447,10 @@ module l1pf_stream_table #(
       end
     end
 
-    if (slot % 8 == 0) begin : g_head
-      assign line_write = reallocate_stream[slot / 8] | place[slot];
-    end else begin : g_tail
-      assign line_write = place[slot];
-    end
-
-    // Slot lines are written only in T5, on the stream's gated clock.
     always_ff @(posedge stream_clk[slot / 8]) begin
-      if (line_write) begin
-        low   <= t5_line[9:0];
-        upper <= place[slot] & range_upper[slot / 8];
+      if (line_pending[slot]) begin
+        low   <= direct_line[9:0];
+        upper <= direct_upper;
       end
     end
 

@@ -372,6 +372,10 @@ end;
 -- and I0 only register their inputs, so they are folded into the inputs. LK1
 -- takes offsets from the base of the cycle before LK2, but a stream that T5
 -- reallocates has no ready slot in the next cycle, so both give the same hits.
+-- The RTL writes bases and slot lines an edge after T5 and forwards the
+-- pending write to T4 and I1, so the model writes them at T5. LK1 then sees
+-- the base of two cycles earlier, which differs only for a stream without a
+-- ready slot.
 procedure cycle(lane0: line_in_t; lane1: line_in_t; inval: line_in_t;
                 candidate: line_in_t; req_ready: boolean; send: id_in_t;
                 victim_choice: stream_t; pick_choice: stream_in_t);
