@@ -120,8 +120,14 @@ dropped. Any other is inserted in place of the oldest and goes to allocation (T5
    ``STREAMS``. The pointer is cleared by the core reset and moves to the stream after each victim, so that
    streams whose counters have all decayed to zero are reused in turn. The victim's ``base`` becomes the line,
    slot 0 is pending at offset 0, and the other slots are free. Its counter is set to 4, and every other
-   stream's counter counts down by one, to at least 0. A stream with a locked slot, or with a slot granted in
-   the same cycle, is no victim, and if no stream is left the candidate is dropped.
+   stream's counter counts down by one, to at least 0. A stream with a locked slot is no victim. Neither is a
+   stream that a lookup in LK2 may hit: a lookup presented two cycles before T5 with ``CTRL.lookup_en`` set,
+   whose line's upper 32 bits equal those of the stream's base, or those plus one, as the stream held them
+   in the cycle of the lookup. If no stream is left the candidate is dropped.
+
+The lookup rule of step 4 takes in every stream that can be granted in the T5 cycle, and it is read from LK1's
+registers, so the victim choice does not wait for LK2's slot match and credits. A stream holds no range, and no
+lookup reaches it, from the core reset until its next reallocation.
 
 Each drop counts in ``CAND_DROP``. The core reset clears the counters. A hit counts its stream's priority counter
 up by one, to at most 15, in the cycle after its grant, so two lanes answered hit on one slot count it up by two.
@@ -150,8 +156,8 @@ Slot states
 
 The lock bit is set at the LK2 grant and cleared when the delivery has read beat 1. A locked slot counts as free
 for lookups and for the duplicate check, but allocation does not reuse it, and its stream is never chosen as a
-victim, from the grant cycle on. This keeps a queued delivery from reading a line that a later fill wrote into
-the same slot.
+victim. In the grant cycle the lock is not yet set, and the lookup rule of allocation step 4 keeps the stream.
+This keeps a queued delivery from reading a line that a later fill wrote into the same slot.
 
 Pipelines
 ---------

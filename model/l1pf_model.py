@@ -171,7 +171,7 @@ class StreamTable:
                     return ALLOCATED, stream, slot, []
         if holders:
             return DROP_NO_SLOT, None, None, []
-        # Locks last only while a delivery is queued; the untimed model has none at allocation.
+        # Locks and lookups in flight last a few cycles; the untimed model has neither at allocation.
         # Equal counters go to the first stream from the pointer on.
         victim = min(range(STREAMS),
                      key=lambda stream: (self.priority[stream], (stream - self.pointer) % STREAMS))

@@ -195,9 +195,11 @@ module l1pf #(
   logic [SLOTS-1:0]                slot_busy;
   logic [SLOTS-1:0]                slot_pending;
   logic [STREAMS-1:0][STREAMS-1:0] counter_lower;
+  logic [STREAMS-1:0]              base_valid;
   logic [SLOTS-1:0]                grant_slots;
   logic [STREAMS-1:0]              grant_lane0;
   logic [STREAMS-1:0]              grant_lane1;
+  logic [STREAMS-1:0]              lookup_streams;
   logic [SLOTS-1:0]                inval_slots;
   logic                            direct_valid;
   logic [6:0]                      direct_index;
@@ -232,9 +234,11 @@ module l1pf #(
     .slot_busy       (slot_busy),
     .slot_pending    (slot_pending),
     .counter_lower   (counter_lower),
+    .base_valid      (base_valid),
     .grant_slots     (grant_slots),
     .grant_lane0     (grant_lane0),
     .grant_lane1     (grant_lane1),
+    .lookup_streams  (lookup_streams),
     .inval_slots     (inval_slots),
     .direct_valid    (direct_valid),
     .direct_index    (direct_index),
@@ -299,9 +303,11 @@ module l1pf #(
     .slot_low           (slot_low),
     .slot_upper         (slot_upper),
     .slot_ready         (slot_ready),
+    .base_valid         (base_valid),
     .grant_slots        (grant_slots),
     .grant_lane0        (grant_lane0),
     .grant_lane1        (grant_lane1),
+    .lookup_streams     (lookup_streams),
     .credit_one         (credit_one),
     .credit_two         (credit_two),
     .grant_count        (grant_count),

@@ -24,9 +24,11 @@ module l1pf_lookup #(
   input  logic [STREAMS*8-1:0][9:0] slot_low,
   input  logic [STREAMS*8-1:0]      slot_upper,
   input  logic [STREAMS*8-1:0]      slot_ready,
+  input  logic [STREAMS-1:0]        base_valid,
   output logic [STREAMS*8-1:0]      grant_slots,
   output logic [STREAMS-1:0]        grant_lane0,
   output logic [STREAMS-1:0]        grant_lane1,
+  output logic [STREAMS-1:0]        lookup_streams,
 
   // hit-queue credits
   input  logic                      credit_one,
@@ -130,8 +132,8 @@ module l1pf_lookup #(
 
     always_ff @(posedge lane_clk) begin
       for (int stream = 0; stream < STREAMS; stream++) begin
-        same[stream] <= (high == base_high[stream]);
-        next[stream] <= (high == base_next[stream]);
+        same[stream] <= base_valid[stream] & (high == base_high[stream]);
+        next[stream] <= base_valid[stream] & (high == base_next[stream]);
       end
       for (int slot = 0; slot < SLOTS; slot++) begin
         low_match[slot] <= (slot_low[slot] == lk0_line[lane][9:0]);
@@ -187,9 +189,17 @@ module l1pf_lookup #(
     assign match_index[lane] = {stream_index, slot_index};
   end
 
+  // LK2 STREAMS IN REACH
+  // Every stream that can grant in this cycle is among these, and they come from registers, so T5's victim
+  // choice in the same cycle does not wait for the slot match and the credits.
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_reach
+    assign lookup_streams[stream] = (lk1_enable[0] & (lk1_same[0][stream] | lk1_next[0][stream]))
+                                  | (lk1_enable[1] & (lk1_same[1][stream] | lk1_next[1][stream]));
+  end
+
   // LK2 GRANT
   // Lane 0 takes a credit first. Two lanes on one line share one delivery and one credit. The grants per
-  // stream skip the OR over all slots, since they feed the victim choice of T5 in the same cycle.
+  // stream go to the priority counters, which take them a cycle later.
   logic [1:0] grant;
   logic       second_credit;
   logic       second_push;

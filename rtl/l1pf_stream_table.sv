@@ -21,11 +21,13 @@ module l1pf_stream_table #(
   output logic [STREAMS*8-1:0]            slot_busy,    // any state but free
   output logic [STREAMS*8-1:0]            slot_pending,
   output logic [STREAMS-1:0][STREAMS-1:0] counter_lower,
+  output logic [STREAMS-1:0]              base_valid,    // stream_valid a cycle late, as the bases show it
 
-  // lookup grants
+  // lookups
   input  logic [STREAMS*8-1:0]            grant_slots,
   input  logic [STREAMS-1:0]              grant_lane0,
   input  logic [STREAMS-1:0]              grant_lane1,
+  input  logic [STREAMS-1:0]              lookup_streams, // streams that a lookup in LK2 may hit
 
   // invalidation
   input  logic [STREAMS*8-1:0]            inval_slots,
@@ -239,7 +241,8 @@ module l1pf_stream_table #(
   end
 
   // T5 VICTIM
-  // A stream with a locked slot, or with a slot granted in this cycle, is never a victim.
+  // A stream with a locked slot is never a victim, nor is one that a lookup in LK2 may hit in this cycle.
+  // The second comes from LK1's stream compare and not from the grant, which arrives too late for T5.
   logic [STREAMS-1:0] stream_locked;
   logic [STREAMS-1:0] eligible;
   logic [STREAMS-1:0] victim;
@@ -251,7 +254,7 @@ module l1pf_stream_table #(
     logic [STREAMS-1:0] beaten;
 
     assign stream_locked[stream] = |slot_lock[stream*8 +: 8];
-    assign eligible[stream]      = ~stream_locked[stream] & ~grant_lane0[stream] & ~grant_lane1[stream];
+    assign eligible[stream]      = ~stream_locked[stream] & ~lookup_streams[stream];
 
     // Equal counters go to the stream that comes first from the pointer on, so that streams whose counters
     // have all decayed to zero are reused in turn rather than always the lowest-numbered.
@@ -365,8 +368,10 @@ module l1pf_stream_table #(
   always_ff @(posedge clk) begin
     if (core_reset) begin
       stream_valid <= '0;
+      base_valid   <= '0;
     end else begin
       stream_valid <= stream_valid | reallocate_stream;
+      base_valid   <= stream_valid;
     end
   end
 

@@ -935,6 +935,9 @@ module l1pf_tb;
   // decay at one edge is open where either reaches a limit of the counter.
   logic [41:0] sh_base [STREAMS];
   bit sh_base_valid [STREAMS];
+  bit sh_live [STREAMS];           // reallocated since the last core reset
+  logic [41:0] base_hist [RING][STREAMS];
+  bit live_hist [RING][STREAMS];
   int sh_prio_low [STREAMS];
   int sh_prio_high [STREAMS];
   int sh_hits_now [STREAMS];       // hits granted in this cycle
@@ -957,6 +960,7 @@ module l1pf_tb;
   logic [9:0] sl_offset [SLOTS];
   int sl_id [SLOTS];
   bit sl_lock [SLOTS];
+  longint sl_lock_cycle [SLOTS];
   longint sl_filled [SLOTS];
   longint sl_alloc [SLOTS];
   int sl_miss [SLOTS];
@@ -1043,6 +1047,8 @@ module l1pf_tb;
   int cov_inval_left_queue = 0;
   int cov_stale_drop = 0;
   int cov_victim_locked = 0;
+  int cov_victim_lookup = 0;        // refused for a lookup in LK2 without a grant
+  int cov_victim_granted = 0;       // refused for a grant in the same cycle
   int cov_dup_drop = 0;
   int cov_ecc_single = 0;
   int cov_ecc_double = 0;
@@ -1080,6 +1086,7 @@ module l1pf_tb;
     for (int s = 0; s < STREAMS; s++) begin
       if (!shadow_started)
         sh_base_valid[s] = 1'b0;
+      sh_live[s] = 1'b0;
       sh_prio_low[s] = 0;
       sh_prio_high[s] = 0;
       sh_hits_now[s] = 0;
@@ -1316,6 +1323,14 @@ module l1pf_tb;
     return 1'b0;
   endfunction
 
+  // Locked by a grant before cycle t
+  function automatic bit stream_locked_before(input int stream, input longint t);
+    for (int k = 0; k < 8; k++)
+      if (sl_lock[8 * stream + k] && sl_lock_cycle[8 * stream + k] < t)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Place of a stream in the tie order, which starts at the victim pointer
   function automatic int tie_rank(input int stream);
     return (stream - sh_pointer + STREAMS) % STREAMS;
@@ -1354,6 +1369,38 @@ module l1pf_tb;
     end
   endfunction
 
+  // Streams that a lookup in LK2 may hit in cycle t: the lookup of cycle t - 2 against the bases held
+  // then, with the upper 32 bits equal to a base's or to that plus one. A change of CTRL.lookup_en
+  // in flight leaves the stream open.
+  function automatic void lookup_reach(input longint t, output bit sure [STREAMS], output bit maybe [STREAMS]);
+    longint c;
+    bit open;
+    c = t - 2;
+    for (int s = 0; s < STREAMS; s++) begin
+      sure[s] = 1'b0;
+      maybe[s] = 1'b0;
+    end
+    open = ctrl_hist_amb[ix(t)][2] || ctrl_hist_amb[ix(c)][2] || ctrl_hist_amb[ix(t - 1)][2];
+    if (response_rule(c) == 0 || (!open && !ctrl_hist_value[ix(t)][2]))
+      return;
+    if (response_rule(c) == 2)
+      open = 1'b1;
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [31:0] high;
+      if (!ob_lk_valid[lane][ix(c)])
+        continue;
+      high = ob_lk_line[lane][ix(c)][41:10];
+      for (int s = 0; s < STREAMS; s++) begin
+        if (live_hist[ix(c)][s] && (high == base_hist[ix(c)][s][41:10] || high == base_hist[ix(c)][s][41:10] + 32'd1)) begin
+          if (open)
+            maybe[s] = 1'b1;
+          else
+            sure[s] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
   // T5 of a candidate
   function automatic void shadow_t5(input candidate_t candidate, input longint t);
     int holder;
@@ -1361,6 +1408,9 @@ module l1pf_tb;
     int victim;
     bit eligible [STREAMS];
     bit possible [STREAMS];
+    bit reach [STREAMS];
+    bit reach_open [STREAMS];
+    bit open_drop;
     int possible_count;
     chosen = -1;
     for (int i = 0; i < SLOTS; i++) begin
@@ -1388,15 +1438,21 @@ module l1pf_tb;
       return;
     end
     if (chosen < 0) begin
-      // Victim: lowest priority counter among streams with no locked slot, ties to the first stream
-      // from the pointer on. A slot granted in this cycle is locked here already, because LK2 of this
-      // cycle has run.
-      for (int s = 0; s < STREAMS; s++)
-        eligible[s] = !stream_locked(s);
+      // Victim: lowest priority counter among streams with no locked slot and none that a lookup in
+      // LK2 may hit, ties to the first stream from the pointer on. A slot granted in this cycle is
+      // locked here already, because LK2 of this cycle has run. A stream that a CTRL.lookup_en change
+      // leaves open may be taken but beats no other.
+      lookup_reach(t, reach, reach_open);
+      open_drop = 1'b1;
+      for (int s = 0; s < STREAMS; s++) begin
+        eligible[s] = !stream_locked(s) && !reach[s];
+        if (eligible[s] && !reach_open[s])
+          open_drop = 1'b0;
+      end
       for (int s = 0; s < STREAMS; s++) begin
         possible[s] = eligible[s];
         for (int u = 0; u < STREAMS && possible[s]; u++) begin
-          if (u == s || !eligible[u])
+          if (u == s || !eligible[u] || reach_open[u])
             continue;
           if (tie_rank(u) < tie_rank(s) && !(sh_prio_low[s] < sh_prio_high[u]))
             possible[s] = 1'b0;
@@ -1415,15 +1471,36 @@ module l1pf_tb;
             victim = s;
         end
       end
-      // A locked stream that the rule would otherwise have taken
+      // A refused stream that the rule would otherwise have taken
       for (int s = 0; s < STREAMS; s++) begin
         if (!eligible[s] && (victim < 0 || sh_prio_high[s] < sh_prio_low[victim]
-                             || (sh_prio_high[s] == sh_prio_low[victim] && tie_rank(s) < tie_rank(victim))))
-          cov_victim_locked++;
+                             || (sh_prio_high[s] == sh_prio_low[victim] && tie_rank(s) < tie_rank(victim)))) begin
+          if (stream_locked_before(s, t))
+            cov_victim_locked++;
+          else if (stream_locked(s))
+            cov_victim_granted++;
+          else
+            cov_victim_lookup++;
+        end
       end
       if (victim < 0) begin
         count(C_CAND_DROP, 1, 1);
         return;
+      end
+      if (open_drop) begin
+        // Every stream left is open, so the candidate may also have been dropped; its request shows
+        // which.
+        bit requested;
+        requested = 1'b0;
+        for (longint x = t + 2; x < t + LAG && !requested; x++)
+          if (new_request(x) && ob_rq_line[ix(x)] == candidate.line && int'(ob_rq_stream[ix(x)]) < STREAMS
+              && possible[ob_rq_stream[ix(x)]])
+            requested = 1'b1;
+        if (!requested) begin
+          victims_unresolved++;
+          count(C_CAND_DROP, 0, 1);
+          return;
+        end
       end
       if (possible_count > 1) begin
         // The counters are not known exactly; the candidate's request, if it comes within the
@@ -1455,6 +1532,7 @@ module l1pf_tb;
       end
       sh_base[victim] = candidate.line;
       sh_base_valid[victim] = 1'b1;
+      sh_live[victim] = 1'b1;
       for (int s = 0; s < STREAMS; s++) begin
         if (s == victim) begin
           sh_prio_low[s] = 4;
@@ -1792,6 +1870,7 @@ module l1pf_tb;
           sl_state[slot[lane]] = ST_FREE;
           sl_filled[slot[lane]] = -1;
           sl_lock[slot[lane]] = 1'b1;
+          sl_lock_cycle[slot[lane]] = t;
         end
       end else begin
         delivery.slot = -1;
@@ -2171,6 +2250,12 @@ module l1pf_tb;
   function automatic void shadow_step(input longint t);
     int h;
     h = int'(t & 255);
+
+    // Bases as they stand during cycle t, for the lookups of that cycle
+    for (int s = 0; s < STREAMS; s++) begin
+      base_hist[ix(t)][s] = sh_base[s];
+      live_hist[ix(t)][s] = sh_live[s];
+    end
 
     // Reset: cycle t is the first with rst_n low. Nothing of it or later lands until the release.
     if (!ob_rst[ix(t)]) begin
@@ -2675,6 +2760,7 @@ module l1pf_tb;
              cov_credit_miss, cov_double_grant, cov_same_slot, cov_inval_flag, cov_inval_left_queue, cov_stale_drop);
     $display("note: coverage victim-locked %0d duplicate %0d ecc-single %0d ecc-double %0d pending-killed %0d",
              cov_victim_locked, cov_dup_drop, cov_ecc_single, cov_ecc_double, cov_pending_killed);
+    $display("note: coverage victim-granted %0d victim-lookup %0d", cov_victim_granted, cov_victim_lookup);
     $display("note: lookups during a sweep %0d, issue choices against another stream %0d", cov_sweep_lookup,
              cov_issue_choice);
     if (issue_order_misses > 0)
@@ -2709,6 +2795,8 @@ module l1pf_tb;
       "stale": begin
         require(cov_stale_drop > 4, "stale fills dropped");
         require(cov_victim_locked > 4, "victims refused for a locked slot");
+        require(cov_victim_granted > 0, "a victim refused for a grant in the same cycle");
+        require(cov_victim_lookup > 0, "a victim refused for a lookup in LK2 that missed");
       end
       "inval": begin
         require(cov_inval_flag > 10, "deliveries flagged by an invalidation");
@@ -3438,8 +3526,52 @@ module l1pf_tb;
     wait_quiet();
   endtask
 
+  // Stream 0 is the next victim and holds line x ready. A lookup in stream 0's range reaches LK2 from
+  // one cycle before to one cycle after the T5 that needs a victim. In that T5 cycle stream 0 must be
+  // passed over, whether the lookup is granted (line x) or misses (the line after x).
+  task automatic lookup_victim_case(input int offset, input bit hit);
+    logic [41:0] region;
+    logic [41:0] x;
+    logic [41:0] probe;
+    longint accepted;
+    core_reset(8);
+    region = 42'h0E8_0000_0000 + 42'(offset + 4 + 8 * hit) * 42'h100_0000;
+    l2_latency_min = 6;
+    l2_latency_max = 6;
+    x = region + 42'd4;
+    probe = hit ? x : x + 42'd1;
+    prime(16'h0101, region);
+    train_now(region + 42'd3, 16'h0101);
+    for (int s = 1; s < STREAMS; s++) begin
+      prime(16'(16'h0101 * (s + 1)), region + 42'(s) * 42'h1_0000);
+      train_now(region + 42'(s) * 42'h1_0000 + 42'd3, 16'(16'h0101 * (s + 1)));
+    end
+    prime(16'h0D0D, region + 42'h10_0000);
+    wait_quiet();
+    fork
+      train_now(region + 42'h10_0003, 16'h0D0D);
+      begin
+        longint miss_at;
+        while (!(train_valid && train_ready && rst_n && train_line == region + 42'h10_0003)) begin
+          @(negedge clk);
+          settle();
+        end
+        miss_at = cycle;
+        while (cycle < miss_at + 2 + offset)
+          @(negedge clk);
+        lookup(1'b1, probe, 1'b0, '0);
+      end
+    join
+    tick(20);
+    wait_quiet();
+  endtask
+
   task automatic test_stale();
     logic [31:0] data;
+    for (int offset = -1; offset <= 1; offset++) begin
+      lookup_victim_case(offset, 1'b0);
+      lookup_victim_case(offset, 1'b1);
+    end
     for (int delta = -6; delta <= 12; delta++)
       stale_fill_case(delta);
     for (int offset = 0; offset <= 16; offset++)

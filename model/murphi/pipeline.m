@@ -238,9 +238,20 @@ begin
   return false;
 end;
 
-function eligible(stream: stream_r; granted: boolean): boolean;
+-- A lookup reaches a stream when its line lies in the block of RANGE lines
+-- that holds the base or in the next one, as the RTL compares the upper bits
+-- of the line with the base's and with those plus one.
+function reaches(base: line_t; line: line_in_t): boolean;
 begin
-  return !granted & !(exists k: slot_t do stream.slot[k].lock end);
+  if line = NO_LINE then
+    return false;
+  end;
+  return line / RANGE = base / RANGE | line / RANGE = base / RANGE + 1;
+end;
+
+function eligible(stream: stream_r; reached: boolean): boolean;
+begin
+  return !reached & !(exists k: slot_t do stream.slot[k].lock end);
 end;
 
 function stale_datum(d: datum_t; line: line_t): boolean;
@@ -390,6 +401,7 @@ var
   hit_slot: array [lane_t] of slot_t;
   granted: array [lane_t] of grant_r;
   granted_stream: array [stream_t] of boolean;
+  reached: array [stream_t] of boolean;
   freed: array [stream_t] of array [slot_t] of boolean;
   reallocated: array [stream_t] of boolean;
   t6_next: slot_ref_r;
@@ -439,6 +451,7 @@ begin
   start_f2 := f2;
   for s: stream_t do
     granted_stream[s] := false;
+    reached[s] := reaches(streams[s].base, lane0) | reaches(streams[s].base, lane1);
     reallocated[s] := false;
     for k: slot_t do
       freed[s][k] := false;
@@ -499,6 +512,12 @@ begin
       end;
     end;
   end;
+  for s: stream_t do
+    if granted_stream[s] & !reached[s] then
+      error "grant on a stream that no lookup in LK2 reaches";
+    end;
+  end;
+
   -- With a credit for every slot no hit can be refused, and with one credit
   -- there are never two grants.
   cover "lane 1 refused, lane 0 took the last credit"
@@ -564,14 +583,14 @@ begin
       end;
       if !found & !(exists s: stream_t do in_range(start[s].base, candidate) end) then
         -- The victim is the lowest priority counter among streams with no lock
-        -- and no grant in this cycle. Counters are not modelled, so any such
-        -- stream may be chosen.
+        -- and no lookup in LK2 within reach. Counters are not modelled, so any
+        -- such stream may be chosen.
         victim := NO_STREAM;
-        if eligible(start[victim_choice], granted_stream[victim_choice]) then
+        if eligible(start[victim_choice], reached[victim_choice]) then
           victim := victim_choice;
         else
           for s: stream_t do
-            if victim = NO_STREAM & eligible(start[s], granted_stream[s]) then
+            if victim = NO_STREAM & eligible(start[s], reached[s]) then
               victim := s;
             end;
           end;
@@ -956,6 +975,8 @@ end;
 -- rule. Inputs that cannot change the state are left out: a lookup of a line
 -- that no slot holds ready, a candidate that a slot already holds, an
 -- invalidation of a line held nowhere. Lane 1 alone behaves as lane 0 alone.
+-- A lookup that is not ready can still keep a stream from being the victim,
+-- but the dropped candidate then leaves the state as no candidate does.
 ruleset lane0: line_in_t; lane1: line_in_t; candidate: line_in_t do
   rule "inputs"
     !inputs_chosen
