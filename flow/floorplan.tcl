@@ -6,13 +6,12 @@ link_design l1pf
 apply_settings
 
 # OUTLINE
-# The routed base came to 12.6% more than its placement on the first outline (tree, hold and repair
-# buffers). The placement of this RTL holds 9,687 um2 of cells and taps, so the routed base is taken as
-# 10,900 um2 and the final drop, 8% larger, as 11,800 um2. With 18,544 um2 of macros, a 2:1 core of 528 rows
-# (285.12 x 142.56 um) leaves 22,105 um2 free, so the base sits near 49% and the final drop near 53%. The die
-# adds a margin of 1.08 um north and south and 2.16 um east and west, and is 2:1 as well.
+# The routed base holds 10,553 um2 of cells and taps, and the final drop is taken as 8% more. With 18,544 um2
+# of macros, the specification's 54% at the final drop gives a 2:1 core of 522 rows (281.88 x 140.94 um), so
+# the base sits near 50%. The die adds 1.08 um north and south and 2.16 um east and west, and stays within the
+# specification's 41,000 um2.
 set row_height 0.27
-set core_rows 528
+set core_rows 522
 set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {2 * $core_height}]
 set margin_y 1.08
@@ -200,9 +199,11 @@ place_group south [expr {$centre - 0.25}] [expr {$centre + 0.25}] {clk rst_n}
 place_group south [expr {$centre + 1.0}] [expr {$centre + 11.0}] {lookup1_valid lookup1_line* lookup1_resp_valid lookup1_resp_hit}
 place_group south [expr {$centre + 40.0}] [expr {$core_width - $stride_width - 8.0}] {train_valid train_ready train_pc* train_line*}
 
-# North: L2 fill over the line store, then requests, invalidations and feedback toward the issue logic.
-place_group north 6.0 [expr {$markov_x - 8.0}] {l2_fill_valid l2_fill_ready l2_fill_id* l2_fill_beat l2_fill_data*}
-place_group north [expr {$markov_x - 6.0}] [expr {$markov_x + 34.0}] {l2_req_valid l2_req_ready l2_req_id* l2_req_stream* l2_req_line* l2_inval_valid l2_inval_line* l2_evict_valid l2_evict_stream* mc_pressure*}
+# North: only the band over the line store has no macro under its edge, so it takes both L2 groups. Fill
+# comes first, over the west column and the channel, then requests, invalidations and feedback over the east
+# column. Over the first Markov pair they crowded the 10 um pin channel of that pair.
+place_group north 4.0 66.0 {l2_fill_valid l2_fill_ready l2_fill_id* l2_fill_beat l2_fill_data*}
+place_group north 68.0 [expr {$markov_x - 4.0}] {l2_req_valid l2_req_ready l2_req_id* l2_req_stream* l2_req_line* l2_inval_valid l2_inval_line* l2_evict_valid l2_evict_stream* mc_pressure*}
 
 # West: no pin beside the west column. The AXI port sits low beside the south band, test ports high.
 set column_top [expr {$column_y + 2 * $data_height}]
