@@ -24,8 +24,8 @@ def straps(block, net_name):
     return sorted(found)
 
 
-# One point every PITCH_UM along every other strap, so that each rail is fed on a square grid. Of the straps
-# that can carry the grid, the set that leaves the least distance to the east and west die edges is taken.
+# One point every PITCH_UM along the straps that lie PITCH_UM apart, so that each rail is fed on a square grid. Of the
+# sets of straps that can carry the grid, the one that leaves the least distance to the east and west die edges is taken.
 def points(block, net_name):
     found = []
     lines = straps(block, net_name)
