@@ -260,6 +260,15 @@ taken, so at most 32 requests are outstanding and no two carry one ID. The engin
 slot already holds in any state but free. With the L2 returning beat 1 within L cycles of the request, one ID is
 busy for at most L+4 cycles, so the request rate is one every two cycles for L up to 60 and 32/(L+4) beyond.
 
+These rates are what the IDs allow. They are reached only while a slot is pending whenever an ID is free, and
+the slots can run short first. A slot is out of use from its allocation in T5 until the delivery of its line has
+read beat 1: 2 cycles to the request, at most L to beat 1, 8 until a lookup is sure to hit, 2 to the grant and 4
+until the lock clears, so at least L+16 cycles. S streams in use therefore carry at most 8S/(L+16) requests a
+cycle. That is below one every two cycles for fewer than 3 streams at L = 20, and below 32/(L+4) for fewer than 5
+streams at L = 100. A line that the L1 looks up later than that, or never, keeps its slot longer, until its stream
+is reallocated or the line is invalidated. A candidate whose stream has no free, unlocked slot is dropped
+(Variscite-L1PF plan, Filter and allocation), and the request and delivery rates then fall below these figures.
+
 L2 fill
 -------
 
