@@ -1385,6 +1385,8 @@ module l1pf_tb;
     if (chosen < 0 && holder) begin
       trace(t, $sformatf("T5 %h of miss %0d dropped, no free slot", candidate.line, candidate.number));
       count(C_CAND_DROP, 1, 1);
+      if (in_premise(t))
+        slot_drops.push_back(t);
       return;
     end
     if (chosen < 0) begin
@@ -1486,6 +1488,15 @@ module l1pf_tb;
       if (!miss_requested[candidate.number % 4096])
         miss_eligible[candidate.number % 4096] = 1'b1;
     end
+  endfunction
+
+  // The sustained rates hold while every candidate finds a free slot.
+  longint premise_first = -1;
+  longint premise_last = -1;
+  longint slot_drops [$];
+
+  function automatic bit in_premise(input longint t);
+    return t >= premise_first && t <= premise_last;
   endfunction
 
   // State at the start of a shadow cycle, which is the state during that cycle
@@ -2451,10 +2462,13 @@ module l1pf_tb;
     return 1'b0;
   endfunction
 
-  // A lookup of a filled line that was refused, for want of a credit, goes back on the list.
+  // A lookup of a filled line that was answered miss, for want of a credit or because it came before the
+  // line was sure to hit, goes back on the list. Either lane may take a line off the list, and a line that
+  // no lookup takes again stays ready and holds its slot until the stream is reallocated.
   typedef struct {
     filled_line_t entry;
     longint due;
+    int lane;
   } retry_t;
   retry_t lookup_retries [$];
 
@@ -2563,7 +2577,8 @@ module l1pf_tb;
       while (lookup_retries.size() > 0 && lookup_retries[0].due <= cycle) begin
         retry_t retry;
         retry = lookup_retries.pop_front();
-        if (retry.due == cycle && lookup0_resp_valid && !lookup0_resp_hit && retry.entry.tries < 6) begin
+        if (retry.due == cycle && retry.entry.tries < 6
+            && (retry.lane == 0 ? lookup0_resp_valid && !lookup0_resp_hit : lookup1_resp_valid && !lookup1_resp_hit)) begin
           retry.entry.tries++;
           filled_lines.push_front(retry.entry);
         end
@@ -2576,6 +2591,7 @@ module l1pf_tb;
           retry_t retry;
           retry.entry = last_pick;
           retry.due = cycle + 3;
+          retry.lane = 0;
           lookup_retries.push_back(retry);
         end
       end
@@ -2586,8 +2602,15 @@ module l1pf_tb;
           1: line1 = valid0 && traffic_same_line ? line0 : random_line();
           2: line1 = recent_consumed.size() > 0 ? recent_consumed[rnd(recent_consumed.size())] : random_line();
           default: begin
-            if (!pick_filled(rnd(12), line1))
+            if (pick_filled(rnd(12), line1)) begin
+              retry_t retry;
+              retry.entry = last_pick;
+              retry.due = cycle + 3;
+              retry.lane = 1;
+              lookup_retries.push_back(retry);
+            end else begin
               line1 = random_line();
+            end
           end
         endcase
       end
@@ -2832,15 +2855,18 @@ module l1pf_tb;
     traffic_random_lookup_percent = 30;
     traffic_axi_period = 80;
     start = cycle;
+    window_first = start + 500;
+    window_last = start + 3500;
+    premise_first = window_first;
+    premise_last = window_last;
     traffic_on = 1'b1;
     // Lookups start a little late, so that a few ready lines wait in the slots and the hit queue
     // never runs dry. Lines arrive as fast as the fill port can deliver them, so this backlog
-    // stays, and it must leave slots free for new candidates.
-    while (cycle < start + 100)
+    // stays, and it must leave slots free for new candidates. A start at 100 cycles left about seven
+    // of a stream's eight slots busy, and now and then a candidate found none free.
+    while (cycle < start + 60)
       tick();
     traffic_lookup_percent = 100;
-    window_first = start + 500;
-    window_last = start + 3500;
     while (cycle < window_last)
       tick();
     traffic_on = 1'b0;
@@ -2853,6 +2879,11 @@ module l1pf_tb;
     if (train_figure > 2.0 || issue_figure > 2.0 || delivery_figure > 2.0)
       fail("a sustained interval is above 2 cycles");
     wait_quiet();
+    while (cycle < window_last + LAG + 8)
+      tick();
+    if (slot_drops.size() > 0)
+      fail($sformatf("test did not reach its case: a candidate found no free slot in cycle %0d, %0d in the window",
+                     slot_drops[0], slot_drops.size()));
     traffic_lookup_percent = 100;
     traffic_random_lookup_percent = 0;
     traffic_train_percent = 0;
@@ -3743,6 +3774,13 @@ module l1pf_tb;
   // A reset of the core in mid-traffic. The traffic drivers stop two cycles before the release, so
   // that the first accesses after it are the test's own.
   task automatic core_reset_in_traffic(input int length);
+    int lookup_percent;
+    // Lookups pause for a while, so that lines are ready when the reset comes and the sweep has them to
+    // look up. Otherwise the lookups often leave none older than 10 cycles.
+    lookup_percent = traffic_lookup_percent;
+    traffic_lookup_percent = 0;
+    tick(60);
+    traffic_lookup_percent = lookup_percent;
     @(negedge clk);
     rst_n = 1'b0;
     before_reset.delete();
