@@ -2030,9 +2030,11 @@ module l1pf_tb;
     end
   endfunction
 
+  // The AXI ready signals fall in the third cycle after rst_n is first sampled low, so the axi_clk edge
+  // that ends the second cycle can still accept a request, which the reset then catches.
   function automatic bit caught_by_reset(input longint accept, input longint last);
     for (int n = 0; n < reset_r.size(); n++)
-      if (reset_r[n] >= accept - 1 && reset_r[n] <= last)
+      if (reset_r[n] >= accept - 2 && reset_r[n] <= last)
         return 1'b1;
     return 1'b0;
   endfunction
@@ -2040,7 +2042,7 @@ module l1pf_tb;
   // 0 OKAY required, 1 SLVERR required, 2 either
   function automatic int reset_answer(input longint accept, input longint first);
     for (int n = 0; n < reset_r.size(); n++) begin
-      if (reset_r[n] + 1 >= accept && reset_r[n] <= first) begin
+      if (reset_r[n] + 2 >= accept && reset_r[n] <= first) begin
         if (first >= reset_r[n] + 5)
           return 1;
         return 2;
