@@ -8,7 +8,7 @@ include flow/views.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci bench early signoff views picture scan-flush
+.PHONY: help ci bench seeds early signoff views picture scan-flush
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -17,12 +17,20 @@ help:
 	@echo "make signoff   every stage from a clean checkout, then the sign-off run and the project's own checks"
 	@echo "make views     hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make model     Murphi protocol models (outside CI)"
+	@echo "make seeds     every bench run on 20 more seeds (outside CI)"
 
 bench:
 	signoff run signoff/l1pf.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 ci:
 	.ci/run
+
+# SEED SWEEP
+# Every run of design.json on seeds 21 to 40, three at a time. The table goes to $(SEEDS_BUILD)/results.txt.
+SEEDS_BUILD ?= build/seeds
+
+seeds:
+	tests/seeds/run.py --build $(SEEDS_BUILD) --jobs 3 --seeds 21-40
 
 # FULL SIGN-OFF
 # Every stage is rebuilt as its inputs require (all of them in a clean checkout), then the sign-off run and
