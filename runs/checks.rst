@@ -32,6 +32,12 @@ scripts in a scratch folder, which are not kept; the commands and the checks' ow
      - a chain file with two flops of chain 3 swapped; a database with one SI link of chain 7 bypassed
      - the first fails the structure check (``order differs at position 10``); the second fails it
        (``length differs from the chain file``) and the shift (``SCAN FAIL: 1 of 16 chains``)
+   * - tests/seeds/run.py (``make seeds``)
+     - ``--tests nosuch``, a run that the bench rejects; ``--plusargs +period_ns=0``, a clock of no period;
+       ``--timeout 0.05`` on ``reset_core``
+     - each run is listed FAIL and the script exits 1, with ``BENCH FAIL cycle 267: unknown test nosuch``,
+       ``%Error-DIDNOTCONVERGE: ... Inactive region did not converge`` and ``time-out after 0.05 s`` as the
+       messages of the table
 
 Not shown to fail: the power-grid guard of flow/pdn.tcl (``check_power_grid`` on each net), and
 scripts/density_map.py and scripts/check_floorplan.py on a bad placement in this session (the density check

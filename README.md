@@ -97,10 +97,11 @@ Open (signoff/pending):
   checkout's `make signoff` reproduces the markers above.
 - The flow repairs hold on a global route that it then replaces, and hold moves by up to 40 ps.
 - The SRAM timing views are typical only, so every path through a macro is an estimate, as is the macro power.
-- Some bench checks depend on the traffic that a seed makes, not only on the design. With seed 41 the `ids` run
-  measures 3.421 cycles a request at an L2 latency of 100 cycles, above the bound of 3.25. With seed 21 the
-  workload's issue interval is 2.001, and with seed 27 `reset_core` misses its required count of lookups during
-  the sweep. Every run passes on its own seed; these seeds were checked on an earlier RTL.
+- Sign-off runs each bench run on one seed. `make seeds` runs all twelve on seeds 21 to 40, and all 240 pass
+  (runs: Bench seed sweep). The earlier misses at other seeds (`ids` at 41, `workload` at 21 and 37,
+  `reset_core` at 23, 30, 36 and 39) were the bench's, and the report of `reset_core` at seed 27 was not
+  reproduced. On the corrected bench one mutant of the issue choice survives (29 of 30, above the bar), because
+  no directed case leaves pending slots in two streams only with the lower-numbered one ahead.
 - The Murphi pipeline model runs a hit queue of 2, at which the lock rule cannot be shown; the untimed message
   model shows it (Design review of the plan, row M2).
 
@@ -122,6 +123,7 @@ command, which the project needs and does not contain. `build/` may be a link to
 | `make scan-flush` | traces every scan chain of the final netlist and shifts a pattern through it (tests/scan) |
 | `make power-sources` | writes signoff/power_sources.toml, the M9 feed points of each rail, from the power grid |
 | `make model` | the Murphi models, with rumur (Debian package `rumur`) |
+| `make seeds` | every bench run on seeds 21 to 40, three at a time, with a table in build/seeds/results.txt |
 | `make picture` | the layout picture above |
 
 ## Layout of the repository
@@ -134,6 +136,7 @@ command, which the project needs and does not contain. `build/` may be a link to
 | model/ | the Python reference model, its vector generator, and the Murphi models |
 | tests/cases/ | vectors that model/gen_cases.py writes for the prediction run |
 | tests/xcheck/ | the four-state reset check |
+| tests/seeds/ | the seed sweep of the bench |
 | tests/scan/ | the scan chain trace and shift simulation |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | Yosys and OpenROAD stage scripts, the GDS writer and their make fragments |
