@@ -1616,6 +1616,82 @@ module l1pf_tb;
     end
   endfunction
 
+  // BACKGROUND ISSUE PROGRESS
+  // A choice made in cycle t - 1 from slots that all stay pending must load in cycle t when an ID is
+  // free, the request registers can load and no candidate leaves T5. Without this a choice that names
+  // no pending slot would stall the queue unseen, because the order check judges only requests made.
+  int issue_stall_misses = 0;
+  bit issue_pair_seen [2][STREAMS][STREAMS];   // back to back, first choice, second choice
+
+  function automatic void check_background_issue(input longint t);
+    int kept;
+    int left;
+    bit direct;
+    bit open;
+    if (pend_last_cycle != t - 1 || pend_now_cycle != t)
+      return;
+    if (new_request(t + 1)) begin
+      note_issue_pair(t);
+      return;
+    end
+
+    kept = 0;
+    left = 0;
+    direct = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (pend_last[i] && pend_now[i])
+        kept++;
+      if (pend_last[i] && !pend_now[i])
+        left++;
+      if (sl_alloc[i] == t - 1 || sl_alloc[i] == t - 2)
+        direct = 1'b1;
+    end
+    open = (!ob_rq_valid[ix(t)] || ob_rq_ready[ix(t)]) && !busy_view_full(t - 1) && !busy_view_full(t);
+    if (kept > 0 && left <= int'(new_request(t)) && !direct && open) begin
+      if (issue_stall_misses++ == 0)
+        fail($sformatf("no request in cycle %0d, with %0d slots pending since cycle %0d or earlier, an ID free and the request registers open",
+                       t + 1, kept, t - 1));
+    end
+  endfunction
+
+  // First and second choice of a background request, where every counter involved is known exactly
+  function automatic void note_issue_pair(input longint t);
+    int issued;
+    int first;
+    int second;
+    issued = -1;
+    for (int i = 0; i < SLOTS; i++)
+      if (pend_now[i] && sl_state[i] == ST_REQ)
+        issued = i;
+    if (issued < 0 || !pend_last[issued] || sl_alloc[issued] >= t - 2)
+      return;
+    first = issued / 8;
+    second = -1;
+    for (int i = 0; i < SLOTS; i++) begin
+      int other;
+      other = i / 8;
+      if (other == first || !pend_last[i] || sl_state[i] != ST_PEND || sl_alloc[i] >= t - 2)
+        continue;
+      if (prio_last_low[other] != prio_last_high[other])
+        return;
+      if (second < 0 || prio_last_low[other] > prio_last_low[second])
+        second = other;
+    end
+    if (second < 0 || prio_last_low[first] != prio_last_high[first])
+      return;
+    if (prio_last_low[first] > prio_last_low[second] || (prio_last_low[first] == prio_last_low[second] && first < second))
+      issue_pair_seen[int'(new_request(t))][first][second] = 1'b1;
+  endfunction
+
+  function automatic int issue_pairs(input int back_to_back);
+    int count;
+    count = 0;
+    for (int first = 0; first < STREAMS; first++)
+      for (int second = 0; second < STREAMS; second++)
+        count += int'(issue_pair_seen[back_to_back][first][second]);
+    return count;
+  endfunction
+
   // T6: a request appears on the port one cycle later
   function automatic void shadow_issue(input longint t);
     int expected;
@@ -2300,6 +2376,7 @@ module l1pf_tb;
     snapshot_pending(t);
     shadow_delivery(t);
     shadow_issue(t);
+    check_background_issue(t);
     shadow_lookup(t);
     shadow_fill(t);
     while (sh_candidates.size() > 0 && sh_candidates[0].t5 < t)
@@ -2766,6 +2843,10 @@ module l1pf_tb;
     if (issue_order_misses > 0)
       $display("note: %0d requests in all were issued ahead of a pending slot that the choice ranks first",
                issue_order_misses);
+    if (issue_stall_misses > 0)
+      $display("note: %0d cycles in all owed a background request and made none", issue_stall_misses);
+    $display("note: stream pairs met as first and second choice %0d one at a time, %0d back to back", issue_pairs(0),
+             issue_pairs(1));
     if (victims_unresolved > 0)
       $display("note: %0d victim choices rested on a priority counter that the specification leaves open at its limits",
                victims_unresolved);
@@ -2786,7 +2867,11 @@ module l1pf_tb;
     case (test_name)
       "predict": require(predict_request_next > 200, "requests of the case");
       "ecc": require(cov_ecc_single >= 4 && cov_ecc_double >= 4, "corrected and uncorrectable deliveries");
-      "ids": require(cov_issue_choice > 20, "requests chosen among pending slots of several streams");
+      "ids": begin
+        require(cov_issue_choice > 20, "requests chosen among pending slots of several streams");
+        require(issue_pairs(0) == STREAMS * (STREAMS - 1) && issue_pairs(1) == STREAMS * (STREAMS - 1),
+                "every ordered pair of streams as first and second choice, one request at a time and back to back");
+      end
       "hitqueue": begin
         require(cov_credit_miss > 4, "lookups refused for want of a credit");
         require(cov_double_grant > 4, "two grants in one cycle");
@@ -3392,6 +3477,110 @@ module l1pf_tb;
     foreach (held[n])
       l2_release(held[n], cycle + 10 + 12 * n);
     wait_quiet(6000);
+
+    issue_order_rounds();
+  endtask
+
+  // ISSUE ORDER OF EVERY PAIR OF STREAMS
+  // Round r ranks the streams along one path through all twelve (one of six that together hold every
+  // pair once, walked forward in rounds 0 to 5 and backward in rounds 6 to 11). Hits give the stream of
+  // rank k a counter of 15 - k, and two slots a stream are then drained twice, first one request a
+  // time and then back to back. Each stream thus meets the next one on its path as second choice.
+  logic [41:0] order_next [STREAMS];
+
+  function automatic int order_stream(input int round, input int rank);
+    int path;
+    int position;
+    int step;
+    path = round % (STREAMS / 2);
+    position = round < STREAMS / 2 ? rank : STREAMS - 1 - rank;
+    step = (position + 1) / 2;
+    return position % 2 == 1 ? (path + step) % STREAMS : (path - step + STREAMS) % STREAMS;
+  endfunction
+
+  function automatic logic [15:0] order_pc(input int stream);
+    return 16'(16'h2401 + stream);
+  endfunction
+
+  // l2_req_ready is held low, so the first candidate waits in the request registers and the rest stay
+  // pending. Each single ready cycle then takes one request and loads the next choice.
+  task automatic order_drain(input bit back_to_back);
+    l2_ready_percent = 0;
+    tick(2);
+    for (int step = 0; step < 2; step++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        train_now(order_next[s], order_pc(s));
+        order_next[s] += 42'd1;
+      end
+    end
+    train_now(order_next[0], order_pc(0));
+    order_next[0] += 42'd1;
+    tick(12);
+
+    if (!back_to_back) begin
+      for (int n = 0; n < 2 * STREAMS + 1; n++) begin
+        l2_ready_percent = 100;
+        tick();
+        l2_ready_percent = 0;
+        tick(5);
+      end
+    end
+    l2_ready_percent = 100;
+    wait_quiet();
+  endtask
+
+  task automatic issue_order_rounds();
+    int hits [STREAMS];
+    l2_latency_min = 10;
+    l2_latency_max = 10;
+    l2_hold = 1'b0;
+    l2_ready_percent = 100;
+    for (int round = 0; round < STREAMS; round++) begin
+      core_reset(8);
+
+      // New ranges leave counters of 0 in streams 0 to 7 and 1 to 4 in streams 8 to 11.
+      for (int rank = 0; rank < STREAMS; rank++) begin
+        int stream;
+        stream = order_stream(round, rank);
+        hits[stream] = 15 - rank - (stream < 8 ? 0 : stream - 7);
+      end
+      for (int s = 0; s < STREAMS; s++) begin
+        logic [41:0] start;
+        int lines;
+        start = 42'h0DC_0000_0000 + 42'(round) * 42'h10_0000 + 42'(s) * 42'h1_0000;
+        lines = hits[s] > 0 ? (hits[s] + 1) / 2 : 1;
+        prime(order_pc(s), start);
+        for (int step = 0; step < lines; step++)
+          train_now(start + 42'(3 + step), order_pc(s));
+        order_next[s] = start + 42'(3 + lines);
+      end
+      wait_quiet();
+
+      // Counters
+      for (int s = 0; s < STREAMS; s++) begin
+        logic [41:0] line;
+        int left;
+        bit hit0;
+        bit hit1;
+        line = 42'h0DC_0000_0004 + 42'(round) * 42'h10_0000 + 42'(s) * 42'h1_0000;
+        left = hits[s];
+        while (left > 0) begin
+          forget_filled(line);
+          lookup_expect(1'b1, line, left > 1, line, hit0, hit1);
+          if (!hit0 || (left > 1 && !hit1))
+            fail($sformatf("ready line %h of stream %0d answered %b%b", line, s, hit1, hit0));
+          left -= left > 1 ? 2 : 1;
+          line += 42'd1;
+        end
+      end
+      wait_quiet();
+
+      order_drain(1'b0);
+      order_drain(1'b1);
+    end
+
+    // The end of the test looks for slots left pending in the shadow, which lags the ports.
+    tick(LAG);
   endtask
 
   // STALE AND UNEXPECTED FILLS
@@ -4101,6 +4290,7 @@ module l1pf_tb;
     l2_due = '{default: 0};
     l2_hold_id = '{default: 1'b0};
     l2_release_at = '{default: -1};
+    issue_pair_seen = '{default: '{default: '{default: 1'b0}}};
     // Reset counts as held only once the bench has seen it low at two edges, since a netlist starts from
     // random flop states.
     axi_reset_sampled = '{default: 1'b1};
