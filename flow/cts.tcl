@@ -1,7 +1,7 @@
 source flow/common.tcl
 read_stage 3_3_place
 read_constraints func
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
@@ -23,9 +23,117 @@ foreach inst [$block getInsts] {
 # With the builder's defaults a trunk wire of 62 fF stayed unbuffered, its leaves came 210 ps late, and the
 # register arrivals spread from 331 to 555 ps. Buffers every 40 um, clock-net repair and leaf clusters of 12
 # within 30 um brought the spread to 338 to 479 ps and halved the setup TNS before repair.
+# Gate levels are balanced, so a gated branch does not start a level ahead of the free ones.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 12 \
-    -sink_clustering_max_diameter 30 -distance_between_buffers 40 -repair_clock_nets
+    -sink_clustering_max_diameter 30 -distance_between_buffers 40 -repair_clock_nets -balance_levels
+
+# LONG LEAVES
+# The builder sizes a gated net's tree by its sink count, so a gate with 50 registers along an edge got four
+# leaves of 110 um each, and 426 clock pins came out over the 60 ps slew limit once routed. Every leaf net
+# wider than 40 um is split into squares of 20 um, each behind a buffer at its centre, so that all the
+# net's sinks keep the same number of levels. The builder's dummy loads stay on the original net.
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    set leaf 1
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] || [string match clkload* [[$term getInst] getName]]} continue
+        set master [[$term getInst] getMaster]
+        if {[$master isSequential] || [string match ICG* [$master getName]]} {
+            lappend sinks $term
+        } else {
+            set leaf 0
+        }
+    }
+    if {!$leaf || [llength $sinks] < 4} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] < [ord::microns_to_dbu 40.0]} continue
+    set squares {}
+    set size [ord::microns_to_dbu 20.0]
+    foreach term $sinks {
+        lassign [$term getAvgXY] found x y
+        dict lappend squares [list [expr {$x / $size}] [expr {$y / $size}]] $term
+    }
+    incr split_nets
+    foreach terms [dict values $squares] {
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach term $terms {
+            lappend pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+            lassign [$term getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set centre [list [ord::dbu_to_microns [expr {$sum_x / [llength $terms]}]] \
+            [ord::dbu_to_microns [expr {$sum_y / [llength $terms]}]]]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $centre \
+            -buffer_name clock_split_[incr split_buffers] -net_name clock_split_net
+    }
+}
+foreach net [$block getNets] {
+    if {[string match clock_split_net* [$net getName]]} { $net setSigType CLOCK }
+}
+puts "cts: $split_nets long leaf nets split by $split_buffers buffers"
+
+# LEAF PADDING
+# The builder left register arrivals from 357 to 494 ps at the slow corner, with a fifth of the leaves 60 ps or
+# more ahead of the latest. A leaf whose mean arrival is more than 50 ps ahead of the latest leaves (the 98th
+# percentile) gets a buffer like its driver at its root, one a round, so the spread closes from below.
+proc leaf_means {} {
+    lassign [::clock_arrival::measure clk] name pins corner_means
+    set times {}
+    dict for {pin corners} $pins {
+        set inst [sta::sta_to_db_inst [get_cells [file dirname [get_full_name $pin]]]]
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL"} { dict lappend times [$net getName] [sta::time_sta_ui [dict get $corners slow]] }
+    }
+    set means {}
+    dict for {net values} $times {
+        dict set means $net [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $means
+}
+
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return [$term getInst] }
+    }
+    return ""
+}
+
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+set padding_buffers 0
+for {set round 1} {$round <= 8} {incr round} {
+    set means [leaf_means]
+    set sorted [lsort -real [dict values $means]]
+    set latest [lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]]
+    set early {}
+    dict for {name mean} $means {
+        if {$mean < $latest - 50.0} { lappend early $name }
+    }
+    puts [format "cts: padding round %d, %d of %d leaves more than 50 ps ahead of %.1f ps" $round [llength $early] \
+        [dict size $means] $latest]
+    if {![llength $early]} break
+    foreach name $early {
+        set driver [net_driver [$block findNet $name]]
+        set master [expr {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] ? [[$driver getMaster] getName] : "BUFx4_ASAP7_75t_L"}]
+        insert_buffer -buffer_cell $master -net [get_nets $name] -buffer_name clock_pad_[incr padding_buffers] \
+            -net_name clock_pad_net
+    }
+    foreach net [$block getNets] {
+        if {[string match clock_pad_net* [$net getName]]} { $net setSigType CLOCK }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "cts: $padding_buffers padding buffers"
+unset ::clock_tree_built
 
 # Collects the nets that drive register clock pins below a root net, through the tree's buffers.
 proc leaf_nets {net} {

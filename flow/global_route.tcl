@@ -4,28 +4,37 @@ set ::clock_tree_built 1
 read_constraints func
 
 # GLOBAL ROUTE
-# Signals route on M2 to M7 with M1 left to pin access, clocks on M4 to M7. M8 and M9 carry only the supply.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# Signals route on M2 to M7 with M1 left to pin access, clocks on M5 to M7. M8 and M9 carry only the supply.
+# The first detailed pass of the 528-row base left 23,978 markers, 58% of them on M2, the pin layer, while the
+# global route used 35% of the resources, so M2 and M3 are reserved more than the layers above.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.2
 global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED ESTIMATES
-# scan_en stays free, as after the tree, so the shift paths keep their hold repair.
+# scan_en stays free, as after the tree, so the shift paths keep their hold repair. Each repair is routed
+# incrementally on the same route, which detailed routing then follows. A whole new route after hold repair
+# moved hold by 40 ps on the 528-row base.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-# Setup repair on these estimates made no progress past its first pass in 17 minutes (2,489 endpoints from
-# -224 ps), so setup is repaired after the tree and, for what the wires add, on the extracted layout.
+global_route -start_incremental
 repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -max_passes 4 -repair_tns 50
 # The platform bars every *xp* cell, the hold buffers (HB) among them. They are freed for hold repair,
 # which then needs far fewer cells.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose
-# The incremental route after repair stopped on congestion (GRT-0116) with 891 hold buffers added, while a
-# whole route of the same design converged in under 3 minutes, so the repaired design is routed afresh.
-global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing
 
 write_db $build/5_1_grt.odb
