@@ -83,13 +83,16 @@ puts "cts: $split_nets long leaf nets split by $split_buffers buffers"
 # The builder left register arrivals from 357 to 494 ps at the slow corner, with a fifth of the leaves 60 ps or
 # more ahead of the latest. A leaf whose mean arrival is more than 50 ps ahead of the latest leaves (the 98th
 # percentile) gets a buffer like its driver at its root, one a round, so the spread closes from below.
+# Mean arrival of the registers on each leaf net, and their clock pins.
 proc leaf_means {} {
     lassign [::clock_arrival::measure clk] name pins corner_means
     set times {}
     dict for {pin corners} $pins {
         set inst [sta::sta_to_db_inst [get_cells [file dirname [get_full_name $pin]]]]
         set net [[$inst findITerm CLK] getNet]
-        if {$net ne "NULL"} { dict lappend times [$net getName] [sta::time_sta_ui [dict get $corners slow]] }
+        if {$net eq "NULL"} continue
+        dict lappend times [$net getName] [sta::time_sta_ui [dict get $corners slow]]
+        dict lappend ::leaf_pins [$net getName] $pin
     }
     set means {}
     dict for {net values} $times {
@@ -110,6 +113,7 @@ read_constraints func
 estimate_parasitics -placement
 set padding_buffers 0
 for {set round 1} {$round <= 8} {incr round} {
+    set ::leaf_pins {}
     set means [leaf_means]
     set sorted [lsort -real [dict values $means]]
     set latest [lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]]
@@ -120,11 +124,13 @@ for {set round 1} {$round <= 8} {incr round} {
     puts [format "cts: padding round %d, %d of %d leaves more than 50 ps ahead of %.1f ps" $round [llength $early] \
         [dict size $means] $latest]
     if {![llength $early]} break
+    # Only the registers move behind the new buffer. A leaf net can also drive the next level of the tree,
+    # which must not be delayed with them.
     foreach name $early {
         set driver [net_driver [$block findNet $name]]
         set master [expr {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] ? [[$driver getMaster] getName] : "BUFx4_ASAP7_75t_L"}]
-        insert_buffer -buffer_cell $master -net [get_nets $name] -buffer_name clock_pad_[incr padding_buffers] \
-            -net_name clock_pad_net
+        insert_buffer -buffer_cell $master -load_pins [dict get $::leaf_pins $name] \
+            -buffer_name clock_pad_[incr padding_buffers] -net_name clock_pad_net
     }
     foreach net [$block getNets] {
         if {[string match clock_pad_net* [$net getName]]} { $net setSigType CLOCK }
