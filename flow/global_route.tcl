@@ -26,12 +26,19 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
 
+# Hold goes first, since its buffers and the new route of their nets cost setup: in that order the 522-row
+# base ended at -49 ps, from -11 ps after setup repair.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -max_passes 4 -repair_tns 50
 # The platform bars every *xp* cell, the hold buffers (HB) among them. They are freed for hold repair,
 # which then needs far fewer cells.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 8
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_hold.rpt
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 10 -max_passes 6
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repaired.rpt
@@ -48,3 +55,5 @@ foreach corner {slow fast} {
         [sta::worst_slack -corner $corner -min]]
 }
 close $report
+source scripts/endpoints.tcl
+write_setup_endpoints $build/5_1_grt_endpoints.txt
