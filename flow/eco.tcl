@@ -10,10 +10,17 @@ set block [ord::get_db_block]
 foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
     [[ord::get_db_tech] findLayer $cut] setResistance $ohms
 }
+# One extraction serves both corners. Extracted straight into a session of two corners, the wires reached the
+# timer at one of them only, so they are written and read back once for each.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+proc extract_wires {} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::build/5_3_eco.spef
+    foreach corner {slow fast} { read_spef -corner $corner $::build/5_3_eco.spef }
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+extract_wires
 
 # Master, place and orientation of every cell, and the pins of every net, to find what the repair touched.
 proc cell_states {} {
@@ -35,10 +42,34 @@ proc net_pins {} {
     return $pins
 }
 
-# REPAIR ON EXTRACTED WIRES
-# scan_en stays free, as in the earlier stages, so the shift paths keep their hold repair.
 set cells_before [cell_states]
 set pins_before [net_pins]
+
+# CLOCK GATES WITH LATE ENABLES
+# A clock gate's enable is timed against the gate's own clock, which the tree delivers a level or more ahead
+# of the registers. Resizing cannot help an enable that comes straight from a port's ready input, so a gate
+# whose enable misses setup gets a clock buffer in front of its clock pin, which delays its registers by
+# the same step.
+set delayed 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set enable [get_pins -quiet $name/ENA]
+    if {$enable eq "" || [get_property $enable slack_max] >= 0.0} continue
+    puts [format "eco: %s enable slack %.1f ps, one clock buffer added ahead of it" $name \
+        [get_property $enable slack_max]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_gate_delay_[incr delayed] -net_name clock_gate_delay_net
+}
+foreach net [$block getNets] {
+    if {[string match clock_gate_delay_net* [$net getName]]} { $net setSigType CLOCK }
+}
+if {$delayed} { extract_wires }
+
+# REPAIR ON EXTRACTED WIRES
+# scan_en stays free, as in the earlier stages, so the shift paths keep their hold repair.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 global_route -start_incremental
