@@ -30,5 +30,5 @@ rows = int(options.height // options.bin) + 1
 grid = [[(sums[(column, row)][0] / sums[(column, row)][1]) if (column, row) in sums else None
          for column in range(columns)] for row in reversed(range(rows))]
 low, high = min(times), max(times)
-write_png(options.png, grid, low, high, scale=4)
+write_png(options.png, grid, low, high, scale=10)
 print(f"clock_map: {len(times)} registers, {low:.1f} to {high:.1f} ps (blue to red), wrote {options.png}")
