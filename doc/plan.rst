@@ -355,13 +355,13 @@ Floorplan
 ---------
 
 The first outline was sized from the trial placement at 12 streams, 8,955 um2 of cells and taps, to a core of
-270.0 x 135.0 um (500 rows). The first routed pass on it came to 12.6% more than its placement once the clock
-tree, hold buffers and repair were in, and its 12 um line-store channel did not route. The outline is therefore
-sized on the routed layout. The placement of the current RTL holds 9,687 um2 of cells and taps, so the routed base
-is taken as 10,900 um2 and the final drop, 8% larger, as 11,800 um2. With 18,544 um2 of macros, a 2:1 core of
-285.12 x 142.56 um (528 rows) leaves 22,105 um2 free, so the base sits near 49% and the final drop near 53%. The
-die adds 2.16 um east and west and 1.08 um north and south (289.44 x 144.72 um). Utilization counts cells, taps, tree and
-repair buffers over the core less the macros and hard blockages. Coordinates below are core coordinates in um, x east and y north.
+270.0 x 135.0 um (500 rows), and then on the first routed pass to 528 rows. The routed base of that pass held
+10,553 um2 of cells and taps, and the final drop is taken as 8% more. With 18,544 um2 of macros, the 54% that
+the final drop may reach gives a 2:1 core of 522 rows, 281.88 x 140.94 um, so the base sits near 50%. The die
+adds 2.16 um east and west and 1.08 um north and south (286.2 x 143.1 um, 40,955.2 um2), within the specification's 41,000
+um2. The outline, the pins and the macro places are frozen for both revisions
+(flow/l1pf_floorplan.def). Utilization counts cells, taps, tree and repair buffers over the core less the
+macros and hard blockages. Coordinates below are core coordinates in um, x east and y north.
 
 .. list-table::
    :header-rows: 1
@@ -370,12 +370,12 @@ repair buffers over the core less the macros and hard blockages. Coordinates bel
      - Place
      - Reason
    * - Markov banks
-     - four facing pairs from x 111.36 to 285.12, y 58.54 to 142.54, the west bank of each pair mirrored
+     - four facing pairs from x 108.12 to 281.88, y 56.94 to 140.94, the west bank of each pair mirrored
      - both pin edges face a 10 um channel that holds the pair's 2:1 mux and the macro input buffers; the pair
        outputs meet at the row's south-west corner, where the filter and the issue logic stand
    * - line data
      - two columns of two, y 21.6 to 115.2, the west column mirrored on the core's west edge (x 0 to 33.3),
-       the east column against the Markov row (x 78.11 to 111.36)
+       the east column against the Markov row (x 74.87 to 108.12)
      - pin edges face a 45 um channel with the write fan-out, the read mux and the check-bit logic; L2 fill
        logic above, delivery logic below, over their pins. Some 2,000 macro pins open into the channel, and a
        12 um channel left global routing with over 4,000 overflows there
@@ -394,12 +394,13 @@ Markov row.
 
 Pins sit on M5 tracks on the north and south edges and on M4 tracks on the west edge. The south edge carries,
 from west to east, the L1 fill port under the line store, the lookups with ``clk`` and ``rst_n`` at the centre,
-and the training port. The north edge carries the L2 fill port over the line store, then the L2 requests,
-invalidations and feedback. The west edge carries no pin beside the west line-store column: the AXI4-Lite port
+and the training port. Only the part of the north edge over the line store has no macro under it, so it carries
+both L2 groups: the fill port over the west column and the channel, then the requests, invalidations and feedback
+over the east column. The west edge carries no pin beside the west line-store column: the AXI4-Lite port
 sits below it, beside the south band, and the test ports above it.
 
-The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps at 10.8 um, and M8 and M9 straps at
-20 um that carry the supply in. M5 straps cross the macros' M4 supply pins. Signals route on M1 to M7.
+The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps at 10.8 um, and M8 and M9 straps of
+2 um at 10 um that carry the supply in. The supply enters each rail at M9 points on a 40 um grid (28 a rail). M5 straps cross the macros' M4 supply pins. Signals route on M1 to M7.
 
 Test
 ----

@@ -38,6 +38,14 @@ scripts in a scratch folder, which are not kept; the commands and the checks' ow
      - each run is listed FAIL and the script exits 1, with ``BENCH FAIL cycle 267: unknown test nosuch``,
        ``%Error-DIDNOTCONVERGE: ... Inactive region did not converge`` and ``time-out after 0.05 s`` as the
        messages of the table
+   * - scripts/check_frozen_floorplan.py (``make final-frozen``)
+     - a copy of flow/l1pf_floorplan.def with the check-bit macro one row higher (y 1104 to 1374), compared with
+       the 522-row base placement
+     - ``frozen: FAIL u_line_store.u_check.u_macro is ('fakeram7_128x64', 18690, 1104, 'MY'), frozen
+       ('fakeram7_128x64', 18690, 1374, 'MY')`` and exit 1; the committed DEF passes on the same placement
+   * - scripts/endpoint_units.py (``make setup-endpoints``)
+     - an endpoint list with a line of three fields
+     - ``endpoint_units: unparsed line: -5.0 clk a/CLK`` and exit 1
 
 Not shown to fail: the power-grid guard of flow/pdn.tcl (``check_power_grid`` on each net), and
 scripts/density_map.py and scripts/check_floorplan.py on a bad placement in this session (the density check
