@@ -148,3 +148,12 @@ Not run
 
 The sweep ran on RTL only. No seed other than sign-off's was run on the synthesized or final netlists, and
 sign-off's other checks were not run on the new bench.
+
+On the RTL of the delayed table write
+-------------------------------------
+
+The same sweep ran again (``tests/seeds/run.py --jobs 2 --seeds 21-40``) at commit ``3bbe914``, whose RTL is the
+stream table's delayed write and registered victim rule (``cb58520``) and whose bench holds the fixes above and
+the background-issue checks that kill the issue mutant. All 240 runs passed. The workload's intervals stayed at
+2.000 on every seed, the lookup latency at 3 and the prefetch latency at 7 (8 in ``predict``, for a second
+candidate).
