@@ -117,7 +117,9 @@ is one mean insertion delay after the block's clock pin. Sign-off holds the ``cl
 within 52.1 ps (5% of the period) of that mean. Both clock pins were timed with a ``BUFx2_ASAP7_75t_R``
 driving them.
 
-The figures of the handed-off layout are these:
+The figures of the handed-off layout are these, from the sign-off run of the base in the run Closure of the
+base on the 522-row outline, except the register arrivals, which the project's clock check (``make
+final-clocks``) gives on the final layout with placement parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -127,32 +129,32 @@ The figures of the handed-off layout are these:
      - FF
      - Bound
    * - ``clk`` insertion, mean
-     - see run Closure of the base on the 522-row outline
-     - see run Closure of the base on the 522-row outline
+     - 477.5 ps
+     - 278.3 ps
      -
    * - ``clk`` register arrivals, earliest to latest, and their spread
-     - see run Closure of the base on the 522-row outline
-     - see run Closure of the base on the 522-row outline
+     - 473.7 to 538.1 ps, 64.5 ps
+     - 267.1 to 310.8 ps, 43.7 ps
      -
    * - ``axi_clk`` insertion, mean
-     - see run Closure of the base on the 522-row outline
-     - see run Closure of the base on the 522-row outline
+     - 481.3 ps
+     - 279.2 ps
      -
    * - ``axi_clk`` register arrivals, earliest to latest, and their spread
-     - see run Closure of the base on the 522-row outline
-     - see run Closure of the base on the 522-row outline
+     - 478.4 to 493.6 ps, 15.2 ps
+     - 278.6 to 285.4 ps, 6.8 ps
      -
    * - ``axi_clk`` mean minus ``clk`` mean
-     - see run Closure of the base on the 522-row outline
-     - see run Closure of the base on the 522-row outline
+     - +3.8 ps
+     - +0.9 ps
      - within 30 ps
    * - ``axi_clk`` root delay buffers
-     - see run Closure of the base on the 522-row outline
+     - 14
      -
      -
    * - port registers, largest distance from the mean arrival
-     - see run Closure of the base on the 522-row outline
-     - see run Closure of the base on the 522-row outline
+     - 62.5 ps (2 of 1,819 over)
+     - 59.6 ps
      - 52.1 ps on ``clk``
 
 In the ``shift`` mode the tester drives both clocks at 100 MHz from one source, in phase.
@@ -428,11 +430,11 @@ specification's figures in place of their views' power:
    * - Figure of the handed-off layout
      - Value
    * - block power on the workload
-     - see run Closure of the base on the 522-row outline
+     - 103.7 mW, macros included
    * - static IR drop, VDD
-     - see run Closure of the base on the 522-row outline
+     - 2.92% (20.4 mV)
    * - static IR drop, VSS
-     - see run Closure of the base on the 522-row outline
+     - 2.49% (17.4 mV)
 
 Hand-off views
 --------------

@@ -84,3 +84,23 @@ Runs
      - 2,123 router markers; sign-off: 30 rule markers, 7 shorts, 2 DRC markers
      - 10,403 (sign-off); 10,553 with taps
      - First routed pass and sign-off
+   * - outline trial, 522 rows, earlier RTL
+     - ``0554c85``
+     - detailed placement, then trial trees (no repair)
+     - -7.6 (placement)
+     - -7.6
+     - -11.5 (FF, before the tree)
+     - not reached
+     - not reached
+     - 9,456.5 placed
+     - Closure of the base on the 522-row outline
+   * - closure of the base, 522 rows
+     - ``cb58520``
+     - GDS, threshold-swap ECO and two whole sign-off runs (SIGNOFF OPEN, 4 checks listed)
+     - -6.7 (1 endpoint)
+     - -6.7
+     - -14.7 (FF)
+     - 0
+     - 4 router markers; DRC and LVS clean
+     - 10,611.5 (sign-off); 10,760 with taps
+     - Closure of the base on the 522-row outline
