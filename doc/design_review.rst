@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before the RTL was written, by wo
 it. Each row below is a fault that a case showed, with the fix taken into the plan and the test or run that
 covers it. Rows R1 to R13 come from the first review. Rows C1 to C5 come from a second reading of the plan and
 the requirements. Rows F1 to F7 come from a review of the new outline and of the clock-gating rule, which the
-first routed pass called for.
+first routed pass called for. Rows A1 to A7 come from a review of the final drop's specification (accuracy
+feedback and throttle) before its RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +192,72 @@ first routed pass called for.
      - low
      - None needed: 85 um of M5 adds about 10 ps, within the ports' budgets.
      - sign-off ``slack`` and ``clocks`` (port registers)
+   * - A1
+     - Counters at saturation. With ``mc_pressure`` at 3 for 100 us no request is taken, so no window closes,
+       while lookups keep hitting the ready lines of stream 2. A 10-bit useful count that wrapped would read 5
+       after 1,029 hits, and the next sample (I = 20) would lower a stream whose every line was used.
+     - medium
+     - Every counter saturates at 1,023 and holds until the window closes. Issued cannot pass 1,024 in a window,
+       and the sample's compares give the same result at 1,023 as at 1,024, so saturation of issued changes no
+       decision. A saturated useful count reads as accurate.
+     - bench run of the final revision with the throttle closed and hits going on, then a sample
+   * - A2
+     - The sampler across a core reset. The 1,024th handshake is in cycle h and ``rst_n`` falls so that the
+       core reset is asserted in h+2: a sample that kept running would move the lookaheads on counts that the
+       reset is clearing, and a window count that survived would close the first window after the reset early,
+       on a few requests.
+     - medium
+     - The core reset clears the window count, every counter and a sample that is due, and sets every lookahead
+       to 8, so the first window after the reset starts empty with the base's behaviour. Evictions presented
+       while ``rst_n`` is low are not counted. An AXI reset alone keeps all of it.
+     - bench run of the final revision with a core reset in each of the cycles h to h+3 of a window's close
+   * - A3
+     - A lookahead change with slots in flight. Stream 4 has six slots requested when a sample lowers it from 6
+       to 5. Cancelling a request would leave an ID busy with no slot, or a request withdrawn from
+       ``l2_req_*`` before its handshake. A background choice that still picked stream 4 would then stall
+       issue for every stream, since it loads only a slot that can go.
+     - high
+     - Lowering cancels nothing: requests complete, ready lines wait for hits, and the stream takes no request
+       until it has fewer slots counted than the new value. The background choice leaves out streams at their
+       limit, and a choice is loaded only if its stream is still below it. A new value gates the takes of the
+       next cycle on.
+     - bench run of the final revision that writes the lookaheads with requests outstanding, and checks each
+       stream's count against its lookahead in every cycle
+   * - A4
+     - The throttle during a core reset. If the pressure register were cleared by the reset, a memory
+       controller at level 3 would see full-rate issue until the pin was sampled again; if the count since the
+       last take kept its value, the first request after the reset would wait on a take from before it.
+     - low
+     - The pressure register has no reset and samples the pin in every cycle, and the core reset sets the count
+       to 15, so the first take after the reset is judged on the pin's level alone. No take can happen before
+       the sweep ends in any case.
+     - tests/xcheck; bench run of the final revision with ``mc_pressure`` at 3 through a core reset
+   * - A5
+     - The throttle with hits pending. At level 3 a throttle that also held the line-store reads or
+       ``l2_fill_ready`` would keep a line answered hit from being delivered, and its locked slot would keep its
+       stream from ever being a victim. A throttle that dropped ``l2_req_valid`` would break the handshake.
+     - high
+     - The throttle gates only the T6 take. A request on the port stays until taken, and fills, lookups, hits,
+       deliveries and invalidations run at full rate.
+     - bench run of the final revision with the hit queue full when ``mc_pressure`` goes to 3
+   * - A6
+     - An eviction for a stream that has since been reallocated. Stream 3 moves to a new range, and 400 lines
+       of its old range are later evicted unused and reported with stream 3. With a rule that lowered a stream
+       whenever half its issued count was reported unused, the new stream, which hits 60% of its lines, would
+       be lowered at each sample on evictions that are not its own. The L2 returns only the 4-bit stream
+       number, so the two cannot be told apart.
+     - medium
+     - Unused counts lower a stream only while its own hits are under half its issues, a stream at 75% or
+       more is raised whatever the L2 reports, and a sample moves a lookahead by one at most. The lookahead and
+       counts belong to the stream buffer across reallocation. ``FB_CTRL.evict_en`` shuts the feedback out.
+       A new stream under 50% can still be lowered by one a sample on old reports. The encoding is an
+       assumption until the L2's owner approves it.
+     - bench run of the final revision that reports evictions for a reallocated stream number
+   * - A7
+     - A lookahead that counted ready slots as well as requested ones. Stream 5 at lookahead 1 holds one ready
+       line that the L1 never asks for. Each miss in its range adds a pending slot that cannot go, and because
+       the misses fall in its range it is never a victim, so its range is not prefetched again.
+     - high
+     - The lookahead counts requested slots only. A requested slot leaves the count when its fill returns,
+       whether or not the line is used, and ready lines stay bounded by the stream's eight slots as in the base.
+     - bench run of the final revision at lookahead 1 with ready lines that are never looked up

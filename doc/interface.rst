@@ -161,12 +161,12 @@ the enables of the output registers they hold.
      - in
      - 1, 4
      - north
-     - unused-eviction feedback; read by nothing in the base revision
+     - the L2 evicted a line of this stream without use (final drop); read by nothing in the base revision
    * - ``mc_pressure``
      - in
      - 2
      - north
-     - memory controller pressure; read by nothing in the base revision
+     - memory controller pressure, 0 to 3 (final drop); read by nothing in the base revision
    * - ``axi_clk``
      - in
      - 1
@@ -291,6 +291,122 @@ for the line sent in cycle v+2 or later fetches the line afresh, since it reache
 Every delivery of the line granted before cycle v+1 whose beat 1 leaves the fill port in cycle v+4 or later
 carries ``fill_error`` on beat 1. A line requested again after the invalidation is delivered without it. A delivery whose beat 1 leaves earlier is the L1's to match against the invalidation, which it also receives.
 
+Accuracy feedback and throttle
+------------------------------
+
+This section holds for the final revision (``l1pf_final``). In the base revision the feedback pins are read by
+nothing, the registers of the final drop are not in the map, and issue is limited by neither. The rules for the
+counters, the sampler, the lookahead and the throttle are in the plan (Variscite-L1PF plan, Final drop). Here we
+give their timing at the ports.
+
+Eviction feedback
+~~~~~~~~~~~~~~~~~
+
+The encoding of ``l2_evict_valid`` and ``l2_evict_stream`` is not yet approved by the L2's owner. The engine
+assumes the following:
+
+- The L2 marks a line that it returns for a request of this engine, and keeps with the mark the
+  ``l2_req_stream`` of that request.
+- A demand access to the line at the L2 clears the mark. A delivery from the engine to the L1 is not seen by the
+  L2 and does not clear it.
+- When the L2 evicts a line that is still marked, it raises ``l2_evict_valid`` for one cycle with
+  ``l2_evict_stream`` set to the kept stream. There is at most one report a cycle and no ready, and a report is
+  not ordered against any other port.
+- Values 12 to 15 are not sent.
+
+The sampler is built so that reports of lines that were delivered, or that name a stream since reallocated, can
+lower a stream only while its own hits are under half its issues. With ``FB_CTRL.evict_en`` clear the two pins
+are ignored, so an encoding that differs can be shut out without a new revision.
+
+Counting
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event at the ports
+     - Counted in
+     - Stream
+   * - ``l2_req_valid`` and ``l2_req_ready`` high in cycle h
+     - issued, at the end of cycle h+1
+     - ``l2_req_stream`` in cycle h
+   * - a lookup response with ``resp_hit`` in cycle r
+     - useful, at the end of cycle r+1
+     - the stream named on the request whose fill made the line ready
+   * - ``l2_evict_valid`` high in cycle e, with ``rst_n`` high in cycle e
+     - unused, at the end of cycle e+1
+     - ``l2_evict_stream`` in cycle e
+
+The stream of a hit is known at the ports, because a line is requested again only after every slot has let it
+go. Both lanes answered hit on one line in one cycle count once. A counter read is served in one core cycle c and
+includes the events of the ports up to cycle c-2.
+
+A window closes with its 1,024th handshake on ``l2_req_*``, in cycle h. It holds the handshakes, hit responses
+and evictions of every cycle after the previous window, up to and including cycle h. The first window after a
+core reset starts in the first cycle in which ``rst_n`` is sampled high. At the end of cycle h+2 the lookaheads
+change and every counter restarts, holding only the events of cycle h+1, with which the next window starts.
+``SAMPLES`` counts the window at the end of cycle h+3.
+
+Lookahead at the ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+A slot of a stream counts against the stream's lookahead while it is requested, in these cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - The slot
+     - Counts
+   * - request first on ``l2_req_*`` in cycle b
+     - from cycle b on
+   * - beat 1 of its fill taken in cycle f
+     - at least up to cycle f+3, and no longer from cycle f+10 (the exact cycle is free)
+   * - line invalidated, ``l2_inval_valid`` in cycle v
+     - up to cycle v+1
+   * - stream reallocated by T5 in cycle a
+     - up to cycle a
+
+A request of stream s is first on ``l2_req_*`` in cycle b only if, in cycle b-1, fewer of the stream's slots
+counted than its lookahead in cycle b-1. A lookahead written or changed by a sample at the end of cycle c
+therefore gates the requests that are first on the port from cycle c+2 on.
+
+Throttle at the ports
+~~~~~~~~~~~~~~~~~~~~~
+
+Let a request be first on ``l2_req_*`` in cycle b, and let n be ``mc_pressure`` in cycle b-2. With n at 3 no
+request is first on the port in cycle b. With n at 1 the request before it was first on the port in cycle b-4 or
+earlier, and with n at 2 in cycle b-16 or earlier. The first request after a core reset is limited by the level
+alone. ``mc_pressure`` is sampled in every cycle, also while ``rst_n`` is low, and the throttle never delays a
+handshake of a request already on the port.
+
+Rates and latencies
+~~~~~~~~~~~~~~~~~~~
+
+With every lookahead at 8 and ``mc_pressure`` at 0, the final revision trains, issues and delivers at the base's
+rates, and the first candidate of a miss leaves exactly 7 cycles after the miss under the conditions of L1 miss
+training. A candidate whose stream is at its lookahead, or whose take the throttle refuses, waits as a pending
+slot and leaves later, and that latency is not bounded by the engine.
+
+.. list-table:: Requests that meet
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a sample and a write of ``LOOKAHEAD_LO`` or ``LOOKAHEAD_HI`` in one cycle
+     - the fields in the written bytes take the written values, and the others the sample's
+   * - a handshake, a hit response and an eviction in the cycle h of a window's 1,024th handshake
+     - all three count in the closing window
+   * - an eviction naming stream 12 to 15, or presented while ``rst_n`` is low
+     - ignored
+   * - a lookahead lowered below the count of its stream's requested slots
+     - no request is cancelled, and no request of the stream is taken until the count is below the new value
+   * - ``mc_pressure`` rises while a request waits for ``l2_req_ready``
+     - the request stays on the port, unchanged, until it is taken
+   * - throttle at level 3 while lookups are answered hit
+     - the lines are delivered as usual, and fills and invalidations go on
+   * - a stream reallocated by T5
+     - it keeps its lookahead and its counts of the window
+
 AXI4-Lite registers
 -------------------
 
@@ -375,6 +491,53 @@ Counters are 32 bits and wrap. Writing a counter sets it to the written bytes. A
 register in one cycle: the write wins. ``ERR_INJECT`` applies to the data written for the next fill after the
 write has taken effect, then clears.
 
+The final revision adds the registers below. In the base revision their addresses are not in the map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x030
+     - ``FB_CTRL``
+     - RW
+     - 0xF
+     - [0] ``limit_en``, [1] ``adapt_en``, [2] ``evict_en``, [3] ``throttle_en``
+   * - 0x034
+     - ``FB_STATUS``
+     - RO
+     - 0
+     - [9:0] handshakes in the current window, [17:16] ``mc_pressure`` as registered
+   * - 0x038
+     - ``SAMPLES``
+     - RW
+     - 0
+     - windows closed
+   * - 0x040
+     - ``LOOKAHEAD_LO``
+     - RW
+     - 0x88888888
+     - [4s+3:4s] lookahead of stream s, for s from 0 to 7
+   * - 0x044
+     - ``LOOKAHEAD_HI``
+     - RW
+     - 0x00008888
+     - [4(s-8)+3:4(s-8)] lookahead of stream s, for s from 8 to 11
+   * - 0x100 + 4s
+     - ``STREAM_COUNT``\ s
+     - RO
+     - 0
+     - [9:0] issued, [19:10] useful, [29:20] unused, for stream s from 0 to 11
+
+``limit_en`` lets the lookaheads limit issue, ``adapt_en`` lets samples move them, ``evict_en`` lets
+``l2_evict_valid`` count, and ``throttle_en`` lets ``mc_pressure`` gate issue. A lookahead field reads 1 to 8. A
+write of 0 to a field sets 1, and a write of 9 to 15 sets 8. ``SAMPLES`` is a counter like those above. The bits
+not named read 0, and writes to them are ignored. The offsets 0x03C, 0x048 to 0x0FC and 0x130 upward are not in
+the map.
+
 Resets
 ------
 
@@ -387,7 +550,8 @@ Resets
    * - ``rst_n``
      - 8 ``clk`` cycles
      - every slot free, all IDs free, queues and pipelines empty, counters and ``CTRL`` to reset values, then a
-       256-cycle sweep of the predictor tables; the AXI side answers an accepted request SLVERR
+       256-cycle sweep of the predictor tables; the AXI side answers an accepted request SLVERR; in the final
+       revision the feedback counters, window and registers to their reset values, every lookahead 8
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
      - AXI slave idle, all AXI outputs low; the core keeps its registers and finishes or drops an access already

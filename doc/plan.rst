@@ -72,6 +72,12 @@ Units
      - control, status and counters on ``clk``, request and acknowledge with the AXI side
    * - ``l1pf_sram_*``, ``l1pf_clock_gate``, ``l1pf_reset_reg``
      - wrappers of the macros, the ICG cell and the reset registers
+   * - ``l1pf_accuracy`` (final drop)
+     - per-stream counters, the sampler, the lookaheads and each stream's limit at T6
+   * - ``l1pf_throttle`` (final drop)
+     - memory controller pressure and the spacing of T6 takes
+   * - ``l1pf_final`` (final drop)
+     - top of the final revision, ``l1pf`` with ``FEEDBACK`` set
 
 Predictors
 ----------
@@ -391,3 +397,205 @@ Test
 
 Modes are ``func`` and ``shift``. ``scan_en`` opens every clock gate. The flow swaps plain flops for SDFH scan
 flops and stitches 16 chains by placement, 15 on ``clk`` and 1 on ``axi_clk``.
+
+Final drop
+----------
+
+The final drop adds accuracy feedback to issue. We count each stream's prefetches as they are issued and as
+they are used, judge every stream once every 1,024 issued prefetches, and move the stream's lookahead, the number
+of its lines that may be in flight at the L2, by one line at a time. A global throttle holds issue back while
+the memory controller reports pressure. Both act on issue arbitration (T6) and on nothing else.
+Training, the filter, allocation, lookups, fills, invalidations and deliveries work as in the base. What the
+final drop shows at the ports and registers is in the interface note (Variscite-L1PF interface, Accuracy
+feedback and throttle).
+
+Revisions
+~~~~~~~~~
+
+One RTL tree builds both revisions. The parameter ``FEEDBACK`` of ``l1pf`` is 0 for the base and 1 for the
+final drop. With 0 the two new units and the hooks for them are not generated, the feedback pins are read by
+nothing, and the base's function and netlist stay as they are. The final revision's top is ``l1pf_final``, a
+wrapper with exactly the ports of ``l1pf`` that sets ``FEEDBACK`` to 1. design.json describes the base and
+design_final.json the final drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change in the final drop
+   * - ``l1pf_accuracy``
+     - new: event registers, three counters a stream, the window count and sampler, the lookaheads, and the
+       limit of each stream
+   * - ``l1pf_throttle``
+     - new: pressure register, count of cycles since the last take, the throttle gate
+   * - ``l1pf_issue``
+     - the background choice leaves out streams at their limit; the T6 take needs the stream below its limit
+       and the throttle open
+   * - ``l1pf_regs``
+     - ``FB_CTRL``, ``SAMPLES``, and the decode and read-back of the new registers
+   * - ``l1pf``
+     - generates the two units when ``FEEDBACK`` is 1
+
+The stream table, the lookup lanes and the invalidation are not changed. The accuracy unit reads the slot states
+that the stream table already drives, the hit-queue pushes of LK3 and the request port.
+
+Counters
+~~~~~~~~
+
+Each stream has three counters for the current window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Counts
+   * - issued
+     - L2 requests of the stream taken by the L2 (``l2_req_valid`` and ``l2_req_ready`` high, with
+       ``l2_req_stream`` naming the stream)
+   * - useful
+     - hits on the stream's slots, one a delivery, so two lanes answered hit on one slot count once
+   * - unused
+     - the L2's reports of the stream's lines evicted without use (``l2_evict_valid`` with
+       ``l2_evict_stream`` naming the stream), while ``FB_CTRL.evict_en`` is set
+
+Every counter is 10 bits wide and saturates at 1,023, where it holds until the window closes. Issued cannot
+pass 1,024 in a window, so it saturates only when one stream takes the whole window, and the rules below give
+the same result at 1,023 as at 1,024. Useful and unused have no such bound, because hits and evictions go on
+while the throttle holds issue and the window stays open. A saturated useful count reads as accurate, which is
+the right outcome for a stream whose lines are being used. Useful may rise by two in a cycle, when both lanes hit
+different slots of one stream. An eviction that names stream 12 to 15 is ignored, since no such stream exists.
+
+Each source is registered once in the unit, and the counters then count it in the cycle after the port event.
+The timing at the ports is in the interface note.
+
+Sampler
+~~~~~~~
+
+A 10-bit window count counts the requests taken by the L2, over all streams. The request that would bring it to
+1,024 closes the window and returns the count to 0. Two cycles later the sampler judges every stream on the
+window's counts, moves each lookahead by at most one, and restarts every counter with the events of that cycle,
+which belong to the next window.
+
+With I, U and E a stream's issued, useful and unused counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counts in the window
+     - Lookahead
+   * - I below 16
+     - unchanged
+   * - 4U at least 3I (three quarters or more of the issued lines used)
+     - one up, to at most 8
+   * - 4U below I, or 2U below I and 2E at least I
+     - one down, to at least 1
+   * - any other
+     - unchanged
+
+The compares are on whole numbers, with no division. A stream that issued fewer than 16 requests in a window has
+too few to judge and keeps its lookahead. The unused count lowers a stream only when the stream's own hits are
+under half its issues. The L2's reports come late, since a line may stay in the L2 for many windows, and they can
+name a stream that has since been reallocated, so a stream whose lines are used is never lowered by them.
+
+With ``FB_CTRL.adapt_en`` clear the windows still close and the counters restart, but no lookahead moves. In
+that mode software sets the lookaheads through ``LOOKAHEAD_LO`` and ``LOOKAHEAD_HI``. A register write and a
+sample in one cycle leave the written value.
+
+Lookahead
+~~~~~~~~~
+
+A stream's lookahead L, from 1 to 8, is the number of its slots that may be requested at once, that is the
+number of its lines in flight at the L2. A slot counts from the cycle after its request is taken until its line
+is written and it becomes ready, or until an invalidation or a reallocation frees it. Pending and ready slots do
+not count, so allocation is as in the base, and a stream at its limit keeps collecting candidates as pending
+slots, which go out as its fills return.
+
+- T6 takes a request of a stream in a cycle only if fewer than L of the stream's slots are requested in that
+  cycle.
+- The background choice leaves out every pending slot of a stream at its limit in the cycle in which it
+  chooses. A choice is loaded in the next cycle only if its slot is still pending and its stream still below the
+  limit.
+- A candidate leaving T5 for a stream at its limit is not taken. It still holds the T6 cycle, so nothing is
+  taken in that cycle, and its slot stays pending for the background choice.
+
+We limit the lines in flight rather than the distance ahead of the last line used, and we leave ready lines out
+of the count, for these reasons:
+
+- T6 already reads every slot state. The limit adds a population count of eight state bits and a 3-bit compare
+  for each stream, beside the pending-slot mux that T6 has.
+- The predictors give at most two candidates a miss, one step ahead each, so a candidate's distance from the
+  demand stream is not known in T4 or T5. A 42-bit distance for each candidate would lengthen T5, the block's
+  slowest stage.
+- Lines in flight are what a stream takes from the L2 and the memory controller: IDs and bandwidth. A stream
+  whose lines are not used then issues at most L lines for each L2 latency.
+- A requested slot always leaves the count, when its fill returns. A ready line leaves it only when it is used.
+  Counting ready lines would stop a stream for good behind lines that the L1 never asks for, as long as its
+  misses fall in its own range, since it is then never a victim. Ready lines stay bounded by the stream's eight
+  slots, as in the base.
+
+Every lookahead resets to 8, where no stream is limited, because a stream has eight slots. The final revision
+therefore starts as the base does, and the sampler lowers the streams whose lines are not used. A new lookahead,
+from a sample or a register write at the end of a cycle, applies to the takes of the next cycle on. Lowering it
+cancels nothing. Requested slots keep their IDs and are filled, and the stream takes no request until its count
+is below the new value. Raising it lets the stream's pending slots compete in the next cycle.
+
+The lookahead and the counts belong to the stream buffer and are kept when T5 reallocates it, because the new
+stream's use is not known yet and the sampler corrects the value within a few windows. With
+``FB_CTRL.limit_en`` clear no stream is limited, whatever its lookahead.
+
+Throttle
+~~~~~~~~
+
+``mc_pressure`` is registered every cycle, through the core reset as well, and the registered level gates the
+T6 take. A 4-bit count of the cycles since the last take, saturating at 15, spaces the takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - A take is allowed when
+     - Requests at most
+   * - 0
+     - always
+     - as in the base
+   * - 1
+     - 3 or more cycles have passed since the last take
+     - one in any 4 cycles
+   * - 2
+     - 15 or more cycles have passed since the last take
+     - one in any 16 cycles
+   * - 3
+     - never
+     - none
+
+Each take is judged on the level of its own cycle, so a change applies at the next take, up or down. With
+``FB_CTRL.throttle_en`` clear the level is ignored. The throttle gates the take and nothing else.
+
+Work in flight
+~~~~~~~~~~~~~~
+
+The throttle and the limits keep no state of a request, so when they close, nothing is withdrawn, and when they
+open again nothing is lost or repeated:
+
+- A request on ``l2_req_*`` that the L2 has not taken stays valid and unchanged until ``l2_req_ready``, as the
+  handshake requires.
+- Outstanding requests complete. Their fills are taken, written and set ready as in the base.
+- Pending slots stay pending, and a candidate leaving T5 becomes a pending slot.
+- Lookups, hits and queued deliveries run at full rate. A line for which a lookup was answered hit is never held
+  back, and its slot unlocks after beat 1 is read, as in the base.
+- Training, the filter and allocation go on. A stream whose eight slots are all in use drops further candidates
+  in its range, and a reallocation frees the victim's pending slots, as in the base.
+
+Resets
+~~~~~~
+
+The core reset clears the counters, the window count and a sample that is due, sets every lookahead to 8,
+``FB_CTRL`` to its reset value, ``SAMPLES`` to 0, and the throttle's count to 15, so that the first take after the
+reset is judged on the level alone. The pressure register has no reset and keeps sampling the pin, so the level
+in force after the reset is the memory controller's, not a reset value. No request can be taken before the
+sweep ends, because no miss is accepted until then. An AXI reset alone leaves all of this as it is.
+
+Size
+~~~~
+
+The final drop is planned at about 8% more cells than the base.
