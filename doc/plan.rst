@@ -598,4 +598,34 @@ sweep ends, because no miss is accepted until then. An AXI reset alone leaves al
 Size
 ~~~~
 
-The final drop is planned at about 8% more cells than the base.
+The final drop was planned at about 8% more cells than the base. Its first synthesis (flow/synth.tcl with
+``l1pf_final`` as top) gave these figures, before scan, clock tree and repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Cells
+     - Area (um2)
+     - Flip-flops
+     - Clock gates
+   * - base (``l1pf``)
+     - 66,574
+     - 8,290
+     - 9,105
+     - 92
+   * - final drop (``l1pf_final``)
+     - 72,404
+     - 8,928
+     - 9,574
+     - 105
+   * - increase
+     - 8.8%
+     - 7.7%
+     - 469
+     - 13
+
+With the hierarchy kept, ``l1pf_accuracy`` holds 6,349 cells and ``l1pf_throttle`` 32. Most of the accuracy unit
+is the 360 counter flops with their saturating adders and the sample's compares, twelve times over. The base
+synthesized from the same tree, with ``FEEDBACK`` at 0, gives 66,040 cells. Its function is that of the base, and
+the difference of 0.8% is ABC's mapping of a netlist whose nets come in another order.

@@ -1,6 +1,7 @@
 // L1 data prefetch and stream engine of one core.
 module l1pf #(
-  parameter int STREAMS = 12
+  parameter int STREAMS  = 12,
+  parameter int FEEDBACK = 0       // 0 for the base revision, 1 for the final drop
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -46,7 +47,7 @@ module l1pf #(
   input  logic         l2_inval_valid,
   input  logic [41:0]  l2_inval_line,
 
-  // feedback, read by nothing in this revision
+  // feedback, read only with FEEDBACK set
   input  logic         l2_evict_valid,
   input  logic [3:0]   l2_evict_stream,
   input  logic [1:0]   mc_pressure,
@@ -389,8 +390,12 @@ module l1pf #(
   logic       event_fill_drop;
   logic [5:0] status_ids;
 
+  logic [STREAMS-1:0] stream_open;
+  logic               throttle_open;
+
   l1pf_issue #(
-    .STREAMS (STREAMS)
+    .STREAMS  (STREAMS),
+    .FEEDBACK (FEEDBACK)
   ) u_issue (
     .clk           (clk),
     .core_reset    (core_reset),
@@ -407,6 +412,8 @@ module l1pf #(
     .issue_valid   (issue_valid),
     .issue_index   (issue_index),
     .issue_id      (issue_id),
+    .stream_open   (stream_open),
+    .throttle_open (throttle_open),
     .l2_req_valid  (l2_req_valid),
     .l2_req_ready  (l2_req_ready),
     .l2_req_id     (l2_req_id),
@@ -530,7 +537,21 @@ module l1pf #(
     .core_ready        (core_ready)
   );
 
-  l1pf_regs u_regs (
+  logic                     event_sample;
+  logic [9:0]               window_count;
+  logic [1:0]               pressure_level;
+  logic [STREAMS-1:0][2:0]  lookahead;
+  logic [STREAMS-1:0][29:0] stream_count;
+  logic                     ctrl_limit_en;
+  logic                     ctrl_adapt_en;
+  logic                     ctrl_evict_en;
+  logic                     ctrl_throttle_en;
+  logic [1:0]               lookahead_write;
+
+  l1pf_regs #(
+    .STREAMS  (STREAMS),
+    .FEEDBACK (FEEDBACK)
+  ) u_regs (
     .clk                     (clk),
     .core_reset              (core_reset),
     .axi_reset               (axi_reset),
@@ -564,7 +585,66 @@ module l1pf #(
     .ctrl_markov_en          (ctrl_markov_en),
     .ctrl_lookup_en          (ctrl_lookup_en),
     .inject_single           (inject_single),
-    .inject_double           (inject_double)
+    .inject_double           (inject_double),
+    .event_sample            (event_sample),
+    .window_count            (window_count),
+    .pressure_level          (pressure_level),
+    .lookahead               (lookahead),
+    .stream_count            (stream_count),
+    .ctrl_limit_en           (ctrl_limit_en),
+    .ctrl_adapt_en           (ctrl_adapt_en),
+    .ctrl_evict_en           (ctrl_evict_en),
+    .ctrl_throttle_en        (ctrl_throttle_en),
+    .lookahead_write         (lookahead_write)
   );
+
+  // ACCURACY FEEDBACK AND THROTTLE
+  if (FEEDBACK != 0) begin : g_feedback
+    l1pf_accuracy #(
+      .STREAMS (STREAMS)
+    ) u_accuracy (
+      .clk             (clk),
+      .core_reset      (core_reset),
+      .test_enable     (scan_en),
+      .event_issue     (event_issue),
+      .l2_req_stream   (l2_req_stream),
+      .push_valid      (push_valid),
+      .push_index      (push_index),
+      .l2_evict_valid  (l2_evict_valid),
+      .l2_evict_stream (l2_evict_stream),
+      .slot_busy       (slot_busy),
+      .slot_pending    (slot_pending),
+      .slot_ready      (slot_ready),
+      .stream_open     (stream_open),
+      .ctrl_limit_en   (ctrl_limit_en),
+      .ctrl_adapt_en   (ctrl_adapt_en),
+      .ctrl_evict_en   (ctrl_evict_en),
+      .lookahead_write (lookahead_write),
+      .write_data      (write_data),
+      .write_strobe    (write_strobe),
+      .lookahead       (lookahead),
+      .stream_count    (stream_count),
+      .window_count    (window_count),
+      .event_sample    (event_sample)
+    );
+
+    l1pf_throttle u_throttle (
+      .clk              (clk),
+      .core_reset       (core_reset),
+      .mc_pressure      (mc_pressure),
+      .ctrl_throttle_en (ctrl_throttle_en),
+      .take             (issue_valid),
+      .throttle_open    (throttle_open),
+      .pressure_level   (pressure_level)
+    );
+  end else begin : g_no_feedback
+    assign stream_open    = '1;
+    assign throttle_open  = 1'b1;
+    assign event_sample   = 1'b0;
+    assign window_count   = 10'd0;
+    assign pressure_level = 2'd0;
+    assign lookahead      = '0;
+    assign stream_count   = '0;
+  end
 
 endmodule

@@ -1,6 +1,7 @@
 // Issue arbitration, the L2 ID table and the L2 request port.
 module l1pf_issue #(
-  parameter int STREAMS = 16
+  parameter int STREAMS  = 16,
+  parameter int FEEDBACK = 0
 ) (
   input  logic                            clk,
   input  logic                            core_reset,
@@ -21,6 +22,10 @@ module l1pf_issue #(
   output logic                            issue_valid,
   output logic [6:0]                      issue_index,
   output logic [4:0]                      issue_id,
+
+  // accuracy feedback and throttle, read only with FEEDBACK set
+  input  logic [STREAMS-1:0]              stream_open,
+  input  logic                            throttle_open,
 
   // L2 request port
   output logic                            l2_req_valid,
@@ -67,6 +72,7 @@ module l1pf_issue #(
   // The pending slot of the stream with the highest counter is chosen, ties to the lowest stream and
   // slot. Two choices are formed side by side, one over every pending slot and one without the slot that
   // may load in this cycle, so that l2_req_ready only selects between them at the choice register.
+  // With FEEDBACK set, the slots of a stream at its lookahead are left out.
   logic             choice_valid;
   logic [6:0]       choice_index;
   logic [6:0]       start_index;
@@ -84,8 +90,12 @@ module l1pf_issue #(
     logic [2:0]         winner_slot_index;
 
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_candidate
-      if (variant == 0) begin : g_all
+      if (variant == 0 && FEEDBACK != 0) begin : g_all_limit
+        assign candidate[slot] = slot_pending[slot] & stream_open[slot / 8];
+      end else if (variant == 0) begin : g_all
         assign candidate[slot] = slot_pending[slot];
+      end else if (FEEDBACK != 0) begin : g_loading_limit
+        assign candidate[slot] = slot_pending[slot] & stream_open[slot / 8] & (start_index != 7'(slot));
       end else begin : g_loading
         assign candidate[slot] = slot_pending[slot] & (start_index != 7'(slot));
       end
@@ -171,6 +181,8 @@ module l1pf_issue #(
 
   // T6 ARBITRATION
   // A direct candidate wins the cycle. A background choice loads only if its slot is still pending.
+  // A direct candidate of a stream at its lookahead holds the cycle without loading, and its slot stays
+  // pending, so that the stream limit stays off the start index and the choice registers.
   logic         choice_pending;
   logic [31:0]  choice_high;
   logic [41:0]  choice_line;
@@ -178,12 +190,22 @@ module l1pf_issue #(
   logic         load_open;
   logic [41:0]  start_line;
 
-  assign choice_pending = slot_pending[choice_index];
   assign choice_high    = slot_upper[choice_index] ? base_next[choice_index[6:3]]
                                                    : base_high[choice_index[6:3]];
   assign choice_line    = {choice_high, slot_low[choice_index]};
 
-  assign start       = id_available & (direct_valid | (choice_valid & choice_pending));
+  if (FEEDBACK != 0) begin : g_start_limit
+    logic [15:0] open_wide;
+
+    assign open_wide      = 16'(stream_open);
+    assign choice_pending = slot_pending[choice_index] & open_wide[choice_index[6:3]];
+    assign start          = id_available & throttle_open
+                          & (direct_valid ? open_wide[direct_index[6:3]] : (choice_valid & choice_pending));
+  end else begin : g_start
+    assign choice_pending = slot_pending[choice_index];
+    assign start          = id_available & (direct_valid | (choice_valid & choice_pending));
+  end
+
   assign start_index = direct_valid ? direct_index : choice_index;
   assign start_line  = direct_valid ? direct_line : choice_line;
 

@@ -1,5 +1,8 @@
 // Control, status and event counters, accessed from the AXI side by request and acknowledge.
-module l1pf_regs (
+module l1pf_regs #(
+  parameter int STREAMS  = 12,
+  parameter int FEEDBACK = 0
+) (
   input  logic        clk,
   input  logic        core_reset,
   input  logic        axi_reset,
@@ -41,7 +44,19 @@ module l1pf_regs (
   output logic        ctrl_markov_en,
   output logic        ctrl_lookup_en,
   output logic        inject_single,
-  output logic        inject_double
+  output logic        inject_double,
+
+  // accuracy feedback and throttle, used only with FEEDBACK set
+  input  logic                     event_sample,
+  input  logic [9:0]               window_count,
+  input  logic [1:0]               pressure_level,
+  input  logic [STREAMS-1:0][2:0]  lookahead,
+  input  logic [STREAMS-1:0][29:0] stream_count,
+  output logic                     ctrl_limit_en,
+  output logic                     ctrl_adapt_en,
+  output logic                     ctrl_evict_en,
+  output logic                     ctrl_throttle_en,
+  output logic [1:0]               lookahead_write
 );
 
   // REGISTER MAP
@@ -113,9 +128,21 @@ module l1pf_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_start) begin
-      write_error <= ~write_mapped;
+  // write_mapped and read_mapped cover the base map. The final drop's registers are decoded on their own.
+  logic feedback_write_mapped;
+  logic feedback_read_mapped;
+
+  if (FEEDBACK != 0) begin : g_write_error_feedback
+    always_ff @(posedge clk) begin
+      if (write_start) begin
+        write_error <= ~(write_mapped | feedback_write_mapped);
+      end
+    end
+  end else begin : g_write_error
+    always_ff @(posedge clk) begin
+      if (write_start) begin
+        write_error <= ~write_mapped;
+      end
     end
   end
 
@@ -232,9 +259,147 @@ module l1pf_regs (
     .gated_clk   (read_clk)
   );
 
-  always_ff @(posedge read_clk) begin
-    read_data  <= read_value;
-    read_error <= ~read_mapped;
+  // FEEDBACK REGISTERS
+  if (FEEDBACK != 0) begin : g_feedback
+    localparam logic [5:0] BLOCK_BASE      = 6'd0;     // 0x000 to 0x03C
+    localparam logic [5:0] BLOCK_LOOKAHEAD = 6'd1;     // 0x040 to 0x07C
+    localparam logic [5:0] BLOCK_STREAM    = 6'd4;     // 0x100 to 0x13C
+    localparam logic [3:0] WORD_FB_CTRL    = 4'd12;
+    localparam logic [3:0] WORD_FB_STATUS  = 4'd13;
+    localparam logic [3:0] WORD_SAMPLES    = 4'd14;
+
+    function automatic logic feedback_mapped(input logic [11:0] address);
+      logic [3:0] word;
+      word = address[5:2];
+      if (address[1:0] != 2'd0) begin
+        return 1'b0;
+      end
+      case (address[11:6])
+        BLOCK_BASE:      return (word >= WORD_FB_CTRL) & (word <= WORD_SAMPLES);
+        BLOCK_LOOKAHEAD: return (word <= 4'd1);
+        BLOCK_STREAM:    return (word < 4'(STREAMS));
+        default:         return 1'b0;
+      endcase
+    endfunction
+
+    assign feedback_write_mapped = feedback_mapped(write_address);
+    assign feedback_read_mapped  = feedback_mapped(read_address);
+
+    // FB_CTRL
+    logic [3:0] feedback_ctrl;
+    logic       write_block_base;
+    logic       feedback_ctrl_write;
+
+    assign write_block_base    = write_start & feedback_write_mapped & (write_address[11:6] == BLOCK_BASE);
+    assign feedback_ctrl_write = write_block_base & (write_word == WORD_FB_CTRL) & write_strobe[0];
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        feedback_ctrl <= 4'hF;
+      end else if (feedback_ctrl_write) begin
+        feedback_ctrl <= write_data[3:0];
+      end
+    end
+
+    assign ctrl_limit_en    = feedback_ctrl[0];
+    assign ctrl_adapt_en    = feedback_ctrl[1];
+    assign ctrl_evict_en    = feedback_ctrl[2];
+    assign ctrl_throttle_en = feedback_ctrl[3];
+
+    // LOOKAHEAD WRITES
+    // The fields are held in the accuracy unit, which also moves them at a sample.
+    logic write_block_lookahead;
+
+    assign write_block_lookahead = write_start & feedback_write_mapped & (write_address[11:6] == BLOCK_LOOKAHEAD);
+    assign lookahead_write[0]    = write_block_lookahead & (write_word == 4'd0);
+    assign lookahead_write[1]    = write_block_lookahead & (write_word == 4'd1);
+
+    // SAMPLES
+    logic        sample_seen;
+    logic        samples_write;
+    logic        samples_enable;
+    logic        samples_clk;
+    logic [31:0] samples;
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        sample_seen <= 1'b0;
+      end else begin
+        sample_seen <= event_sample;
+      end
+    end
+
+    assign samples_write  = write_block_base & (write_word == WORD_SAMPLES);
+    assign samples_enable = core_reset | samples_write | sample_seen;
+
+    l1pf_clock_gate u_samples_gate (
+      .clk         (clk),
+      .enable      (samples_enable),
+      .test_enable (test_enable),
+      .gated_clk   (samples_clk)
+    );
+
+    always_ff @(posedge samples_clk) begin
+      if (core_reset) begin
+        samples <= 32'd0;
+      end else if (samples_write) begin
+        samples <= merge(samples, write_data, write_strobe);
+      end else begin
+        samples <= samples + 32'd1;
+      end
+    end
+
+    // READ-BACK
+    logic [31:0] lookahead_low;
+    logic [31:0] lookahead_high;
+    logic [31:0] feedback_value;
+
+    always_comb begin
+      lookahead_low  = 32'd0;
+      lookahead_high = 32'd0;
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        if (stream < 8) begin
+          lookahead_low[4*stream +: 4] = {1'b0, lookahead[stream]} + 4'd1;
+        end else begin
+          lookahead_high[4*(stream - 8) +: 4] = {1'b0, lookahead[stream]} + 4'd1;
+        end
+      end
+    end
+
+    always_comb begin
+      feedback_value = 32'd0;
+      if (feedback_read_mapped) begin
+        case (read_address[11:6])
+          BLOCK_BASE: begin
+            case (read_word)
+              WORD_FB_CTRL:   feedback_value = {28'd0, feedback_ctrl};
+              WORD_FB_STATUS: feedback_value = {14'd0, pressure_level, 6'd0, window_count};
+              default:        feedback_value = samples;
+            endcase
+          end
+          BLOCK_LOOKAHEAD: feedback_value = read_word[0] ? lookahead_high : lookahead_low;
+          default:         feedback_value = {2'b00, stream_count[read_word]};
+        endcase
+      end
+    end
+
+    always_ff @(posedge read_clk) begin
+      read_data  <= read_mapped ? read_value : feedback_value;
+      read_error <= ~(read_mapped | feedback_read_mapped);
+    end
+  end else begin : g_base
+    assign feedback_write_mapped = 1'b0;
+    assign feedback_read_mapped  = 1'b0;
+    assign ctrl_limit_en         = 1'b1;
+    assign ctrl_adapt_en         = 1'b1;
+    assign ctrl_evict_en         = 1'b1;
+    assign ctrl_throttle_en      = 1'b1;
+    assign lookahead_write       = 2'b00;
+
+    always_ff @(posedge read_clk) begin
+      read_data  <= read_value;
+      read_error <= ~read_mapped;
+    end
   end
 
 endmodule
