@@ -84,3 +84,13 @@ Runs
      - 2,123 router markers; sign-off: 30 rule markers, 7 shorts, 2 DRC markers
      - 10,403 (sign-off); 10,553 with taps
      - First routed pass and sign-off
+   * - final drop, first synthesis
+     - ``5a22816``
+     - synthesis only
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 8,928 (synthesis; base 8,290)
+     - First synthesis of the final drop
