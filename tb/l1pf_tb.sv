@@ -935,6 +935,9 @@ module l1pf_tb;
   // decay at one edge is open where either reaches a limit of the counter.
   logic [41:0] sh_base [STREAMS];
   bit sh_base_valid [STREAMS];
+  bit sh_live [STREAMS];           // reallocated since the last core reset
+  logic [41:0] base_hist [RING][STREAMS];
+  bit live_hist [RING][STREAMS];
   int sh_prio_low [STREAMS];
   int sh_prio_high [STREAMS];
   int sh_hits_now [STREAMS];       // hits granted in this cycle
@@ -957,6 +960,7 @@ module l1pf_tb;
   logic [9:0] sl_offset [SLOTS];
   int sl_id [SLOTS];
   bit sl_lock [SLOTS];
+  longint sl_lock_cycle [SLOTS];
   longint sl_filled [SLOTS];
   longint sl_alloc [SLOTS];
   int sl_miss [SLOTS];
@@ -1043,6 +1047,8 @@ module l1pf_tb;
   int cov_inval_left_queue = 0;
   int cov_stale_drop = 0;
   int cov_victim_locked = 0;
+  int cov_victim_lookup = 0;        // refused for a lookup in LK2 without a grant
+  int cov_victim_granted = 0;       // refused for a grant in the same cycle
   int cov_dup_drop = 0;
   int cov_ecc_single = 0;
   int cov_ecc_double = 0;
@@ -1080,6 +1086,7 @@ module l1pf_tb;
     for (int s = 0; s < STREAMS; s++) begin
       if (!shadow_started)
         sh_base_valid[s] = 1'b0;
+      sh_live[s] = 1'b0;
       sh_prio_low[s] = 0;
       sh_prio_high[s] = 0;
       sh_hits_now[s] = 0;
@@ -1316,6 +1323,14 @@ module l1pf_tb;
     return 1'b0;
   endfunction
 
+  // Locked by a grant before cycle t
+  function automatic bit stream_locked_before(input int stream, input longint t);
+    for (int k = 0; k < 8; k++)
+      if (sl_lock[8 * stream + k] && sl_lock_cycle[8 * stream + k] < t)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Place of a stream in the tie order, which starts at the victim pointer
   function automatic int tie_rank(input int stream);
     return (stream - sh_pointer + STREAMS) % STREAMS;
@@ -1354,6 +1369,38 @@ module l1pf_tb;
     end
   endfunction
 
+  // Streams that a lookup in LK2 may hit in cycle t: the lookup of cycle t - 2 against the bases held
+  // then, with the upper 32 bits equal to a base's or to that plus one. A change of CTRL.lookup_en
+  // in flight leaves the stream open.
+  function automatic void lookup_reach(input longint t, output bit sure [STREAMS], output bit maybe [STREAMS]);
+    longint c;
+    bit open;
+    c = t - 2;
+    for (int s = 0; s < STREAMS; s++) begin
+      sure[s] = 1'b0;
+      maybe[s] = 1'b0;
+    end
+    open = ctrl_hist_amb[ix(t)][2] || ctrl_hist_amb[ix(c)][2] || ctrl_hist_amb[ix(t - 1)][2];
+    if (response_rule(c) == 0 || (!open && !ctrl_hist_value[ix(t)][2]))
+      return;
+    if (response_rule(c) == 2)
+      open = 1'b1;
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [31:0] high;
+      if (!ob_lk_valid[lane][ix(c)])
+        continue;
+      high = ob_lk_line[lane][ix(c)][41:10];
+      for (int s = 0; s < STREAMS; s++) begin
+        if (live_hist[ix(c)][s] && (high == base_hist[ix(c)][s][41:10] || high == base_hist[ix(c)][s][41:10] + 32'd1)) begin
+          if (open)
+            maybe[s] = 1'b1;
+          else
+            sure[s] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
   // T5 of a candidate
   function automatic void shadow_t5(input candidate_t candidate, input longint t);
     int holder;
@@ -1361,6 +1408,9 @@ module l1pf_tb;
     int victim;
     bit eligible [STREAMS];
     bit possible [STREAMS];
+    bit reach [STREAMS];
+    bit reach_open [STREAMS];
+    bit open_drop;
     int possible_count;
     chosen = -1;
     for (int i = 0; i < SLOTS; i++) begin
@@ -1385,18 +1435,26 @@ module l1pf_tb;
     if (chosen < 0 && holder) begin
       trace(t, $sformatf("T5 %h of miss %0d dropped, no free slot", candidate.line, candidate.number));
       count(C_CAND_DROP, 1, 1);
+      if (in_premise(t))
+        slot_drops.push_back(t);
       return;
     end
     if (chosen < 0) begin
-      // Victim: lowest priority counter among streams with no locked slot, ties to the first stream
-      // from the pointer on. A slot granted in this cycle is locked here already, because LK2 of this
-      // cycle has run.
-      for (int s = 0; s < STREAMS; s++)
-        eligible[s] = !stream_locked(s);
+      // Victim: lowest priority counter among streams with no locked slot and none that a lookup in
+      // LK2 may hit, ties to the first stream from the pointer on. A slot granted in this cycle is
+      // locked here already, because LK2 of this cycle has run. A stream that a CTRL.lookup_en change
+      // leaves open may be taken but beats no other.
+      lookup_reach(t, reach, reach_open);
+      open_drop = 1'b1;
+      for (int s = 0; s < STREAMS; s++) begin
+        eligible[s] = !stream_locked(s) && !reach[s];
+        if (eligible[s] && !reach_open[s])
+          open_drop = 1'b0;
+      end
       for (int s = 0; s < STREAMS; s++) begin
         possible[s] = eligible[s];
         for (int u = 0; u < STREAMS && possible[s]; u++) begin
-          if (u == s || !eligible[u])
+          if (u == s || !eligible[u] || reach_open[u])
             continue;
           if (tie_rank(u) < tie_rank(s) && !(sh_prio_low[s] < sh_prio_high[u]))
             possible[s] = 1'b0;
@@ -1415,15 +1473,36 @@ module l1pf_tb;
             victim = s;
         end
       end
-      // A locked stream that the rule would otherwise have taken
+      // A refused stream that the rule would otherwise have taken
       for (int s = 0; s < STREAMS; s++) begin
         if (!eligible[s] && (victim < 0 || sh_prio_high[s] < sh_prio_low[victim]
-                             || (sh_prio_high[s] == sh_prio_low[victim] && tie_rank(s) < tie_rank(victim))))
-          cov_victim_locked++;
+                             || (sh_prio_high[s] == sh_prio_low[victim] && tie_rank(s) < tie_rank(victim)))) begin
+          if (stream_locked_before(s, t))
+            cov_victim_locked++;
+          else if (stream_locked(s))
+            cov_victim_granted++;
+          else
+            cov_victim_lookup++;
+        end
       end
       if (victim < 0) begin
         count(C_CAND_DROP, 1, 1);
         return;
+      end
+      if (open_drop) begin
+        // Every stream left is open, so the candidate may also have been dropped; its request shows
+        // which.
+        bit requested;
+        requested = 1'b0;
+        for (longint x = t + 2; x < t + LAG && !requested; x++)
+          if (new_request(x) && ob_rq_line[ix(x)] == candidate.line && int'(ob_rq_stream[ix(x)]) < STREAMS
+              && possible[ob_rq_stream[ix(x)]])
+            requested = 1'b1;
+        if (!requested) begin
+          victims_unresolved++;
+          count(C_CAND_DROP, 0, 1);
+          return;
+        end
       end
       if (possible_count > 1) begin
         // The counters are not known exactly; the candidate's request, if it comes within the
@@ -1455,6 +1534,7 @@ module l1pf_tb;
       end
       sh_base[victim] = candidate.line;
       sh_base_valid[victim] = 1'b1;
+      sh_live[victim] = 1'b1;
       for (int s = 0; s < STREAMS; s++) begin
         if (s == victim) begin
           sh_prio_low[s] = 4;
@@ -1486,6 +1566,15 @@ module l1pf_tb;
       if (!miss_requested[candidate.number % 4096])
         miss_eligible[candidate.number % 4096] = 1'b1;
     end
+  endfunction
+
+  // The sustained rates hold while every candidate finds a free slot.
+  longint premise_first = -1;
+  longint premise_last = -1;
+  longint slot_drops [$];
+
+  function automatic bit in_premise(input longint t);
+    return t >= premise_first && t <= premise_last;
   endfunction
 
   // State at the start of a shadow cycle, which is the state during that cycle
@@ -1536,6 +1625,82 @@ module l1pf_tb;
         return;
       end
     end
+  endfunction
+
+  // BACKGROUND ISSUE PROGRESS
+  // A choice made in cycle t - 1 from slots that all stay pending must load in cycle t when an ID is
+  // free, the request registers can load and no candidate leaves T5. Without this a choice that names
+  // no pending slot would stall the queue unseen, because the order check judges only requests made.
+  int issue_stall_misses = 0;
+  bit issue_pair_seen [2][STREAMS][STREAMS];   // back to back, first choice, second choice
+
+  function automatic void check_background_issue(input longint t);
+    int kept;
+    int left;
+    bit direct;
+    bit open;
+    if (pend_last_cycle != t - 1 || pend_now_cycle != t)
+      return;
+    if (new_request(t + 1)) begin
+      note_issue_pair(t);
+      return;
+    end
+
+    kept = 0;
+    left = 0;
+    direct = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (pend_last[i] && pend_now[i])
+        kept++;
+      if (pend_last[i] && !pend_now[i])
+        left++;
+      if (sl_alloc[i] == t - 1 || sl_alloc[i] == t - 2)
+        direct = 1'b1;
+    end
+    open = (!ob_rq_valid[ix(t)] || ob_rq_ready[ix(t)]) && !busy_view_full(t - 1) && !busy_view_full(t);
+    if (kept > 0 && left <= int'(new_request(t)) && !direct && open) begin
+      if (issue_stall_misses++ == 0)
+        fail($sformatf("no request in cycle %0d, with %0d slots pending since cycle %0d or earlier, an ID free and the request registers open",
+                       t + 1, kept, t - 1));
+    end
+  endfunction
+
+  // First and second choice of a background request, where every counter involved is known exactly
+  function automatic void note_issue_pair(input longint t);
+    int issued;
+    int first;
+    int second;
+    issued = -1;
+    for (int i = 0; i < SLOTS; i++)
+      if (pend_now[i] && sl_state[i] == ST_REQ)
+        issued = i;
+    if (issued < 0 || !pend_last[issued] || sl_alloc[issued] >= t - 2)
+      return;
+    first = issued / 8;
+    second = -1;
+    for (int i = 0; i < SLOTS; i++) begin
+      int other;
+      other = i / 8;
+      if (other == first || !pend_last[i] || sl_state[i] != ST_PEND || sl_alloc[i] >= t - 2)
+        continue;
+      if (prio_last_low[other] != prio_last_high[other])
+        return;
+      if (second < 0 || prio_last_low[other] > prio_last_low[second])
+        second = other;
+    end
+    if (second < 0 || prio_last_low[first] != prio_last_high[first])
+      return;
+    if (prio_last_low[first] > prio_last_low[second] || (prio_last_low[first] == prio_last_low[second] && first < second))
+      issue_pair_seen[int'(new_request(t))][first][second] = 1'b1;
+  endfunction
+
+  function automatic int issue_pairs(input int back_to_back);
+    int count;
+    count = 0;
+    for (int first = 0; first < STREAMS; first++)
+      for (int second = 0; second < STREAMS; second++)
+        count += int'(issue_pair_seen[back_to_back][first][second]);
+    return count;
   endfunction
 
   // T6: a request appears on the port one cycle later
@@ -1792,6 +1957,7 @@ module l1pf_tb;
           sl_state[slot[lane]] = ST_FREE;
           sl_filled[slot[lane]] = -1;
           sl_lock[slot[lane]] = 1'b1;
+          sl_lock_cycle[slot[lane]] = t;
         end
       end else begin
         delivery.slot = -1;
@@ -2019,9 +2185,11 @@ module l1pf_tb;
     end
   endfunction
 
+  // The AXI ready signals fall in the third cycle after rst_n is first sampled low, so the axi_clk edge
+  // that ends the second cycle can still accept a request, which the reset then catches.
   function automatic bit caught_by_reset(input longint accept, input longint last);
     for (int n = 0; n < reset_r.size(); n++)
-      if (reset_r[n] >= accept - 1 && reset_r[n] <= last)
+      if (reset_r[n] >= accept - 2 && reset_r[n] <= last)
         return 1'b1;
     return 1'b0;
   endfunction
@@ -2029,7 +2197,7 @@ module l1pf_tb;
   // 0 OKAY required, 1 SLVERR required, 2 either
   function automatic int reset_answer(input longint accept, input longint first);
     for (int n = 0; n < reset_r.size(); n++) begin
-      if (reset_r[n] + 1 >= accept && reset_r[n] <= first) begin
+      if (reset_r[n] + 2 >= accept && reset_r[n] <= first) begin
         if (first >= reset_r[n] + 5)
           return 1;
         return 2;
@@ -2172,6 +2340,12 @@ module l1pf_tb;
     int h;
     h = int'(t & 255);
 
+    // Bases as they stand during cycle t, for the lookups of that cycle
+    for (int s = 0; s < STREAMS; s++) begin
+      base_hist[ix(t)][s] = sh_base[s];
+      live_hist[ix(t)][s] = sh_live[s];
+    end
+
     // Reset: cycle t is the first with rst_n low. Nothing of it or later lands until the release.
     if (!ob_rst[ix(t)]) begin
       shadow_reset();
@@ -2215,6 +2389,7 @@ module l1pf_tb;
     snapshot_pending(t);
     shadow_delivery(t);
     shadow_issue(t);
+    check_background_issue(t);
     shadow_lookup(t);
     shadow_fill(t);
     while (sh_candidates.size() > 0 && sh_candidates[0].t5 < t)
@@ -2451,10 +2626,13 @@ module l1pf_tb;
     return 1'b0;
   endfunction
 
-  // A lookup of a filled line that was refused, for want of a credit, goes back on the list.
+  // A lookup of a filled line that was answered miss, for want of a credit or because it came before the
+  // line was sure to hit, goes back on the list. Either lane may take a line off the list, and a line that
+  // no lookup takes again stays ready and holds its slot until the stream is reallocated.
   typedef struct {
     filled_line_t entry;
     longint due;
+    int lane;
   } retry_t;
   retry_t lookup_retries [$];
 
@@ -2563,7 +2741,8 @@ module l1pf_tb;
       while (lookup_retries.size() > 0 && lookup_retries[0].due <= cycle) begin
         retry_t retry;
         retry = lookup_retries.pop_front();
-        if (retry.due == cycle && lookup0_resp_valid && !lookup0_resp_hit && retry.entry.tries < 6) begin
+        if (retry.due == cycle && retry.entry.tries < 6
+            && (retry.lane == 0 ? lookup0_resp_valid && !lookup0_resp_hit : lookup1_resp_valid && !lookup1_resp_hit)) begin
           retry.entry.tries++;
           filled_lines.push_front(retry.entry);
         end
@@ -2576,6 +2755,7 @@ module l1pf_tb;
           retry_t retry;
           retry.entry = last_pick;
           retry.due = cycle + 3;
+          retry.lane = 0;
           lookup_retries.push_back(retry);
         end
       end
@@ -2586,8 +2766,15 @@ module l1pf_tb;
           1: line1 = valid0 && traffic_same_line ? line0 : random_line();
           2: line1 = recent_consumed.size() > 0 ? recent_consumed[rnd(recent_consumed.size())] : random_line();
           default: begin
-            if (!pick_filled(rnd(12), line1))
+            if (pick_filled(rnd(12), line1)) begin
+              retry_t retry;
+              retry.entry = last_pick;
+              retry.due = cycle + 3;
+              retry.lane = 1;
+              lookup_retries.push_back(retry);
+            end else begin
               line1 = random_line();
+            end
           end
         endcase
       end
@@ -2675,11 +2862,16 @@ module l1pf_tb;
              cov_credit_miss, cov_double_grant, cov_same_slot, cov_inval_flag, cov_inval_left_queue, cov_stale_drop);
     $display("note: coverage victim-locked %0d duplicate %0d ecc-single %0d ecc-double %0d pending-killed %0d",
              cov_victim_locked, cov_dup_drop, cov_ecc_single, cov_ecc_double, cov_pending_killed);
+    $display("note: coverage victim-granted %0d victim-lookup %0d", cov_victim_granted, cov_victim_lookup);
     $display("note: lookups during a sweep %0d, issue choices against another stream %0d", cov_sweep_lookup,
              cov_issue_choice);
     if (issue_order_misses > 0)
       $display("note: %0d requests in all were issued ahead of a pending slot that the choice ranks first",
                issue_order_misses);
+    if (issue_stall_misses > 0)
+      $display("note: %0d cycles in all owed a background request and made none", issue_stall_misses);
+    $display("note: stream pairs met as first and second choice %0d one at a time, %0d back to back", issue_pairs(0),
+             issue_pairs(1));
     if (victims_unresolved > 0)
       $display("note: %0d victim choices rested on a priority counter that the specification leaves open at its limits",
                victims_unresolved);
@@ -2700,7 +2892,11 @@ module l1pf_tb;
     case (test_name)
       "predict": require(predict_request_next > 200, "requests of the case");
       "ecc": require(cov_ecc_single >= 4 && cov_ecc_double >= 4, "corrected and uncorrectable deliveries");
-      "ids": require(cov_issue_choice > 20, "requests chosen among pending slots of several streams");
+      "ids": begin
+        require(cov_issue_choice > 20, "requests chosen among pending slots of several streams");
+        require(issue_pairs(0) == STREAMS * (STREAMS - 1) && issue_pairs(1) == STREAMS * (STREAMS - 1),
+                "every ordered pair of streams as first and second choice, one request at a time and back to back");
+      end
       "hitqueue": begin
         require(cov_credit_miss > 4, "lookups refused for want of a credit");
         require(cov_double_grant > 4, "two grants in one cycle");
@@ -2709,6 +2905,8 @@ module l1pf_tb;
       "stale": begin
         require(cov_stale_drop > 4, "stale fills dropped");
         require(cov_victim_locked > 4, "victims refused for a locked slot");
+        require(cov_victim_granted > 0, "a victim refused for a grant in the same cycle");
+        require(cov_victim_lookup > 0, "a victim refused for a lookup in LK2 that missed");
       end
       "inval": begin
         require(cov_inval_flag > 10, "deliveries flagged by an invalidation");
@@ -2832,15 +3030,18 @@ module l1pf_tb;
     traffic_random_lookup_percent = 30;
     traffic_axi_period = 80;
     start = cycle;
+    window_first = start + 500;
+    window_last = start + 3500;
+    premise_first = window_first;
+    premise_last = window_last;
     traffic_on = 1'b1;
     // Lookups start a little late, so that a few ready lines wait in the slots and the hit queue
     // never runs dry. Lines arrive as fast as the fill port can deliver them, so this backlog
-    // stays, and it must leave slots free for new candidates.
-    while (cycle < start + 100)
+    // stays, and it must leave slots free for new candidates. A start at 100 cycles left about seven
+    // of a stream's eight slots busy, and now and then a candidate found none free.
+    while (cycle < start + 60)
       tick();
     traffic_lookup_percent = 100;
-    window_first = start + 500;
-    window_last = start + 3500;
     while (cycle < window_last)
       tick();
     traffic_on = 1'b0;
@@ -2853,6 +3054,11 @@ module l1pf_tb;
     if (train_figure > 2.0 || issue_figure > 2.0 || delivery_figure > 2.0)
       fail("a sustained interval is above 2 cycles");
     wait_quiet();
+    while (cycle < window_last + LAG + 8)
+      tick();
+    if (slot_drops.size() > 0)
+      fail($sformatf("test did not reach its case: a candidate found no free slot in cycle %0d, %0d in the window",
+                     slot_drops[0], slot_drops.size()));
     traffic_lookup_percent = 100;
     traffic_random_lookup_percent = 0;
     traffic_train_percent = 0;
@@ -3304,6 +3510,110 @@ module l1pf_tb;
     foreach (held[n])
       l2_release(held[n], cycle + 10 + 12 * n);
     wait_quiet(6000);
+
+    issue_order_rounds();
+  endtask
+
+  // ISSUE ORDER OF EVERY PAIR OF STREAMS
+  // Round r ranks the streams along one path through all twelve (one of six that together hold every
+  // pair once, walked forward in rounds 0 to 5 and backward in rounds 6 to 11). Hits give the stream of
+  // rank k a counter of 15 - k, and two slots a stream are then drained twice, first one request a
+  // time and then back to back. Each stream thus meets the next one on its path as second choice.
+  logic [41:0] order_next [STREAMS];
+
+  function automatic int order_stream(input int round, input int rank);
+    int path;
+    int position;
+    int step;
+    path = round % (STREAMS / 2);
+    position = round < STREAMS / 2 ? rank : STREAMS - 1 - rank;
+    step = (position + 1) / 2;
+    return position % 2 == 1 ? (path + step) % STREAMS : (path - step + STREAMS) % STREAMS;
+  endfunction
+
+  function automatic logic [15:0] order_pc(input int stream);
+    return 16'(16'h2401 + stream);
+  endfunction
+
+  // l2_req_ready is held low, so the first candidate waits in the request registers and the rest stay
+  // pending. Each single ready cycle then takes one request and loads the next choice.
+  task automatic order_drain(input bit back_to_back);
+    l2_ready_percent = 0;
+    tick(2);
+    for (int step = 0; step < 2; step++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        train_now(order_next[s], order_pc(s));
+        order_next[s] += 42'd1;
+      end
+    end
+    train_now(order_next[0], order_pc(0));
+    order_next[0] += 42'd1;
+    tick(12);
+
+    if (!back_to_back) begin
+      for (int n = 0; n < 2 * STREAMS + 1; n++) begin
+        l2_ready_percent = 100;
+        tick();
+        l2_ready_percent = 0;
+        tick(5);
+      end
+    end
+    l2_ready_percent = 100;
+    wait_quiet();
+  endtask
+
+  task automatic issue_order_rounds();
+    int hits [STREAMS];
+    l2_latency_min = 10;
+    l2_latency_max = 10;
+    l2_hold = 1'b0;
+    l2_ready_percent = 100;
+    for (int round = 0; round < STREAMS; round++) begin
+      core_reset(8);
+
+      // New ranges leave counters of 0 in streams 0 to 7 and 1 to 4 in streams 8 to 11.
+      for (int rank = 0; rank < STREAMS; rank++) begin
+        int stream;
+        stream = order_stream(round, rank);
+        hits[stream] = 15 - rank - (stream < 8 ? 0 : stream - 7);
+      end
+      for (int s = 0; s < STREAMS; s++) begin
+        logic [41:0] start;
+        int lines;
+        start = 42'h0DC_0000_0000 + 42'(round) * 42'h10_0000 + 42'(s) * 42'h1_0000;
+        lines = hits[s] > 0 ? (hits[s] + 1) / 2 : 1;
+        prime(order_pc(s), start);
+        for (int step = 0; step < lines; step++)
+          train_now(start + 42'(3 + step), order_pc(s));
+        order_next[s] = start + 42'(3 + lines);
+      end
+      wait_quiet();
+
+      // Counters
+      for (int s = 0; s < STREAMS; s++) begin
+        logic [41:0] line;
+        int left;
+        bit hit0;
+        bit hit1;
+        line = 42'h0DC_0000_0004 + 42'(round) * 42'h10_0000 + 42'(s) * 42'h1_0000;
+        left = hits[s];
+        while (left > 0) begin
+          forget_filled(line);
+          lookup_expect(1'b1, line, left > 1, line, hit0, hit1);
+          if (!hit0 || (left > 1 && !hit1))
+            fail($sformatf("ready line %h of stream %0d answered %b%b", line, s, hit1, hit0));
+          left -= left > 1 ? 2 : 1;
+          line += 42'd1;
+        end
+      end
+      wait_quiet();
+
+      order_drain(1'b0);
+      order_drain(1'b1);
+    end
+
+    // The end of the test looks for slots left pending in the shadow, which lags the ports.
+    tick(LAG);
   endtask
 
   // STALE AND UNEXPECTED FILLS
@@ -3438,8 +3748,52 @@ module l1pf_tb;
     wait_quiet();
   endtask
 
+  // Stream 0 is the next victim and holds line x ready. A lookup in stream 0's range reaches LK2 from
+  // one cycle before to one cycle after the T5 that needs a victim. In that T5 cycle stream 0 must be
+  // passed over, whether the lookup is granted (line x) or misses (the line after x).
+  task automatic lookup_victim_case(input int offset, input bit hit);
+    logic [41:0] region;
+    logic [41:0] x;
+    logic [41:0] probe;
+    longint accepted;
+    core_reset(8);
+    region = 42'h0E8_0000_0000 + 42'(offset + 4 + 8 * hit) * 42'h100_0000;
+    l2_latency_min = 6;
+    l2_latency_max = 6;
+    x = region + 42'd4;
+    probe = hit ? x : x + 42'd1;
+    prime(16'h0101, region);
+    train_now(region + 42'd3, 16'h0101);
+    for (int s = 1; s < STREAMS; s++) begin
+      prime(16'(16'h0101 * (s + 1)), region + 42'(s) * 42'h1_0000);
+      train_now(region + 42'(s) * 42'h1_0000 + 42'd3, 16'(16'h0101 * (s + 1)));
+    end
+    prime(16'h0D0D, region + 42'h10_0000);
+    wait_quiet();
+    fork
+      train_now(region + 42'h10_0003, 16'h0D0D);
+      begin
+        longint miss_at;
+        while (!(train_valid && train_ready && rst_n && train_line == region + 42'h10_0003)) begin
+          @(negedge clk);
+          settle();
+        end
+        miss_at = cycle;
+        while (cycle < miss_at + 2 + offset)
+          @(negedge clk);
+        lookup(1'b1, probe, 1'b0, '0);
+      end
+    join
+    tick(20);
+    wait_quiet();
+  endtask
+
   task automatic test_stale();
     logic [31:0] data;
+    for (int offset = -1; offset <= 1; offset++) begin
+      lookup_victim_case(offset, 1'b0);
+      lookup_victim_case(offset, 1'b1);
+    end
     for (int delta = -6; delta <= 12; delta++)
       stale_fill_case(delta);
     for (int offset = 0; offset <= 16; offset++)
@@ -3743,6 +4097,13 @@ module l1pf_tb;
   // A reset of the core in mid-traffic. The traffic drivers stop two cycles before the release, so
   // that the first accesses after it are the test's own.
   task automatic core_reset_in_traffic(input int length);
+    int lookup_percent;
+    // Lookups pause for a while, so that lines are ready when the reset comes and the sweep has them to
+    // look up. Otherwise the lookups often leave none older than 10 cycles.
+    lookup_percent = traffic_lookup_percent;
+    traffic_lookup_percent = 0;
+    tick(60);
+    traffic_lookup_percent = lookup_percent;
     @(negedge clk);
     rst_n = 1'b0;
     before_reset.delete();
@@ -3969,6 +4330,7 @@ module l1pf_tb;
     l2_due = '{default: 0};
     l2_hold_id = '{default: 1'b0};
     l2_release_at = '{default: -1};
+    issue_pair_seen = '{default: '{default: '{default: 1'b0}}};
     // Reset counts as held only once the bench has seen it low at two edges, since a netlist starts from
     // random flop states.
     axi_reset_sampled = '{default: 1'b1};
