@@ -77,7 +77,7 @@ Units
    * - ``l1pf_throttle`` (final drop)
      - memory controller pressure and the spacing of T6 takes
    * - ``l1pf_final`` (final drop)
-     - top of the final revision, ``l1pf`` with ``FEEDBACK`` set
+     - top of the final revision, the source of ``l1pf`` built with ``L1PF_FINAL`` defined
 
 Predictors
 ----------
@@ -429,9 +429,10 @@ Revisions
 
 One RTL tree builds both revisions. The parameter ``FEEDBACK`` of ``l1pf`` is 0 for the base and 1 for the
 final drop. With 0 the two new units and the hooks for them are not generated, the feedback pins are read by
-nothing, and the base's function and netlist stay as they are. The final revision's top is ``l1pf_final``, a
-wrapper with exactly the ports of ``l1pf`` that sets ``FEEDBACK`` to 1. design.json describes the base and
-design_final.json the final drop.
+nothing, and the base's function stays as it is. The final revision's top is ``l1pf_final``: the same source
+compiled with the define ``L1PF_FINAL``, which names the module ``l1pf_final`` and sets ``FEEDBACK`` to 1. Both
+tops have exactly the same ports, and their instances the same names, so the base's floorplan, pins and
+scripts serve the final drop unchanged. design.json describes the base and design_final.json the final drop.
 
 .. list-table::
    :header-rows: 1

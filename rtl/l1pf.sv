@@ -1,7 +1,13 @@
 // L1 data prefetch and stream engine of one core.
+// With L1PF_FINAL defined, this is the final drop's top, l1pf_final, with the accuracy feedback and throttle.
+`ifdef L1PF_FINAL
+module l1pf_final #(
+  parameter int FEEDBACK = 1,
+`else
 module l1pf #(
-  parameter int STREAMS  = 12,
-  parameter int FEEDBACK = 0       // 0 for the base revision, 1 for the final drop
+  parameter int FEEDBACK = 0,      // 0 for the base revision, 1 for the final drop
+`endif
+  parameter int STREAMS  = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
