@@ -1,7 +1,8 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(FLOW_BUILD)
+set top $::env(FLOW_TOP)
 set macros {fakeram7_64x256 fakeram7_128x64 fakeram_256x128}
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # LEF, read by the floorplan only, since later stages take it from the database
 proc read_lefs {} {

@@ -2,7 +2,7 @@ yosys -import
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out_dir $::env(FLOW_OUT)
-set top l1pf
+set top $::env(FLOW_TOP)
 set hierarchical [expr {[info exists ::env(FLOW_SYNTH_HIER)] && $::env(FLOW_SYNTH_HIER)}]
 
 # LIBRARIES
@@ -32,6 +32,7 @@ foreach cell $dont_use { lappend dont_use_args -dont_use $cell }
 
 # ELABORATION
 set slang_args [list -D SYNTHESIS --compat=vcs --ignore-assertions --top $top]
+foreach define $::env(FLOW_DEFINES) { lappend slang_args -D $define }
 foreach macro $macros { lappend slang_args --blackboxed-module $macro }
 if {$hierarchical} { lappend slang_args --keep-hierarchy }
 read_slang {*}$slang_args {*}$::env(FLOW_RTL)

@@ -1,12 +1,12 @@
 FLOW_VIEWS := $(FLOW_BUILD)/views
 FLOW_CORNERS := slow fast
-FLOW_BLOCK_VIEWS := $(FLOW_VIEWS)/l1pf.lef $(FLOW_VIEWS)/l1pf.v $(FLOW_VIEWS)/l1pf_func.sdc
+FLOW_BLOCK_VIEWS := $(FLOW_VIEWS)/$(FLOW_TOP).lef $(FLOW_VIEWS)/$(FLOW_TOP).v $(FLOW_VIEWS)/$(FLOW_TOP)_func.sdc
 FLOW_CORNER_STAMPS := $(foreach corner,$(FLOW_CORNERS),$(FLOW_BUILD)/7_views_$(corner).sha)
-FLOW_PARASITICS := $(foreach corner,$(FLOW_CORNERS),$(FLOW_VIEWS)/l1pf_$(corner).spef)
-FLOW_MODELS := $(foreach corner,$(FLOW_CORNERS),$(FLOW_VIEWS)/l1pf_$(corner).lib)
+FLOW_PARASITICS := $(foreach corner,$(FLOW_CORNERS),$(FLOW_VIEWS)/$(FLOW_TOP)_$(corner).spef)
+FLOW_MODELS := $(foreach corner,$(FLOW_CORNERS),$(FLOW_VIEWS)/$(FLOW_TOP)_$(corner).lib)
 
 .PHONY: views
-views: $(FLOW_VIEWS)/l1pf.gds $(FLOW_BLOCK_VIEWS) $(FLOW_PARASITICS) $(FLOW_MODELS)
+views: $(FLOW_VIEWS)/$(FLOW_TOP).gds $(FLOW_BLOCK_VIEWS) $(FLOW_PARASITICS) $(FLOW_MODELS)
 
 # Runs a tool as run does, and removes the views it makes before the run and after a failure, so that a view
 # that could not be written is never left behind empty, partial or from an earlier database.
@@ -20,7 +20,7 @@ endef
 $(FLOW_BUILD)/7_gds.sha: $(FLOW_BUILD)/6_final.gds flow-force
 	$(call stamp,$<)
 
-$(FLOW_VIEWS)/l1pf.gds: $(FLOW_BUILD)/7_gds.sha
+$(FLOW_VIEWS)/$(FLOW_TOP).gds: $(FLOW_BUILD)/7_gds.sha
 	@mkdir -p $(@D)
 	$(call run_views,7_gds,$@,{ cp $(FLOW_BUILD)/6_final.gds $@ && test -s $@; })
 
@@ -36,6 +36,6 @@ $(FLOW_BLOCK_VIEWS) &: $(FLOW_BUILD)/7_views.sha
 $(FLOW_CORNER_STAMPS): $(FLOW_BUILD)/7_views_%.sha: $(FLOW_BUILD)/6_final.odb flow-force
 	$(call stamp,$< $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules flow/views_corner.tcl,$*)
 
-$(FLOW_VIEWS)/l1pf_%.spef $(FLOW_VIEWS)/l1pf_%.lib: $(FLOW_BUILD)/7_views_%.sha
-	$(call run_views,7_views_$*,$(FLOW_VIEWS)/l1pf_$*.spef $(FLOW_VIEWS)/l1pf_$*.lib,env FLOW_CORNER=$* $(OPENROAD) flow/views_corner.tcl)
+$(FLOW_VIEWS)/$(FLOW_TOP)_%.spef $(FLOW_VIEWS)/$(FLOW_TOP)_%.lib: $(FLOW_BUILD)/7_views_%.sha
+	$(call run_views,7_views_$*,$(FLOW_VIEWS)/$(FLOW_TOP)_$*.spef $(FLOW_VIEWS)/$(FLOW_TOP)_$*.lib,env FLOW_CORNER=$* $(OPENROAD) flow/views_corner.tcl)
 	@grep -E "^$* setup" $(FLOW_LOGS)/7_views_$*.log

@@ -20,7 +20,7 @@ read_stage 6_final
 set corner $::env(FLOW_CORNER)
 set views $build/views
 file mkdir $views
-file delete $views/l1pf_$corner.spef $views/l1pf_$corner.lib
+file delete $views/${top}_$corner.spef $views/${top}_$corner.lib
 
 proc check_view {path} {
     if {![file exists $path] || [file size $path] == 0} { error "[file tail $path] was not written" }
@@ -29,9 +29,9 @@ proc check_view {path} {
 # EXTRACTION
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/l1pf_$corner.spef
-check_view $views/l1pf_$corner.spef
-read_spef -corner $corner $views/l1pf_$corner.spef
+write_spef $views/${top}_$corner.spef
+check_view $views/${top}_$corner.spef
+read_spef -corner $corner $views/${top}_$corner.spef
 
 # CONSTRAINTS
 # The mean clock arrival in the SDC is measured on the extracted wires, so the SPEF comes first.
@@ -50,5 +50,5 @@ puts [format "%s setup wns %.1f tns %.1f hold wns %.1f" $corner \
     [sta::worst_slack -corner $corner -min]]
 
 # TIMING MODEL
-write_timing_model -scene $corner -library_name l1pf_$corner -cell_name l1pf $views/l1pf_$corner.lib
-check_view $views/l1pf_$corner.lib
+write_timing_model -scene $corner -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
+check_view $views/${top}_$corner.lib
