@@ -7,6 +7,7 @@ include flow/views.mk
 -include model/murphi/model.mk
 
 SIGNOFF_OUT := build/signoff
+SIGNOFF_CONFIG ?= signoff/l1pf.toml
 
 .PHONY: help ci bench seeds early signoff views picture scan-flush
 
@@ -18,9 +19,18 @@ help:
 	@echo "make views     hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make model     Murphi protocol models (outside CI)"
 	@echo "make seeds     every bench run on 20 more seeds (outside CI)"
+	@echo "make drop-X    target X for the final drop (drop-place, drop-gds, drop-signoff, ...)"
+
+# FINAL DROP
+# Any target of the final drop's build: design_final.json in the base's frozen floorplan, in build/final_flow.
+DROP_SETTINGS := FLOW_DESIGN=design_final.json FLOW_FLOORPLAN_DEF=flow/l1pf_floorplan.def \
+    FLOW_BUILD=build/final_flow SIGNOFF_CONFIG=signoff/l1pf_final.toml
+
+drop-%:
+	$(MAKE) --no-print-directory $(DROP_SETTINGS) $*
 
 bench:
-	signoff run signoff/l1pf.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 ci:
 	.ci/run
@@ -37,7 +47,7 @@ seeds:
 # the project's own checks. Each check runs even when an earlier one failed, and the target fails if any did.
 signoff: gds views
 	@failed=0; \
-	for step in "signoff run signoff/l1pf.toml --out $(SIGNOFF_OUT)/l1pf" \
+	for step in "signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(FLOW_TOP)" \
 	            "$(MAKE) --no-print-directory final-utilization" \
 	            "$(MAKE) --no-print-directory final-vt" \
 	            "$(MAKE) --no-print-directory final-clocks" \

@@ -1,0 +1,53 @@
+include = ["signoff/l1pf.limits.toml", "signoff/power_sources.toml"]
+design = "design_final.json"
+patience = 4
+related_clocks = [["clk", "axi_clk"]]    # axi_clk is clk divided by two outside, edges aligned
+
+# The final drop's build folder; another run is judged with -D build=FOLDER.
+[vars]
+build = "build/final_flow"
+
+[files]
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the 16 chains stitched by placement after synthesis"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register port answers OKAY or SLVERR only (Variscite-L1PF interface, AXI4-Lite registers), so bit 0 of each response is always 0"
+
+# FROZEN OUTLINE AND PINS
+# The base's floorplan, as flow/floorplan.tcl reads it. The macro places are held by scripts/check_frozen_floorplan.py.
+[frozen]
+start = "flow/l1pf_floorplan.def"
+keep = ["outline", "pins", "pin_order"]
