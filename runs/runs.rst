@@ -94,3 +94,13 @@ Runs
      - not reached
      - 8,928 (synthesis; base 8,290)
      - First synthesis of the final drop
+   * - final drop in the frozen floorplan
+     - ``d3a5e4a``
+     - detailed placement (``make drop-place``)
+     - +16.1
+     - 0
+     - -11.9 (FF, before the tree)
+     - not reached
+     - not reached
+     - 10,174 placed
+     - Placement of the final drop in the frozen floorplan

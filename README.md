@@ -14,7 +14,9 @@ The picture shows the routed base revision (M3 and M4 wires and the macro outlin
 `signoff run`, which ended SIGNOFF FAIL with seven checks failing: setup (-218 ps at SS) and hold (-37.6 ps at FF),
 slew and capacitance, clock slew and port-register skew, VDD IR drop (4.5%), and the routing, DRC and LVS markers
 that a detailed route stopped after three passes left. Each is a row of signoff/pending, and the same run with
-the list read back ends SIGNOFF OPEN (22 checks passed, 7 open). The final RTL drop has not been started.
+the list read back ends SIGNOFF OPEN (22 checks passed, 7 open). The final RTL drop has been placed in the
+frozen floorplan (48.7% utilization, +16.1 ps of setup slack at SS before the tree), and has not yet been
+through the clock tree, routing or sign-off (runs: Placement of the final drop in the frozen floorplan).
 
 ## Targets and results
 
@@ -119,6 +121,7 @@ command, which the project needs and does not contain. `build/` may be a link to
 | `make gds` | the flow on to the clock tree, routing, fill and GDS |
 | `make views` | hand-off views in build/flow/views: GDS, LEF, netlist, SDC, and per corner SPEF and a timing model |
 | `make signoff` | every stage that its inputs call for (all of them in a clean checkout), the views, `signoff run signoff/l1pf.toml`, and the project's own checks on the final layout |
+| `make drop-place`, `make drop-gds`, `make drop-signoff` | any target as `drop-` followed by its name runs it for the final drop: design_final.json in the base's frozen floorplan (flow/l1pf_floorplan.def), built in build/final_flow and judged by signoff/l1pf_final.toml |
 | `make final-checks` | utilization, SLVT share, clock insertion by domain and the IR-drop feed points of the final layout |
 | `make scan-flush` | traces every scan chain of the final netlist and shifts a pattern through it (tests/scan) |
 | `make power-sources` | writes signoff/power_sources.toml, the M9 feed points of each rail, from the power grid |
