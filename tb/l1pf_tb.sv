@@ -81,7 +81,11 @@ module l1pf_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+`ifdef L1PF_FINAL
+  l1pf_final dut (
+`else
   l1pf dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .lookup0_valid(lookup0_valid),
@@ -228,6 +232,9 @@ module l1pf_tb;
   bit ob_de [RING];
   int ob_busy [RING];
   int ob_freed [RING];
+  bit ob_ev_valid [RING];
+  logic [3:0] ob_ev_stream [RING];
+  logic [1:0] ob_mc [RING];
 
   function automatic void sample(input longint c);
     int i;
@@ -261,6 +268,9 @@ module l1pf_tb;
     ob_dl[i] = fill_line;
     ob_dd[i] = fill_data;
     ob_de[i] = fill_error;
+    ob_ev_valid[i] = l2_evict_valid;
+    ob_ev_stream[i] = l2_evict_stream;
+    ob_mc[i] = mc_pressure;
   endfunction
 
   function automatic bit new_request(input longint c);
@@ -355,8 +365,23 @@ module l1pf_tb;
     logic [41:0] line;
     longint filled;
     int tries;
+    int stream;
   } filled_line_t;
   filled_line_t filled_lines [$];     // lines whose beat 1 was taken, for the lookup drivers
+
+  // Final drop: the stream of each ID, the fate of a filled line, and a hold of l2_req_ready that
+  // keeps a window open just before its last handshake
+  logic [3:0] l2_stream [32];
+  bit fate_on = 1'b0;
+  int fate_use_percent [16];
+  int fate_evict_percent [16];
+  int fate_evict_used_percent [16];   // lines used and still reported, since a delivery leaves the L2's mark
+  filled_line_t unused_lines [$];     // lines the L1 will never ask for
+  int l2_ready_force = -1;            // 0 holds l2_req_ready low
+  int l2_hold_at_window = -1;         // handshakes of a window after which l2_req_ready is held low
+  int port_window = 0;                // handshakes in the current window, at the port
+  int port_windows = 0;               // windows closed since the last core reset
+  longint port_close = -1;            // cycle of the last window's closing handshake
 
   // Issue intervals and rates
   longint issue_cycles [$];
@@ -405,6 +430,8 @@ module l1pf_tb;
       l2_state = 0;
       l2_next_valid = 1'b0;
       ob_busy[i] = 0;
+      port_window = 0;
+      port_windows = 0;
       l2_next_ready = 1'b0;
       return;
     end
@@ -426,8 +453,14 @@ module l1pf_tb;
       l2_due[id] = c + longint'(l2_latency_min + rnd(l2_latency_max - l2_latency_min + 1)) - 1;
       l2_hold_id[id] = l2_hold;
       l2_release_at[id] = -1;
+      l2_stream[id] = l2_req_stream;
       l2_requests_taken++;
       issue_cycles.push_back(c);
+      port_window = (port_window + 1) % 1024;
+      if (port_window == 0) begin
+        port_windows++;
+        port_close = c;
+      end
     end
 
     // Fill beat taken
@@ -444,7 +477,14 @@ module l1pf_tb;
           entry.line = l2_line[l2_fill_slot];
           entry.filled = c;
           entry.tries = 0;
-          filled_lines.push_back(entry);
+          entry.stream = int'(l2_stream[l2_fill_slot]);
+          if (fate_on && !chance(fate_use_percent[entry.stream])) begin
+            unused_lines.push_back(entry);
+          end else begin
+            filled_lines.push_back(entry);
+            if (fate_on && chance(fate_evict_used_percent[entry.stream]))
+              evict_later(entry.stream, c + 50 + rnd(100));
+          end
           l2_fills_done++;
         end
         l2_state = 0;
@@ -512,6 +552,8 @@ module l1pf_tb;
     end
 
     l2_next_ready = chance(l2_ready_percent);
+    if (l2_ready_force == 0 || (l2_hold_at_window >= 0 && port_window == l2_hold_at_window))
+      l2_next_ready = 1'b0;
   endfunction
 
   function automatic void l2_release(input int id, input longint at);
@@ -1056,6 +1098,500 @@ module l1pf_tb;
   int victims_unresolved = 0;
   int cov_sweep_lookup = 0;
 
+  // FEEDBACK REFERENCE
+  // The final drop's counts, window, samples and lookaheads, kept by port cycle. The history entry of
+  // cycle x holds the counts with the port events up to and including x, and the lookaheads, FB_CTRL and
+  // SAMPLES as they stand during x. A value that the bench cannot pin down, such as the count of a hit
+  // whose slot the shadow lost or a lookahead while its write is in flight, is kept as a range.
+  int fb_useful_low_at [RING][STREAMS];    // hit responses of a cycle, by stream
+  int fb_useful_high_at [RING][STREAMS];
+  int fb_issued [STREAMS];
+  int fb_useful_low [STREAMS];
+  int fb_useful_high [STREAMS];
+  int fb_unused_low [STREAMS];
+  int fb_unused_high [STREAMS];
+  int fb_window = 0;
+  bit fb_due = 1'b0;                       // a sample at the end of cycle fb_close + 2
+  bit fb_count_due = 1'b0;                 // SAMPLES counts at the end of cycle fb_close + 3
+  longint fb_close = -1;
+  int fb_closed_issued [STREAMS];
+  int fb_closed_useful_low [STREAMS];
+  int fb_closed_useful_high [STREAMS];
+  int fb_closed_unused_low [STREAMS];
+  int fb_closed_unused_high [STREAMS];
+  longint fb_samples_low = 0;
+  longint fb_samples_high = 0;
+  bit fb_samples_known = 1'b1;
+  longint fb_samples_counted = -1;         // end of the cycle in which SAMPLES last counted
+  int la_low [STREAMS];
+  int la_high [STREAMS];
+  int la_move_low [STREAMS];               // moves of the last sample
+  int la_move_high [STREAMS];
+  longint fb_sample_cycle = -1;            // end of the cycle of the last sample
+  logic [3:0] fbc_value = 4'hF;
+  logic [3:0] fbc_amb = 4'h0;
+  longint fb_last_first = -1000;           // last request first on the port
+  int gate_last [STREAMS];                 // limit gates of the streams in the last and this cycle
+  int gate_now [STREAMS];
+
+  int hs_issued [RING][STREAMS];
+  int hs_useful_low [RING][STREAMS];
+  int hs_useful_high [RING][STREAMS];
+  int hs_unused_low [RING][STREAMS];
+  int hs_unused_high [RING][STREAMS];
+  int hs_window [RING];
+  int hs_la_low [RING][STREAMS];
+  int hs_la_high [RING][STREAMS];
+  logic [3:0] hs_fbc_value [RING];
+  logic [3:0] hs_fbc_amb [RING];
+  longint hs_samples_low [RING];
+  longint hs_samples_high [RING];
+  bit hs_samples_known [RING];
+  bit hs_valid [RING];
+
+  // Cases that the feedback runs aim at
+  int cov_up = 0;
+  int cov_down = 0;
+  int cov_held_low = 0;
+  int cov_held_high = 0;
+  int cov_small = 0;
+  int cov_evict_down = 0;
+  int cov_evict_ignored = 0;
+  int cov_useful_saturated = 0;
+  int cov_issued_saturated = 0;
+  int cov_unused_saturated = 0;
+  int cov_limit_block = 0;
+  int cov_t6_hold = 0;
+  int cov_throttle_block = 0;
+  int cov_double_useful = 0;
+  int cov_evict_counted = 0;
+  int cov_evict_ignored_stream = 0;
+  int cov_evict_disabled = 0;
+  int cov_realloc_kept = 0;
+  int cov_windows = 0;
+  int cov_level_takes [4];
+
+  function automatic int saturate(input int value);
+    return value > 1023 ? 1023 : value;
+  endfunction
+
+  function automatic int clamp_lookahead(input int value);
+    return value < 1 ? 1 : value > 8 ? 8 : value;
+  endfunction
+
+  function automatic void fb_reset();
+    for (int s = 0; s < STREAMS; s++) begin
+      fb_issued[s] = 0;
+      fb_useful_low[s] = 0;
+      fb_useful_high[s] = 0;
+      fb_unused_low[s] = 0;
+      fb_unused_high[s] = 0;
+      la_low[s] = 8;
+      la_high[s] = 8;
+      la_move_low[s] = 0;
+      la_move_high[s] = 0;
+      gate_last[s] = 1;
+      gate_now[s] = 1;
+    end
+    fb_window = 0;
+    fb_due = 1'b0;
+    fb_count_due = 1'b0;
+    fb_close = -1;
+    fb_samples_low = 0;
+    fb_samples_high = 0;
+    fb_samples_known = 1'b1;
+    fb_sample_cycle = -1;
+    fbc_value = 4'hF;
+    fbc_amb = 4'h0;
+    fb_last_first = -1000;
+  endfunction
+
+  // A hit answered in cycle r
+  function automatic void fb_hit(input longint r, input int stream);
+    if (stream < 0) begin
+      for (int s = 0; s < STREAMS; s++)
+        fb_useful_high_at[ix(r)][s]++;
+      return;
+    end
+    fb_useful_low_at[ix(r)][stream]++;
+    fb_useful_high_at[ix(r)][stream]++;
+    if (fb_useful_low_at[ix(r)][stream] == 2)
+      cov_double_useful++;
+  endfunction
+
+  // Sample at the end of cycle t on the counts of the window that closed in t - 2. FB_CTRL.adapt_en is
+  // taken as open if it changed in any of those three cycles.
+  function automatic void fb_sample(input longint t);
+    bit adapt_open;
+    bit adapt_set;
+    adapt_open = 1'b0;
+    for (longint x = t - 2; x <= t; x++)
+      if (hs_fbc_amb[ix(x)][1] || hs_fbc_value[ix(x)][1] != hs_fbc_value[ix(t)][1])
+        adapt_open = 1'b1;
+    adapt_set = hs_fbc_value[ix(t)][1];
+    for (int s = 0; s < STREAMS; s++) begin
+      int down;
+      int up;
+      int issued;
+      int useful;
+      int unused;
+      issued = fb_closed_issued[s];
+      down = sample_move(issued, fb_closed_useful_low[s], fb_closed_unused_high[s]);
+      up = sample_move(issued, fb_closed_useful_high[s], fb_closed_unused_low[s]);
+      if (adapt_open) begin
+        down = down < 0 ? down : 0;
+        up = up > 0 ? up : 0;
+      end else if (!adapt_set) begin
+        down = 0;
+        up = 0;
+      end
+      useful = fb_closed_useful_low[s];
+      unused = fb_closed_unused_low[s];
+      if (down == up && !adapt_open && adapt_set && la_low[s] == la_high[s]
+          && useful == fb_closed_useful_high[s] && unused == fb_closed_unused_high[s]) begin
+        if (issued > 0 && issued < 16 && sample_move(16 * issued, 16 * useful, 16 * unused) != 0)
+          cov_small++;
+        if (down == 1 && la_low[s] == 8)
+          cov_held_high++;
+        else if (down == 1)
+          cov_up++;
+        if (down == -1 && la_low[s] == 1)
+          cov_held_low++;
+        else if (down == -1)
+          cov_down++;
+        if (down == -1 && 4 * useful >= issued)
+          cov_evict_down++;
+        if (down == 0 && issued >= 16 && 2 * unused >= issued && 2 * useful >= issued)
+          cov_evict_ignored++;
+        if (down == 1 && useful == 1023)
+          cov_useful_saturated++;
+        if (issued == 1023)
+          cov_issued_saturated++;
+      end
+      trace(t, $sformatf("sample stream %0d: I %0d U %0d-%0d E %0d-%0d, lookahead %0d-%0d moves %0d to %0d", s, issued,
+                         fb_closed_useful_low[s], fb_closed_useful_high[s], fb_closed_unused_low[s],
+                         fb_closed_unused_high[s], la_low[s], la_high[s], down, up));
+      la_move_low[s] = down;
+      la_move_high[s] = up;
+      la_low[s] = clamp_lookahead(la_low[s] + down);
+      la_high[s] = clamp_lookahead(la_high[s] + up);
+    end
+    fb_sample_cycle = t;
+  endfunction
+
+  // Port events of cycle t, with rst_n high in t
+  function automatic void fb_step(input longint t);
+    int i;
+    i = ix(t);
+    hs_fbc_value[i] = fbc_value;
+    hs_fbc_amb[i] = fbc_amb;
+
+    // Evictions
+    if (ob_ev_valid[i]) begin
+      int stream;
+      stream = int'(ob_ev_stream[i]);
+      if (stream >= STREAMS) begin
+        cov_evict_ignored_stream++;
+      end else if (fbc_amb[2]) begin
+        fb_unused_high[stream]++;
+      end else if (fbc_value[2]) begin
+        fb_unused_low[stream]++;
+        fb_unused_high[stream]++;
+        cov_evict_counted++;
+        if (fb_unused_low[stream] == 1100)
+          cov_unused_saturated++;
+      end else begin
+        cov_evict_disabled++;
+      end
+    end
+
+    // Hits
+    for (int s = 0; s < STREAMS; s++) begin
+      fb_useful_low[s] += fb_useful_low_at[i][s];
+      fb_useful_high[s] += fb_useful_high_at[i][s];
+    end
+
+    // Handshakes
+    if (ob_rq_valid[i] && ob_rq_ready[i]) begin
+      if (int'(ob_rq_stream[i]) < STREAMS)
+        fb_issued[ob_rq_stream[i]]++;
+      fb_window++;
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      hs_issued[i][s] = saturate(fb_issued[s]);
+      hs_useful_low[i][s] = saturate(fb_useful_low[s]);
+      hs_useful_high[i][s] = saturate(fb_useful_high[s]);
+      hs_unused_low[i][s] = saturate(fb_unused_low[s]);
+      hs_unused_high[i][s] = saturate(fb_unused_high[s]);
+    end
+    if (fb_window == 1024) begin
+      trace(t, "window closes");
+      for (int s = 0; s < STREAMS; s++) begin
+        fb_closed_issued[s] = hs_issued[i][s];
+        fb_closed_useful_low[s] = hs_useful_low[i][s];
+        fb_closed_useful_high[s] = hs_useful_high[i][s];
+        fb_closed_unused_low[s] = hs_unused_low[i][s];
+        fb_closed_unused_high[s] = hs_unused_high[i][s];
+        fb_issued[s] = 0;
+        fb_useful_low[s] = 0;
+        fb_useful_high[s] = 0;
+        fb_unused_low[s] = 0;
+        fb_unused_high[s] = 0;
+      end
+      fb_window = 0;
+      fb_close = t;
+      fb_due = 1'b1;
+      fb_count_due = 1'b1;
+      cov_windows++;
+    end
+    hs_window[i] = fb_window;
+
+    // As they stand during t
+    for (int s = 0; s < STREAMS; s++) begin
+      hs_la_low[i][s] = la_low[s];
+      hs_la_high[i][s] = la_high[s];
+    end
+    hs_samples_low[i] = fb_samples_low;
+    hs_samples_high[i] = fb_samples_high;
+    hs_samples_known[i] = fb_samples_known;
+    hs_valid[i] = 1'b1;
+
+    // End of cycle t
+    if (fb_due && t == fb_close + 2) begin
+      fb_sample(t);
+      fb_due = 1'b0;
+    end
+    if (fb_count_due && t == fb_close + 3) begin
+      fb_samples_low++;
+      fb_samples_high++;
+      fb_samples_counted = t;
+      fb_count_due = 1'b0;
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      fb_useful_low_at[i][s] = 0;
+      fb_useful_high_at[i][s] = 0;
+    end
+  endfunction
+
+  function automatic void fb_step_reset(input longint t);
+    int i;
+    i = ix(t);
+    hs_valid[i] = 1'b0;
+    for (int s = 0; s < STREAMS; s++) begin
+      fb_useful_low_at[i][s] = 0;
+      fb_useful_high_at[i][s] = 0;
+    end
+  endfunction
+
+  // Slots of a stream counted against its lookahead in cycle x, from the state at the start of shadow
+  // step x: surely, and at most, since a slot leaves the count 4 to 10 cycles after its beat 1.
+  function automatic void slots_counted(input int stream, input longint x, output int sure, output int most);
+    sure = 0;
+    most = 0;
+    for (int k = 0; k < 8; k++) begin
+      int i;
+      i = 8 * stream + k;
+      if (sl_state[i] == ST_REQ) begin
+        if (sl_filled[i] < 0 || x <= sl_filled[i] + 3)
+          sure++;
+        if (sl_filled[i] < 0 || x < sl_filled[i] + 10)
+          most++;
+      end
+    end
+  endfunction
+
+  // Lookahead gate of a T6 take in cycle x: 0 refused, 1 allowed, 2 either
+  function automatic int limit_gate(input int stream, input longint x);
+    int sure;
+    int most;
+    int gate;
+    if (!FINAL)
+      return 1;
+    if (!fbc_amb[0] && !fbc_value[0])
+      return 1;
+    slots_counted(stream, x, sure, most);
+    gate = most < la_low[stream] ? 1 : sure >= la_high[stream] ? 0 : 2;
+    if (fbc_amb[0] && gate == 0)
+      gate = 2;
+    return gate;
+  endfunction
+
+  // Throttle gate of a T6 take in cycle x, whose request is first on the port in x + 1
+  function automatic int throttle_gate(input longint x);
+    int gate;
+    if (!FINAL)
+      return 1;
+    case (ob_mc[ix(x - 1)])
+      2'd0: gate = 1;
+      2'd1: gate = x + 1 - fb_last_first >= 4 ? 1 : 0;
+      2'd2: gate = x + 1 - fb_last_first >= 16 ? 1 : 0;
+      default: gate = 0;
+    endcase
+    if (fbc_amb[3] && gate == 0)
+      gate = 2;
+    else if (!fbc_amb[3] && !fbc_value[3])
+      gate = 1;
+    return gate;
+  endfunction
+
+  // Register writes of the final drop: accepted in t, or answered in t
+  function automatic void fb_write_accepted(input int n);
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    address = axi_log[n].address;
+    data = axi_log[n].data;
+    strobe = axi_log[n].strobe;
+    if (address == REG_FB_CTRL && strobe[0])
+      fbc_amb |= fbc_value ^ data[3:0];
+    if (address == REG_LOOKAHEAD_LO || address == REG_LOOKAHEAD_HI) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        int field;
+        int value;
+        field = address == REG_LOOKAHEAD_LO ? s : s - 8;
+        if (field < 0 || field > 7 || (address == REG_LOOKAHEAD_HI && s < 8) || !strobe[field / 2])
+          continue;
+        value = lookahead_clamp(data[4 * field +: 4]);
+        if (value < la_low[s])
+          la_low[s] = value;
+        if (value > la_high[s])
+          la_high[s] = value;
+      end
+    end
+  endfunction
+
+  function automatic void fb_write_answered(input int n, input longint t, input bit effect);
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    longint accept;
+    address = axi_log[n].address;
+    data = axi_log[n].data;
+    strobe = axi_log[n].strobe;
+    accept = axi_log[n].accept;
+    if (address == REG_FB_CTRL) begin
+      if (effect && strobe[0])
+        fbc_value = data[3:0];
+      fbc_amb = 4'h0;
+    end
+    if (!effect)
+      return;
+    if (address == REG_LOOKAHEAD_LO || address == REG_LOOKAHEAD_HI) begin
+      bit sampled;
+      sampled = fb_sample_cycle >= accept - 1 && fb_sample_cycle <= t - 1;
+      for (int s = 0; s < STREAMS; s++) begin
+        int field;
+        int value;
+        field = address == REG_LOOKAHEAD_LO ? s : s - 8;
+        if (field < 0 || field > 7 || (address == REG_LOOKAHEAD_HI && s < 8) || !strobe[field / 2])
+          continue;
+        value = lookahead_clamp(data[4 * field +: 4]);
+        la_low[s] = value;
+        la_high[s] = value;
+        // A sample while the write was in flight may have come before it or after it.
+        if (sampled) begin
+          la_low[s] = clamp_lookahead(value + la_move_low[s]);
+          la_high[s] = clamp_lookahead(value + la_move_high[s]);
+          if (value < la_low[s])
+            la_low[s] = value;
+          if (value > la_high[s])
+            la_high[s] = value;
+        end
+      end
+    end
+    if (address == REG_SAMPLES) begin
+      if (strobe == 4'hF) begin
+        fb_samples_low = longint'(data);
+        fb_samples_high = longint'(data);
+        if (fb_samples_counted >= accept - 1 && fb_samples_counted <= t - 1)
+          fb_samples_high++;
+        fb_samples_known = 1'b1;
+      end else begin
+        fb_samples_known = 1'b0;
+      end
+    end
+  endfunction
+
+  // Read of a register of the final drop, served in some cycle from accept to first
+  function automatic void fb_check_read(input int n);
+    logic [11:0] address;
+    logic [31:0] data;
+    longint accept;
+    longint first;
+    bit found;
+    bit window_found;
+    bit pressure_found;
+    string expected;
+    address = axi_log[n].address;
+    data = axi_log[n].rdata;
+    accept = axi_log[n].accept;
+    first = axi_log[n].first;
+    for (int w = 0; w < AXI_LOG; w++)
+      if (axi_log[w].used && axi_log[w].write && axi_log[w].address == address && axi_log[w].accept >= 0
+          && axi_log[w].accept <= first + 8 && (axi_log[w].first < 0 || axi_log[w].first >= accept - 8))
+        return;
+    found = 1'b0;
+    window_found = 1'b0;
+    pressure_found = 1'b0;
+    expected = "";
+    for (longint x = accept - 4; x <= first; x++) begin
+      int i;
+      i = ix(x);
+      if (!hs_valid[i])
+        continue;
+      case (address)
+        REG_FB_CTRL: begin
+          if (hs_fbc_amb[i] != 0 || data == {28'h0, hs_fbc_value[i]})
+            found = 1'b1;
+          expected = $sformatf("%h", hs_fbc_value[i]);
+        end
+        REG_FB_STATUS: begin
+          if (int'(data[9:0]) == hs_window[i])
+            window_found = 1'b1;
+          if (data[17:16] == ob_mc[i])
+            pressure_found = 1'b1;
+          found = window_found && pressure_found && data[15:10] == 0 && data[31:18] == 0;
+          expected = $sformatf("window %0d, pressure %0d", hs_window[i], ob_mc[i]);
+        end
+        REG_SAMPLES: begin
+          if (!hs_samples_known[i] || (longint'(data) >= hs_samples_low[i] && longint'(data) <= hs_samples_high[i]))
+            found = 1'b1;
+          expected = $sformatf("%0d to %0d", hs_samples_low[i], hs_samples_high[i]);
+        end
+        REG_LOOKAHEAD_LO, REG_LOOKAHEAD_HI: begin
+          bit fits;
+          fits = address == REG_LOOKAHEAD_LO || data[31:16] == 0;
+          expected = "";
+          for (int s = 0; s < STREAMS; s++) begin
+            int field;
+            field = address == REG_LOOKAHEAD_LO ? s : s - 8;
+            if (field < 0 || field > 7 || (address == REG_LOOKAHEAD_HI && s < 8))
+              continue;
+            if (int'(data[4 * field +: 4]) < hs_la_low[i][s] || int'(data[4 * field +: 4]) > hs_la_high[i][s])
+              fits = 1'b0;
+            expected = $sformatf("%s %0d-%0d", expected, hs_la_low[i][s], hs_la_high[i][s]);
+          end
+          if (fits)
+            found = 1'b1;
+        end
+        default: begin
+          int s;
+          s = int'(address - REG_STREAM_COUNT) / 4;
+          if (int'(data[9:0]) == hs_issued[i][s] && int'(data[19:10]) >= hs_useful_low[i][s]
+              && int'(data[19:10]) <= hs_useful_high[i][s] && int'(data[29:20]) >= hs_unused_low[i][s]
+              && int'(data[29:20]) <= hs_unused_high[i][s] && data[31:30] == 0)
+            found = 1'b1;
+          expected = $sformatf("issued %0d useful %0d-%0d unused %0d-%0d", hs_issued[i][s], hs_useful_low[i][s],
+                               hs_useful_high[i][s], hs_unused_low[i][s], hs_unused_high[i][s]);
+        end
+      endcase
+      if (found)
+        break;
+    end
+    if (!found)
+      fail($sformatf("register %h read in cycles %0d to %0d gives %h, expected %s", address, accept, first, data, expected));
+  endfunction
+
   bit trace_shadow = 1'b0;
   longint trace_until = 0;
   initial begin
@@ -1083,6 +1619,7 @@ module l1pf_tb;
   bit shadow_started = 1'b0;
 
   function automatic void shadow_reset();
+    fb_reset();
     for (int s = 0; s < STREAMS; s++) begin
       if (!shadow_started)
         sh_base_valid[s] = 1'b0;
@@ -1422,7 +1959,7 @@ module l1pf_tb;
     end
     holder = 0;
     for (int s = 0; s < STREAMS && chosen < 0; s++) begin
-      if (sh_base_valid[s] && 42'(candidate.line - sh_base[s]) < 42'd1024) begin
+      if (sh_live[s] && 42'(candidate.line - sh_base[s]) < 42'd1024) begin
         holder = 1;
         for (int k = 0; k < 8; k++) begin
           if (sl_state[8 * s + k] == ST_FREE && !sl_lock[8 * s + k]) begin
@@ -1527,6 +2064,8 @@ module l1pf_tb;
         trace(t, $sformatf("victim stream %0d for %h, pointer %0d, counters%s", victim, candidate.line, sh_pointer,
                            counters));
       end
+      if (FINAL && sh_live[victim] && (la_low[victim] != 8 || fb_issued[victim] > 0 || fb_unused_low[victim] > 0))
+        cov_realloc_kept++;
       for (int k = 0; k < 8; k++) begin
         if (sl_state[8 * victim + k] != ST_FREE)
           realloc_freed.push_back(slot_line(8 * victim + k));
@@ -1588,6 +2127,19 @@ module l1pf_tb;
     prio_now_low = sh_prio_low;
     prio_now_high = sh_prio_high;
     pend_now_cycle = t;
+    if (FINAL) begin
+      gate_last = gate_now;
+      for (int s = 0; s < STREAMS; s++) begin
+        gate_now[s] = limit_gate(s, t);
+        if (gate_now[s] == 0) begin
+          for (int k = 0; k < 8; k++)
+            if (sl_state[8 * s + k] == ST_PEND) begin
+              cov_limit_block++;
+              break;
+            end
+        end
+      end
+    end
   endfunction
 
   // A pending slot that loads the request registers in cycle t was chosen in cycle t - 1, from the
@@ -1611,6 +2163,9 @@ module l1pf_tb;
         contested = 1'b1;
         cov_issue_choice++;
       end
+      // A stream that may have been at its lookahead in the cycle of the choice was left out of it.
+      if (FINAL && gate_last[other] != 1)
+        continue;
       if (other == stream)
         better = i < issued;
       else
@@ -1658,6 +2213,17 @@ module l1pf_tb;
         direct = 1'b1;
     end
     open = (!ob_rq_valid[ix(t)] || ob_rq_ready[ix(t)]) && !busy_view_full(t - 1) && !busy_view_full(t);
+    // The final drop owes the request only where the throttle surely lets the take through and every
+    // stream with a slot kept pending is surely below its lookahead in both cycles.
+    if (FINAL && kept > 0) begin
+      if (throttle_gate(t) != 1) begin
+        cov_throttle_block++;
+        open = 1'b0;
+      end
+      for (int i = 0; i < SLOTS; i++)
+        if (pend_last[i] && pend_now[i] && (gate_last[i / 8] != 1 || gate_now[i / 8] != 1))
+          open = 1'b0;
+    end
     if (kept > 0 && left <= int'(new_request(t)) && !direct && open) begin
       if (issue_stall_misses++ == 0)
         fail($sformatf("no request in cycle %0d, with %0d slots pending since cycle %0d or earlier, an ID free and the request registers open",
@@ -1715,6 +2281,26 @@ module l1pf_tb;
       if (sl_expect[i] && sl_alloc[i] == t - 1 && sl_state[i] == ST_PEND)
         expected = i;
     end
+    if (FINAL && expected >= 0) begin
+      int limit;
+      int throttle;
+      limit = limit_gate(expected / 8, t);
+      throttle = throttle_gate(t);
+      if (limit != 1 || throttle != 1) begin
+        // A candidate that the lookahead or the throttle may hold back waits as a pending slot, and its
+        // latency is not bounded. Refused by its lookahead, it still holds the T6 cycle.
+        if (limit == 0 && throttle == 1) begin
+          cov_t6_hold++;
+          if (new_request(t + 1))
+            fail($sformatf("request for line %h in cycle %0d, although candidate %h of stream %0d left T5 at its lookahead and holds T6",
+                           ob_rq_line[ix(t + 1)], t + 1, slot_line(expected), expected / 8));
+        end
+        if (!miss_requested[sl_miss[expected] % 4096])
+          miss_eligible[sl_miss[expected] % 4096] = 1'b0;
+        sl_expect[expected] = 1'b0;
+        expected = -1;
+      end
+    end
     if (!new_request(t + 1)) begin
       // Judged at the end of the cycle: a reallocation or invalidation in this cycle may cancel it.
       issue_missed = expected;
@@ -1748,6 +2334,21 @@ module l1pf_tb;
     end
     if (expected < 0 && sl_alloc[found] != t - 1)
       check_issue_order(found, t);
+    if (FINAL) begin
+      int sure;
+      int most;
+      int level;
+      slots_counted(stream, t, sure, most);
+      level = int'(ob_mc[ix(t - 1)]);
+      if (limit_gate(stream, t) == 0)
+        fail($sformatf("request for line %h of stream %0d first on the port in cycle %0d, with %0d of its slots requested and lookahead %0d",
+                       line, stream, t + 1, sure, la_high[stream]));
+      if (throttle_gate(t) == 0)
+        fail($sformatf("request for line %h first on the port in cycle %0d at pressure level %0d, %0d cycles after the last",
+                       line, t + 1, level, t + 1 - fb_last_first));
+      cov_level_takes[level]++;
+      fb_last_first = t + 1;
+    end
     trace(t, $sformatf("issue %h slot %0d id %0d", line, found, id));
     sl_state[found] = ST_REQ;
     sl_id[found] = id;
@@ -1939,8 +2540,13 @@ module l1pf_tb;
         sh_hits_now[slot[0] / 8]++;
         continue;
       end
-      if (slot[lane] < 0)
+      if (slot[lane] < 0) begin
+        // Both lanes on one line count once, also where the shadow lost its slot.
+        if (!(lane == 1 && valid[0] && answer[0] && ob_lk_line[0][ix(c)] == ob_lk_line[1][ix(c)]))
+          fb_hit(t + 1, -1);
         continue;
+      end
+      fb_hit(t + 1, slot[lane] / 8);
       delivery.line = ob_lk_line[lane][ix(c)];
       delivery.slot = slot[lane];
       delivery.lookup = c;
@@ -2122,6 +2728,8 @@ module l1pf_tb;
             ctrl_amb |= ctrl_value ^ axi_log[n].data[2:0];
           if (axi_log[n].address == REG_ERR_INJECT && axi_log[n].strobe[0])
             err_unsure = 1'b1;
+          if (FINAL)
+            fb_write_accepted(n);
         end
         if (axi_log[n].aborted && axi_log[n].done >= 0 && axi_log[n].done <= t) begin
           // An AXI reset caught the write: the core may or may not have taken it.
@@ -2133,6 +2741,9 @@ module l1pf_tb;
           continue;
         end
         if (axi_log[n].first == t) begin
+          if (FINAL)
+            fb_write_answered(n, t, axi_log[n].resp == RESP_OKAY && reg_mapped(axi_log[n].address)
+                                    && !caught_by_reset(axi_log[n].accept, axi_log[n].first));
           if (axi_log[n].resp == RESP_OKAY && reg_mapped(axi_log[n].address)
               && !caught_by_reset(axi_log[n].accept, axi_log[n].first)) begin
             if (axi_log[n].address == REG_CTRL) begin
@@ -2215,7 +2826,8 @@ module l1pf_tb;
                        axi_log[n].resp));
       return;
     end
-    if (axi_log[n].address == REG_ID || axi_log[n].address == REG_STATUS) begin
+    if (axi_log[n].address == REG_ID || axi_log[n].address == REG_STATUS || axi_log[n].address == REG_FB_STATUS
+        || axi_log[n].address >= REG_STREAM_COUNT) begin
       // The specification does not say how a write to a read-only register is answered.
       if (axi_log[n].resp != RESP_OKAY && axi_log[n].resp != RESP_SLVERR)
         fail("write to a read-only register answered neither OKAY nor SLVERR");
@@ -2319,6 +2931,10 @@ module l1pf_tb;
         int counter;
         longint low;
         longint high;
+        if (FINAL && address >= REG_FB_CTRL) begin
+          fb_check_read(n);
+          return;
+        end
         counter = reg_counter(address);
         // A write to the same counter while the read is in flight leaves either value possible.
         for (int w = 0; w < AXI_LOG; w++)
@@ -2360,6 +2976,7 @@ module l1pf_tb;
         cnt_hist_high[n][h] = 0;
       end
       shadow_axi(t);
+      fb_step_reset(t);
       return;
     end
 
@@ -2379,6 +2996,7 @@ module l1pf_tb;
         cnt_hist_high[n][h] = cnt_high[n];
       end
       shadow_lookup_rule_only(t);
+      fb_step(t);
       return;
     end
 
@@ -2437,6 +3055,7 @@ module l1pf_tb;
 
     if (ob_rq_valid[ix(t)] && ob_rq_ready[ix(t)])
       count(C_ISSUE, 1, 1);
+    fb_step(t);
 
     busy_hist[h] = ob_busy[ix(t)];
     freed_hist[h] = ob_freed[ix(t)];
@@ -2651,6 +3270,8 @@ module l1pf_tb;
   bit traffic_same_line = 1'b1;     // lane 1 may look up lane 0's line
   logic [41:0] traffic_region = 42'h0A8_0000_0000;
   logic [41:0] stream_next [16];
+  logic [41:0] stream_start [16];
+  int traffic_wrap = 0;             // lines after which a stream starts again from its first miss
   int stream_stride [16];
   logic [15:0] stream_pc [16];
   int stream_turn = 0;
@@ -2669,6 +3290,7 @@ module l1pf_tb;
         stream_stride[s] = -stream_stride[s];
       stream_pc[s] = 16'(16'h1000 + 16'h0111 * s + rnd(8) * 16'h1000);
       stream_pc[s][7:0] = 8'(s * 13 + 7);
+      stream_start[s] = stream_next[s];
     end
     chain_length = 24;
     for (int n = 0; n < chain_length; n++)
@@ -2710,6 +3332,8 @@ module l1pf_tb;
           train_line = stream_next[s];
           train_pc = stream_pc[s];
           stream_next[s] = stream_next[s] + 42'(longint'(stream_stride[s]));
+          if (traffic_wrap > 0 && stream_next[s] - stream_start[s] >= 42'(traffic_wrap))
+            stream_next[s] = stream_start[s];
           holding = 1'b1;
         end
       end
@@ -2794,7 +3418,7 @@ module l1pf_tb;
           1: l2_inval_line = filled_lines.size() > 0 ? filled_lines[rnd(filled_lines.size())].line : random_line();
           default: l2_inval_line = l2_req_line;
         endcase
-      end else begin
+      end else if (!fate_on) begin
         l2_inval_valid = 1'b0;
       end
     end
@@ -2815,6 +3439,80 @@ module l1pf_tb;
       if (chance(10))
         address = 12'h030 + 12'(4 * rnd(16));
       reg_read(address, data);
+    end
+  endtask
+
+  // FEEDBACK STIMULUS
+  // Evictions are reported from a queue, at most one a cycle. A line that its stream's fate leaves unused
+  // is invalidated once it is surely ready, and may be reported evicted some cycles later.
+  typedef struct {
+    int stream;
+    longint at;
+  } eviction_t;
+  eviction_t evict_queue [$];
+  int traffic_evict_percent = 0;
+  int pressure_period = 0;
+  int pressure_weights [4] = '{50, 20, 20, 10};
+
+  function automatic void evict_later(input int stream, input longint at);
+    eviction_t eviction;
+    eviction.stream = stream;
+    eviction.at = at;
+    evict_queue.push_back(eviction);
+  endfunction
+
+  task automatic traffic_feedback();
+    bit driving_inval;
+    driving_inval = 1'b0;
+    forever begin
+      @(negedge clk);
+      l2_evict_valid = 1'b0;
+      foreach (evict_queue[n]) begin
+        if (evict_queue[n].at <= cycle) begin
+          l2_evict_valid = 1'b1;
+          l2_evict_stream = 4'(evict_queue[n].stream);
+          evict_queue.delete(n);
+          break;
+        end
+      end
+      if (!l2_evict_valid && traffic_on && traffic_evict_percent > 0 && chance(traffic_evict_percent)) begin
+        l2_evict_valid = 1'b1;
+        l2_evict_stream = 4'(rnd(16));
+      end
+      if (driving_inval) begin
+        l2_inval_valid = 1'b0;
+        driving_inval = 1'b0;
+      end
+      if (fate_on && unused_lines.size() > 0 && unused_lines[0].filled <= cycle - 12 && rst_n) begin
+        filled_line_t entry;
+        entry = unused_lines.pop_front();
+        l2_inval_valid = 1'b1;
+        l2_inval_line = entry.line;
+        driving_inval = 1'b1;
+        if (chance(fate_evict_percent[entry.stream]))
+          evict_later(entry.stream, cycle + 20 + rnd(100));
+      end
+    end
+  endtask
+
+  task automatic traffic_pressure();
+    forever begin
+      int pick;
+      if (pressure_period == 0 || !traffic_on) begin
+        @(negedge clk);
+        continue;
+      end
+      repeat (1 + rnd(pressure_period)) @(negedge clk);
+      if (pressure_period == 0 || !traffic_on)
+        continue;
+      pick = rnd(100);
+      for (int level = 0; level < 4; level++) begin
+        if (pick < pressure_weights[level]) begin
+          mc_pressure = 2'(level);
+          break;
+        end
+        pick -= pressure_weights[level];
+      end
     end
   endtask
 
@@ -2872,6 +3570,17 @@ module l1pf_tb;
       $display("note: %0d cycles in all owed a background request and made none", issue_stall_misses);
     $display("note: stream pairs met as first and second choice %0d one at a time, %0d back to back", issue_pairs(0),
              issue_pairs(1));
+    if (FINAL) begin
+      $display("note: feedback windows %0d, moves up %0d down %0d, held at 8 %0d at 1 %0d, few requests %0d", cov_windows,
+               cov_up, cov_down, cov_held_high, cov_held_low, cov_small);
+      $display("note: feedback lowered on unused %0d, kept with unused high %0d, saturated useful %0d issued %0d unused %0d",
+               cov_evict_down, cov_evict_ignored, cov_useful_saturated, cov_issued_saturated, cov_unused_saturated);
+      $display("note: evictions counted %0d, ignored for the stream %0d or evict_en %0d, two useful a cycle %0d",
+               cov_evict_counted, cov_evict_ignored_stream, cov_evict_disabled, cov_double_useful);
+      $display("note: cycles at a lookahead with slots pending %0d, T6 held %0d, throttled %0d, requests by level %0d %0d %0d %0d, reallocated with counts %0d",
+               cov_limit_block, cov_t6_hold, cov_throttle_block, cov_level_takes[0], cov_level_takes[1],
+               cov_level_takes[2], cov_level_takes[3], cov_realloc_kept);
+    end
     if (victims_unresolved > 0)
       $display("note: %0d victim choices rested on a priority counter that the specification leaves open at its limits",
                victims_unresolved);
@@ -2915,6 +3624,39 @@ module l1pf_tb;
       end
       "latency": require(exact_issues > 150, "requests issued 7 and 8 cycles after their miss");
       "reset_core", "reset_both": require(cov_sweep_lookup > 20, "lookups during the sweep");
+      "fb_count": begin
+        require(cov_double_useful > 0, "two hits of one stream in one cycle");
+        require(cov_evict_counted > 50, "evictions counted");
+        require(cov_evict_ignored_stream >= 8, "evictions naming streams 12 to 15");
+        require(cov_evict_disabled >= 10, "evictions with evict_en clear");
+        require(cov_unused_saturated > 0, "an unused count past 1,023");
+        require(cov_useful_saturated > 0, "a sample on a saturated useful count");
+        require(cov_issued_saturated > 0, "a sample on a saturated issued count");
+      end
+      "fb_sample": begin
+        require(cov_up > 0 && cov_down > 0, "lookaheads moved up and down");
+        require(cov_held_low > 0 && cov_held_high > 0, "lookaheads held at 1 and at 8");
+        require(cov_evict_down > 0, "a stream lowered on its unused count");
+        require(cov_evict_ignored > 0, "a stream kept whose unused count is high and hits at half or more");
+        require(cov_small > 0, "a stream with fewer than 16 requests in a window");
+        require(cov_windows >= 10, "ten windows");
+      end
+      "fb_throttle": begin
+        require(cov_level_takes[1] > 20 && cov_level_takes[2] > 10, "requests at pressure levels 1 and 2");
+        require(cov_level_takes[3] > 50, "requests at level 3 with throttle_en clear");
+        require(cov_throttle_block > 100, "slots pending while the throttle held issue");
+      end
+      "fb_inflight": begin
+        require(cov_limit_block > 50, "slots pending in streams at their lookahead");
+        require(cov_t6_hold > 0, "a candidate leaving T5 at its stream's lookahead");
+        require(cov_pending_killed > 0, "a pending slot invalidated at pressure level 3");
+      end
+      "fb_realloc": begin
+        require(cov_realloc_kept > 0, "a stream reallocated with its lookahead and counts");
+        require(cov_evict_ignored > 0, "a reallocated stream kept on old reports");
+        require(cov_evict_down > 0, "a reallocated stream lowered by one on old reports");
+      end
+      "fb_reset": require(cov_windows >= 3, "windows closed before the resets");
       default: ;
     endcase
   endfunction
@@ -2923,6 +3665,8 @@ module l1pf_tb;
   initial traffic_train();
   initial traffic_lookup();
   initial traffic_axi();
+  initial if (FINAL) traffic_feedback();
+  initial if (FINAL) traffic_pressure();
 
   initial begin
     while (cycle < 200000 && errors < 30)
@@ -3070,6 +3814,10 @@ module l1pf_tb;
       logic [31:0] data;
       reg_read(12'(4 * n), data);
     end
+    if (FINAL) begin
+      expect_reg(REG_LOOKAHEAD_LO, 32'h8888_8888, "lookaheads after the workload");
+      expect_reg(REG_LOOKAHEAD_HI, 32'h0000_8888, "lookaheads after the workload");
+    end
   endtask
 
   // PREDICTIONS AGAINST THE REFERENCE MODEL
@@ -3204,7 +3952,8 @@ module l1pf_tb;
     // Unmapped addresses and read-only registers
     for (int n = 0; n < 5; n++) begin
       logic [11:0] address;
-      address = n == 0 ? 12'h030 : n == 1 ? 12'h034 : n == 2 ? 12'h0FC : n == 3 ? 12'h400 : 12'hFFC;
+      address = n == 0 ? (FINAL ? 12'h03C : 12'h030) : n == 1 ? (FINAL ? 12'h048 : 12'h034) : n == 2 ? 12'h0FC
+                : n == 3 ? 12'h400 : 12'hFFC;
       axi_read(address, data, resp, aborted);
       if (resp != RESP_SLVERR || data != 0)
         fail($sformatf("read of %h: %h response %0d", address, data, resp));
@@ -3979,10 +4728,25 @@ module l1pf_tb;
     traffic_inval_percent = 3;
     traffic_axi_period = 40;
     traffic_lookup_age = 4;
+    if (FINAL) begin
+      traffic_evict_percent = 3;
+      pressure_period = 150;
+      pressure_weights = '{70, 15, 10, 5};
+    end
     traffic_on = 1'b1;
     for (int n = 0; n < 8; n++) begin
       tick(1000);
       reg_write(REG_FILL_DROP + 12'(4 * rnd(2)), random32());
+      if (FINAL) begin
+        reg_write(n % 2 == 0 ? REG_LOOKAHEAD_LO : REG_LOOKAHEAD_HI, random32(), 4'(rnd(16)));
+        reg_write(REG_FB_CTRL, 32'(rnd(16)) | 32'h2);
+      end
+    end
+    if (FINAL) begin
+      pressure_period = 0;
+      mc_pressure = 2'd0;
+      reg_write(REG_FB_CTRL, 32'hF);
+      set_all_lookaheads(8);
     end
     traffic_on = 1'b0;
     wait_quiet();
@@ -4295,6 +5059,943 @@ module l1pf_tb;
       reg_read(12'(4 * n), data);
   endtask
 
+  // FINAL DROP: HELPERS
+  int la_set [STREAMS];             // lookaheads as the test last wrote them
+
+  task automatic write_lookaheads();
+    logic [31:0] low;
+    logic [31:0] high;
+    low = '0;
+    high = '0;
+    for (int s = 0; s < 8; s++)
+      low[4 * s +: 4] = 4'(la_set[s]);
+    for (int s = 8; s < STREAMS; s++)
+      high[4 * (s - 8) +: 4] = 4'(la_set[s]);
+    reg_write(REG_LOOKAHEAD_LO, low);
+    reg_write(REG_LOOKAHEAD_HI, high);
+  endtask
+
+  task automatic set_all_lookaheads(input int value);
+    for (int s = 0; s < STREAMS; s++)
+      la_set[s] = value;
+    write_lookaheads();
+  endtask
+
+  function automatic int lookahead_field(input logic [31:0] low, input logic [31:0] high, input int stream);
+    return stream < 8 ? int'(low[4 * stream +: 4]) : int'(high[4 * (stream - 8) +: 4]);
+  endfunction
+
+  task automatic wait_windows(input int count, input int limit = 20000);
+    longint start;
+    start = cycle;
+    while (port_windows < count && cycle < start + limit)
+      tick();
+    if (port_windows < count)
+      fail($sformatf("window %0d did not close within %0d cycles", count, limit));
+  endtask
+
+  // Wait until the window has its last handshake but one and the closing request waits on the port.
+  task automatic wait_window_held(input int limit = 20000);
+    longint start;
+    start = cycle;
+    settle();
+    while (!(port_window == 1023 && l2_req_valid && !l2_req_ready) && cycle < start + limit) begin
+      @(negedge clk);
+      settle();
+    end
+    if (cycle >= start + limit)
+      fail($sformatf("the window did not reach its last handshake (%0d handshakes in it, %0d windows)", port_window,
+                     port_windows));
+  endtask
+
+  function automatic void swap_traffic_streams(input int a, input int b);
+    logic [41:0] line;
+    logic [15:0] pc;
+    int stride;
+    line = stream_next[a];
+    stream_next[a] = stream_next[b];
+    stream_next[b] = line;
+    line = stream_start[a];
+    stream_start[a] = stream_start[b];
+    stream_start[b] = line;
+    pc = stream_pc[a];
+    stream_pc[a] = stream_pc[b];
+    stream_pc[b] = pc;
+    stride = stream_stride[a];
+    stream_stride[a] = stream_stride[b];
+    stream_stride[b] = stride;
+  endfunction
+
+  // One miss of a traffic stream, with the stream's next line, outside the traffic drivers
+  task automatic train_stream(input int s);
+    train_now(stream_next[s], stream_pc[s]);
+    stream_next[s] = stream_next[s] + 42'(longint'(stream_stride[s]));
+    if (traffic_wrap > 0 && stream_next[s] - stream_start[s] >= 42'(traffic_wrap))
+      stream_next[s] = stream_start[s];
+  endtask
+
+  function automatic int outstanding_of(input int stream);
+    int count;
+    count = 0;
+    for (int id = 0; id < 32; id++)
+      if (l2_out[id] && int'(l2_stream[id]) == stream)
+        count++;
+    return count;
+  endfunction
+
+  function automatic void release_held(input int spacing);
+    int held [$];
+    for (int id = 0; id < 32; id++)
+      if (l2_out[id] && l2_hold_id[id])
+        held.push_back(id);
+    foreach (held[n])
+      l2_release(held[n], cycle + 10 + spacing * n);
+  endfunction
+
+  task automatic fate_defaults();
+    for (int s = 0; s < 16; s++) begin
+      fate_use_percent[s] = 100;
+      fate_evict_percent[s] = 0;
+      fate_evict_used_percent[s] = 0;
+    end
+  endtask
+
+  // Streams of known use: each trains one range of 1000 lines over and over, so that it keeps its stream
+  // buffer, and the Markov candidates are off, since they would leave the range.
+  task automatic feedback_traffic(input logic [41:0] region, input int streams);
+    reg_write(REG_CTRL, 32'h5);
+    traffic_region = region;
+    traffic_setup(streams, 1);
+    traffic_wrap = 1000;
+    traffic_markov_percent = 0;
+    traffic_inval_percent = 0;
+    traffic_lookup_percent = 100;
+    traffic_random_lookup_percent = 10;
+    traffic_lookup_age = 8;
+    traffic_train_percent = 100;
+  endtask
+
+  // COUNTERS AND SATURATION
+  task automatic test_fb_count();
+    logic [31:0] data;
+    logic [41:0] lines [$];
+    filled_line_t saved [$];
+    longint fills;
+    bit hit0;
+    bit hit1;
+
+    // Streams of different use, most unused lines reported, the counters read as the traffic runs
+    l2_latency_min = 6;
+    l2_latency_max = 20;
+    l2_random_order = 1'b1;
+    feedback_traffic(42'h160_0000_0000, 6);
+    fate_defaults();
+    fate_use_percent[1] = 80;
+    fate_use_percent[2] = 50;
+    fate_use_percent[3] = 30;
+    fate_use_percent[4] = 10;
+    fate_use_percent[5] = 60;
+    fate_evict_percent[1] = 50;
+    fate_evict_percent[2] = 100;
+    fate_evict_percent[3] = 100;
+    fate_evict_percent[4] = 50;
+    fate_evict_percent[5] = 100;
+    fate_evict_used_percent[5] = 50;
+    fate_on = 1'b1;
+    traffic_on = 1'b1;
+    for (int n = 0; n < 40; n++) begin
+      tick(40 + rnd(60));
+      reg_read(REG_STREAM_COUNT + 12'(4 * rnd(STREAMS)), data);
+      if (n % 4 == 0)
+        reg_read(REG_FB_STATUS, data);
+    end
+
+    // Reports that do not count: streams 12 to 15, and every stream with evict_en clear
+    for (int n = 0; n < 8; n++)
+      evict_later(12 + n % 4, cycle + n);
+    tick(12);
+    reg_write(REG_FB_CTRL, 32'hB);
+    for (int n = 0; n < 12; n++)
+      evict_later(n, cycle + n);
+    tick(16);
+    reg_write(REG_FB_CTRL, 32'hF);
+    for (int n = 0; n < 20; n++) begin
+      tick(30 + rnd(30));
+      reg_read(REG_STREAM_COUNT + 12'(4 * rnd(STREAMS)), data);
+    end
+    traffic_on = 1'b0;
+    while (unused_lines.size() > 0 || evict_queue.size() > 0)
+      tick();
+    fate_on = 1'b0;
+    wait_quiet();
+    for (int s = 0; s < STREAMS; s++)
+      reg_read(REG_STREAM_COUNT + 12'(4 * s), data);
+
+    // Two lanes on two slots of one stream count two, on one slot once
+    lines.delete();
+    build_ready_lines(42'h168_0000_0000, 1, lines);
+    for (int n = 0; n < 6; n += 3) begin
+      lookup_expect(1'b1, lines[n], 1'b1, lines[n + 1], hit0, hit1);
+      if (!hit0 || !hit1)
+        fail($sformatf("ready lines %h and %h of one stream answered %b%b", lines[n], lines[n + 1], hit1, hit0));
+      lookup_expect(1'b1, lines[n + 2], 1'b1, lines[n + 2], hit0, hit1);
+    end
+    wait_quiet();
+    for (int s = 0; s < STREAMS; s++)
+      reg_read(REG_STREAM_COUNT + 12'(4 * s), data);
+
+    // Saturation. Stream 0 takes 8 lines that wait ready into the second window, stream 1 closes the
+    // first window, and stream 0 then takes the whole second window, which is held open at its last
+    // handshake while every line is used and stream 3 is reported evicted 1,100 times.
+    core_reset(8);
+    filled_lines.delete();
+    l2_latency_min = 6;
+    l2_latency_max = 6;
+    l2_random_order = 1'b0;
+    feedback_traffic(42'h170_0000_0000, 2);
+    traffic_random_lookup_percent = 0;
+    traffic_streams = 1;
+    traffic_lookup_percent = 0;
+    fills = l2_fills_done;
+    traffic_on = 1'b1;
+    while (l2_fills_done < fills + 8)
+      tick();
+    tick(40);
+    traffic_on = 1'b0;
+    wait_quiet();
+    saved = filled_lines;
+    filled_lines.delete();
+    if (saved.size() != 8)
+      fail($sformatf("%0d lines wait ready in stream 0, expected 8", saved.size()));
+
+    swap_traffic_streams(0, 1);
+    traffic_lookup_percent = 100;
+    traffic_on = 1'b1;
+    while (port_window < 900)
+      tick();
+    traffic_train_percent = 0;
+    tick(200);
+    while (port_windows == 0) begin
+      train_stream(0);
+      tick(14);
+    end
+    tick(100);
+
+    swap_traffic_streams(0, 1);
+    // The lookup driver forgets lines filled long ago, so the saved ones are put back as filled just now.
+    foreach (saved[n]) begin
+      saved[n].filled = cycle - 20;
+      filled_lines.push_back(saved[n]);
+    end
+    l2_hold_at_window = 1023;
+    traffic_train_percent = 100;
+    wait_window_held();
+    traffic_train_percent = 0;
+    tick(300);
+    if (filled_lines.size() > 0)
+      fail($sformatf("%0d lines of stream 0 were left unused in the held window", filled_lines.size()));
+    for (int n = 0; n < 1100; n++)
+      evict_later(3, cycle + n);
+    for (int n = 0; n < 8; n++)
+      evict_later(12 + n % 4, cycle + 200 + 100 * n);
+    while (evict_queue.size() > 0)
+      tick();
+    tick(LAG + 8);
+    require(fb_useful_low[0] >= 1024, "more than 1,023 hits of stream 0 in one window");
+    expect_reg(REG_STREAM_COUNT, {2'b00, 10'd0, 10'd1023, 10'd1023}, "stream 0 with its issued and useful counts saturated");
+    expect_reg(REG_STREAM_COUNT + 12'h00C, {2'b00, 10'd1023, 10'd0, 10'd0}, "stream 3 with its unused count saturated");
+    la_set = '{default: 8};
+    la_set[0] = 5;
+    write_lookaheads();
+    l2_hold_at_window = -1;
+    traffic_on = 1'b0;
+    wait_windows(2);
+    tick(10);
+    // Issued and useful at 1,023 raise the lookahead, as would 1,024 and 1,031 unsaturated.
+    expect_reg(REG_SAMPLES, 32'd2, "SAMPLES after two windows");
+    expect_reg(REG_LOOKAHEAD_LO, 32'h8888_8886, "lookaheads after the saturated window");
+    reg_read(REG_STREAM_COUNT, data);
+    wait_quiet();
+  endtask
+
+  // SAMPLER
+  // The lookaheads that a write sets and that the sample after it moves, over several windows
+  task automatic test_fb_sample();
+    logic [31:0] data;
+    logic [31:0] before_low;
+    logic [31:0] before_high;
+    longint start;
+    longint first;
+    int delay;
+    int written_seen;
+    int moved_seen;
+
+    // Cycle at whose end a write of LOOKAHEAD_LO takes effect, counted from the clk cycle before the
+    // write's first AXI cycle. Stream 0 at lookahead 1 holds one request and has one more pending. The
+    // background choice takes the pending slot in the first cycle with the new value, and its request is
+    // on the port two cycles later.
+    reg_write(REG_CTRL, 32'h5);
+    set_all_lookaheads(8);
+    la_set[0] = 1;
+    write_lookaheads();
+    l2_latency_min = 6;
+    l2_latency_max = 6;
+    l2_hold = 1'b1;
+    prime(16'h6101, 42'h180_0000_0000);
+    train_now(42'h180_0000_0003, 16'h6101);
+    train_now(42'h180_0000_0004, 16'h6101);
+    tick(20);
+    if (outstanding_of(0) != 1)
+      fail($sformatf("stream 0 at lookahead 1 has %0d requests outstanding", outstanding_of(0)));
+    axi_cycle();
+    start = cycle;
+    la_set[0] = 2;
+    fork
+      write_lookaheads();
+      begin
+        first = -1;
+        while (first < 0 && cycle < start + 200) begin
+          @(negedge clk);
+          settle();
+          if (l2_req_valid && l2_req_line == 42'h180_0000_0005)
+            first = cycle;
+        end
+      end
+    join
+    delay = int'(first - 3 - start);
+    note($sformatf("a write of LOOKAHEAD_LO takes effect at the end of cycle %0d after its start", delay));
+    if (first < 0 || delay < 4)
+      fail("the pending request of stream 0 did not go once its lookahead was raised");
+    l2_hold = 1'b0;
+    release_held(2);
+    wait_quiet();
+    la_set[0] = 8;
+    write_lookaheads();
+
+    // Six streams: always used, mostly unused, used a third with every line reported, used 60% with every
+    // line reported, and two that are used and start low
+    l2_latency_min = 6;
+    l2_latency_max = 16;
+    l2_random_order = 1'b1;
+    core_reset(8);
+    feedback_traffic(42'h184_0000_0000, 6);
+    fate_defaults();
+    fate_use_percent[1] = 10;
+    fate_use_percent[2] = 35;
+    fate_use_percent[3] = 60;
+    fate_evict_percent[2] = 100;
+    fate_evict_used_percent[2] = 100;
+    fate_evict_percent[3] = 100;
+    fate_evict_used_percent[3] = 100;
+    fate_on = 1'b1;
+    la_set = '{default: 8};
+    la_set[1] = 2;
+    la_set[4] = 6;
+    la_set[5] = 4;
+    write_lookaheads();
+    traffic_on = 1'b1;
+    for (int window = 1; window <= 4; window++) begin
+      if (window == 3)
+        fate_use_percent[5] = 10;
+      if (window == 2) begin
+        // A seventh stream takes 10 requests in the window, too few to judge, and uses none.
+        fate_use_percent[6] = 0;
+        traffic_train_percent = 0;
+        tick(4);
+        prime(16'h6201, 42'h18F_0000_0000);
+        for (int step = 0; step < 10; step++)
+          train_now(42'h18F_0000_0003 + 42'(step), 16'h6201);
+        traffic_train_percent = 100;
+      end
+      wait_windows(window);
+      tick(10);
+      reg_read(REG_LOOKAHEAD_LO, data);
+      reg_read(REG_SAMPLES, data);
+      for (int s = 0; s < 6; s++)
+        reg_read(REG_STREAM_COUNT + 12'(4 * s), data);
+    end
+
+    // With adapt_en clear the windows close and the counts restart, but no lookahead moves, and software
+    // sets the lookaheads.
+    reg_write(REG_FB_CTRL, 32'hD);
+    reg_read(REG_LOOKAHEAD_LO, before_low);
+    reg_read(REG_LOOKAHEAD_HI, before_high);
+    wait_windows(5);
+    tick(10);
+    expect_reg(REG_LOOKAHEAD_LO, before_low, "LOOKAHEAD_LO after a window with adapt_en clear");
+    expect_reg(REG_LOOKAHEAD_HI, before_high, "LOOKAHEAD_HI after a window with adapt_en clear");
+    expect_reg(REG_SAMPLES, 32'd5, "SAMPLES after a window with adapt_en clear");
+    reg_write(REG_LOOKAHEAD_HI, 32'h0000_2357);
+    reg_write(REG_LOOKAHEAD_LO, 32'h3871_2645);
+    wait_windows(6);
+    tick(10);
+    expect_reg(REG_LOOKAHEAD_LO, 32'h3871_2645, "LOOKAHEAD_LO set by software with adapt_en clear");
+    expect_reg(REG_LOOKAHEAD_HI, 32'h0000_2357, "LOOKAHEAD_HI set by software with adapt_en clear");
+    reg_write(REG_FB_CTRL, 32'hF);
+
+    // A write and a sample near one cycle. Stream 0, always used, moves up and stream 1, mostly unused,
+    // moves down. The write sets both in byte 0, and stream 2 in byte 1 takes the sample's move alone.
+    written_seen = 0;
+    moved_seen = 0;
+    for (int offset = -2; offset <= 1; offset++) begin
+      logic [31:0] low;
+      int stream0;
+      int stream1;
+      la_set = '{default: 8};
+      la_set[0] = 3;
+      la_set[1] = 6;
+      la_set[2] = 7;
+      write_lookaheads();
+      l2_hold_at_window = 1023;
+      wait_window_held();
+      tick(20);
+      axi_cycle();
+      start = cycle;
+      fork
+        reg_write(REG_LOOKAHEAD_LO, 32'h8888_8855, 4'b0001);
+        begin
+          // Released at the end of cycle x, the closing handshake is in x + 1 and the sample at the end
+          // of x + 3.
+          while (cycle < start + longint'(delay + offset) - 3)
+            tick();
+          l2_hold_at_window = -1;
+        end
+      join
+      wait_windows(7 + offset + 2);
+      tick(10);
+      reg_read(REG_LOOKAHEAD_LO, low);
+      stream0 = int'(low[3:0]);
+      stream1 = int'(low[7:4]);
+      if (!((stream0 == 5 && stream1 == 5) || (stream0 == 6 && stream1 == 4)))
+        fail($sformatf("lookaheads of streams 0 and 1 are %0d and %0d after a write of 5 and 5 and a sample %0d cycles from it, expected 5 and 5 or 6 and 4",
+                       stream0, stream1, offset));
+      if (offset <= 0 && !(stream0 == 5 && stream1 == 5))
+        fail($sformatf("a sample %0d cycles from a write of LOOKAHEAD_LO left %0d and %0d, not the written 5 and 5", offset,
+                       stream0, stream1));
+      if (stream0 == 5)
+        written_seen++;
+      else
+        moved_seen++;
+      if (int'(low[11:8]) != 6)
+        fail($sformatf("lookahead of stream 2 is %0d after a sample that moved it down from 7", low[11:8]));
+    end
+    require(written_seen > 0 && moved_seen > 0, "a write just after a sample and a sample just after a write");
+    traffic_on = 1'b0;
+    while (unused_lines.size() > 0 || evict_queue.size() > 0)
+      tick();
+    fate_on = 1'b0;
+    wait_quiet();
+  endtask
+
+  // THROTTLE
+  real throttle_interval [4];
+
+  task automatic test_fb_throttle();
+    int levels [12] = '{1, 2, 3, 0, 2, 1, 3, 1, 0, 2, 0, 1};
+    logic [31:0] data;
+    l2_latency_min = 4;
+    l2_latency_max = 8;
+    l2_random_order = 1'b1;
+    feedback_traffic(42'h190_0000_0000, 6);
+    throttle_interval = '{default: 0.0};
+    traffic_on = 1'b1;
+    tick(200);
+    foreach (levels[n]) begin
+      longint start;
+      longint taken;
+      real figure;
+      mc_pressure = 2'(levels[n]);
+      start = cycle;
+      taken = l2_requests_taken;
+      tick(levels[n] == 2 ? 500 : 200);
+      reg_read(REG_FB_STATUS, data);
+      figure = interval(issue_cycles, start + 20, cycle);
+      if (levels[n] == 3 && l2_requests_taken > taken + 2)
+        fail($sformatf("%0d requests taken at pressure level 3", l2_requests_taken - taken));
+      if (levels[n] == 1 || levels[n] == 2) begin
+        if (throttle_interval[levels[n]] == 0.0)
+          throttle_interval[levels[n]] = figure;
+        if (figure > (levels[n] == 1 ? 4.2 : 16.5))
+          fail($sformatf("issue interval %0.3f at pressure level %0d with slots pending, the throttle allows %0d",
+                         figure, levels[n], levels[n] == 1 ? 4 : 16));
+      end
+    end
+    $display("FIGURE throttle_interval_1 %0.3f", throttle_interval[1]);
+    $display("FIGURE throttle_interval_2 %0.3f", throttle_interval[2]);
+
+    // Levels that change every few cycles, each take judged on the level of its own cycle
+    pressure_period = 8;
+    pressure_weights = '{40, 30, 20, 10};
+    tick(2000);
+    pressure_period = 1;
+    tick(600);
+    pressure_period = 0;
+
+    // throttle_en clear: level 3 is ignored
+    mc_pressure = 2'd3;
+    reg_write(REG_FB_CTRL, 32'h7);
+    begin
+      longint taken;
+      taken = l2_requests_taken;
+      tick(300);
+      if (l2_requests_taken < taken + 60)
+        fail($sformatf("%0d requests in 300 cycles at level 3 with throttle_en clear", l2_requests_taken - taken));
+    end
+    reg_write(REG_FB_CTRL, 32'hF);
+    mc_pressure = 2'd0;
+    tick(50);
+
+    // A request on the port when the level goes to 3 stays there until it is taken.
+    for (int n = 0; n < 4; n++) begin
+      longint taken;
+      l2_ready_force = 0;
+      tick();
+      settle();
+      while (!l2_req_valid) begin
+        @(negedge clk);
+        settle();
+      end
+      tick(n);
+      mc_pressure = 2'd3;
+      tick(20);
+      taken = l2_requests_taken;
+      l2_ready_force = -1;
+      tick(3);
+      if (l2_requests_taken != taken + 1)
+        fail("a request waiting on the port was not taken once l2_req_ready rose at pressure level 3");
+      tick(20);
+      mc_pressure = 2'd0;
+      tick(40);
+    end
+    traffic_on = 1'b0;
+    wait_quiet();
+  endtask
+
+  // WORK IN FLIGHT
+  task automatic test_fb_inflight();
+    logic [41:0] lines [$];
+    logic [41:0] pending [$];
+    longint taken;
+    longint fills;
+    longint deliveries;
+    bit hit0;
+    bit hit1;
+    int stream;
+
+    // Level 3 with the hit queue full, fills returning, invalidations and slots pending
+    reg_write(REG_CTRL, 32'h5);
+    reg_write(REG_FB_CTRL, 32'hD);
+    l2_latency_min = 8;
+    l2_latency_max = 8;
+    build_ready_lines(42'h1A0_0000_0000, 4, lines);
+    l2_hold = 1'b1;
+    prime(16'h7101, 42'h1A1_0000_0000);
+    for (int step = 0; step < 4; step++)
+      train_now(42'h1A1_0000_0003 + 42'(step), 16'h7101);
+    tick(20);
+    mc_pressure = 2'd3;
+    tick(4);
+    taken = l2_requests_taken;
+    fills = l2_fills_done;
+    deliveries = delivery_cycles.size();
+    for (int step = 4; step < 7; step++) begin
+      train_now(42'h1A1_0000_0003 + 42'(step), 16'h7101);
+      pending.push_back(42'h1A1_0000_0004 + 42'(step));
+    end
+    for (int n = 0; n < 12; n++)
+      lookup_hold(1'b1, lines[2 * n], 1'b1, lines[2 * n + 1]);
+    lookup_release();
+    l2_hold = 1'b0;
+    release_held(4);
+    invalidate(lines[24]);
+    invalidate(pending[0]);
+    tick(60);
+    for (int n = 0; n < 4; n++) begin
+      lookup_expect(1'b1, 42'h1A1_0000_0004 + 42'(n), 1'b0, '0, hit0, hit1);
+      if (!hit0)
+        fail($sformatf("line %h filled at pressure level 3 answered miss", 42'h1A1_0000_0004 + 42'(n)));
+    end
+    for (int n = 0; n < 24; n++)
+      lookup(1'b1, lines[n], 1'b0, '0);
+    tick(60);
+    if (l2_requests_taken != taken)
+      fail($sformatf("%0d requests taken at pressure level 3", l2_requests_taken - taken));
+    require(l2_fills_done >= fills + 4, "fills taken at pressure level 3");
+    require(delivery_cycles.size() >= deliveries + 20, "deliveries at pressure level 3");
+    require(cov_credit_miss > 0, "lookups refused for want of a credit at pressure level 3");
+    mc_pressure = 2'd0;
+    wait_quiet();
+    foreach (lines[n])
+      forget_filled(lines[n]);
+
+    // A lookahead lowered below the requests in flight: nothing is cancelled, and the stream waits
+    // until its count is below the new value.
+    l2_hold = 1'b1;
+    prime(16'h7201, 42'h1A2_0000_0000);
+    for (int step = 0; step < 5; step++)
+      train_now(42'h1A2_0000_0003 + 42'(step), 16'h7201);
+    tick(12);
+    l2_ready_force = 0;
+    train_now(42'h1A2_0000_0008, 16'h7201);
+    tick(10);
+    stream = int'(l2_req_stream);
+    if (!l2_req_valid || outstanding_of(stream) != 5)
+      fail("the sixth request of the stream does not wait on the port");
+    la_set = '{default: 8};
+    la_set[stream] = 3;
+    write_lookaheads();
+    tick(10);
+    l2_ready_force = -1;
+    for (int step = 6; step < 8; step++)
+      train_now(42'h1A2_0000_0003 + 42'(step), 16'h7201);
+    tick(30);
+    if (outstanding_of(stream) != 6)
+      fail($sformatf("stream %0d has %0d requests outstanding after its lookahead fell to 3, expected the 6 it had", stream,
+                     outstanding_of(stream)));
+    l2_hold = 1'b0;
+    release_held(40);
+    wait_quiet();
+
+    // Lookahead 1 with ready lines that are never looked up: the stream still issues as its fills return.
+    set_all_lookaheads(1);
+    taken = l2_requests_taken;
+    lines.delete();
+    prime(16'h7301, 42'h1A3_0000_0000);
+    for (int step = 0; step < 8; step++) begin
+      train_now(42'h1A3_0000_0003 + 42'(step), 16'h7301);
+      lines.push_back(42'h1A3_0000_0004 + 42'(step));
+    end
+    tick(300);
+    if (l2_requests_taken != taken + 8)
+      fail($sformatf("%0d of 8 lines requested at lookahead 1 with the earlier lines left ready", l2_requests_taken - taken));
+    wait_quiet();
+    foreach (lines[n])
+      forget_filled(lines[n]);
+
+    // limit_en clear: lookahead 1 limits nothing. Set again, the stream waits, and a raised lookahead lets
+    // its pending slots go.
+    reg_write(REG_FB_CTRL, 32'hC);
+    l2_hold = 1'b1;
+    prime(16'h7401, 42'h1A4_0000_0000);
+    for (int step = 0; step < 5; step++)
+      train_now(42'h1A4_0000_0003 + 42'(step), 16'h7401);
+    tick(20);
+    stream = int'(l2_stream[l2_id_of(42'h1A4_0000_0004)]);
+    if (outstanding_of(stream) != 5)
+      fail($sformatf("stream %0d has %0d requests outstanding at lookahead 1 with limit_en clear, expected 5", stream,
+                     outstanding_of(stream)));
+    reg_write(REG_FB_CTRL, 32'hD);
+    for (int step = 5; step < 8; step++)
+      train_now(42'h1A4_0000_0003 + 42'(step), 16'h7401);
+    tick(30);
+    if (outstanding_of(stream) != 5)
+      fail($sformatf("stream %0d took a request over its lookahead with limit_en set", stream));
+    la_set[stream] = 8;
+    write_lookaheads();
+    tick(30);
+    if (outstanding_of(stream) != 8)
+      fail($sformatf("stream %0d has %0d requests outstanding after its lookahead rose to 8, expected 8", stream,
+                     outstanding_of(stream)));
+    l2_hold = 1'b0;
+    release_held(3);
+    wait_quiet();
+    set_all_lookaheads(8);
+    reg_write(REG_FB_CTRL, 32'hF);
+
+    // Lookups, so that the latency figure is measured
+    traffic_region = 42'h1A8_0000_0000;
+    traffic_setup(3, 1);
+    traffic_lookup_percent = 100;
+    traffic_on = 1'b1;
+    tick(400);
+    traffic_on = 1'b0;
+    wait_quiet();
+  endtask
+
+  // EVICTIONS FOR A REALLOCATED STREAM
+  // Stream 0 issues lines that are never used and all reported, then eleven new ranges go to streams 1 to
+  // 11, and a twelfth takes stream 0 again, whose counts and lookahead stay. Its new lines are used 60%,
+  // and the reports of its old lines go on.
+  task automatic test_fb_realloc();
+    logic [31:0] data;
+    l2_latency_min = 6;
+    l2_latency_max = 12;
+    feedback_traffic(42'h1B0_0000_0000, 1);
+    fate_defaults();
+    fate_use_percent[0] = 0;
+    fate_evict_percent[0] = 0;
+    fate_on = 1'b1;
+    la_set = '{default: 8};
+    la_set[0] = 6;
+    write_lookaheads();
+    traffic_on = 1'b1;
+    while (l2_requests_taken < 60)
+      tick();
+    traffic_on = 1'b0;
+    while (unused_lines.size() > 0)
+      tick();
+    wait_quiet();
+    for (int s = 1; s < STREAMS; s++)
+      train_stream_once(42'h1B1_0000_0000 + 42'(s) * 42'h1_0000, 16'(16'h8100 + s));
+    wait_quiet();
+    reg_read(REG_STREAM_COUNT, data);
+
+    traffic_region = 42'h1BC_0000_0000;
+    traffic_setup(1, 1);
+    fate_use_percent[0] = 60;
+    for (int n = 0; n < 700; n++)
+      evict_later(0, cycle + 40 + 2 * n);
+    traffic_on = 1'b1;
+    tick(200);
+    reg_read(REG_LOOKAHEAD_LO, data);
+    reg_read(REG_STREAM_COUNT, data);
+    wait_windows(1);
+    tick(10);
+    reg_read(REG_LOOKAHEAD_LO, data);
+
+    // Used a third, the new stream is lowered by one a sample on the old reports.
+    fate_use_percent[0] = 35;
+    for (int n = 0; n < 1000; n++)
+      evict_later(0, cycle + 3 * n);
+    wait_windows(2);
+    tick(10);
+    reg_read(REG_LOOKAHEAD_LO, data);
+    traffic_on = 1'b0;
+    evict_queue.delete();
+    while (unused_lines.size() > 0)
+      tick();
+    fate_on = 1'b0;
+    wait_quiet();
+  endtask
+
+  task automatic train_stream_once(input logic [41:0] start, input logic [15:0] pc);
+    prime(pc, start);
+    train_now(start + 42'd3, pc);
+  endtask
+
+  // SAMPLER AND THROTTLE ACROSS RESETS
+  task automatic test_fb_reset();
+    logic [31:0] data;
+    longint release_at;
+
+    // A core reset in each cycle around a window's close
+    for (int offset = -1; offset <= 3; offset++) begin
+      core_reset(8);
+      reg_write(REG_FB_CTRL, 32'hB);
+      l2_latency_min = 6;
+      l2_latency_max = 10;
+      feedback_traffic(42'h1C0_0000_0000 + 42'(offset + 1) * 42'h10_0000, 3);
+      fate_defaults();
+      fate_use_percent[0] = 10;
+      fate_on = 1'b1;
+      la_set = '{default: 8};
+      la_set[1] = 5;
+      write_lookaheads();
+      l2_hold_at_window = 1023;
+      traffic_on = 1'b1;
+      wait_window_held();
+      traffic_train_percent = 0;
+      tick(40);
+      // Released at the end of cycle x, the window closes in x + 1; rst_n is first sampled low in
+      // x + offset.
+      release_at = cycle;
+      fork
+        begin
+          l2_hold_at_window = -1;
+        end
+        begin
+          tick(offset + 1);
+          rst_n = 1'b0;
+          traffic_on = 1'b0;
+          tick(8);
+          rst_n = 1'b1;
+        end
+      join
+      fate_on = 1'b0;
+      unused_lines.delete();
+      filled_lines.delete();
+      wait_sweep_end();
+      expect_reg(REG_LOOKAHEAD_LO, 32'h8888_8888, "LOOKAHEAD_LO after a core reset at a window's close");
+      expect_reg(REG_LOOKAHEAD_HI, 32'h0000_8888, "LOOKAHEAD_HI after a core reset at a window's close");
+      expect_reg(REG_SAMPLES, 32'h0, "SAMPLES after a core reset at a window's close");
+      expect_reg(REG_FB_CTRL, 32'hF, "FB_CTRL after a core reset");
+      expect_reg(REG_FB_STATUS, 32'h0, "FB_STATUS after a core reset");
+      for (int s = 0; s < STREAMS; s++)
+        expect_reg(REG_STREAM_COUNT + 12'(4 * s), 32'h0, "stream counts after a core reset");
+      // The first window after the reset starts empty.
+      prime(16'h9101, 42'h1C8_0000_0000);
+      for (int step = 0; step < 5; step++)
+        train_now(42'h1C8_0000_0003 + 42'(step), 16'h9101);
+      wait_quiet();
+      expect_reg(REG_FB_STATUS, 32'd5, "FB_STATUS after five requests in the first window after a core reset");
+    end
+
+    // Evictions while rst_n is low are not counted, one in the first cycle with rst_n high is.
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int n = 1; n < 8; n++)
+      evict_later(2, cycle + n);
+    evict_later(3, cycle + 8);
+    evict_later(4, cycle + 9);
+    tick(8);
+    rst_n = 1'b1;
+    wait_sweep_end();
+    expect_reg(REG_STREAM_COUNT + 12'h008, 32'h0, "stream 2 after reports while rst_n was low");
+    expect_reg(REG_STREAM_COUNT + 12'h00C, 32'h0010_0000, "stream 3 after a report in the first cycle with rst_n high");
+    expect_reg(REG_STREAM_COUNT + 12'h010, 32'h0010_0000, "stream 4 after a report in the second cycle with rst_n high");
+
+    // Level 3 through a core reset: no request until the level falls, and the first one after the reset
+    // is judged on the level alone.
+    for (int level = 2; level <= 3; level++) begin
+      mc_pressure = 2'd3;
+      core_reset(8);
+      prime(16'h9201, 42'h1C9_0000_0000 + 42'(level) * 42'h1_0000);
+      for (int step = 0; step < 3; step++)
+        train_now(42'h1C9_0000_0003 + 42'(level) * 42'h1_0000 + 42'(step), 16'h9201);
+      tick(40);
+      if (l2_requests_taken > 0 && l2_last_request > sweep_end)
+        fail("a request went at pressure level 3 after a core reset");
+      mc_pressure = 2'(level == 2 ? 2 : 1);
+      tick(80);
+      mc_pressure = 2'd0;
+      wait_quiet();
+    end
+    mc_pressure = 2'd2;
+    core_reset(8);
+    prime(16'h9301, 42'h1CA_0000_0000);
+    train_now(42'h1CA_0000_0003, 16'h9301);
+    wait_quiet();
+    mc_pressure = 2'd0;
+
+    // An AXI reset alone keeps every register of the final drop.
+    reg_write(REG_FB_CTRL, 32'hD);
+    reg_write(REG_LOOKAHEAD_LO, 32'h1234_5678);
+    reg_write(REG_LOOKAHEAD_HI, 32'h0000_8765);
+    reg_write(REG_SAMPLES, 32'd77);
+    evict_later(5, cycle);
+    evict_later(5, cycle + 1);
+    tick(10);
+    axi_reset(4);
+    tick(10);
+    expect_reg(REG_FB_CTRL, 32'hD, "FB_CTRL after an AXI reset");
+    expect_reg(REG_LOOKAHEAD_LO, 32'h1234_5678, "LOOKAHEAD_LO after an AXI reset");
+    expect_reg(REG_LOOKAHEAD_HI, 32'h0000_8765, "LOOKAHEAD_HI after an AXI reset");
+    expect_reg(REG_SAMPLES, 32'd77, "SAMPLES after an AXI reset");
+    expect_reg(REG_STREAM_COUNT + 12'h014, 32'h0020_0000, "stream 5 after an AXI reset");
+
+    // Some traffic, so that the latency figures are measured
+    reg_write(REG_FB_CTRL, 32'hF);
+    set_all_lookaheads(8);
+    traffic_region = 42'h1CC_0000_0000;
+    traffic_setup(3, 1);
+    traffic_lookup_percent = 100;
+    traffic_on = 1'b1;
+    tick(400);
+    traffic_on = 1'b0;
+    wait_quiet();
+  endtask
+
+  // REGISTERS
+  task automatic test_fb_regs();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit aborted;
+    logic [11:0] unmapped [9] = '{12'h03C, 12'h048, 12'h04C, 12'h0FC, 12'h130, 12'h134, 12'h200, 12'hFFC, 12'h032};
+
+    expect_reg(REG_FB_CTRL, 32'hF, "FB_CTRL at reset");
+    expect_reg(REG_FB_STATUS, 32'h0, "FB_STATUS at reset");
+    expect_reg(REG_SAMPLES, 32'h0, "SAMPLES at reset");
+    expect_reg(REG_LOOKAHEAD_LO, 32'h8888_8888, "LOOKAHEAD_LO at reset");
+    expect_reg(REG_LOOKAHEAD_HI, 32'h0000_8888, "LOOKAHEAD_HI at reset");
+    for (int s = 0; s < STREAMS; s++)
+      expect_reg(REG_STREAM_COUNT + 12'(4 * s), 32'h0, "STREAM_COUNT at reset");
+
+    // Fields, unnamed bits and byte strobes
+    reg_write(REG_FB_CTRL, 32'hFFFF_FFF5);
+    expect_reg(REG_FB_CTRL, 32'h5, "FB_CTRL after a write of FFFFFFF5");
+    reg_write(REG_FB_CTRL, 32'h0000_000A, 4'b1110);
+    expect_reg(REG_FB_CTRL, 32'h5, "FB_CTRL after a write without byte 0");
+    reg_write(REG_FB_CTRL, 32'h0000_000A, 4'b0001);
+    expect_reg(REG_FB_CTRL, 32'hA, "FB_CTRL after a write of byte 0");
+    reg_write(REG_FB_CTRL, 32'hF);
+    reg_write(REG_LOOKAHEAD_LO, 32'h0000_0000);
+    expect_reg(REG_LOOKAHEAD_LO, 32'h1111_1111, "LOOKAHEAD_LO after a write of 0");
+    reg_write(REG_LOOKAHEAD_LO, 32'hFEDC_BA98);
+    expect_reg(REG_LOOKAHEAD_LO, 32'h8888_8888, "LOOKAHEAD_LO after a write of 9 to 15");
+    reg_write(REG_LOOKAHEAD_LO, 32'h7654_3210);
+    expect_reg(REG_LOOKAHEAD_LO, 32'h7654_3211, "LOOKAHEAD_LO after a write of 0 to 7");
+    reg_write(REG_LOOKAHEAD_LO, 32'h2222_2222, 4'b0100);
+    expect_reg(REG_LOOKAHEAD_LO, 32'h7622_3211, "LOOKAHEAD_LO after a write of byte 2");
+    reg_write(REG_LOOKAHEAD_HI, 32'hFFFF_0F31);
+    expect_reg(REG_LOOKAHEAD_HI, 32'h0000_1831, "LOOKAHEAD_HI after a write of FFFF0F31");
+    reg_write(REG_LOOKAHEAD_HI, 32'h0000_5600, 4'b0010);
+    expect_reg(REG_LOOKAHEAD_HI, 32'h0000_5631, "LOOKAHEAD_HI after a write of byte 1");
+    reg_write(REG_SAMPLES, 32'hDEAD_BEEF);
+    expect_reg(REG_SAMPLES, 32'hDEAD_BEEF, "SAMPLES after a write");
+    reg_write(REG_SAMPLES, 32'h0000_0012, 4'b0001);
+    expect_reg(REG_SAMPLES, 32'hDEAD_BE12, "SAMPLES after a write of byte 0");
+    reg_write(REG_SAMPLES, 32'h0);
+    set_all_lookaheads(8);
+
+    // Read-only registers keep their values.
+    axi_write(REG_FB_STATUS, 32'hFFFF_FFFF, 4'hF, resp, aborted);
+    expect_reg(REG_FB_STATUS, 32'h0, "FB_STATUS after a write");
+    for (int s = 0; s < STREAMS; s += 5) begin
+      axi_write(REG_STREAM_COUNT + 12'(4 * s), 32'h1234_5678, 4'hF, resp, aborted);
+      expect_reg(REG_STREAM_COUNT + 12'(4 * s), 32'h0, "STREAM_COUNT after a write");
+    end
+
+    // Offsets outside the map
+    foreach (unmapped[n]) begin
+      axi_read(unmapped[n], data, resp, aborted);
+      if (resp != RESP_SLVERR || data != 0)
+        fail($sformatf("read of %h gave %h with response %0d, expected 0 and SLVERR", unmapped[n], data, resp));
+      axi_write(unmapped[n], 32'hFFFF_FFFF, 4'hF, resp, aborted);
+      if (resp != RESP_SLVERR)
+        fail($sformatf("write to %h answered %0d, expected SLVERR", unmapped[n], resp));
+    end
+
+    // Pressure as registered
+    for (int level = 0; level < 4; level++) begin
+      mc_pressure = 2'(level);
+      tick(4);
+      expect_reg(REG_FB_STATUS, {14'h0, 2'(level), 16'h0}, "FB_STATUS with the pressure held");
+    end
+    mc_pressure = 2'd0;
+
+    // Traffic with the enables changed as it runs; the bench's reference judges each count and read.
+    l2_latency_min = 5;
+    l2_latency_max = 15;
+    l2_random_order = 1'b1;
+    feedback_traffic(42'h1D0_0000_0000, 5);
+    fate_defaults();
+    fate_use_percent[1] = 20;
+    fate_use_percent[2] = 50;
+    fate_evict_percent[1] = 100;
+    fate_evict_percent[2] = 100;
+    fate_on = 1'b1;
+    traffic_on = 1'b1;
+    for (int n = 0; n < 16; n++) begin
+      logic [3:0] enables;
+      enables = 4'(rnd(16));
+      enables[1] = n < 8;
+      reg_write(REG_FB_CTRL, {28'h0, enables});
+      mc_pressure = 2'(rnd(3));
+      tick(200 + rnd(200));
+      reg_read(REG_FB_CTRL, data);
+      reg_read(REG_LOOKAHEAD_LO, data);
+      reg_read(REG_SAMPLES, data);
+    end
+    reg_write(REG_FB_CTRL, 32'hF);
+    mc_pressure = 2'd0;
+    traffic_on = 1'b0;
+    while (unused_lines.size() > 0 || evict_queue.size() > 0)
+      tick();
+    fate_on = 1'b0;
+    wait_quiet();
+    require(port_windows >= 1, "a window closed in the traffic");
+  endtask
+
   // MAIN
   // Every array of the bench is set here, because a build may start variables at random values.
   function automatic void init_bench_state();
@@ -4359,6 +6060,21 @@ module l1pf_tb;
     stream_stride = '{default: 1};
     stream_pc = '{default: '0};
     chain = '{default: '0};
+    stream_start = '{default: '0};
+    l2_stream = '{default: '0};
+    fate_use_percent = '{default: 100};
+    fate_evict_percent = '{default: 0};
+    fate_evict_used_percent = '{default: 0};
+    ob_ev_valid = '{default: 1'b0};
+    ob_ev_stream = '{default: '0};
+    ob_mc = '{default: '0};
+    fb_useful_low_at = '{default: '{default: 0}};
+    fb_useful_high_at = '{default: '{default: 0}};
+    hs_valid = '{default: 1'b0};
+    hs_fbc_value = '{default: 4'hF};
+    hs_fbc_amb = '{default: 4'h0};
+    cov_level_takes = '{default: 0};
+    la_set = '{default: 8};
   endfunction
 
   initial begin
@@ -4390,6 +6106,13 @@ module l1pf_tb;
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
       "reset_both": test_reset_both();
+      "fb_count": test_fb_count();
+      "fb_sample": test_fb_sample();
+      "fb_throttle": test_fb_throttle();
+      "fb_inflight": test_fb_inflight();
+      "fb_realloc": test_fb_realloc();
+      "fb_reset": test_fb_reset();
+      "fb_regs": test_fb_regs();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();

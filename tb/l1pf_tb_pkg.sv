@@ -17,6 +17,19 @@ package l1pf_tb_pkg;
   localparam logic [11:0] REG_INVAL_HIT = 12'h02C;
   localparam logic [31:0] ID_VALUE = 32'h4C315046;
 
+  // Final drop
+  localparam logic [11:0] REG_FB_CTRL = 12'h030;
+  localparam logic [11:0] REG_FB_STATUS = 12'h034;
+  localparam logic [11:0] REG_SAMPLES = 12'h038;
+  localparam logic [11:0] REG_LOOKAHEAD_LO = 12'h040;
+  localparam logic [11:0] REG_LOOKAHEAD_HI = 12'h044;
+  localparam logic [11:0] REG_STREAM_COUNT = 12'h100;
+`ifdef L1PF_FINAL
+  localparam bit FINAL = 1'b1;
+`else
+  localparam bit FINAL = 1'b0;
+`endif
+
   // Counter numbers, from HIT_COUNT up
   localparam int C_HIT = 0;
   localparam int C_TRAIN = 1;
@@ -61,7 +74,34 @@ package l1pf_tb_pkg;
   endfunction
 
   function automatic bit reg_mapped(input logic [11:0] address);
-    return address[1:0] == 2'b00 && address <= REG_INVAL_HIT;
+    if (address[1:0] != 2'b00)
+      return 1'b0;
+    if (address <= REG_INVAL_HIT)
+      return 1'b1;
+    if (!FINAL)
+      return 1'b0;
+    return (address >= REG_FB_CTRL && address <= REG_SAMPLES) || address == REG_LOOKAHEAD_LO
+           || address == REG_LOOKAHEAD_HI || (address >= REG_STREAM_COUNT && address < REG_STREAM_COUNT + 12'h030);
+  endfunction
+
+  // Lookahead field as a write sets it
+  function automatic int lookahead_clamp(input logic [3:0] field);
+    if (field == 4'd0)
+      return 1;
+    if (field > 4'd8)
+      return 8;
+    return int'(field);
+  endfunction
+
+  // Move of a lookahead by one sample: +1, -1 or 0
+  function automatic int sample_move(input int issued, input int useful, input int unused);
+    if (issued < 16)
+      return 0;
+    if (4 * useful >= 3 * issued)
+      return 1;
+    if (4 * useful < issued || (2 * useful < issued && 2 * unused >= issued))
+      return -1;
+    return 0;
   endfunction
 
 endpackage
