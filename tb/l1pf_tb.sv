@@ -4740,6 +4740,7 @@ module l1pf_tb;
       if (FINAL) begin
         reg_write(n % 2 == 0 ? REG_LOOKAHEAD_LO : REG_LOOKAHEAD_HI, random32(), 4'(rnd(16)));
         reg_write(REG_FB_CTRL, 32'(rnd(16)) | 32'h2);
+        reg_write(REG_ERR_INJECT, 32'(1 + rnd(2)));
       end
     end
     if (FINAL) begin
@@ -5059,7 +5060,7 @@ module l1pf_tb;
       reg_read(12'(4 * n), data);
   endtask
 
-  // FINAL DROP: HELPERS
+  // FINAL DROP HELPERS
   int la_set [STREAMS];             // lookaheads as the test last wrote them
 
   task automatic write_lookaheads();
@@ -5581,10 +5582,61 @@ module l1pf_tb;
     bit hit0;
     bit hit1;
     int stream;
+    bit streams_seen [STREAMS];
 
-    // Level 3 with the hit queue full, fills returning, invalidations and slots pending
+    // Every slot of every stream counts. At lookahead 7 a stream holds seven requests and its eighth
+    // candidate waits. Once its first line is filled and used, the eighth goes and a ninth candidate
+    // waits in the freed slot 0 behind slots 1 to 7.
     reg_write(REG_CTRL, 32'h5);
     reg_write(REG_FB_CTRL, 32'hD);
+    l2_latency_min = 8;
+    l2_latency_max = 8;
+    set_all_lookaheads(7);
+    streams_seen = '{default: 1'b0};
+    for (int round = 0; round < STREAMS; round++) begin
+      logic [41:0] start;
+      logic [15:0] pc;
+      int id;
+      start = 42'h1A6_0000_0000 + 42'(round) * 42'h1_0000;
+      pc = 16'(16'h7501 + round);
+      l2_hold = 1'b1;
+      prime(pc, start);
+      for (int step = 0; step < 8; step++)
+        train_now(start + 42'(3 + step), pc);
+      tick(20);
+      id = l2_id_of(start + 42'd4);
+      stream = id < 0 ? 0 : int'(l2_stream[id]);
+      streams_seen[stream] = 1'b1;
+      if (outstanding_of(stream) != 7)
+        fail($sformatf("stream %0d at lookahead 7 has %0d requests outstanding with 8 candidates", stream,
+                       outstanding_of(stream)));
+      l2_release(id, cycle + 2);
+      wait_filled(start + 42'd4);
+      lookup_expect(1'b1, start + 42'd4, 1'b0, '0, hit0, hit1);
+      if (!hit0)
+        fail($sformatf("filled line %h answered miss", start + 42'd4));
+      tick(20);
+      if (outstanding_of(stream) != 7)
+        fail($sformatf("stream %0d at lookahead 7 has %0d requests outstanding once its first line was used",
+                       stream, outstanding_of(stream)));
+      train_now(start + 42'd11, pc);
+      tick(20);
+      if (outstanding_of(stream) != 7)
+        fail($sformatf("stream %0d at lookahead 7 took its ninth request with slots 1 to 7 requested", stream));
+      l2_hold = 1'b0;
+      release_held(2);
+      wait_quiet();
+      for (int step = 4; step <= 12; step++)
+        forget_filled(start + 42'(step));
+    end
+    foreach (streams_seen[s])
+      require(streams_seen[s], $sformatf("stream %0d at lookahead 7 with all its slots in use", s));
+    set_all_lookaheads(8);
+    core_reset(8);
+    reg_write(REG_CTRL, 32'h5);
+    reg_write(REG_FB_CTRL, 32'hD);
+
+    // Level 3 with the hit queue full, fills returning, invalidations and slots pending
     l2_latency_min = 8;
     l2_latency_max = 8;
     build_ready_lines(42'h1A0_0000_0000, 4, lines);
@@ -5955,11 +6007,30 @@ module l1pf_tb;
         fail($sformatf("write to %h answered %0d, expected SLVERR", unmapped[n], resp));
     end
 
+    // Error injection still counts in the final revision: one corrected line and one uncorrectable.
+    for (int kind = 1; kind <= 2; kind++) begin
+      logic [41:0] line;
+      bit hit0;
+      bit hit1;
+      line = 42'h1D8_0000_0004 + 42'(kind) * 42'h1_0000;
+      reg_write(REG_ERR_INJECT, 32'(kind));
+      prime(16'(16'hA100 + kind), line - 42'd4);
+      train_now(line - 42'd1, 16'(16'hA100 + kind));
+      wait_filled(line);
+      forget_filled(line);
+      lookup_expect(1'b1, line, 1'b0, '0, hit0, hit1);
+      if (!hit0)
+        fail($sformatf("filled line %h answered miss", line));
+      wait_quiet();
+    end
+    expect_reg(REG_ECC_CORRECTED, 32'd1, "ECC_CORRECTED after one corrected line");
+    expect_reg(REG_ECC_UNCORRECTABLE, 32'd1, "ECC_UNCORRECTABLE after one uncorrectable line");
+
     // Pressure as registered
     for (int level = 0; level < 4; level++) begin
       mc_pressure = 2'(level);
       tick(4);
-      expect_reg(REG_FB_STATUS, {14'h0, 2'(level), 16'h0}, "FB_STATUS with the pressure held");
+      expect_reg(REG_FB_STATUS, {14'h0, 2'(level), 16'h2}, "FB_STATUS with the pressure held, after two requests");
     end
     mc_pressure = 2'd0;
 
