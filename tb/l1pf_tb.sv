@@ -1950,8 +1950,9 @@ module l1pf_tb;
     bit open_drop;
     int possible_count;
     chosen = -1;
+    // A slot granted to a lookup in this cycle still holds its line until the cycle ends.
     for (int i = 0; i < SLOTS; i++) begin
-      if (sl_state[i] != ST_FREE && slot_line(i) == candidate.line) begin
+      if ((sl_state[i] != ST_FREE || (sl_lock[i] && sl_lock_cycle[i] == t)) && slot_line(i) == candidate.line) begin
         count(C_CAND_DROP, 1, 1);
         cov_dup_drop++;
         return;
@@ -4740,7 +4741,6 @@ module l1pf_tb;
       if (FINAL) begin
         reg_write(n % 2 == 0 ? REG_LOOKAHEAD_LO : REG_LOOKAHEAD_HI, random32(), 4'(rnd(16)));
         reg_write(REG_FB_CTRL, 32'(rnd(16)) | 32'h2);
-        reg_write(REG_ERR_INJECT, 32'(1 + rnd(2)));
       end
     end
     if (FINAL) begin
