@@ -5246,8 +5246,9 @@ module l1pf_tb;
       reg_read(REG_STREAM_COUNT + 12'(4 * s), data);
 
     // Saturation. Stream 0 takes 8 lines that wait ready into the second window, stream 1 closes the
-    // first window, and stream 0 then takes the whole second window, which is held open at its last
-    // handshake while every line is used and stream 3 is reported evicted 1,100 times.
+    // first window, and stream 0 then takes the whole second window. The window is held open at its last
+    // handshake, and the throttle closed, while every line is used and stream 3 is reported evicted 1,100
+    // times. The closing request, which waits on the port, is taken at level 3.
     core_reset(8);
     filled_lines.delete();
     l2_latency_min = 6;
@@ -5292,6 +5293,7 @@ module l1pf_tb;
     traffic_train_percent = 100;
     wait_window_held();
     traffic_train_percent = 0;
+    mc_pressure = 2'd3;
     tick(300);
     if (filled_lines.size() > 0)
       fail($sformatf("%0d lines of stream 0 were left unused in the held window", filled_lines.size()));
@@ -5311,6 +5313,7 @@ module l1pf_tb;
     l2_hold_at_window = -1;
     traffic_on = 1'b0;
     wait_windows(2);
+    mc_pressure = 2'd0;
     tick(10);
     // Issued and useful at 1,023 raise the lookahead, as would 1,024 and 1,031 unsaturated.
     expect_reg(REG_SAMPLES, 32'd2, "SAMPLES after two windows");
@@ -5374,7 +5377,7 @@ module l1pf_tb;
     write_lookaheads();
 
     // Six streams: always used, mostly unused, used a third with every line reported, used 60% with every
-    // line reported, and two that are used and start low
+    // line reported and starting at 5, and two that are used and start low
     l2_latency_min = 6;
     l2_latency_max = 16;
     l2_random_order = 1'b1;
@@ -5391,6 +5394,7 @@ module l1pf_tb;
     fate_on = 1'b1;
     la_set = '{default: 8};
     la_set[1] = 2;
+    la_set[3] = 5;
     la_set[4] = 6;
     la_set[5] = 4;
     write_lookaheads();
