@@ -85,7 +85,8 @@ accuracy unit's copy of the ready bits, where a pending slot is already left out
 other drops ``~raise`` from the lowering condition, which cannot hold when the raising one does.
 
 All twelve runs pass on seeds 21 to 40 as well, and ``random`` on seeds 1 to 40. The base's twelve runs still
-pass under ``signoff run signoff/l1pf.toml --only lock,design,bench``.
+pass under ``signoff run signoff/l1pf.toml --only lock,design,bench``, and its mutants are all caught (30 of
+30, 20 of 20) on the changed bench.
 
 The runs found no RTL that disagrees with the specification. They did find two rules of the shadow that
 disagreed with the plan, and both are changed for both revisions:
