@@ -84,5 +84,36 @@ lock, placement (taps), exceptions, constrained and sdc (44,272 timed endpoints)
 ``make power-sources-check`` failed for both revisions alike: the grid's M9 feed points now start at x 20.76 um
 (VDD), where signoff/power_sources.toml has 30.36 um, so the committed file predates the present grid.
 
-Not run: clock tree, routing, fill, GDS, views and every sign-off check after placement, and any bench, gate
-simulation or equivalence of the final revision.
+The power-sources file was regenerated from the new grid afterwards, and the check passes for the base.
+
+Clock tree and global route
+---------------------------
+
+The final drop then ran the base's clock-tree and global-route scripts (those of commit ``bbb28bf``), at 4
+threads, beside the base's detailed route. The tree stage padded 1,897 leaf buffers and split 221; its macro
+alignment left stride bank 1 107.6 ps after the register mean, and hold repair added 896 buffers. Global
+routing had no overflow.
+
+::
+
+    4_cts   slow setup wns -26.0 tns -350.7 hold wns 6.0
+            fast setup wns 157.7 tns 0.0 hold wns 4.8
+            mean insertion clk 512.9 ps, axi_clk 507.3 ps at SS
+    5_1_grt slow setup wns -42.0 tns -1809.2 hold wns 6.2
+            fast setup wns 181.8 tns 0.0 hold wns -8.5
+
+    worst 200 setup endpoints of clk, slack -42.0 to 15.2 ps
+    endpoints  worst (ps)  launch unit      capture unit
+           79         2.1  port l2_req_ready u_stream_table
+           77       -42.0  u_stream_table   u_stream_table
+           16        11.1  port l2_req_ready u_issue
+
+The worst paths start at ``u_stream_table.reallocated[1]_reg`` (the forward select of T4's compare) and run
+through T5's decision into the direct registers, a path that the base meets at the same stage (+5.8 ps or more
+away from the L2 request gate). The final drop's 6,700 more cells lie in the same south band, which probably
+lengthens it; this has not been looked into further. Detailed routing was not run, because it cannot share the
+machine's memory with the base's; it, the ECO, sign-off and the hand-off views of the final drop are the next
+work.
+
+Not run: detailed routing, fill, GDS, views and every sign-off check after global routing, and gate simulation
+and equivalence of the final revision.
