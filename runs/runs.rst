@@ -104,3 +104,23 @@ Runs
      - 4 router markers; DRC and LVS clean
      - 10,611.5 (sign-off); 10,760 with taps
      - Closure of the base on the 522-row outline
+   * - final drop, first synthesis
+     - ``5a22816``
+     - synthesis only
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 8,928 (synthesis; base 8,290)
+     - First synthesis of the final drop
+   * - final drop in the frozen floorplan
+     - ``d3a5e4a``
+     - detailed placement (``make drop-place``), then clock tree and global route
+     - +16.1 placed; -26.0 after the tree; -42.0 at global route
+     - -1,809 at global route
+     - -8.5 (FF) at global route
+     - 0
+     - not reached
+     - 10,174 placed
+     - Placement of the final drop in the frozen floorplan
