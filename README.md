@@ -26,8 +26,11 @@ clock tree and globally routed in the frozen floorplan; it has not been detail-r
 
 Layout and sign-off figures of the base come from `make gds views` in build/flow on the RTL of commit `cb58520`
 with the scripts of commit `d454258`, and from `signoff run signoff/l1pf.toml` on that layout (runs: Closure of
-the base on the 522-row outline; runs/signoff.csv). The bench, coverage and mutant figures come from the same
-sign-off run.
+the base on the 522-row outline; runs/signoff.csv), recorded at commit `70621cf`. The bench, coverage and mutant
+figures come from the same sign-off run. The final drop was merged after that run (commit `bf09e13`): its hooks
+in the shared RTL are generated only with `FEEDBACK` set, and the base's logic was proven unchanged by a Yosys
+equivalence check (runs: First synthesis of the final drop), but Yosys maps the changed source to a different netlist,
+so `make signoff` at a later commit rebuilds the base and its figures have not been measured there yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
