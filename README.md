@@ -16,9 +16,10 @@ specification's die-area goal calls for, its stream table changed so that T5's d
 over the die, and taken through the flow with a clock tree balanced from below, repair routed incrementally, a
 detailed route to the end and a threshold-swap ECO. A whole `signoff run` of that layout ends SIGNOFF OPEN:
 DRC, LVS, IR drop, clock slew, placement, power, the die-area goal and every function and logic check pass, and
-four checks stay open in signoff/pending: setup (-6.7 ps at SS on one clock-gate enable), hold (-14.7 ps at FF on
-44 scan-in pins), slew (103 pins, mostly scan-enable pins) with two port registers 62.5 ps from the mean arrival
-against 52.1 ps, and four router markers where two macros are stacked without a gap. The final drop
+four checks stay open in signoff/pending: slack (setup -6.7 ps at SS on one clock-gate enable, hold -14.7 ps at
+FF on 44 scan-in pins), electrical (slew on 103 pins, mostly scan-enable pins), clocks (two port registers 62.5 ps
+from the mean arrival against 52.1 ps) and routing (four router markers where two macros are stacked without a
+gap). The final drop
 (`l1pf_final`) has its specification, RTL, testbench and sign-off configuration, and has been placed, given its
 clock tree and globally routed in the frozen floorplan; it has not been detail-routed or signed off.
 
