@@ -181,7 +181,11 @@ SS and -14.7 ps of hold at FF. The first ECO (commit ``4f5b8ea``) repaired slew 
 resized cells alone and took the wires off their 466 nets. Its detailed route then reported 1,252,565 markers at
 half of its first pass after 10 minutes, and was stopped. The likely cause, found later in this run, is that
 the extraction had dropped the router's patches from every wire (below), which leaves minimum-area markers all
-over the die for the router to clear; a routed ECO that extracts in a session of its own has not been tried.
+over the die for the router to clear. After the sign-off runs, the same ECO was started again on the routed
+database with the wires taken from the SPEF that the extraction session had written (read back for each corner)
+instead of extracting in its own session. It made the same repairs, and its first detailed pass stood at 837
+markers at 30% and 1,311 at 70% of the die, against 1,252,565 at half of the die before, which supports that
+cause. That run was still in its first pass when this record was written; it is not part of the landed layout.
 
 The flow's ECO is therefore limited to threshold swaps, which keep every footprint and wire: the gates of each
 path that misses setup go to their SLVT twins, a round at a time. ``repair_timing`` limited to threshold swaps

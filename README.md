@@ -31,7 +31,9 @@ the base on the 522-row outline; runs/signoff.csv), recorded at commit `70621cf`
 figures come from the same sign-off run. The final drop was merged after that run (commit `bf09e13`): its hooks
 in the shared RTL are generated only with `FEEDBACK` set, and the base's logic was proven unchanged by a Yosys
 equivalence check (runs: First synthesis of the final drop), but Yosys maps the changed source to a different netlist,
-so `make signoff` at a later commit rebuilds the base and its figures have not been measured there yet.
+so `make signoff` at a later commit rebuilds the base and its figures have not been measured there yet. `.ci/run`
+passed on a clean clone of commit `c29bb76` with an empty HOME in 25 minutes; its placement of the base from the
+merged source held 71,360 cells (45.56% utilization, densest bin 65.5%), against 69,251 for the closure run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
