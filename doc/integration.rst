@@ -480,11 +480,13 @@ the register clock pins that stand for the mean arrival. The shift mode has no w
 Known weaknesses
 ----------------
 
-- The block is not signed off. The last whole sign-off run, on the earlier 528-row outline, failed on setup at SS,
-  hold at FF, slew and capacitance, clock slew and port-register skew, VDD IR drop, and routing, DRC and LVS
-  markers (runs: First routed pass and sign-off). The state of the handed-off 522-row layout is in run Closure of
-  the base on the 522-row outline.
-- The final drop has not yet been through the clock tree, routing or sign-off.
+- The block is not signed off. The sign-off run of the handed-off 522-row layout (run Closure of the base on the
+  522-row outline) ends open on four checks: setup at SS on the L2 request clock gate's enable (-6.7 ps), hold at
+  FF on 44 scan-in pins (-14.7 ps), slew on 103 pins, mostly scan-enable pins, two port registers 62.5 ps from the
+  mean arrival against 52.1 ps, and four router markers where two macros are stacked without a gap. DRC, LVS,
+  IR drop and clock slew pass.
+- The final drop has been through the clock tree and global routing, not yet through detailed routing or
+  sign-off, and its views are not yet written.
 - The SRAM macros have typical views only, whose timing carries a 10% derate. Paths through the macros, the
   timing models' arcs through the macros and the macro power are therefore estimates.
 - The eviction feedback encoding is assumed and awaits the L2 owner's approval (see Feedback pins and revisions).
