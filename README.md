@@ -66,7 +66,21 @@ merged source held 71,360 cells (45.56% utilization, densest bin 65.5%), against
 The final drop's figures are in runs/ (Placement of the final drop in the frozen floorplan; Bench of the final
 drop): 73,721 cells after synthesis (8.8% more than the base), 48.7% placed utilization, its bench, coverage
 (99.8% of lines, 99.7% of branches) and mutants (29 of 30, 19 of 20) passing, and -26.0 ps of setup after the tree
-and -42.0 ps at global route on T5's and T6's paths.
+and -42.0 ps at global route on T5's paths.
+
+## Pictures
+
+Made by `make pictures` from the closure run's build and sign-off reports (runs: Closure of the base on the
+522-row outline). In the maps, blue is the least and red the most of the figure named.
+
+| Picture | What it shows |
+|---|---|
+| doc/l1pf_units.png | the placement, cells coloured by unit (gates take the unit of most of their neighbours), macros named |
+| doc/l1pf_streams.png | the placement's registers coloured by the stream they belong to |
+| doc/l1pf_congestion.png | global-route usage: the share of each gcell's M2 to M7 tracks that the route guides take (0 to 100%) |
+| doc/l1pf_clock.png | clock arrival of the `clk` registers at SS on the final layout, mean of each 4 um bin (441 to 565 ps) |
+| doc/l1pf_ir_vdd.png, doc/l1pf_ir_vss.png | static drop on each rail at sign-off, worst of each 2 um bin (0 to 20.4 mV and 0 to 17.4 mV) |
+| doc/l1pf_routed.png | the final layout's cells by unit, with the worst setup path at SS in red |
 
 ## Outline
 
@@ -100,7 +114,9 @@ Closed, with the figures above:
 - gate-level simulation, equivalence, RTL match, structure and crossings of the base's final netlist;
 - the base's outline within the die-area goal, its floorplan frozen for both revisions (flow/l1pf_floorplan.def)
   and held by `make final-frozen`;
-- the base's clock tree (clock slew, `axi_clk` insertion), DRC, LVS, IR drop, power and placement at sign-off.
+- the base's clock tree (clock slew, `axi_clk` insertion), DRC, LVS, IR drop, power and placement at sign-off;
+- the base's hand-off views of that layout (`make views`: GDS, LEF, netlist, SDC, and a timing model and SPEF per
+  corner, each corner in a session of its own), which are built, not committed.
 
 Open (signoff/pending, runs: Closure of the base on the 522-row outline):
 - setup at SS on the L2 request clock gate's enable (-6.7 ps), which comes from the port `l2_req_ready`;
