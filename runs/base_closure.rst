@@ -184,8 +184,9 @@ the extraction had dropped the router's patches from every wire (below), which l
 over the die for the router to clear. After the sign-off runs, the same ECO was started again on the routed
 database with the wires taken from the SPEF that the extraction session had written (read back for each corner)
 instead of extracting in its own session. It made the same repairs, and its first detailed pass stood at 837
-markers at 30% and 1,311 at 70% of the die, against 1,252,565 at half of the die before, which supports that
-cause. That run was still in its first pass when this record was written; it is not part of the landed layout.
+markers at 30% of the die and ended at 2,181, against 1,252,565 at half of the die before, which supports that
+cause. That run was stopped in its second pass to land; it is not part of the landed layout, and a routed ECO
+that reads the extraction session's SPEF is the next step for hold and slew.
 
 The flow's ECO is therefore limited to threshold swaps, which keep every footprint and wire: the gates of each
 path that misses setup go to their SLVT twins, a round at a time. ``repair_timing`` limited to threshold swaps
