@@ -411,7 +411,6 @@ module l1pf #(
   ) u_issue (
     .clk           (clk),
     .core_reset    (core_reset),
-    .test_enable   (scan_en),
     .direct_valid  (direct_valid),
     .direct_index  (direct_index),
     .direct_line   (direct_line),

@@ -5,7 +5,6 @@ module l1pf_issue #(
 ) (
   input  logic                            clk,
   input  logic                            core_reset,
-  input  logic                            test_enable,
 
   // candidate leaving T5
   input  logic                            direct_valid,
@@ -220,8 +219,6 @@ module l1pf_issue #(
   assign issue_id    = free_index;
 
   // L2 REQUEST PORT
-  logic request_clk;
-
   always_ff @(posedge clk) begin
     if (core_reset) begin
       l2_req_valid <= 1'b0;
@@ -232,17 +229,15 @@ module l1pf_issue #(
     end
   end
 
-  l1pf_clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (take),
-    .test_enable (test_enable),
-    .gated_clk   (request_clk)
-  );
-
-  always_ff @(posedge request_clk) begin
-    l2_req_id     <= free_index;
-    l2_req_line   <= start_line;
-    l2_req_stream <= start_index[6:3];
+  // The take depends on l2_req_ready, which arrives too late for a clock gate's enable: timed against the
+  // gate's early clock, it missed setup by 6.7 ps at SS on the routed base. The request registers therefore
+  // hold by their own enable.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      l2_req_id     <= free_index;
+      l2_req_line   <= start_line;
+      l2_req_stream <= start_index[6:3];
+    end
   end
 
   // ID TABLE
