@@ -321,6 +321,86 @@ while {$gap > 15.0 && $delays < 40} {
     set gap [insertion_gap]
 }
 puts [format "cts: axi_clk root delayed by %d buffers, insertion gap %.1f ps at the slow corner" $delays $gap]
+# PORT REGISTERS
+# Sign-off holds the registers that face a port within 5% of the period (52.1 ps) of their clock's mean
+# arrival. The closure run left two lookup registers 62.5 ps late, at the late end of the padded tree. A
+# port register of clk more than 35 ps from the mean at SS tries its leaf's parent net (one buffer earlier)
+# and the parent's other leaves, which share its gating and lie within 40 um, and keeps the nearest to the
+# mean. Registers on a leaf that a clock gate drives directly keep their place.
+proc port_register_pins {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk axi_clk scan_en}} { lappend inputs $port }
+    }
+    set found {}
+    foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
+        set term [sta::sta_to_db_pin $pin]
+        if {$term eq "NULL" || ![[[$term getInst] getMaster] isSequential]} continue
+        if {[string match ICG* [[[$term getInst] getMaster] getName]]} continue
+        dict set found [get_full_name [get_cells -of_objects $pin]]/CLK 1
+    }
+    foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+        set term [sta::sta_to_db_pin $pin]
+        if {$term eq "NULL" || ![[[$term getInst] getMaster] isSequential]} continue
+        if {[string match ICG* [[[$term getInst] getMaster] getName]]} continue
+        dict set found [get_full_name [get_cells -of_objects $pin]]/CLK 1
+    }
+    return [dict keys $found]
+}
+proc clock_sink_count {net} {
+    set count 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [[[$term getInst] getMaster] isSequential]} { incr count }
+    }
+    return $count
+}
+set register_mean [mean_clock_arrival clk slow]
+set port_pins [port_register_pins]
+set moved_ports 0
+set outliers 0
+foreach name $port_pins {
+    set term [sta::sta_to_db_pin [get_pins $name]]
+    if {$term eq "NULL" || [$term getNet] eq "NULL" || [[$term getNet] getSigType] ne "CLOCK"} continue
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
+    if {![dict exists $times clk slow]} continue
+    set off [expr {[sta::time_sta_ui [dict get $times clk slow]] - $register_mean}]
+    if {abs($off) <= 35.0} continue
+    incr outliers
+    set leaf [$term getNet]
+    set driver [tree_driver $leaf]
+    if {$driver eq ""} {
+        puts [format "cts: port register %s is %.1f ps from the mean on a gate's leaf, left in place" $name $off]
+        continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    lassign [$term getAvgXY] found pin_x pin_y
+    set candidates [list $parent]
+    foreach other [$parent getITerms] {
+        if {![$other isInputSignal] || ![string match BUF* [[[$other getInst] getMaster] getName]]} continue
+        set net [[[$other getInst] findITerm Y] getNet]
+        if {$net eq "NULL" || $net eq $leaf || ![clock_sink_count $net]} continue
+        lassign [[$other getInst] getLocation] x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) > [ord::microns_to_dbu 40.0]} continue
+        lappend candidates $net
+    }
+    set best $leaf
+    set best_off $off
+    foreach net $candidates {
+        $term disconnect
+        $term connect $net
+        estimate_parasitics -placement
+        set try [expr {[rise_arrival $name] - $register_mean}]
+        if {abs($try) < abs($best_off)} { set best $net; set best_off $try }
+    }
+    $term disconnect
+    $term connect $best
+    estimate_parasitics -placement
+    if {$best ne $leaf} { incr moved_ports }
+    puts [format "cts: port register %s from %.1f to %.1f ps off the mean, on %s" $name $off $best_off [$best getName]]
+}
+puts "cts: [llength $port_pins] port registers, $outliers more than 35 ps off the mean, $moved_ports moved"
+
 read_constraints func
 
 # REPAIR AFTER THE TREE

@@ -1,11 +1,12 @@
 source flow/common.tcl
-read_stage 5_2_route
+read_stage 5_3_repair
 set ::clock_tree_built 1
 read_constraints func
 set_routing_layers -signal M2-M7 -clock M5-M7
 set block [ord::get_db_block]
 
 # EXTRACTED WIRES
+# The layout after the routed repair (flow/eco_repair.tcl) is extracted again for the last setup misses.
 # The technology LEF gives the cuts no resistance, so they take the platform's estimates (setRC.tcl) first.
 foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
     [[ord::get_db_tech] findLayer $cut] setResistance $ohms
@@ -21,9 +22,8 @@ report_worst_slack -min -digits 1
 
 # SETUP BY THRESHOLD VOLTAGE
 # A cell swapped for its twin of another threshold voltage keeps its footprint and pins, so the routed wires
-# stand as they are. The gates of each path that misses setup go to SLVT, a round at a time. An ECO that added
-# cells and routed their nets again ran into over a million router markers in its first pass on this database,
-# and repair_timing restricted to threshold swaps stopped with signal 11, so neither is part of the flow.
+# stand as they are. The gates of each path that still misses setup after the routed repair go to SLVT, a
+# round at a time. repair_timing restricted to threshold swaps stopped with signal 11, so this is a script.
 set ::original_masters {}
 foreach inst [$block getInsts] { dict set ::original_masters [$inst getName] [[$inst getMaster] getName] }
 set swapped 0
@@ -55,7 +55,7 @@ for {set round 1} {$round <= 6} {incr round} {
 puts "eco: $swapped cells swapped to SLVT"
 
 # Extraction drops the router's patches from the wires in memory, so this session writes only the list of
-# swaps, and scripts/apply_swaps.py makes them on the routed database as it was written.
+# swaps, and scripts/apply_swaps.py makes them on the repaired database as it was written.
 set out [open $build/5_3_eco_swaps.txt w]
 foreach inst [$block getInsts] {
     if {[dict exists $::original_masters [$inst getName]] && [dict get $::original_masters [$inst getName]] ne [[$inst getMaster] getName]} {

@@ -108,13 +108,18 @@ if {$frozen_def eq ""} {
     # since some 2,000 macro pins open into it. Beats 0 and 1 of even lines sit in the west column.
     lassign [macro_size [dict get $data 0]] data_width data_height
     lassign [macro_size $check] check_width check_height
+    # Stacked macros stand 1.08 um (four rows) apart. Abutted, the lowest M4 pin of the upper macro lay beside
+    # the lower one's blockage, and the closure run's detailed route kept 4 spacing markers there through 64
+    # passes. Rows within the 1 um keep-out are cut, so the gap holds wires only.
+    set stack_gap 1.08
     set east_column_x [expr {$markov_x - $data_width}]
     set west_column_x 0.0
-    set column_y [expr {ceil($check_height / $row_height) * $row_height}]
+    set column_y [expr {ceil($check_height / $row_height) * $row_height + $stack_gap}]
+    set upper_y [expr {$column_y + $data_height + $stack_gap}]
     place_in_core [dict get $data 0] $west_column_x $column_y MY
-    place_in_core [dict get $data 1] $west_column_x [expr {$column_y + $data_height}] MY
+    place_in_core [dict get $data 1] $west_column_x $upper_y MY
     place_in_core [dict get $data 2] $east_column_x $column_y R0
-    place_in_core [dict get $data 3] $east_column_x [expr {$column_y + $data_height}] R0
+    place_in_core [dict get $data 3] $east_column_x $upper_y R0
 
     # The check-bit macro stands under the west column, its pin edge in line with the column's.
     place_in_core $check [expr {$west_column_x + $data_width - $check_width}] 0 MY
@@ -123,10 +128,10 @@ if {$frozen_def eq ""} {
     # South-east corner, flush with the east edge, pins facing west toward the training logic.
     lassign [macro_size [dict get $stride 0]] stride_width stride_height
     place_in_core [dict get $stride 0] [expr {$core_width - $stride_width}] 0 R0
-    place_in_core [dict get $stride 1] [expr {$core_width - $stride_width}] $stride_height R0
+    place_in_core [dict get $stride 1] [expr {$core_width - $stride_width}] [expr {$stride_height + $stack_gap}] R0
 
     # A gap under 4 um between the stride banks and the Markov row would only hold slivers of rows, so it is blocked.
-    set stride_top [expr {2 * $stride_height}]
+    set stride_top [expr {2 * $stride_height + $stack_gap}]
     if {$markov_y - $stride_top < 4.0} {
         odb::dbBlockage_create $block \
             [ord::microns_to_dbu [expr {$margin_x + $core_width - $stride_width - 1.0}]] \
@@ -227,7 +232,7 @@ if {$frozen_def eq ""} {
     place_group north 68.0 [expr {$markov_x - 4.0}] {l2_req_valid l2_req_ready l2_req_id* l2_req_stream* l2_req_line* l2_inval_valid l2_inval_line* l2_evict_valid l2_evict_stream* mc_pressure*}
 
     # West: no pin beside the west column. The AXI port sits low beside the south band, test ports high.
-    set column_top [expr {$column_y + 2 * $data_height}]
+    set column_top [expr {$upper_y + $data_height}]
     place_group west 1.0 [expr {$column_y - 1.0}] {axi_clk axi_rst_n axi_aw* axi_w* axi_b* axi_ar* axi_r*}
     place_group west [expr {$column_top + 1.5}] [expr {$core_height - 1.0}] {scan_en scan_in* scan_out*}
 }

@@ -20,8 +20,10 @@ estimate_parasitics -global_routing
 # moved hold by 40 ps on the 528-row base.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+# Slew and capacitance are repaired with a margin of a fifth: scan-enable nets repaired to the limit on
+# global-route estimates came out over Liberty's 320 ps on 103 pins once routed (closure run).
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_design.rpt
 estimate_parasitics -global_routing

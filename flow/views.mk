@@ -6,7 +6,7 @@ FLOW_PARASITICS := $(foreach corner,$(FLOW_CORNERS),$(FLOW_VIEWS)/$(FLOW_TOP)_$(
 FLOW_MODELS := $(foreach corner,$(FLOW_CORNERS),$(FLOW_VIEWS)/$(FLOW_TOP)_$(corner).lib)
 
 .PHONY: views
-views: $(FLOW_VIEWS)/$(FLOW_TOP).gds $(FLOW_BLOCK_VIEWS) $(FLOW_PARASITICS) $(FLOW_MODELS)
+views: $(FLOW_VIEWS)/$(FLOW_TOP).gds $(FLOW_BLOCK_VIEWS) $(FLOW_VIEWS)/$(FLOW_TOP)_shift.sdc $(FLOW_PARASITICS) $(FLOW_MODELS)
 
 # Runs a tool as run does, and removes the views it makes before the run and after a failure, so that a view
 # that could not be written is never left behind empty, partial or from an earlier database.
@@ -30,6 +30,13 @@ $(FLOW_BUILD)/7_views.sha: $(FLOW_BUILD)/6_final.odb $(FLOW_PARASITICS) flow-for
 
 $(FLOW_BLOCK_VIEWS) &: $(FLOW_BUILD)/7_views.sha
 	$(call run_views,7_views,$(FLOW_BLOCK_VIEWS),$(OPENROAD) flow/views.tcl)
+
+# SHIFT-MODE CONSTRAINTS
+$(FLOW_BUILD)/7_views_shift.sha: $(FLOW_BUILD)/6_final.odb $(FLOW_PARASITICS) flow-force
+	$(call stamp,$< $(FLOW_PARASITICS) $(FLOW_COMMON) $(FLOW_SDC) flow/views_shift.tcl)
+
+$(FLOW_VIEWS)/$(FLOW_TOP)_shift.sdc: $(FLOW_BUILD)/7_views_shift.sha
+	$(call run_views,7_views_shift,$@,$(OPENROAD) flow/views_shift.tcl)
 
 # PARASITICS AND TIMING MODELS
 # Every corner has a session of its own, with only that corner's Liberty loaded.
