@@ -44,6 +44,60 @@ proc net_pins {} {
 set cells_before [cell_states]
 set pins_before [net_pins]
 
+# PORT REGISTERS ON THE ROUTED TREE
+# A few long clock nets route at up to 2.4 times their estimated capacitance (8 of 1,689 in the closure run), so
+# a port register that met the tree's 35 ps can land past sign-off's 52.1 ps once routed. A port register of
+# clk more than 40 ps after the mean whose leaf is driven by a padding or split buffer moves to that buffer's
+# input net, where the extracted arrival at the buffer's input tells where it will land; the router then
+# draws both nets again.
+proc port_register_pins {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk axi_clk scan_en}} { lappend inputs $port }
+    }
+    set found {}
+    foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] [get_fanin -to [all_outputs] -flat -startpoints_only]] {
+        set term [sta::sta_to_db_pin $pin]
+        if {$term eq "NULL" || ![[[$term getInst] getMaster] isSequential]} continue
+        if {[string match ICG* [[[$term getInst] getMaster] getName]]} continue
+        dict set found [get_full_name [get_cells -of_objects $pin]]/CLK 1
+    }
+    return [dict keys $found]
+}
+proc clk_arrival {pin} {
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+    if {![dict exists $times clk slow]} { return "" }
+    return [sta::time_sta_ui [dict get $times clk slow]]
+}
+sta::worst_slack_cmd max
+set register_mean [mean_clock_arrival clk slow]
+set late_ports 0
+set moved_ports 0
+foreach name [port_register_pins] {
+    set arrival [clk_arrival $name]
+    if {$arrival eq "" || $arrival - $register_mean <= 40.0} continue
+    incr late_ports
+    set term [sta::sta_to_db_pin [get_pins $name]]
+    set driver ""
+    foreach other [[$term getNet] getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || ![regexp {^clock_(pad|split)_} [$driver getName]]} {
+        puts [format "eco: port register %s %.1f ps after the mean, not behind a padding or split buffer" $name [expr {$arrival - $register_mean}]]
+        continue
+    }
+    set input [$driver findITerm A]
+    set landing [clk_arrival [$driver getName]/A]
+    if {$landing eq "" || abs($landing - $register_mean) >= $arrival - $register_mean} continue
+    set parent [$input getNet]
+    $term disconnect
+    $term connect $parent
+    incr moved_ports
+    puts [format "eco: port register %s from %.1f to about %.1f ps after the mean, on %s" $name \
+        [expr {$arrival - $register_mean}] [expr {$landing - $register_mean}] [$parent getName]]
+}
+puts "eco: $late_ports port registers more than 40 ps after the mean, $moved_ports moved"
+
 # REPAIR ON EXTRACTED WIRES
 # Slew and capacitance first, then setup, then hold, whose buffers must not be undone by the setup repair.
 # scan_en stays free, as in the earlier stages, so the shift paths keep their hold repair. On the closure
