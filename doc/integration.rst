@@ -77,20 +77,20 @@ east on the long edges and south to north on the west edge. Buses run from bit 0
    * - west, M4
      - AXI4-Lite
      - 108
-     - y 2.08 to 21.66
-     - 0.18
+     - y 2.08 to 22.76
+     - 0.19
      - ``axi_clk``, then the write address, write data, write response, read address and read data channels,
        with ``axi_rst_n`` among the read data pins
    * - west, M4
      - test
      - 33
-     - y 117.76 to 141.04
-     - 0.73
+     - y 119.92 to 141.04
+     - 0.66
      - ``scan_en``, ``scan_in``, ``scan_out``
 
 The south edge holds 453 pins, the north edge 367 and the west edge 141. The north pins stand over the line store
 only, because the Markov banks reach the north core edge east of x 110.3. The west edge has no pins between
-y 22 and y 117, beside the west line-store column.
+y 23 and y 119, beside the west line-store column.
 
 The pins lie along their layers' preferred directions, so the block can be placed unrotated or mirrored. Turned by
 90 degrees, its M5 and M4 pins would lie across their tracks. Signals inside the block route on M1 to M7, and the

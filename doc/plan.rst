@@ -380,19 +380,21 @@ macros and hard blockages. Coordinates below are core coordinates in um, x east 
      - both pin edges face a 10 um channel that holds the pair's 2:1 mux and the macro input buffers; the pair
        outputs meet at the row's south-west corner, where the filter and the issue logic stand
    * - line data
-     - two columns of two, y 21.6 to 115.2, the west column mirrored on the core's west edge (x 0 to 33.3),
-       the east column against the Markov row (x 74.87 to 108.12)
+     - two columns of two, y 22.68 to 117.38, 1.1 um apart, the west column mirrored on the core's west edge
+       (x 0 to 33.25), the east column against the Markov row (x 74.87 to 108.12)
      - pin edges face a 45 um channel with the write fan-out, the read mux and the check-bit logic; L2 fill
        logic above, delivery logic below, over their pins. Some 2,000 macro pins open into the channel, and a
        12 um channel left global routing with over 4,000 overflows there
    * - check bits
-     - under the west column, pin edge in line with it
+     - under the west column, 1.1 um below it, pin edge in line with it
      - beside the delivery band that decodes it
    * - stride banks
-     - stacked at the south-east corner, flush with the east edge, pins facing west
+     - stacked 1.1 um apart at the south-east corner, flush with the east edge, pins facing west
      - next to the training logic under the training pins
 
-Every macro keeps a vertical pin edge (R0 or MY), so its M4 pins stay on the preferred direction. Each origin
+Every macro keeps a vertical pin edge (R0 or MY), so its M4 pins stay on the preferred direction. Stacked
+macros stand four rows (1.08 um before snapping) apart: abutted, the lowest M4 pin of the upper macro lay beside
+the lower macro's blockage, and detailed routing kept spacing markers there that no pass cleared. Each origin
 is snapped to 48 nm in die coordinates, which puts the macro's M4 pins on their tracks. Rows keep 1 um
 from each macro edge that faces logic. The floorplan script places a tap in every row that the tap step leaves
 bare, the short rows of the macro channels included, and blocks the sliver between the stride banks and the

@@ -25,7 +25,7 @@ def total(name):
     return cells, area
 
 
-top = stat.get("top") or "l1pf"
+top = stat.get("top") or os.environ.get("FLOW_TOP", "l1pf")
 top = top.lstrip("\\")
 print(f"{'instance':18} {'module':20} {'cells':>8} {'area um2':>10}")
 for child, count in sorted(names[top].get("num_cells_by_type", {}).items()):
