@@ -1,12 +1,12 @@
 source flow/common.tcl
-read_stage 5_3_repair
+read_stage 5_4_repair
 set ::clock_tree_built 1
 read_constraints func
 set_routing_layers -signal M2-M7 -clock M5-M7
 set block [ord::get_db_block]
 
 # EXTRACTED WIRES
-# The layout after the routed repair (flow/eco_repair.tcl) is extracted again for the last setup misses.
+# The layout after the routed repair (flow/eco_clock.tcl, flow/eco_repair.tcl) is extracted again for the last setup misses.
 # The technology LEF gives the cuts no resistance, so they take the platform's estimates (setRC.tcl) first.
 foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
     [[ord::get_db_tech] findLayer $cut] setResistance $ohms
@@ -15,8 +15,8 @@ foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 # timer at one of them only, so they are written and read back once for each.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
-foreach corner {slow fast} { read_spef -corner $corner $build/5_3_eco.spef }
+write_spef $build/5_5_eco.spef
+foreach corner {slow fast} { read_spef -corner $corner $build/5_5_eco.spef }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -56,7 +56,7 @@ puts "eco: $swapped cells swapped to SLVT"
 
 # Extraction drops the router's patches from the wires in memory, so this session writes only the list of
 # swaps, and scripts/apply_swaps.py makes them on the repaired database as it was written.
-set out [open $build/5_3_eco_swaps.txt w]
+set out [open $build/5_5_eco_swaps.txt w]
 foreach inst [$block getInsts] {
     if {[dict exists $::original_masters [$inst getName]] && [dict get $::original_masters [$inst getName]] ne [[$inst getMaster] getName]} {
         puts $out "[$inst getName] [[$inst getMaster] getName]"
@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
 close $out
 
 # REPORT
-set report [open $build/5_3_eco.txt w]
+set report [open $build/5_5_eco.txt w]
 foreach corner {slow fast} {
     puts $report [format "%s setup wns %.1f tns %.1f hold wns %.1f (extracted)" $corner \
         [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \

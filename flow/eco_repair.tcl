@@ -1,5 +1,6 @@
 source flow/common.tcl
-read_stage 5_2_route
+source flow/eco_common.tcl
+read_stage 5_3_clock
 set ::clock_tree_built 1
 read_constraints func
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -8,41 +9,14 @@ set block [ord::get_db_block]
 set_thread_count 12
 
 # EXTRACTED WIRES
-# The routed wires' parasitics come from the extraction session (flow/extract.tcl), once for each corner.
-foreach corner {slow fast} { read_spef -corner $corner $build/5_3_route.spef }
-set report [open $build/5_3_repair.txt w]
-proc report_slack {report when} {
-    foreach corner {slow fast} {
-        puts $report [format "%s setup wns %.1f tns %.1f hold wns %.1f (%s)" $corner \
-            [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-            [sta::worst_slack -corner $corner -min] $when]
-    }
-    flush $report
-}
-report_slack $report "extracted, before the ECO"
-
-# Master, place and orientation of every cell, and the pins of every net, to find what the repair touched.
-proc cell_states {} {
-    set states {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return $states
-}
-
-proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set terms {}
-        foreach term [$net getITerms] { lappend terms [[$term getInst] getName]/[[$term getMTerm] getName] }
-        dict set pins [$net getName] [lsort $terms]
-    }
-    return $pins
-}
+# The wires of the clock round (flow/eco_clock.tcl) are extracted in a session of their own, once for each corner.
+foreach corner {slow fast} { read_spef -corner $corner $build/5_4_clock.spef }
+set report [open $build/5_4_repair.txt w]
+report_slack $report "extracted, after the clock round"
 
 set cells_before [cell_states]
 set pins_before [net_pins]
+global_route -start_incremental
 
 # PORT REGISTERS ON THE ROUTED TREE
 # A few long clock nets route at up to 2.4 times their estimated capacitance (8 of 1,689 in the closure run), so
@@ -64,17 +38,12 @@ proc port_register_pins {} {
     }
     return [dict keys $found]
 }
-proc clk_arrival {pin} {
-    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
-    if {![dict exists $times clk slow]} { return "" }
-    return [sta::time_sta_ui [dict get $times clk slow]]
-}
 sta::worst_slack_cmd max
 set register_mean [mean_clock_arrival clk slow]
 set late_ports 0
 set moved_ports 0
 foreach name [port_register_pins] {
-    set arrival [clk_arrival $name]
+    set arrival [clock_arrival_at $name]
     if {$arrival eq "" || $arrival - $register_mean <= 40.0} continue
     incr late_ports
     set term [sta::sta_to_db_pin [get_pins $name]]
@@ -87,7 +56,7 @@ foreach name [port_register_pins] {
         continue
     }
     set input [$driver findITerm A]
-    set landing [clk_arrival [$driver getName]/A]
+    set landing [clock_arrival_at [$driver getName]/A]
     if {$landing eq "" || abs($landing - $register_mean) >= $arrival - $register_mean} continue
     set parent [$input getNet]
     $term disconnect
@@ -105,53 +74,14 @@ puts "eco: $late_ports port registers more than 40 ps after the mean, $moved_por
 # paths that met their margins at global route.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -max_passes 4
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 5
 
-# Only new and resized cells are legalised, so that routed neighbours stay where they are.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} continue
-    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# Every net with a new, moved or resized pin loses its wires, so the router draws it again.
-set pins_after [net_pins]
-set cells_after [cell_states]
-set moved {}
-dict for {name state} $cells_after {
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} { dict set moved $name 1 }
-}
-set changed 0
-dict for {name pins} $pins_after {
-    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
-    foreach pin $pins {
-        if {[dict exists $moved [file dirname $pin]]} { set touched 1; break }
-    }
-    if {$touched} {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        incr changed
-    }
-}
-puts "eco: [dict size $moved] cells added, moved or resized, $changed nets to route again"
-puts $report "eco: [dict size $moved] cells added, moved or resized, $changed nets routed again"
 report_slack $report "extracted wires, repaired cells, before the new route"
+lassign [route_touched $cells_before $pins_before $build/5_4_repair_drc.rpt] moved changed
+puts $report "eco: $moved cells added, moved or resized, $changed nets routed again"
 close $report
 
-# The guides restored from a routed database leave some resources counted twice, so a few overflows are
-# let through to the detailed router, which works on the real wires.
-global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_repair_congestion.rpt
-detailed_route -output_drc $build/5_3_repair_drc.rpt -verbose 1
-
-write_db $build/5_3_repair.odb
+write_db $build/5_4_repair.odb

@@ -1,0 +1,103 @@
+# Procedures of the routed ECO rounds (flow/eco_clock.tcl, flow/eco_repair.tcl).
+
+proc report_slack {report when} {
+    foreach corner {slow fast} {
+        puts $report [format "%s setup wns %.1f tns %.1f hold wns %.1f (%s)" $corner \
+            [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+            [sta::worst_slack -corner $corner -min] $when]
+    }
+    flush $report
+}
+
+# Master, place and orientation of every cell, and the pins of every net, to find what a round touched.
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set terms {}
+        foreach term [$net getITerms] { lappend terms [[$term getInst] getName]/[[$term getMTerm] getName] }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+
+# Rising clock arrival at a pin at SS, of whichever clock reaches it; empty if none does.
+proc clock_arrival_at {pin} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+    dict for {clock corners} $times {
+        if {[dict exists $corners slow]} { return [sta::time_sta_ui [dict get $corners slow]] }
+    }
+    return ""
+}
+
+# Legalises the new and resized cells only, so that routed neighbours stay where they are, takes the wires
+# off every net with a new, moved or resized pin, and routes those nets again.
+proc route_touched {cells_before pins_before drc_report} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} continue
+        if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+
+    set pins_after [net_pins]
+    set moved {}
+    dict for {name state} [cell_states] {
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} { dict set moved $name 1 }
+    }
+    set changed 0
+    dict for {name pins} $pins_after {
+        set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+        foreach pin $pins {
+            if {[dict exists $moved [file dirname $pin]]} { set touched 1; break }
+        }
+        if {$touched} {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            incr changed
+        }
+    }
+    puts "eco: [dict size $moved] cells added, moved or resized, $changed nets to route again"
+
+    # The guides restored from a routed database leave some resources counted twice, so a few overflows are
+    # let through to the detailed router, which works on the real wires.
+    global_route -end_incremental -allow_congestion
+
+    # The router can stop with DRT-1231 on a pin beside a new or moved cell whose net was not touched (the
+    # scan-enable pin of a stream-table register in the first routed ECO). Such a net loses its wires too, and
+    # the route starts again, at most four times.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+        if {![llength $pins] || $attempt == 4} { error $message }
+        global_route -start_incremental
+        foreach {line pin} $pins {
+            set inst [$block findInst [file dirname $pin]]
+            if {$inst eq "NULL"} { error "eco: no instance for $pin" }
+            set net [[$inst findITerm [file tail $pin]] getNet]
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            puts "eco: route attempt $attempt stopped at $pin, net [$net getName] routed again"
+        }
+        global_route -end_incremental -allow_congestion
+    }
+    return [list [dict size $moved] $changed]
+}
