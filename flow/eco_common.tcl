@@ -75,29 +75,38 @@ proc route_touched {cells_before pins_before drc_report} {
     }
     puts "eco: [dict size $moved] cells added, moved or resized, $changed nets to route again"
 
+    # The router can stop with DRT-1231 on a pin whose net the round did not touch (the scan-enable pin of a
+    # stream-table register in the first routed ECO). A router that stops has taken the routed wires in and
+    # loses them, so the session cannot route again: the pin goes to $build/eco_stops.txt and the session
+    # ends with an error, and the flow runs the stage again, whose nets of those pins lose their wires before
+    # the route. The file is kept for every later round of the build.
+    set stops $::build/eco_stops.txt
+    if {[file exists $stops]} {
+        set file [open $stops]
+        foreach pin [split [string trim [read $file]] \n] {
+            set inst [$block findInst [file dirname $pin]]
+            if {$inst eq "NULL"} continue
+            set net [[$inst findITerm [file tail $pin]] getNet]
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            puts "eco: net [$net getName] of $pin routed again, since that pin stopped an earlier route"
+        }
+        close $file
+    }
     # The guides restored from a routed database leave some resources counted twice, so a few overflows are
     # let through to the detailed router, which works on the real wires.
     global_route -end_incremental -allow_congestion
 
-    # The router can stop with DRT-1231 on a pin beside a new or moved cell whose net was not touched (the
-    # scan-enable pin of a stream-table register in the first routed ECO). Such a net loses its wires too, and
-    # the route starts again, at most four times.
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} break
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-        if {![llength $pins] || $attempt == 4} { error $message }
-        global_route -start_incremental
-        foreach {line pin} $pins {
-            set inst [$block findInst [file dirname $pin]]
-            if {$inst eq "NULL"} { error "eco: no instance for $pin" }
-            set net [[$inst findITerm [file tail $pin]] getNet]
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            puts "eco: route attempt $attempt stopped at $pin, net [$net getName] routed again"
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        set file [open $stops a]
+        foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+            puts $file $pin
+            puts "eco: the route stopped at $pin"
         }
-        global_route -end_incremental -allow_congestion
+        close $file
+        error $message
     }
     return [list [dict size $moved] $changed]
 }

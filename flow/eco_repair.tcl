@@ -80,18 +80,6 @@ unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 repair_timing -hold -hold_margin 5
 
 report_slack $report "extracted wires, repaired cells, before the new route"
-# A router that stops loses the wires that it had taken in, so the route after it starts almost afresh (the
-# clock round's second route began with 20,997 markers). The nets of the pins that stopped the clock round's
-# router, read from its log, lose their wires before this route.
-set log [open $build/logs/5_3_clock.log]
-foreach {line pin} [regexp -all -inline {route attempt \d+ stopped at (\S+),} [read $log]] {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} { error "eco: no instance for $pin" }
-    set net [[$inst findITerm [file tail $pin]] getNet]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    puts "eco: net [$net getName] of $pin routed again, since that pin stopped the clock round's router"
-}
-close $log
 lassign [route_touched $cells_before $pins_before $build/5_4_repair_drc.rpt] moved changed
 puts $report "eco: $moved cells added, moved or resized, $changed nets routed again"
 close $report
