@@ -458,7 +458,8 @@ and pin order to that floorplan.
      - generates the two units when ``FEEDBACK`` is 1
 
 The stream table, the lookup lanes and the invalidation are not changed. The accuracy unit reads the slot states
-that the stream table already drives, the hit-queue pushes of LK3 and the request port.
+that the stream table already drives, the invalidated slots, the fill completion, the T6 take, the hit-queue
+pushes of LK3 and the request port.
 
 Counters
 ~~~~~~~~
@@ -543,7 +544,11 @@ We limit the lines in flight rather than the distance ahead of the last line use
 of the count, for these reasons:
 
 - T6 already reads every slot state. The limit adds a population count of eight state bits and a 3-bit compare
-  for each stream, beside the pending-slot mux that T6 has.
+  for each stream. Both are formed a cycle ahead, from the slots that stay requested past an invalidation and
+  from the next lookahead, and three results are registered: for the count less one, the count itself and the
+  count plus one. T6 selects one by the take and the completed fill of the cycle before. A stream with no
+  requested slot is open, which covers a reallocation at the edge. The issue choice therefore sees a few gates
+  beside its pending-slot mux, not the count.
 - The predictors give at most two candidates a miss, one step ahead each, so a candidate's distance from the
   demand stream is not known in T4 or T5. A 42-bit distance for each candidate would lengthen T5, the block's
   slowest stage.

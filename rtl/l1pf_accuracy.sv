@@ -14,10 +14,16 @@ module l1pf_accuracy #(
   input  logic                      l2_evict_valid,
   input  logic [3:0]                l2_evict_stream,
 
-  // slot states
+  // slot states and their changes in this cycle
   input  logic [STREAMS*8-1:0]      slot_busy,
   input  logic [STREAMS*8-1:0]      slot_pending,
   input  logic [STREAMS*8-1:0]      slot_ready,
+  input  logic [STREAMS*8-1:0]      inval_slots,
+  input  logic                      fill_complete,
+  input  logic                      fill_holds,
+  input  logic [6:0]                fill_index,
+  input  logic                      issue_valid,      // T6 take
+  input  logic [6:0]                issue_index,
   output logic [STREAMS-1:0]        stream_open,
 
   // control
@@ -96,6 +102,14 @@ module l1pf_accuracy #(
 
   assign event_sample = sample_due;
 
+  // SLOT CHANGES
+  // An invalidation frees its slot ahead of an issue to it or a fill of it.
+  logic issue_dropped;
+  logic fill_dropped;
+
+  assign issue_dropped = inval_slots[issue_index];
+  assign fill_dropped  = inval_slots[fill_index];
+
   // STREAMS
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_stream
     logic       issue_step;
@@ -173,33 +187,73 @@ module l1pf_accuracy #(
 
     assign field_write = lookahead_write[WORD] & write_strobe[FIELD / 2];
 
+    logic [2:0] lookahead_next;
+
+    always_comb begin
+      lookahead_next = lookahead[stream];
+      if (field_write) begin
+        lookahead_next = written_lookahead(write_data[4*FIELD +: 4]);
+      end else if (raise & (lookahead[stream] != LOOKAHEAD_MAX)) begin
+        lookahead_next = lookahead[stream] + 3'd1;
+      end else if (lower & (lookahead[stream] != 3'd0)) begin
+        lookahead_next = lookahead[stream] - 3'd1;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (core_reset) begin
         lookahead[stream] <= LOOKAHEAD_MAX;
-      end else if (field_write) begin
-        lookahead[stream] <= written_lookahead(write_data[4*FIELD +: 4]);
-      end else if (raise & (lookahead[stream] != LOOKAHEAD_MAX)) begin
-        lookahead[stream] <= lookahead[stream] + 3'd1;
-      end else if (lower & (lookahead[stream] != 3'd0)) begin
-        lookahead[stream] <= lookahead[stream] - 3'd1;
+      end else begin
+        lookahead[stream] <= lookahead_next;
       end
     end
 
     // LIMIT
-    // Fewer requested slots than the lookahead lets the stream take a request in this cycle.
+    // The count of requested slots and its compares with the lookahead are formed a cycle ahead, from the
+    // slots that stay requested past an invalidation and the next lookahead. The take and the completed fill
+    // of that cycle are applied after the registers, so the issue choice sees a mux in place of the count,
+    // and the fill's slot lookup stays off the count. A stream with no requested slot is open, which also
+    // covers a reallocation at the edge and the cycle after a reset, so these registers need no reset.
     logic [7:0] requested;
-    logic [3:0] requested_count;
+    logic [7:0] staying;
+    logic [3:0] staying_count;
+    logic       open_filled;                                 // count less one at most the lookahead
+    logic       open_held;                                   // count at most the lookahead
+    logic       open_taken;                                  // count plus one at most the lookahead
+    logic       taken;                                       // a slot of the stream became requested
+    logic       filled;                                      // a requested slot of the stream became ready
 
     assign requested = slot_busy[stream*8 +: 8] & ~slot_pending[stream*8 +: 8] & ~slot_ready[stream*8 +: 8];
+    assign staying   = requested & ~inval_slots[stream*8 +: 8];
 
     always_comb begin
-      requested_count = 4'd0;
+      staying_count = 4'd0;
       for (int slot = 0; slot < 8; slot++) begin
-        requested_count = requested_count + {3'd0, requested[slot]};
+        staying_count = staying_count + {3'd0, staying[slot]};
       end
     end
 
-    assign stream_open[stream] = ~ctrl_limit_en | (requested_count <= {1'b0, lookahead[stream]});
+    always_ff @(posedge clk) begin
+      open_filled <= (staying_count <= {1'b0, lookahead_next} + 4'd1);
+      open_held   <= (staying_count <= {1'b0, lookahead_next});
+      open_taken  <= (staying_count < {1'b0, lookahead_next});
+      taken       <= issue_valid & (issue_index[6:3] == 4'(stream)) & ~issue_dropped;
+      filled      <= fill_complete & fill_holds & (fill_index[6:3] == 4'(stream)) & ~fill_dropped;
+    end
+
+    logic open_counted;
+
+    always_comb begin
+      if (taken == filled) begin
+        open_counted = open_held;
+      end else if (taken) begin
+        open_counted = open_taken;
+      end else begin
+        open_counted = open_filled;
+      end
+    end
+
+    assign stream_open[stream] = ~ctrl_limit_en | ~(|requested) | open_counted;
   end
 
 endmodule
