@@ -124,3 +124,13 @@ Runs
      - not reached
      - 10,174 placed
      - Placement of the final drop in the frozen floorplan
+   * - final drop, lookahead count a cycle ahead
+     - ``09b1c67``
+     - detailed placement, before and after the change
+     - +16.7 placed (before +13.3)
+     - 0
+     - -10.9 (FF, before the tree)
+     - not reached
+     - not reached
+     - 10,429 placed
+     - Setup paths of the final drop at global route
