@@ -117,9 +117,9 @@ is one mean insertion delay after the block's clock pin. Sign-off holds the ``cl
 within 52.1 ps (5% of the period) of that mean. Both clock pins were timed with a ``BUFx2_ASAP7_75t_R``
 driving them.
 
-The figures of the handed-off layout are these, from the sign-off run of the base in the run Closure of the
-base on the 522-row outline, except the register arrivals, which the project's clock check (``make
-final-clocks``) gives on the final layout with placement parasitics:
+The figures of the handed-off layout are these, from the sign-off run of the base in the run Second closure run
+of the base, except the register arrivals, which the project's clock check (``make final-clocks``) gives on the
+final layout with placement parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -129,32 +129,32 @@ final-clocks``) gives on the final layout with placement parasitics:
      - FF
      - Bound
    * - ``clk`` insertion, mean
-     - 477.5 ps
-     - 278.3 ps
+     - 483.1 ps
+     - 284.5 ps
      -
    * - ``clk`` register arrivals, earliest to latest, and their spread
-     - 473.7 to 538.1 ps, 64.5 ps
-     - 267.1 to 310.8 ps, 43.7 ps
+     - 474.9 to 563.7 ps, 88.8 ps
+     - 272.5 to 326.3 ps, 53.9 ps
      -
    * - ``axi_clk`` insertion, mean
-     - 481.3 ps
-     - 279.2 ps
+     - 477.9 ps
+     - 277.8 ps
      -
    * - ``axi_clk`` register arrivals, earliest to latest, and their spread
-     - 478.4 to 493.6 ps, 15.2 ps
-     - 278.6 to 285.4 ps, 6.8 ps
+     - 478.1 to 484.4 ps, 6.3 ps
+     - 278.0 to 280.6 ps, 2.6 ps
      -
-   * - ``axi_clk`` mean minus ``clk`` mean
-     - +3.8 ps
-     - +0.9 ps
+   * - ``axi_clk`` mean minus ``clk`` mean (clock check)
+     - -11.0 ps
+     - -7.5 ps
      - within 30 ps
    * - ``axi_clk`` root delay buffers
      - 14
      -
      -
    * - port registers, largest distance from the mean arrival
-     - 62.5 ps (2 of 1,819 over)
-     - 59.6 ps
+     - 34.9 ps (0 of 1,820 over)
+     - 34.7 ps
      - 52.1 ps on ``clk``
 
 In the ``shift`` mode the tester drives both clocks at 100 MHz from one source, in phase.
@@ -465,8 +465,8 @@ written stops the target and leaves no file behind.
      - ``l1pf_slow.lib``, ``l1pf_fast.lib``
      - ``write_timing_model`` on the extracted wires, one session per corner
    * - constraints
-     - ``l1pf_func.sdc``
-     - ``write_sdc`` of the functional mode, after the wires of both corners are read
+     - ``l1pf_func.sdc``, ``l1pf_shift.sdc``
+     - ``write_sdc`` of each mode, in a session of its own, after the wires of both corners are read
 
 Each timing model is written in a session of its own with only its corner's Liberty loaded, because with both
 corners loaded the tool put the slow clock-to-output times into the fast model and hid its hold misses. These
@@ -475,22 +475,22 @@ sessions read the SDC without its driving cells, because the tool otherwise adds
 The slow corner is SS at 0.63 V and 100 C, and the fast corner is FF.
 
 The written SDC holds the clocks, the uncertainties, the derates, the drivers and loads, and the port delays with
-the register clock pins that stand for the mean arrival. The shift mode has no written SDC among the views.
+the register clock pins that stand for the mean arrival. The shift mode's SDC is written in a session of its own.
 
 Known weaknesses
 ----------------
 
-- The block is not signed off. The sign-off run of the handed-off 522-row layout (run Closure of the base on the
-  522-row outline) ends open on four checks: setup at SS on the L2 request clock gate's enable (-6.7 ps), hold at
-  FF on 44 scan-in pins (-14.7 ps), slew on 103 pins, mostly scan-enable pins, two port registers 62.5 ps from the
-  mean arrival against 52.1 ps, and four router markers where two macros are stacked without a gap. DRC, LVS,
-  IR drop and clock slew pass.
+- The base passes sign-off (run Second closure run of the base) with little margin: setup +3.1 ps at SS and hold
+  +3.5 ps at FF. The chip's flat timing can read hold a few ps worse than the block alone, which would miss.
+- The base's register arrivals spread 88.8 ps at SS (clock check, placement parasitics), against the 50 ps aimed
+  at. The tree is balanced on placement estimates, which underrate long clock wires, and the routed ECO mends
+  the worst of them with repeaters.
 - The final drop has been through the clock tree and global routing, not yet through detailed routing or
   sign-off, and its views are not yet written.
 - The SRAM macros have typical views only, whose timing carries a 10% derate. Paths through the macros, the
   timing models' arcs through the macros and the macro power are therefore estimates.
 - The eviction feedback encoding is assumed and awaits the L2 owner's approval (see Feedback pins and revisions).
-- The views hold the slow and fast corners only, and the functional mode's SDC only. The shift mode's constraints
-  are in constraints/shift.sdc, which reads a helper of the installed sign-off command, so they do not stand alone
-  outside the project's machine.
+- The views hold the slow and fast corners only. The shift mode's SDC view is written from constraints/shift.sdc,
+  which reads a helper of the installed sign-off command, so the source constraints do not stand alone outside
+  the project's machine.
 - The L2 must not send a fill of a request that a core reset discarded. The engine cannot detect such a fill.

@@ -104,6 +104,16 @@ Runs
      - 4 router markers; DRC and LVS clean
      - 10,611.5 (sign-off); 10,760 with taps
      - Closure of the base on the 522-row outline
+   * - second closure of the base, stacked macros apart, two routed ECO rounds
+     - ``7fbd59d``
+     - GDS, views and a whole sign-off run (SIGNOFF PASS)
+     - +3.1
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 router markers; DRC and LVS clean
+     - 10,801.1 (sign-off)
+     - Second closure run of the base
    * - final drop, first synthesis
      - ``5a22816``
      - synthesis only
@@ -134,3 +144,23 @@ Runs
      - not reached
      - 10,429 placed
      - Setup paths of the final drop at global route
+   * - final drop, stacked macros 1.1 um apart
+     - ``7fbd59d``
+     - clock tree and global route
+     - +2.9 placed; -1.9 after the tree; -63.6 at global route
+     - -1,535 at global route
+     - -1.8 (FF) at global route
+     - 0
+     - not reached
+     - 10,167 placed
+     - Second placement and global route of the final drop
+   * - final drop with the registered lookahead count
+     - ``09b1c67``
+     - detailed placement; stopped in the clock tree stage
+     - +18.9 placed
+     - 0
+     - -10.8 (FF, before the tree)
+     - not reached
+     - not reached
+     - 10,396 placed
+     - Second placement and global route of the final drop

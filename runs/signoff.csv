@@ -5,15 +5,15 @@ l1pf,bench_issue_interval,2
 l1pf,bench_lookup_latency,3
 l1pf,bench_prefetch_latency,7
 l1pf,bench_train_interval,2
-l1pf,cell_area_um2,10611.5
+l1pf,cell_area_um2,10801.1
 l1pf,core_area_um2,39728.2
 l1pf,die_area_um2,40955.2
 l1pf,excepted_endpoints,0
 l1pf,exceptions,2
-l1pf,hold_slack_ns,-0.014711
+l1pf,hold_slack_ns,0.003456
 l1pf,period_ns,1.0416
-l1pf,power_mw,103.728
-l1pf,setup_slack_ns,-0.006731
-l1pf,synth_cells,66945
-l1pf,timed_endpoints,42370
-l1pf,wire_length_um,806652
+l1pf,power_mw,104.121
+l1pf,setup_slack_ns,0.003098
+l1pf,synth_cells,67275
+l1pf,timed_endpoints,42368
+l1pf,wire_length_um,813289

@@ -9,31 +9,26 @@ drop, `l1pf_final`, adds per-stream accuracy feedback and a memory-pressure thro
 ![Final layout of the base: cells coloured by unit, macros named, the worst setup path at SS in red](doc/l1pf_routed.png)
 
 The picture shows the final layout of the base, its cells coloured by unit and the worst setup path at SS drawn
-in red (`make picture`, from the run Closure of the base on the 522-row outline in runs/).
+in red (`make picture`, from the run Second closure run of the base in runs/).
 
-**Status: not signed off.** The base revision has been floorplanned again on the 522-row outline that the
-specification's die-area goal calls for, its stream table changed so that T5's decision no longer fans out
-over the die, and taken through the flow with a clock tree balanced from below, repair routed incrementally, a
-detailed route to the end and a threshold-swap ECO. A whole `signoff run` of that layout ends SIGNOFF OPEN:
-DRC, LVS, IR drop, clock slew, placement, power, the die-area goal and every function and logic check pass, and
-four checks stay open in signoff/pending: slack (setup -6.7 ps at SS on one clock-gate enable, hold -14.7 ps at
-FF on 44 scan-in pins), electrical (slew on 103 pins, mostly scan-enable pins), clocks (two port registers 62.5 ps
-from the mean arrival against 52.1 ps) and routing (four router markers where two macros are stacked without a
-gap). The final drop
-(`l1pf_final`) has its specification, RTL, testbench and sign-off configuration, and has been placed, given its
-clock tree and globally routed in the frozen floorplan; it has not been detail-routed or signed off.
+**Status: the base is signed off; the final drop is not.** The base (`l1pf`) was taken through the flow again on
+the 522-row outline with stacked macros 1.1 um apart, the L2 request registers on an enable instead of a clock
+gate, and a post-route ECO in two routed rounds (repeaters on long clock wires, then port registers, slew, setup
+and hold), followed by threshold swaps. A whole `signoff run signoff/l1pf.toml` of that layout ends SIGNOFF PASS, with 28 checks passed,
+nothing to judge for frozen, antenna, rebuilt, levels and faults, record written by that run, and signoff/pending
+empty.
+The final drop (`l1pf_final`) has its specification, RTL, testbench and sign-off configuration, and has been
+placed, given its clock tree and globally routed in the frozen floorplan (-63.6 ps of setup at SS at global
+route); it has not been detail-routed or signed off, and release 1.0 is not marked.
 
 ## Targets and results
 
-Layout and sign-off figures of the base come from `make gds views` in build/flow on the RTL of commit `cb58520`
-with the scripts of commit `d454258`, and from `signoff run signoff/l1pf.toml` on that layout (runs: Closure of
-the base on the 522-row outline; runs/signoff.csv), recorded at commit `70621cf`. The bench, coverage and mutant
-figures come from the same sign-off run. The final drop was merged after that run (commit `bf09e13`): its hooks
-in the shared RTL are generated only with `FEEDBACK` set, and the base's logic was proven unchanged by a Yosys
-equivalence check (runs: First synthesis of the final drop), but Yosys maps the changed source to a different netlist,
-so `make signoff` at a later commit rebuilds the base and its figures have not been measured there yet. `.ci/run`
-passed on a clean clone of commit `c29bb76` with an empty HOME in 25 minutes; its placement of the base from the
-merged source held 71,360 cells (45.56% utilization, densest bin 65.5%), against 69,251 for the closure run.
+Layout and sign-off figures of the base come from `make gds views` in build/flow on the RTL and scripts of
+commit `ad1cbbd` (RTL unchanged since `7fbd59d` for the base: the later merge changes only the final
+drop's logic, and the base's netlist was checked byte-identical), and from `signoff run signoff/l1pf.toml
+--record` on that layout (runs: Second closure run of the base; runs/signoff.csv), recorded at commit
+`@RECORDCOMMIT@`. The bench, coverage and mutant figures come from the same sign-off run. The first closure run's
+figures are kept in its record (Closure of the base on the 522-row outline).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,41 +40,44 @@ merged source held 71,360 cells (45.56% utilization, densest bin 65.5%), against
 | Bench on 20 more seeds | every run passes | 240 of 240 | `make seeds` (Bench seed sweep) |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 | 100% and 100% | sign-off `mutants` |
-| Setup at SS | slack of 0 or more | **-6.7 ps**, 1 of 20,771 endpoints (the L2 request clock gate's enable) | sign-off `slack` |
-| Hold at FF | slack of 0 or more | **-14.7 ps**, 44 endpoints, scan-in pins (func and shift) | sign-off `slack` |
-| Slew | Liberty's 320 ps | **103 pins** over at SS (79 at TT, 211 at FF) | sign-off `electrical` |
-| Port-register skew | within 5% of the period (52.1 ps) | **62.5 ps**, 2 of 1,819 registers | sign-off `clocks` |
-| Clock slew | sign-off's 60 ps at TT | 48.1 ps at the worst pin | sign-off `clocks` |
-| Register skew by domain | 50 ps at SS (own target) | **64.5 ps** (clk), 15.2 ps (axi_clk) | make final-clocks |
-| axi_clk against clk insertion | within 30 ps | -1.3 ps at SS, -1.6 ps at FF | make final-clocks |
-| Static IR drop | at most 3% per rail (2.7% aimed at) | VDD 2.92%, VSS 2.49% | sign-off `ir` |
+| Setup at SS | slack of 0 or more | +3.1 ps (`u_inval.high[18]_reg` to `event_inval_hit_reg`) | sign-off `slack` |
+| Hold at FF | slack of 0 or more | +3.5 ps (func and shift) | sign-off `slack` |
+| Slew | Liberty's 320 ps | 0 pins over, worst 315.5 ps at FF (a scan-enable pin) | sign-off `electrical` |
+| Port-register skew | within 5% of the period (52.1 ps) | 34.9 ps, 0 of 1,820 registers over | sign-off `clocks` |
+| Clock slew | sign-off's 60 ps at TT | 54.9 ps at the worst pin | sign-off `clocks` |
+| Register skew by domain | 50 ps at SS (own target) | **88.8 ps** (clk), 6.3 ps (axi_clk), placement parasitics | make final-clocks |
+| axi_clk against clk insertion | within 30 ps | -11.0 ps at SS, -7.5 ps at FF | make final-clocks |
+| Static IR drop | at most 3% per rail (2.7% aimed at) | VDD 2.22%, VSS 2.46% | sign-off `ir` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
-| Routing | no marker | **4 markers** (M4 spacing at stacked macros) | sign-off `routing` |
+| Routing | no marker | 0 markers, no open or short | sign-off `routing` |
 | Die area | at most 41,000 um2 | 40,955.2 um2 | sign-off `goals` |
-| Utilization | about 50% in the base, 54% at the final drop | 50.79% (routed base) | make final-utilization |
-| SLVT share | at most 35% of cells | 2.23% | make final-vt |
-| Placed density | every 10 um bin at 70% or less | 61.1% at the densest bin | make check-density (CI) |
-| Placed cells | about 77,000 at 12 streams (specification, corrected size) | 78,379 (66,960 after synthesis) | sign-off `placement` |
+| Utilization | about 50% in the base, 54% at the final drop | 51.69% (routed base) | make final-utilization |
+| SLVT share | at most 35% of cells | 1.83% | make final-vt |
+| Placed density | every 10 um bin at 70% or less | 62.6% at the densest bin | make check-density (CI) |
+| Placed cells | about 77,000 at 12 streams (specification, corrected size) | 79,947 (67,290 after synthesis) | sign-off `placement` |
 | Scan chains | 16, each flushed | 16 of 16 shift | make scan-flush |
-| Power | | 103.7 mW on the workload (SRAMs by the specification's figures) | sign-off `power` |
+| Power | | 104.1 mW on the workload (SRAMs by the specification's figures) | sign-off `power` |
 
-The final drop's figures are in runs/ (Placement of the final drop in the frozen floorplan; Bench of the final
-drop): 73,721 cells after synthesis (8.8% more than the base), 48.7% placed utilization, its bench, coverage
-(99.8% of lines, 99.7% of branches) and mutants (29 of 30, 19 of 20) passing, and -26.0 ps of setup after the tree
-and -42.0 ps at global route on T5's paths.
+The final drop's figures are in runs/ (Second placement and global route of the final drop; Bench of the final
+drop; Setup paths of the final drop at global route). On the RTL of commit `7fbd59d` in the present floorplan it
+placed 76,971 cells (73,852 after synthesis, 9.8% more than the base), and read -1.9 ps of setup at SS after the
+tree and -63.6 ps at global route (TNS -1,535 ps), where its worst path loses 171 ps to a long clock wire in the
+stream table's direct-register tree. Its bench, coverage (99.8% of lines, 99.7% of branches) and mutants (29 of
+30, 20 of 20) pass. The registered lookahead count of commit `09b1c67` (merged) was placed only (+18.9 ps at SS,
+79,238 cells). Detailed routing, the routed ECO, sign-off and the views of the final drop have not been run.
 
 ## Pictures
 
-Made by `make pictures` from the closure run's build and sign-off reports (runs: Closure of the base on the
-522-row outline). In the maps, blue is the least and red the most of the figure named.
+Made by `make pictures` from the second closure run's build and sign-off reports (runs: Second closure run of
+the base). In the maps, blue is the least and red the most of the figure named.
 
 | Picture | What it shows |
 |---|---|
 | doc/l1pf_units.png | the placement, cells coloured by unit (gates take the unit of most of their neighbours), macros named |
 | doc/l1pf_streams.png | the placement's registers coloured by the stream they belong to |
 | doc/l1pf_congestion.png | global-route usage: the share of each gcell's M2 to M7 tracks that the route guides take (0 to 100%) |
-| doc/l1pf_clock.png | clock arrival of the `clk` registers at SS on the final layout, mean of each 4 um bin (441 to 565 ps) |
-| doc/l1pf_ir_vdd.png, doc/l1pf_ir_vss.png | static drop on each rail at sign-off, worst of each 2 um bin (0 to 20.4 mV and 0 to 17.4 mV) |
+| doc/l1pf_clock.png | clock arrival of the `clk` registers at SS on the final layout, mean of each 4 um bin (453.9 to 576.9 ps) |
+| doc/l1pf_ir_vdd.png, doc/l1pf_ir_vss.png | static drop on each rail at sign-off, worst of each 2 um bin (0 to 15.5 mV and 0 to 17.2 mV) |
 | doc/l1pf_routed.png | the final layout's cells by unit, with the worst setup path at SS in red |
 
 ## Outline
@@ -111,27 +109,31 @@ Closed, with the figures above:
   notes);
 - the Murphi models of the L2 messages and of the slot pipeline (`make model`, outside CI);
 - the RTL of both revisions, the testbench of each with its reference, coverage and mutants; the seed sweep;
-- gate-level simulation, equivalence, RTL match, structure and crossings of the base's final netlist;
-- the base's outline within the die-area goal, its floorplan frozen for both revisions (flow/l1pf_floorplan.def)
-  and held by `make final-frozen`;
-- the base's clock tree (clock slew, `axi_clk` insertion), DRC, LVS, IR drop, power and placement at sign-off;
-- the base's hand-off views of that layout (`make views`: GDS, LEF, netlist, SDC, and a timing model and SPEF per
+- the base (`l1pf`): SIGNOFF PASS of `signoff run signoff/l1pf.toml` in both modes at every corner on the 522-row
+  outline within the die-area goal, its floorplan frozen for both revisions (flow/l1pf_floorplan.def) and held
+  by `make final-frozen`, and the project's own checks on its final layout;
+- the base's hand-off views (`make views`: GDS, LEF, netlist, an SDC per mode, and a timing model and SPEF per
   corner, each corner in a session of its own), which are built, not committed.
 
-Open (signoff/pending, runs: Closure of the base on the 522-row outline):
-- setup at SS on the L2 request clock gate's enable (-6.7 ps), which comes from the port `l2_req_ready`;
-- hold at FF on scan-in pins (-14.7 ps) and slew on scan-enable pins, both of which need buffers and so an ECO
-  that routes again; the routed ECO that was tried broke the route, because extraction in its session had
-  dropped the router's patches;
-- two port registers 62.5 ps from the mean, and the register skew of 64.5 ps against the 50 ps aimed at;
-- four router markers where two macros are stacked with no gap (a floorplan fix);
-- VDD IR drop of 2.92%, under the 3% limit but over the 2.7% aimed at for the final drop;
-- the final drop's detailed route, sign-off, hand-off views and committed LEF and Liberty, and release 1.0.
+Open:
+- the final drop's detailed route, routed ECO, sign-off, hand-off views and committed LEF and Liberty, its
+  utilization against the specification's 54%, and release 1.0;
+- the final drop's setup at global route (-63.6 ps at SS), set by the same long clock wires that the base's
+  routed ECO mends;
+- the base's register skew of 88.8 ps at SS against the 50 ps aimed at (own target); both rails' IR drop is now
+  under the 2.7% aimed at for the final drop (VDD 2.22%, VSS 2.46%).
 
 ## Known weaknesses
 
 - The registers of one stream are not kept together in placement (doc/l1pf_streams.png); setup was met without it.
-- The flow's post-route ECO swaps threshold voltages only; hold and slew repair after routing is not in the flow.
+- The base meets setup by 3.1 ps and hold by 3.5 ps at sign-off, which leaves little room for a chip's flat timing.
+- The eco_stops.txt of the signed-off build was written by hand from the first failed clock round's log, with the
+  pin that the round now writes itself (Second closure run of the base).
+- The clock tree is balanced on placement estimates, which underrate long clock wires (one leaf came 153 ps
+  after its driver once routed, against 84 ps estimated). The routed ECO's clock round repairs them after the
+  fact with repeaters; the tree stage itself does not yet keep its wires short.
+- A routed ECO round whose router stops on a pin without access (DRT-1231) is run again in a fresh session,
+  which costs that round's time once more.
 - The SRAM timing views are typical only, so every path through a macro is an estimate, as is the macro power.
 - The shift-mode SDC reads a helper of the installed sign-off command, so it does not stand alone off this
   machine.
@@ -151,8 +153,8 @@ command, which the project needs and does not contain. `build/` may be a link to
 | `.ci/run` | the landing checks; this is the test command |
 | `make place` | synthesis, floorplan, scan swap, power grid, placement and chain stitching in build/flow |
 | `make flow-checks` | utilization, SLVT share, floorplan, pins, macros, chains, routing layers and density of the placement |
-| `make gds` | the flow on to the clock tree, global and detailed routing, the post-route ECO, fill and GDS |
-| `make views` | hand-off views in build/flow/views: GDS, LEF, netlist, SDC, and per corner SPEF and a timing model |
+| `make gds` | the flow on to the clock tree, global and detailed routing, the two routed ECO rounds and the threshold swaps, fill and GDS |
+| `make views` | hand-off views in build/flow/views: GDS, LEF, netlist, an SDC per mode, and per corner SPEF and a timing model |
 | `make signoff` | every stage that its inputs call for (all of them in a clean checkout), the views, `signoff run signoff/l1pf.toml`, and the project's own checks on the final layout |
 | `make final-checks` | utilization, SLVT share, clock insertion by domain, the frozen floorplan and the IR-drop feed points of the final layout |
 | `make setup-endpoints` | the worst 200 setup endpoints at SS grouped by launching and capturing unit (ENDPOINTS_STAGE picks the database) |
