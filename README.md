@@ -27,7 +27,7 @@ Layout and sign-off figures of the base come from `make gds views` in build/flow
 commit `ad1cbbd` (RTL unchanged since `7fbd59d` for the base: the later merge changes only the final
 drop's logic, and the base's netlist was checked byte-identical), and from `signoff run signoff/l1pf.toml
 --record` on that layout (runs: Second closure run of the base; runs/signoff.csv), recorded at commit
-`@RECORDCOMMIT@`. The bench, coverage and mutant figures come from the same sign-off run. The first closure run's
+`af32918`. The bench, coverage and mutant figures come from the same sign-off run. The first closure run's
 figures are kept in its record (Closure of the base on the 522-row outline).
 
 | Target | Specification | Measured | Run |
