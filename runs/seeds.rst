@@ -157,3 +157,10 @@ stream table's delayed write and registered victim rule (``cb58520``) and whose 
 the background-issue checks that kill the issue mutant. All 240 runs passed. The workload's intervals stayed at
 2.000 on every seed, the lookup latency at 3 and the prefetch latency at 7 (8 in ``predict``, for a second
 candidate).
+
+On the RTL of the second closure run
+------------------------------------
+
+The sweep ran again (``tests/seeds/run.py --jobs 8 --seeds 21-40``) at commit ``3af0f1e``, whose base RTL holds
+the request registers on an enable (``7fbd59d``). All 240 runs passed, with the workload's intervals at 2.000,
+the lookup latency at 3 and the prefetch latency at 7 on every seed.

@@ -37,7 +37,7 @@ figures are kept in its record (Closure of the base on the 522-row outline).
 | Delivery interval | at most 2.0 cycles | 2.000 | sign-off, bench `test=workload` |
 | Lookup to response | at most 6 cycles | 3 cycles | sign-off, every bench run |
 | Miss to first prefetch request | at most 8 cycles | 7 cycles (8 for a second candidate) | sign-off, every bench run |
-| Bench on 20 more seeds | every run passes | 240 of 240 | `make seeds` (Bench seed sweep) |
+| Bench on 20 more seeds | every run passes | 240 of 240 (commit `3af0f1e`) | `make seeds` (Bench seed sweep) |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 | 100% and 100% | sign-off `mutants` |
 | Setup at SS | slack of 0 or more | +3.1 ps (`u_inval.high[18]_reg` to `event_inval_hit_reg`) | sign-off `slack` |
