@@ -128,7 +128,8 @@ Open:
 - The registers of one stream are not kept together in placement (doc/l1pf_streams.png); setup was met without it.
 - The base meets setup by 3.1 ps and hold by 3.5 ps at sign-off, which leaves little room for a chip's flat timing.
 - The eco_stops.txt of the signed-off build was written by hand from the first failed clock round's log, with the
-  pin that the round now writes itself (Second closure run of the base).
+  pin that the round now writes itself (Second closure run of the base). A round's own stop, write and rerun
+  has therefore not been seen to run; in a clean checkout the clock round is expected to stop once on that pin.
 - The clock tree is balanced on placement estimates, which underrate long clock wires (one leaf came 153 ps
   after its driver once routed, against 84 ps estimated). The routed ECO's clock round repairs them after the
   fact with repeaters; the tree stage itself does not yet keep its wires short.
