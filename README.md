@@ -28,7 +28,8 @@ commit `ad1cbbd` (RTL unchanged since `7fbd59d` for the base: the later merge ch
 drop's logic, and the base's netlist was checked byte-identical), and from `signoff run signoff/l1pf.toml
 --record` on that layout (runs: Second closure run of the base; runs/signoff.csv), recorded at commit
 `af32918`. The bench, coverage and mutant figures come from the same sign-off run. The first closure run's
-figures are kept in its record (Closure of the base on the 522-row outline).
+figures are kept in its record (Closure of the base on the 522-row outline). `.ci/run` passed on a clean clone of
+commit `80a4960` with an empty HOME in 17 minutes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
