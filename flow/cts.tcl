@@ -323,10 +323,14 @@ while {$gap > 15.0 && $delays < 40} {
 puts [format "cts: axi_clk root delayed by %d buffers, insertion gap %.1f ps at the slow corner" $delays $gap]
 # PORT REGISTERS
 # Sign-off holds the registers that face a port within 5% of the period (52.1 ps) of their clock's mean
-# arrival. The closure run left two lookup registers 62.5 ps late, at the late end of the padded tree. A
-# port register of clk more than 35 ps from the mean at SS tries its leaf's parent net (one buffer earlier)
-# and the parent's other leaves, which share its gating and lie within 40 um, and keeps the nearest to the
-# mean. Registers on a leaf that a clock gate drives directly keep their place.
+# arrival. The closure run left two lookup registers 62.5 ps late, at the late end of the padded tree. Port
+# registers of clk more than 35 ps from the mean at SS are taken together with the others of their leaf, and
+# the group is tried on three places: where it is, on the leaf's parent net (one buffer earlier), and behind new
+# buffers on the parent net, one at the centre of each 20 um square of the group. The group keeps the place that
+# brings its farthest register nearest the mean, among those whose clock slew at SS stays within 45 ps.
+# Registers on a leaf that a clock gate drives directly keep their place.
+# Moved one at a time onto the nearest net, 65 registers of one lookup lane piled onto one parent net of the
+# final drop (74 fF, 416 ps of clock slew, 97 ps of hold at FF once globally routed), at 1.7 minutes a register.
 proc port_register_pins {} {
     set inputs {}
     foreach port [all_inputs] {
@@ -347,17 +351,71 @@ proc port_register_pins {} {
     }
     return [dict keys $found]
 }
-proc clock_sink_count {net} {
-    set count 0
-    foreach term [$net getITerms] {
-        if {[$term isInputSignal] && [[[$term getInst] getMaster] isSequential]} { incr count }
+# The farthest of the group's registers from the mean, and the worst clock slew at their pins, at SS.
+proc group_state {names} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set far 0.0
+    set slew 0.0
+    foreach name $names {
+        set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
+        set off [expr {[sta::time_sta_ui [dict get $times clk slow]] - $::register_mean}]
+        if {abs($off) > abs($far)} { set far $off }
+        set slew [expr {max($slew, [get_property [get_pins $name] slew_max_rise])}]
     }
-    return $count
+    return [list $far $slew]
+}
+proc move_terms {terms net} {
+    foreach term $terms {
+        $term disconnect
+        $term connect $net
+    }
+}
+# New buffers on the parent net, one for each 20 um square of the group; returns them.
+proc group_buffers {terms parent} {
+    set squares {}
+    set size [ord::microns_to_dbu 20.0]
+    foreach term $terms {
+        lassign [$term getAvgXY] found x y
+        dict lappend squares [list [expr {$x / $size}] [expr {$y / $size}]] $term
+    }
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set buffers {}
+    foreach group [dict values $squares] {
+        set name clock_port_[incr ::port_buffers]
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach term $group {
+            lassign [$term getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        move_terms $group $net
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
+    }
+    return $buffers
+}
+proc remove_group_buffers {buffers} {
+    foreach buffer $buffers {
+        set net [[$buffer findITerm Y] getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm Y] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
 }
 set register_mean [mean_clock_arrival clk slow]
 set port_pins [port_register_pins]
-set moved_ports 0
 set outliers 0
+set groups {}
 foreach name $port_pins {
     set term [sta::sta_to_db_pin [get_pins $name]]
     if {$term eq "NULL" || [$term getNet] eq "NULL" || [[$term getNet] getSigType] ne "CLOCK"} continue
@@ -368,37 +426,40 @@ foreach name $port_pins {
     if {abs($off) <= 35.0} continue
     incr outliers
     set leaf [$term getNet]
-    set driver [tree_driver $leaf]
-    if {$driver eq ""} {
+    if {[tree_driver $leaf] eq ""} {
         puts [format "cts: port register %s is %.1f ps from the mean on a gate's leaf, left in place" $name $off]
         continue
     }
-    set parent [[[$driver getInst] findITerm A] getNet]
-    lassign [$term getAvgXY] found pin_x pin_y
-    set candidates [list $parent]
-    foreach other [$parent getITerms] {
-        if {![$other isInputSignal] || ![string match BUF* [[[$other getInst] getMaster] getName]]} continue
-        set net [[[$other getInst] findITerm Y] getNet]
-        if {$net eq "NULL" || $net eq $leaf || ![clock_sink_count $net]} continue
-        lassign [[$other getInst] getLocation] x y
-        if {abs($x - $pin_x) + abs($y - $pin_y) > [ord::microns_to_dbu 40.0]} continue
-        lappend candidates $net
-    }
-    set best $leaf
-    set best_off $off
-    foreach net $candidates {
-        $term disconnect
-        $term connect $net
-        estimate_parasitics -placement
-        set try [expr {[rise_arrival $name] - $register_mean}]
-        if {abs($try) < abs($best_off)} { set best $net; set best_off $try }
-    }
-    $term disconnect
-    $term connect $best
-    estimate_parasitics -placement
-    if {$best ne $leaf} { incr moved_ports }
-    puts [format "cts: port register %s from %.1f to %.1f ps off the mean, on %s" $name $off $best_off [$best getName]]
+    dict lappend groups [$leaf getName] $name
 }
+set moved_ports 0
+set port_buffers 0
+dict for {leaf_name names} $groups {
+    set leaf [$block findNet $leaf_name]
+    set parent [[[[tree_driver $leaf] getInst] findITerm A] getNet]
+    set terms {}
+    foreach name $names { lappend terms [sta::sta_to_db_pin [get_pins $name]] }
+    lassign [group_state $names] stay_far stay_slew
+    move_terms $terms $parent
+    lassign [group_state $names] parent_far parent_slew
+    move_terms $terms $leaf
+    set buffers [group_buffers $terms $parent]
+    lassign [group_state $names] buffer_far buffer_slew
+    set choice stay
+    set best $stay_far
+    if {$buffer_slew <= 45.0 && abs($buffer_far) < abs($best)} { set choice buffers; set best $buffer_far }
+    if {$parent_slew <= 45.0 && abs($parent_far) < abs($best)} { set choice parent; set best $parent_far }
+    if {$choice ne "buffers"} {
+        move_terms $terms $leaf
+        remove_group_buffers $buffers
+        if {$choice eq "parent"} { move_terms $terms $parent }
+    }
+    if {$choice ne "stay"} { incr moved_ports [llength $names] }
+    puts [format "cts: %d port registers of %s, farthest %.1f ps off the mean (slew %.1f); on %s %.1f (slew %.1f); behind %d buffers on it %.1f (slew %.1f); kept %s" \
+        [llength $names] $leaf_name $stay_far $stay_slew [$parent getName] $parent_far $parent_slew \
+        [llength $buffers] $buffer_far $buffer_slew $choice]
+}
+if {[dict size $groups]} { estimate_parasitics -placement }
 puts "cts: [llength $port_pins] port registers, $outliers more than 35 ps off the mean, $moved_ports moved"
 
 read_constraints func
