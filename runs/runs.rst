@@ -164,3 +164,23 @@ Runs
      - not reached
      - 10,396 placed
      - Second placement and global route of the final drop
+   * - final drop, first closure run, port registers moved one at a time
+     - ``72226dd``
+     - clock tree; its global route from the preceding session
+     - -8.7 after the tree; -84.2 at global route
+     - -1,411 at global route
+     - -72.5 (FF) after the tree; -104.6 (FF) at global route
+     - 0
+     - not reached
+     - 10,396 placed
+     - First closure run of the final drop
+   * - final drop, first closure run, port registers moved by group
+     - ``72226dd``, scripts ``0711966``
+     - detailed route, extracted
+     - -8.4 after the tree; -47.5 at global route; -44.7 routed
+     - -478 at global route; -1,162 routed
+     - -2.0 (FF) after the tree; -28.3 (FF) at global route; -23.3 (FF) routed
+     - 0 at global route
+     - 0 router markers
+     - 10,396 placed
+     - First closure run of the final drop

@@ -18,8 +18,10 @@ and hold), followed by threshold swaps. A whole `signoff run signoff/l1pf.toml` 
 nothing to judge for frozen, antenna, rebuilt, levels and faults, record written by that run, and signoff/pending
 empty.
 The final drop (`l1pf_final`) has its specification, RTL, testbench and sign-off configuration, and has been
-placed, given its clock tree and globally routed in the frozen floorplan (-63.6 ps of setup at SS at global
-route); it has not been detail-routed or signed off, and release 1.0 is not marked.
+taken through the tree, global and detailed routing in the frozen floorplan (run First closure run of the final
+drop): detailed routing ended with 0 markers, and the routed layout, extracted, reads -44.7 ps of setup at SS and
+-23.3 ps of hold at FF before the routed ECO. Its routed ECO, sign-off and views have not been completed, and
+release 1.0 is not marked.
 
 ## Targets and results
 
@@ -29,7 +31,9 @@ drop's logic, and the base's netlist was checked byte-identical), and from `sign
 --record` on that layout (runs: Second closure run of the base; runs/signoff.csv), recorded at commit
 `af32918`. The bench, coverage and mutant figures come from the same sign-off run. The first closure run's
 figures are kept in its record (Closure of the base on the 522-row outline). `.ci/run` passed on a clean clone of
-commit `80a4960` with an empty HOME in 17 minutes.
+commit `0711966` with an empty HOME in 24 minutes, beside a detailed route; the final drop's sources (`signoff run
+signoff/l1pf_final.toml --only lock,design,bench,mutants,coverage`), which `.ci/run` runs from the next commit on,
+passed alone in 5 minutes on that commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -59,13 +63,16 @@ commit `80a4960` with an empty HOME in 17 minutes.
 | Scan chains | 16, each flushed | 16 of 16 shift | make scan-flush |
 | Power | | 104.1 mW on the workload (SRAMs by the specification's figures) | sign-off `power` |
 
-The final drop's figures are in runs/ (Second placement and global route of the final drop; Bench of the final
-drop; Setup paths of the final drop at global route). On the RTL of commit `7fbd59d` in the present floorplan it
-placed 76,971 cells (73,852 after synthesis, 9.8% more than the base), and read -1.9 ps of setup at SS after the
-tree and -63.6 ps at global route (TNS -1,535 ps), where its worst path loses 171 ps to a long clock wire in the
-stream table's direct-register tree. Its bench, coverage (99.8% of lines, 99.7% of branches) and mutants (29 of
-30, 20 of 20) pass. The registered lookahead count of commit `09b1c67` (merged) was placed only (+18.9 ps at SS,
-79,238 cells). Detailed routing, the routed ECO, sign-off and the views of the final drop have not been run.
+The final drop's figures are in runs/ (First closure run of the final drop; Bench of the final drop). On the
+RTL of commit `72226dd` (the registered lookahead count) in the frozen floorplan it placed 79,238 cells (+18.9 ps
+of setup at SS with ideal clocks). The clock tree's port-register step piled 65 registers onto one net when it
+moved them one at a time (-72.5 ps of hold at FF after the tree, -104.6 ps at global route); it now moves them
+by leaf group within a clock slew of 45 ps (commit `0711966`, the base's tree unchanged byte for byte), and the
+tree ended at -8.4 ps of setup at SS and -2.0 ps of hold at FF. Global route: -47.5 ps at SS (TNS -478 ps),
+-28.3 ps of hold at FF, no overflow. Detailed route: 0 markers after 7 passes in 62 minutes; extracted, -44.7 ps
+of setup at SS (TNS -1,162 ps), -8.4 ps of hold at SS and -23.3 ps at FF. Its bench, coverage (99.8% of lines,
+99.7% of branches) and mutants (29 of 30, 20 of 20) pass. The routed ECO, sign-off and the views of the final
+drop have not been completed.
 
 ## Pictures
 
@@ -117,10 +124,8 @@ Closed, with the figures above:
   corner, each corner in a session of its own), which are built, not committed.
 
 Open:
-- the final drop's detailed route, routed ECO, sign-off, hand-off views and committed LEF and Liberty, its
-  utilization against the specification's 54%, and release 1.0;
-- the final drop's setup at global route (-63.6 ps at SS), set by the same long clock wires that the base's
-  routed ECO mends;
+- the final drop's routed ECO, sign-off, hand-off views and committed LEF and Liberty, its utilization against
+  the specification's 54%, and release 1.0;
 - the base's register skew of 88.8 ps at SS against the 50 ps aimed at (own target); both rails' IR drop is now
   under the 2.7% aimed at for the final drop (VDD 2.22%, VSS 2.46%).
 
@@ -141,6 +146,9 @@ Open:
   machine.
 - The Murphi pipeline model runs a hit queue of 2, at which the lock rule cannot be shown; the untimed message
   model shows it (Design review of the plan, row M2).
+- The final drop's mutants leave one survivor, slot 45's ready bit stuck in the accuracy unit's copy of the
+  ready bits (Bench of the final drop). By reasoning it changes no output, since a pending slot is already left
+  out of the requested count; neither a proof nor a test shows it.
 - The final drop's eviction encoding is an assumption awaiting the L2 owner's approval (Variscite-L1PF interface,
   Accuracy feedback and throttle).
 
