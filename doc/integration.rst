@@ -485,8 +485,9 @@ Known weaknesses
 - The base's register arrivals spread 88.8 ps at SS (clock check, placement parasitics), against the 50 ps aimed
   at. The tree is balanced on placement estimates, which underrate long clock wires, and the routed ECO mends
   the worst of them with repeaters.
-- The final drop has been through the clock tree and global routing, not yet through detailed routing or
-  sign-off, and its views are not yet written.
+- The final drop has been detail-routed with no marker (run First closure run of the final drop), but not yet
+  through the routed ECO or sign-off, and its views are not yet written. Its utilization on the routed layout
+  is 56.33%, over the specification's 54% for the frozen outline.
 - The SRAM macros have typical views only, whose timing carries a 10% derate. Paths through the macros, the
   timing models' arcs through the macros and the macro power are therefore estimates.
 - The eviction feedback encoding is assumed and awaits the L2 owner's approval (see Feedback pins and revisions).

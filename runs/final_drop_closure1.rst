@@ -114,5 +114,32 @@ The base's second closure run read -33.0 ps of setup at SS and -55.8 ps of hold 
 Routed ECO
 ----------
 
-The routed ECO's clock round was running when this part of the record was written; its results follow in the
-next part of the record.
+The clock round (flow/eco_clock.tcl, 12 threads) put 11 repeaters on the 155 clock nets wider than 40 um, among
+them ``net16718`` (12 sinks up to 33.4 ps of wire behind the repeater), and routed 49 nets again. Its first
+attempt stopped 38 minutes in, after passes of 1,320 and 783 markers, on a scan-in pin that the round had not
+touched::
+
+    [ERROR DRT-1231] Pin u_filter.g_entry\[6\].line\[19\]_reg/SI does not have access point
+    eco: the route stopped at u_filter.g_entry\[6\].line\[19\]_reg/SI
+    Error: eco_clock.tcl, 80 DRT-1231
+
+The round wrote the pin to build/final_flow2/eco_stops.txt and ended, and the flow's loop started the second
+attempt in a fresh session, which took that pin's net off the route first::
+
+    eco: net net22418 of u_filter.g_entry\[6\].line\[19\]_reg/SI routed again, since that pin stopped an earlier route
+
+This is the first time that the stop, the write and the rerun were seen to run by themselves (the base's file was
+written by hand). The second attempt was routing when this record was written; the repair round, the threshold
+swaps, the final layout, the views and sign-off of the final drop had not been run.
+
+Not run
+-------
+
+No sign-off check beyond the sources (lock, design, bench, coverage, mutants) was run on the final drop in this
+run. Utilization was read once on the detail-routed database before the ECO, with scripts/check_utilization.py::
+
+    utilization: core 39728.2 um2, macros 18543.7, hard blockages 0.0, cells 11933.6, utilization 56.33%
+    utilization: FAIL, 56.33% lies outside 45.0 to 54.0%
+
+The specification's 54% at the final drop is therefore missed by 2.3 points before the ECO adds its buffers: the
+plan took the final drop at about 11,400 um2 of cells, and the routed database holds 11,934 um2.

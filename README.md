@@ -20,8 +20,8 @@ empty.
 The final drop (`l1pf_final`) has its specification, RTL, testbench and sign-off configuration, and has been
 taken through the tree, global and detailed routing in the frozen floorplan (run First closure run of the final
 drop): detailed routing ended with 0 markers, and the routed layout, extracted, reads -44.7 ps of setup at SS and
--23.3 ps of hold at FF before the routed ECO. Its routed ECO, sign-off and views have not been completed, and
-release 1.0 is not marked.
+-23.3 ps of hold at FF before the routed ECO. Its utilization on that layout is 56.33%, over the specification's
+54%. Its routed ECO, sign-off and views have not been completed, and release 1.0 is not marked.
 
 ## Targets and results
 
@@ -30,10 +30,9 @@ commit `ad1cbbd` (RTL unchanged since `7fbd59d` for the base: the later merge ch
 drop's logic, and the base's netlist was checked byte-identical), and from `signoff run signoff/l1pf.toml
 --record` on that layout (runs: Second closure run of the base; runs/signoff.csv), recorded at commit
 `af32918`. The bench, coverage and mutant figures come from the same sign-off run. The first closure run's
-figures are kept in its record (Closure of the base on the 522-row outline). `.ci/run` passed on a clean clone of
-commit `0711966` with an empty HOME in 24 minutes, beside a detailed route; the final drop's sources (`signoff run
-signoff/l1pf_final.toml --only lock,design,bench,mutants,coverage`), which `.ci/run` runs from the next commit on,
-passed alone in 5 minutes on that commit.
+figures are kept in its record (Closure of the base on the 522-row outline). `.ci/run`, which also runs the final drop's
+sources (`signoff run signoff/l1pf_final.toml --only lock,design,bench,mutants,coverage`), passed on a clean
+clone of commit `d6fe62e` with an empty HOME in 30 minutes, beside a routed ECO round.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -70,7 +69,9 @@ moved them one at a time (-72.5 ps of hold at FF after the tree, -104.6 ps at gl
 by leaf group within a clock slew of 45 ps (commit `0711966`, the base's tree unchanged byte for byte), and the
 tree ended at -8.4 ps of setup at SS and -2.0 ps of hold at FF. Global route: -47.5 ps at SS (TNS -478 ps),
 -28.3 ps of hold at FF, no overflow. Detailed route: 0 markers after 7 passes in 62 minutes; extracted, -44.7 ps
-of setup at SS (TNS -1,162 ps), -8.4 ps of hold at SS and -23.3 ps at FF. Its bench, coverage (99.8% of lines,
+of setup at SS (TNS -1,162 ps), -8.4 ps of hold at SS and -23.3 ps at FF; utilization 56.33% against the
+specification's 54% (scripts/check_utilization.py on that database). The routed ECO's clock round stopped once
+on a pin without access (DRT-1231), wrote it to eco_stops.txt and was started again by the flow. Its bench, coverage (99.8% of lines,
 99.7% of branches) and mutants (29 of 30, 20 of 20) pass. The routed ECO, sign-off and the views of the final
 drop have not been completed.
 
@@ -124,8 +125,9 @@ Closed, with the figures above:
   corner, each corner in a session of its own), which are built, not committed.
 
 Open:
-- the final drop's routed ECO, sign-off, hand-off views and committed LEF and Liberty, its utilization against
-  the specification's 54%, and release 1.0;
+- the final drop's routed ECO, sign-off, hand-off views and committed LEF and Liberty, and release 1.0;
+- the final drop's utilization: 56.33% on its detail-routed layout before the ECO, against the specification's
+  54% in the frozen outline (11,934 um2 of cells against the plan's 11,400);
 - the base's register skew of 88.8 ps at SS against the 50 ps aimed at (own target); both rails' IR drop is now
   under the 2.7% aimed at for the final drop (VDD 2.22%, VSS 2.46%).
 
@@ -133,9 +135,10 @@ Open:
 
 - The registers of one stream are not kept together in placement (doc/l1pf_streams.png); setup was met without it.
 - The base meets setup by 3.1 ps and hold by 3.5 ps at sign-off, which leaves little room for a chip's flat timing.
-- The eco_stops.txt of the signed-off build was written by hand from the first failed clock round's log, with the
-  pin that the round now writes itself (Second closure run of the base). A round's own stop, write and rerun
-  has therefore not been seen to run; in a clean checkout the clock round is expected to stop once on that pin.
+- The eco_stops.txt of the base's signed-off build was written by hand from the first failed clock round's log,
+  with the pin that the round now writes itself (Second closure run of the base); in a clean checkout the base's
+  clock round is expected to stop once on that pin. On the final drop the round stopped on another pin, wrote it
+  and was started again by the flow (First closure run of the final drop); that rerun's end has not been seen.
 - The clock tree is balanced on placement estimates, which underrate long clock wires (one leaf came 153 ps
   after its driver once routed, against 84 ps estimated). The routed ECO's clock round repairs them after the
   fact with repeaters; the tree stage itself does not yet keep its wires short.
