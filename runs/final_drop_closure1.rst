@@ -129,8 +129,17 @@ attempt in a fresh session, which took that pin's net off the route first::
     eco: net net22418 of u_filter.g_entry\[6\].line\[19\]_reg/SI routed again, since that pin stopped an earlier route
 
 This is the first time that the stop, the write and the rerun were seen to run by themselves (the base's file was
-written by hand). The second attempt was routing when this record was written; the repair round, the threshold
-swaps, the final layout, the views and sign-off of the final drop had not been run.
+written by hand). The second attempt routed the same way (1,320 and 783 markers after its first two passes) and
+stopped at the same point on another untouched pin, the scan enable of a slot register::
+
+    [ERROR DRT-1231] Pin slot_low\[142\]_reg/SE does not have access point
+
+The flow started the third and last attempt with both pins' nets taken off the route. A stop at the same point on
+yet another pin would end the round, since the attempts are limited to three. Taking only the stopped pins' nets
+off therefore does not reach the cause here: each attempt loses the access of a new pin at its third pass. The
+other cure that 'signoff help closing' gives, taking every wire off and keeping the guides, has not been tried.
+The repair round, the threshold swaps, the final layout, the views and sign-off of the final drop had not been
+run when this record was written.
 
 Not run
 -------

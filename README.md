@@ -71,7 +71,8 @@ tree ended at -8.4 ps of setup at SS and -2.0 ps of hold at FF. Global route: -4
 -28.3 ps of hold at FF, no overflow. Detailed route: 0 markers after 7 passes in 62 minutes; extracted, -44.7 ps
 of setup at SS (TNS -1,162 ps), -8.4 ps of hold at SS and -23.3 ps at FF; utilization 56.33% against the
 specification's 54% (scripts/check_utilization.py on that database). The routed ECO's clock round stopped once
-on a pin without access (DRT-1231), wrote it to eco_stops.txt and was started again by the flow. Its bench, coverage (99.8% of lines,
+on a pin without access (DRT-1231), wrote it to eco_stops.txt and was started again by the flow; the second
+attempt stopped at the same point on another pin, and the third and last was started. Its bench, coverage (99.8% of lines,
 99.7% of branches) and mutants (29 of 30, 20 of 20) pass. The routed ECO, sign-off and the views of the final
 drop have not been completed.
 
@@ -138,7 +139,8 @@ Open:
 - The eco_stops.txt of the base's signed-off build was written by hand from the first failed clock round's log,
   with the pin that the round now writes itself (Second closure run of the base); in a clean checkout the base's
   clock round is expected to stop once on that pin. On the final drop the round stopped on another pin, wrote it
-  and was started again by the flow (First closure run of the final drop); that rerun's end has not been seen.
+  and was started again by the flow (First closure run of the final drop), but the second attempt stopped at the
+  same pass on a new pin: taking off only the stopped pins' nets does not reach the cause there.
 - The clock tree is balanced on placement estimates, which underrate long clock wires (one leaf came 153 ps
   after its driver once routed, against 84 ps estimated). The routed ECO's clock round repairs them after the
   fact with repeaters; the tree stage itself does not yet keep its wires short.
