@@ -134,12 +134,44 @@ stopped at the same point on another untouched pin, the scan enable of a slot re
 
     [ERROR DRT-1231] Pin slot_low\[142\]_reg/SE does not have access point
 
-The flow started the third and last attempt with both pins' nets taken off the route. A stop at the same point on
-yet another pin would end the round, since the attempts are limited to three. Taking only the stopped pins' nets
-off therefore does not reach the cause here: each attempt loses the access of a new pin at its third pass. The
-other cure that 'signoff help closing' gives, taking every wire off and keeping the guides, has not been tried.
-The repair round, the threshold swaps, the final layout, the views and sign-off of the final drop had not been
-run when this record was written.
+The flow started the third and last attempt with both pins' nets taken off the route, and it routed to the end
+in 40 minutes (34.8 GB at its peak), with markers after each pass::
+
+    1360, 784, 773, 2, 0
+
+So the round closed, but only at its last attempt, and 2 hours after it started: each of the first two attempts
+lost the access of a new untouched pin at its third pass. Taking off only the stopped pins' nets therefore
+reaches the cause late, if at all. The other cure that 'signoff help closing' gives, taking every wire off and
+keeping the guides, has not been tried.
+
+Extracted again, the clock round's layout read, at the start of the repair round::
+
+    slow setup wns -67.4 tns -3152.9 hold wns -13.6 (extracted, after the clock round)
+    fast setup wns 192.2 tns 0.0 hold wns -43.1 (extracted, after the clock round)
+
+73 port registers lay more than 40 ps after the mean. The repair round moved the 9 that stood behind a padding or
+split buffer; the other 64 sit on leaves of the tree itself, 69.7 to 88.4 ps after the mean, over sign-off's
+52.1 ps, and the round has no move for them::
+
+    eco: port register u_inval.high[28]_reg/CLK 88.4 ps after the mean, not behind a padding or split buffer
+    eco: port register u_lookup.g_lk1[0].high[0]_reg/CLK 79.4 ps after the mean, not behind a padding or split buffer
+    eco: 73 port registers more than 40 ps after the mean, 9 moved
+
+They are 52 lookup registers of the two lanes' ``high`` fields (23 of lane 0, 29 of lane 1), among them the four
+groups of 12 that the tree left in place 41 to 43 ps late on placement estimates; 6 request and 5 invalidation
+registers, some of which the tree had moved to the parent leaves ``clknet_leaf_120_clk_regs`` and
+``clknet_leaf_128_clk_regs`` (30.3 to 59.1 ps late on estimates); and ``train_ready_reg``. Routed, they came 25 to
+55 ps later than the tree's estimates, as long clock wires did on the base. The sign-off check of port-register skew will therefore fail on the final drop unless the tree
+places these registers earlier, or the repair round can move a register off a tree leaf (to the leaf's input net
+or behind a buffer of its own), which it cannot now.
+
+After its repairs, and before its new route, the repair round read (5_4_repair.txt)::
+
+    slow setup wns 2.8 tns 0.0 hold wns -13.6 (extracted wires, repaired cells, before the new route)
+    fast setup wns 192.7 tns 0.0 hold wns -39.4 (extracted wires, repaired cells, before the new route)
+
+The repair round's route, the threshold swaps, the final layout, the views and sign-off of the final drop had not
+been run when this record was written; the session ended with the repair round routing.
 
 Not run
 -------

@@ -72,7 +72,10 @@ tree ended at -8.4 ps of setup at SS and -2.0 ps of hold at FF. Global route: -4
 of setup at SS (TNS -1,162 ps), -8.4 ps of hold at SS and -23.3 ps at FF; utilization 56.33% against the
 specification's 54% (scripts/check_utilization.py on that database). The routed ECO's clock round stopped once
 on a pin without access (DRT-1231), wrote it to eco_stops.txt and was started again by the flow; the second
-attempt stopped at the same point on another pin, and the third and last was started. Its bench, coverage (99.8% of lines,
+attempt stopped at the same point on another pin, and the third and last routed clean (1360, 784, 773, 2, 0
+markers). Extracted after that round, the layout read -67.4 ps of setup at SS and -43.1 ps of hold at FF, and 64
+port registers on leaves of the tree lay 69.7 to 88.4 ps after the mean, against sign-off's 52.1 ps, which the
+repair round cannot move. The repair round was routing when the session ended. Its bench, coverage (99.8% of lines,
 99.7% of branches) and mutants (29 of 30, 20 of 20) pass. The routed ECO, sign-off and the views of the final
 drop have not been completed.
 
@@ -127,6 +130,9 @@ Closed, with the figures above:
 
 Open:
 - the final drop's routed ECO, sign-off, hand-off views and committed LEF and Liberty, and release 1.0;
+- the final drop's port registers: 64 lie 69.7 to 88.4 ps after the mean once routed, on tree leaves along the pin
+  edges, against 52.1 ps; the tree places them by placement estimates, and the routed ECO moves only those behind
+  padding or split buffers;
 - the final drop's utilization: 56.33% on its detail-routed layout before the ECO, against the specification's
   54% in the frozen outline (11,934 um2 of cells against the plan's 11,400);
 - the base's register skew of 88.8 ps at SS against the 50 ps aimed at (own target); both rails' IR drop is now
