@@ -16,12 +16,14 @@ the 522-row outline with stacked macros 1.1 um apart, the L2 request registers o
 gate, and a post-route ECO in two routed rounds (repeaters on long clock wires, then port registers, slew, setup
 and hold), followed by threshold swaps. A whole `signoff run signoff/l1pf.toml` of that layout ends SIGNOFF PASS, with 28 checks passed,
 nothing to judge for frozen, antenna, rebuilt, levels and faults, record written by that run, and signoff/pending
-empty.
+empty. `signoff run signoff/l1pf.toml --release` on the same build, at commit `a12fde2`, also ends SIGNOFF PASS
+(29 passed).
 The final drop (`l1pf_final`) has its specification, RTL, testbench and sign-off configuration, and has been
 taken through the tree, global and detailed routing in the frozen floorplan (run First closure run of the final
 drop): detailed routing ended with 0 markers, and the routed layout, extracted, reads -44.7 ps of setup at SS and
 -23.3 ps of hold at FF before the routed ECO. Its utilization on that layout is 56.33%, over the specification's
-54%. Its routed ECO, sign-off and views have not been completed, and release 1.0 is not marked.
+54%, and after the ECO's clock round 64 port registers lie 69.7 to 88.4 ps after the mean, over sign-off's
+52.1 ps. Its routed ECO, sign-off and views have not been completed, and release 1.0 is not marked.
 
 ## Targets and results
 
@@ -75,7 +77,7 @@ on a pin without access (DRT-1231), wrote it to eco_stops.txt and was started ag
 attempt stopped at the same point on another pin, and the third and last routed clean (1360, 784, 773, 2, 0
 markers). Extracted after that round, the layout read -67.4 ps of setup at SS and -43.1 ps of hold at FF, and 64
 port registers on leaves of the tree lay 69.7 to 88.4 ps after the mean, against sign-off's 52.1 ps, which the
-repair round cannot move. The repair round was routing when the session ended. Its bench, coverage (99.8% of lines,
+repair round cannot move. The repair round was still routing when this was written. Its bench, coverage (99.8% of lines,
 99.7% of branches) and mutants (29 of 30, 20 of 20) pass. The routed ECO, sign-off and the views of the final
 drop have not been completed.
 
