@@ -170,8 +170,19 @@ After its repairs, and before its new route, the repair round read (5_4_repair.t
     slow setup wns 2.8 tns 0.0 hold wns -13.6 (extracted wires, repaired cells, before the new route)
     fast setup wns 192.7 tns 0.0 hold wns -39.4 (extracted wires, repaired cells, before the new route)
 
-The repair round's route, the threshold swaps, the final layout, the views and sign-off of the final drop had not
-been run when this record was written; the session ended with the repair round routing.
+The repair round changed 414 cells and routed 1,042 nets again, to the end in 40 minutes (34.7 GB at its peak),
+with markers after each pass::
+
+    3562, 559, 473, 12, 0
+
+The threshold swaps (flow/eco.tcl) then read, on the extracted wires (5_5_eco.txt)::
+
+    slow setup wns -23.4 tns -142.2 hold wns -11.2 (extracted)
+    fast setup wns 192.0 tns 0.0 hold wns -37.4 (extracted)
+
+so the repair round's new route gave back 26 ps of setup at SS, and hold at FF stayed near -40 ps through the
+round. The final database and the GDS were written (6_final.odb, 6_final.gds); the views and sign-off of the
+final drop were not run, for lack of time before the session's end.
 
 Not run
 -------

@@ -77,7 +77,9 @@ on a pin without access (DRT-1231), wrote it to eco_stops.txt and was started ag
 attempt stopped at the same point on another pin, and the third and last routed clean (1360, 784, 773, 2, 0
 markers). Extracted after that round, the layout read -67.4 ps of setup at SS and -43.1 ps of hold at FF, and 64
 port registers on leaves of the tree lay 69.7 to 88.4 ps after the mean, against sign-off's 52.1 ps, which the
-repair round cannot move. The repair round was still routing when this was written. Its bench, coverage (99.8% of lines,
+repair round cannot move. The repair round routed clean (3562, 559, 473, 12, 0 markers); after it and the
+threshold swaps the extracted layout reads -23.4 ps of setup at SS (TNS -142 ps) and -37.4 ps of hold at FF.
+The final database and GDS were written; the views and sign-off were not run. Its bench, coverage (99.8% of lines,
 99.7% of branches) and mutants (29 of 30, 20 of 20) pass. The routed ECO, sign-off and the views of the final
 drop have not been completed.
 
