@@ -184,3 +184,13 @@ Runs
      - 0 router markers
      - 10,396 placed
      - First closure run of the final drop
+   * - final drop, first closure run, routed ECO and threshold swaps
+     - ``72226dd``, scripts ``0711966``
+     - final database and GDS; no sign-off run
+     - -67.4 after the clock round; -23.4 after the swaps (extracted)
+     - -3,153 after the clock round; -142 after the swaps
+     - -43.1 (FF) after the clock round; -37.4 (FF) after the swaps
+     - not judged
+     - 0 router markers in each round
+     - not measured
+     - First closure run of the final drop
