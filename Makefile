@@ -52,6 +52,7 @@ signoff: gds views
 	            "$(MAKE) --no-print-directory final-vt" \
 	            "$(MAKE) --no-print-directory final-clocks" \
 	            "$(MAKE) --no-print-directory final-frozen" \
+	            "$(MAKE) --no-print-directory frozen-start-check" \
 	            "$(MAKE) --no-print-directory power-sources-check" \
 	            "$(MAKE) --no-print-directory scan-flush" \
 	            "tests/xcheck/run.sh"; do \

@@ -47,7 +47,8 @@ names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the register port answers OKAY or SLVERR only (Variscite-L1PF interface, AXI4-Lite registers), so bit 0 of each response is always 0"
 
 # FROZEN OUTLINE AND PINS
-# The base's floorplan, as flow/floorplan.tcl reads it. The macro places are held by scripts/check_frozen_floorplan.py.
+# The base's floorplan, as flow/floorplan.tcl reads it, under the final drop's design name (make frozen-start;
+# only the DESIGN line differs). The macro places are held by scripts/check_frozen_floorplan.py.
 [frozen]
-start = "flow/l1pf_floorplan.def"
+start = "flow/l1pf_final_floorplan.def"
 keep = ["outline", "pins", "pin_order"]
