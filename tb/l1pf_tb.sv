@@ -1095,6 +1095,7 @@ module l1pf_tb;
   int cov_ecc_single = 0;
   int cov_ecc_double = 0;
   int cov_pending_killed = 0;
+  int cov_waiting_lookup [2][2][SLOTS];  // lane, pending or requested, slot: lookups answered miss
   int victims_unresolved = 0;
   int cov_sweep_lookup = 0;
 
@@ -2419,6 +2420,7 @@ module l1pf_tb;
     int rule;
     int slot [2];
     int outcome [2];
+    int waiting [2];
     bit valid [2];
     bit answer [2];
     int credits_low;
@@ -2453,6 +2455,7 @@ module l1pf_tb;
     for (int lane = 0; lane < 2; lane++) begin
       logic [41:0] line;
       slot[lane] = -1;
+      waiting[lane] = -1;
       outcome[lane] = OUT_MISS;
       if (!valid[lane])
         continue;
@@ -2460,6 +2463,8 @@ module l1pf_tb;
       for (int i = 0; i < SLOTS; i++) begin
         if (sl_state[i] == ST_REQ && slot_line(i) == line)
           slot[lane] = i;
+        if (slot_line(i) == line && (sl_state[i] == ST_PEND || (sl_state[i] == ST_REQ && sl_filled[i] < 0)))
+          waiting[lane] = i;
       end
       if (slot[lane] >= 0) begin
         longint filled;
@@ -2485,6 +2490,8 @@ module l1pf_tb;
           outcome[lane] = OUT_FREE;
       end else if (!ctrl_hist_value[ix(t)][2]) begin
         outcome[lane] = OUT_MISS;
+      end else if (waiting[lane] >= 0 && outcome[lane] == OUT_MISS) begin
+        cov_waiting_lookup[lane][sl_state[waiting[lane]] == ST_PEND ? 0 : 1][waiting[lane]]++;
       end
     end
 
@@ -2524,7 +2531,11 @@ module l1pf_tb;
       if (outcome[lane] == OUT_HIT && !answer[lane])
         fail($sformatf("lookup on lane %0d of line %h in cycle %0d answered miss, expected hit (filled in %0d, credits %0d)",
                        lane, ob_lk_line[lane][ix(c)], c, slot[lane] >= 0 ? sl_filled[slot[lane]] : -1, credits_low));
-      if (outcome[lane] == OUT_MISS && answer[lane])
+      if (outcome[lane] == OUT_MISS && answer[lane] && waiting[lane] >= 0)
+        fail($sformatf("lookup on lane %0d of line %h in cycle %0d answered hit, expected miss: slot %0d of stream %0d holds it %s",
+                       lane, ob_lk_line[lane][ix(c)], c, waiting[lane] % 8, waiting[lane] / 8,
+                       sl_state[waiting[lane]] == ST_PEND ? string'("pending") : string'("requested")));
+      else if (outcome[lane] == OUT_MISS && answer[lane])
         fail($sformatf("lookup on lane %0d of line %h in cycle %0d answered hit, expected miss", lane,
                        ob_lk_line[lane][ix(c)], c));
     end
@@ -3597,12 +3608,26 @@ module l1pf_tb;
       fail($sformatf("test did not reach its case: %s", what));
   endfunction
 
+  function automatic int waiting_slots_looked_up();
+    int covered;
+    covered = 0;
+    for (int lane = 0; lane < 2; lane++)
+      for (int state = 0; state < 2; state++)
+        for (int i = 0; i < SLOTS; i++)
+          if (cov_waiting_lookup[lane][state][i] > 0)
+            covered++;
+    return covered;
+  endfunction
+
   // Each directed test must have reached the cases it was written for.
   function automatic void test_requirements();
     case (test_name)
       "predict": require(predict_request_next > 200, "requests of the case");
       "ecc": require(cov_ecc_single >= 4 && cov_ecc_double >= 4, "corrected and uncorrectable deliveries");
       "ids": begin
+        require(waiting_slots_looked_up() == 4 * SLOTS,
+                $sformatf("lookups on both lanes of every slot's line while it is pending and while it is requested (%0d of %0d)",
+                          waiting_slots_looked_up(), 4 * SLOTS));
         require(cov_issue_choice > 20, "requests chosen among pending slots of several streams");
         require(issue_pairs(0) == STREAMS * (STREAMS - 1) && issue_pairs(1) == STREAMS * (STREAMS - 1),
                 "every ordered pair of streams as first and second choice, one request at a time and back to back");
@@ -4261,7 +4286,101 @@ module l1pf_tb;
       l2_release(held[n], cycle + 10 + 12 * n);
     wait_quiet(6000);
 
+    waiting_lookups();
     issue_order_rounds();
+  endtask
+
+  // LOOKUPS OF SLOTS THAT ARE NOT READY
+  // A first range takes the request registers while l2_req_ready is held low, and the twelfth new range
+  // reallocates its stream, so that all 96 slots are pending when both lanes look their lines up.
+  function automatic int held_ids();
+    int count;
+    count = 0;
+    for (int id = 0; id < 32; id++)
+      if (l2_out[id] && l2_hold_id[id] && l2_release_at[id] < 0)
+        count++;
+    return count;
+  endfunction
+
+  task automatic look_up_waiting(ref logic [41:0] lines [$]);
+    int total;
+    total = lines.size();
+    for (int n = 0; n < total + 3; n++) begin
+      @(negedge clk);
+      lookup0_valid = n < total;
+      lookup0_line = lines[n % total];
+      lookup1_valid = n < total;
+      lookup1_line = lines[(n + total / 2) % total];
+      settle();
+      if (n >= 3 && lookup0_resp_hit)
+        fail($sformatf("lookup on lane 0 of line %h, which no fill has written, answered hit", lines[n - 3]));
+      if (n >= 3 && lookup1_resp_hit)
+        fail($sformatf("lookup on lane 1 of line %h, which no fill has written, answered hit",
+                       lines[(n - 3 + total / 2) % total]));
+    end
+  endtask
+
+  task automatic waiting_lookups();
+    logic [41:0] lines [$];
+    logic [41:0] waiting [$];
+    int waited;
+    // Pending
+    core_reset(8);
+    l2_latency_min = 10;
+    l2_latency_max = 10;
+    l2_hold = 1'b1;
+    l2_ready_percent = 0;
+    prime(16'h2501, 42'h0DE_00F0_0000);
+    train_now(42'h0DE_00F0_0003, 16'h2501);
+    for (int s = 0; s < STREAMS; s++) begin
+      logic [41:0] start;
+      start = 42'h0DE_0000_0000 + 42'(s) * 42'h1_0000;
+      prime(16'(16'h2601 + s), start);
+      for (int step = 0; step < 8; step++) begin
+        train_now(start + 42'(3 + step), 16'(16'h2601 + s));
+        lines.push_back(start + 42'(4 + step));
+      end
+    end
+    tick(20);
+    look_up_waiting(lines);
+
+    // Requested, 32 at a time
+    waiting = lines;
+    l2_ready_percent = 100;
+    while (waiting.size() > 0) begin
+      waited = 0;
+      while (held_ids() < (waiting.size() < 32 ? waiting.size() : 32) && waited < 1000) begin
+        tick();
+        waited++;
+      end
+      if (waited >= 1000)
+        fail($sformatf("%0d IDs held with %0d lines waiting for their requests", held_ids(), waiting.size()));
+      tick(10);
+      look_up_waiting(waiting);
+      for (int id = 0; id < 32; id++) begin
+        if (l2_out[id] && l2_hold_id[id] && l2_release_at[id] < 0) begin
+          for (int n = waiting.size() - 1; n >= 0; n--)
+            if (waiting[n] == l2_line[id])
+              waiting.delete(n);
+        end
+      end
+      release_held(3);
+      if (waited >= 1000)
+        break;
+    end
+    l2_hold = 1'b0;
+    wait_quiet();
+
+    // Filled
+    foreach (lines[n]) begin
+      bit hit0;
+      bit hit1;
+      forget_filled(lines[n]);
+      lookup_expect(n % 2 == 0, lines[n], n % 2 == 1, lines[n], hit0, hit1);
+      if (!(hit0 || hit1))
+        fail($sformatf("filled line %h answered miss", lines[n]));
+    end
+    wait_quiet();
   endtask
 
   // ISSUE ORDER OF EVERY PAIR OF STREAMS
@@ -6149,6 +6268,7 @@ module l1pf_tb;
     hs_fbc_value = '{default: 4'hF};
     hs_fbc_amb = '{default: 4'h0};
     cov_level_takes = '{default: 0};
+    cov_waiting_lookup = '{default: '{default: '{default: 0}}};
     la_set = '{default: 8};
   endfunction
 
