@@ -26,7 +26,8 @@ Runs
      - the base's rates and latencies with the throttle open, and every lookahead still 8 at the end
    * - ``predict``, ``ids``, ``random``, ``reset_core``
      - the base's runs on the final revision; ``random`` adds random pressure levels, eviction reports, and
-       writes of ``FB_CTRL`` and the lookaheads
+       writes of ``FB_CTRL`` and the lookaheads; ``ids`` ends with lookups of every slot's line while it is
+       pending and while it is requested
    * - ``fb_count``
      - the counters of six streams of different use against the reference, reports of streams 12 to 15 and
        with ``evict_en`` clear, two hits of one stream in one cycle, and a window taken by one stream and held
@@ -61,8 +62,8 @@ The review rows of the final drop (Design review of the plan, rows A1 to A7) are
 Results
 -------
 
-``signoff run signoff/l1pf_final.toml --only lock,design,bench``, then ``--only coverage`` and
-``--only mutants``, on the bench of this record:
+``signoff run signoff/l1pf_final.toml --only lock,design,bench``, then ``--only mutants`` and
+``--only coverage``, on the bench of this record, with the lookups of slots that are not ready:
 
 .. list-table::
    :header-rows: 1
@@ -76,17 +77,21 @@ Results
    * - issue interval at pressure levels 1 and 2, slots pending
      - 4.000 and 16.000 cycles
    * - coverage
-     - 99.8% of lines, 99.7% of branches
+     - 99.78% of lines (910 of 912), 99.71% of branches (349 of 350)
    * - mutants
-     - 29 of 30, and 19 of 20 in control logic
+     - 30 of 30, and 20 of 20 in control logic
+   * - bench time, twelve runs (sign-off's ``rtl_simulation_s``, at most 40 s)
+     - 17.7 s
 
-The two surviving mutants change no output. One makes slot 45 read as ready when it is pending, in the
-accuracy unit's copy of the ready bits, where a pending slot is already left out of the requested count. The
-other drops ``~raise`` from the lowering condition, which cannot hold when the raising one does.
+The first bench of this record caught 29 of 30 mutants and 19 of 20 in control logic. One survivor dropped
+``~raise`` from the lowering condition, which cannot hold when the raising one does. The other was a ready
+compare of the stream table, which the next section takes up. It was the only survivor of the sign-off run
+just before the case was added (29 of 30, 20 of 20).
 
-All twelve runs pass on seeds 21 to 40 as well, and ``random`` on seeds 1 to 40. The base's twelve runs still
-pass under ``signoff run signoff/l1pf.toml --only lock,design,bench``, and its mutants are all caught (30 of
-30, 20 of 20) on the changed bench.
+On the bench before that case, all twelve runs passed on seeds 21 to 40 as well, and ``random`` on seeds 1 to
+40. With the case, ``ids`` passes on seeds 5, 41, 42 and 43 of the final drop, and the other runs were not
+repeated on more seeds. The base's twelve runs pass under ``signoff run signoff/l1pf.toml --only
+lock,design,bench``, and its mutants are all caught (30 of 30, 20 of 20) on the bench with the case.
 
 The runs found no RTL that disagrees with the specification. They did find two rules of the shadow that
 disagreed with the plan, and both are changed for both revisions:
@@ -95,6 +100,83 @@ disagreed with the plan, and both are changed for both revisions:
   reallocation, and ``fb_reset`` trained near the old ranges.
 - A slot granted to a lookup was free for T5's duplicate check in the cycle of its grant. It still holds
   its line in that cycle, so the candidate is dropped. ``random`` at seed 25 met this once.
+
+Lookups of slots that are not ready
+-----------------------------------
+
+Sign-off's mutant 21 of the final drop survived the twelve runs::
+
+    rtl/l1pf_stream_table.sv:109: u_stream_table.slot_state[45] stuck at 1 in 'slot_state[slot] == READY',
+    in the logic of g_feedback.u_accuracy.slot_ready (Yosys's $eq, pin A, bit 1 of 2)
+
+The index 45 counts bits of the flattened state vector, two a slot, so the mutant holds bit 1 of slot 22
+(stream 2, slot 6) at 1 in that slot's ready compare. It behaves exactly as a copy of the RTL with that bit
+forced, in the same cycles. The compare is the only source of ``slot_ready[22]``, and that bit feeds the LK2
+slot match, the fill's write check and the accuracy unit's requested count. The record said before that the
+mutant touched the accuracy unit alone and changed no output. That was wrong. With the mutant, a pending slot 22
+(state 1) reads as ready, a lookup of its line is granted, and a line that was never filled is delivered. Only
+a ready slot may hit (Variscite-L1PF interface, L1 lookup). The runs missed it because their lookup drivers pick
+lines whose fills were taken, consumed lines or random lines, and no run looked up slot 22's line while the
+slot was pending.
+
+The shadow already predicted a miss for such a lookup. We added:
+
+- a directed case at the end of ``ids``. With ``l2_req_ready`` held low, one range takes the request registers,
+  and twelve new ranges of eight candidates follow. The last of them reallocates the first range's stream, so
+  all 96 slots are pending. Both lanes look up every line, back to back. The port is then opened with the fills
+  held, so that 32 slots at a time are requested, and the lines that are not yet filled are looked up again
+  before each batch is released. Every lookup must miss, and every line must hit once it is filled.
+- a count in the shadow of lookups answered miss on a pending slot, or on a requested slot with no fill taken,
+  by lane, state and slot. ``ids`` requires all 384 (2 lanes, 2 states, 96 slots). A hit on such a slot now fails
+  with the slot and its state named.
+
+No run was added. Both revisions already have twelve, the most that sign-off takes, and ``ids`` runs in both.
+The case adds 1,799 cycles to ``ids`` (21,617 to 23,416).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench time, twelve runs (``rtl_simulation_s``)
+     - Before
+     - After
+   * - final drop
+     - 17.2 s
+     - 17.7 s
+   * - base
+     - 11.9 s
+     - 11.2 s
+
+Both revisions were timed on a loaded machine, so the figures move by a second or more between runs. The
+base's lower time after the change is that spread, not the bench, and a second run of the final drop's bench
+on the committed tree took 16.1 s.
+
+We ran the twelve runs on sign-off's mutated netlist of the final drop (its ``mutated.v``, rebuilt here with
+the bench), with ``+signoff_mutant=21``. All twelve passed on the bench before the case, and ``ids`` fails on
+the bench with it. We also built a copy of the RTL in which one ready compare sees one state bit held at 1,
+chosen by a plusarg, and ran ``ids`` on all 192 such mutants (96 slots, bit 1 so that pending reads as ready,
+bit 0 so that requested does). Every one fails, and the unchanged RTL passes. The first failures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - First failure in ``ids``
+   * - sign-off's 21, slot 22 bit 1, netlist
+     - ``cycle 6975: lookup on lane 0 of line 0de0001000a, which no fill has written, answered hit``, then
+       ``... expected miss: slot 6 of stream 2 holds it pending``
+   * - slot 45 bit 1, RTL copy
+     - ``cycle 6998: lookup on lane 0 of line 0de00040009, which no fill has written, answered hit``, then
+       ``... expected miss: slot 5 of stream 5 holds it pending``
+   * - slot 45 bit 0, RTL copy
+     - ``cycle 7512: lookup on lane 0 of line 0de00040009, which no fill has written, answered hit``, then
+       ``... expected miss: slot 5 of stream 5 holds it requested``
+   * - slot 0 bit 0, RTL copy
+     - ``cycle 7143: lookup on lane 1 of line 0de000b0004, which no fill has written, answered hit``
+   * - slot 95 bit 1, RTL copy
+     - ``cycle 7000: lookup on lane 1 of line 0de000a000b, which no fill has written, answered hit``
+
+Sign-off's own mutants run with the case catches mutant 21 in ``ids`` at seed 5 with the first line above. The
+hand mutants were run on the final drop only, and not on the bench before the case.
 
 Checks shown to fail
 --------------------
