@@ -22,9 +22,9 @@ help:
 	@echo "make drop-X    target X for the final drop (drop-place, drop-gds, drop-signoff, ...)"
 
 # FINAL DROP
-# Any target of the final drop's build: design_final.json in the base's frozen floorplan, in build/final_flow.
+# Any target of the final drop's build: design_final.json in the base's frozen floorplan, in build/final_flow2.
 DROP_SETTINGS := FLOW_DESIGN=design_final.json FLOW_FLOORPLAN_DEF=flow/l1pf_floorplan.def \
-    FLOW_BUILD=build/final_flow SIGNOFF_CONFIG=signoff/l1pf_final.toml
+    FLOW_BUILD=build/final_flow2 SIGNOFF_CONFIG=signoff/l1pf_final.toml
 
 drop-%:
 	$(MAKE) --no-print-directory $(DROP_SETTINGS) $*
@@ -84,7 +84,7 @@ picture-route: $(FLOW_BUILD)/5_1_grt.odb
 	openroad -python -no_splash -exit scripts/guide_map.py $< --png doc/l1pf_congestion.png
 
 picture-clock: $(FLOW_BUILD)/6_final.odb
-	env CLOCK_DB=$< CLOCK_SPEF=$(FLOW_BUILD)/views/l1pf_slow.spef CLOCK_OUT=$(FLOW_BUILD)/clock_arrivals.txt \
+	env CLOCK_DB=$< CLOCK_SPEF=$(FLOW_BUILD)/views/$(FLOW_TOP)_slow.spef CLOCK_OUT=$(FLOW_BUILD)/clock_arrivals.txt \
 	    $(OPENROAD) scripts/clock_map.tcl > $(FLOW_LOGS)/clock_map.log 2>&1 || { tail -20 $(FLOW_LOGS)/clock_map.log; exit 1; }
 	python3 scripts/clock_map.py $(FLOW_BUILD)/clock_arrivals.txt --width $(word 1,$(PICTURE_DIE)) \
 	    --height $(word 2,$(PICTURE_DIE)) --png doc/l1pf_clock.png
@@ -94,11 +94,13 @@ picture-ir:
 	python3 scripts/ir_map.py $(SIGNOFF_OUT)/l1pf/ir/VSS.voltage.csv --ground --png doc/l1pf_ir_vss.png
 
 # LAYOUT PICTURE
-# doc/l1pf_routed.png: the placed cells by unit on the final layout, with the worst setup path at SS drawn in red.
+# The placed cells by unit on the final layout, with the worst setup path at SS drawn in red: doc/l1pf_routed.png
+# for the base and doc/l1pf_final_routed.png for the final drop (make drop-picture).
+PICTURE_OUT ?= doc/$(FLOW_TOP)_routed.png
 picture: $(FLOW_BUILD)/6_final.odb
-	env PATH_DB=$< PATH_SPEF=$(FLOW_BUILD)/views/l1pf_slow.spef PATH_OUT=$(FLOW_BUILD)/worst_path.txt \
+	env PATH_DB=$< PATH_SPEF=$(FLOW_BUILD)/views/$(FLOW_TOP)_slow.spef PATH_OUT=$(FLOW_BUILD)/worst_path.txt \
 	    $(OPENROAD) scripts/worst_path.tcl > $(FLOW_LOGS)/worst_path.log 2>&1 || { tail -20 $(FLOW_LOGS)/worst_path.log; exit 1; }
 	@grep worst_path: $(FLOW_LOGS)/worst_path.log
 	openroad -python -no_splash -exit scripts/unit_dump.py $< $(FLOW_BUILD)/units_final.txt
 	klayout -zz -r flow/unit_picture.py -rd dump=$(FLOW_BUILD)/units_final.txt -rd path=$(FLOW_BUILD)/worst_path.txt \
-	    -rd out=doc/l1pf_routed.png
+	    -rd out=$(PICTURE_OUT)

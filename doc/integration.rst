@@ -157,6 +157,33 @@ final layout with placement parasitics:
      - 34.7 ps
      - 52.1 ps on ``clk``
 
+The final drop's layout gives these figures, from its sign-off run and its clock check (run First closure run
+of the final drop):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Bound
+   * - ``clk`` insertion, mean
+     - 462.6 ps
+     - 270.6 ps
+     -
+   * - ``axi_clk`` insertion, mean
+     - 479.2 ps
+     - 278.4 ps
+     -
+   * - ``clk`` register arrivals, spread (clock check, placement parasitics)
+     - 154.8 ps
+     - 106.2 ps
+     -
+   * - port registers, largest distance from the mean arrival
+     - 40.5 ps (0 of 1,842 over)
+     - 34.4 ps
+     - 52.1 ps on ``clk``
+
 In the ``shift`` mode the tester drives both clocks at 100 MHz from one source, in phase.
 
 Port budgets
@@ -427,20 +454,26 @@ specification's figures in place of their views' power:
 .. list-table::
    :header-rows: 1
 
-   * - Figure of the handed-off layout
-     - Value
+   * - Figure (sign-off)
+     - Base
+     - Final drop
    * - block power on the workload
-     - 103.7 mW, macros included
+     - 104.1 mW, macros included
+     - 104.0 mW, macros included
    * - static IR drop, VDD
-     - 2.92% (20.4 mV)
+     - 2.22% (15.5 mV)
+     - 1.82% (12.7 mV)
    * - static IR drop, VSS
-     - 2.49% (17.4 mV)
+     - 2.46% (17.2 mV)
+     - 2.45% (17.2 mV)
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the base from its final layout into build/flow/views, and ``make drop-views``
-writes those of the final drop into build/final_flow/views, named after ``l1pf_final``. A view that cannot be
+writes those of the final drop into build/final_flow2/views, named after ``l1pf_final``. The final drop's
+abstract and its two timing models are also committed in views/l1pf_final, and sign-off compares them with the
+ones built from its layout. A view that cannot be
 written stops the target and leaves no file behind.
 
 .. list-table::
@@ -485,9 +518,9 @@ Known weaknesses
 - The base's register arrivals spread 88.8 ps at SS (clock check, placement parasitics), against the 50 ps aimed
   at. The tree is balanced on placement estimates, which underrate long clock wires, and the routed ECO mends
   the worst of them with repeaters.
-- The final drop has been detail-routed with no marker (run First closure run of the final drop), but not yet
-  through the routed ECO or sign-off, and its views are not yet written. Its utilization on the routed layout
-  is 56.33%, over the specification's 54% for the frozen outline.
+- The final drop's layout (run First closure run of the final drop) misses setup at SS by 10.9 ps on two
+  internal paths and hold at FF by 18.2 ps on 59 lookup inputs, so its views carry those misses, and it is not
+  signed off. Its utilization is 56.95%, over the specification's 54% for the frozen outline.
 - The SRAM macros have typical views only, whose timing carries a 10% derate. Paths through the macros, the
   timing models' arcs through the macros and the macro power are therefore estimates.
 - The eviction feedback encoding is assumed and awaits the L2 owner's approval (see Feedback pins and revisions).

@@ -436,7 +436,7 @@ nothing, and the base's function stays as it is. The final revision's top is ``l
 compiled with the define ``L1PF_FINAL``, which names the module ``l1pf_final`` and sets ``FEEDBACK`` to 1. Both
 tops have exactly the same ports, and their instances the same names, so the base's floorplan, pins and
 scripts serve the final drop unchanged. design.json describes the base and design_final.json the final drop.
-The flow builds the final drop from design_final.json in build/final_flow (``make drop-place``,
+The flow builds the final drop from design_final.json in build/final_flow2 (``make drop-place``,
 ``make drop-gds``), with die, rows, pins and macro places read from the base's floorplan in
 flow/l1pf_floorplan.def. signoff/l1pf_final.toml judges it against the same limits and holds its outline, pins
 and pin order to that floorplan.

@@ -1,7 +1,16 @@
 source flow/common.tcl
-read_stage 5_4_repair
-set ::clock_tree_built 1
-read_constraints func
+# The swaps follow the repair round (5_4_repair into 5_5_eco) and again the port round (5_6_ports into 5_7_eco).
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_4_repair"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_5_eco"}]
+read_stage $eco_input
+# The SDC's port budgets count from the register nearest the mean arrival when it is read, which only the
+# extracted wires give (flow/eco_ports.tcl). The first swaps keep the order in which the signed-off base was
+# built, with the SDC ahead of the wires; the swaps after the port round read it after them.
+set sdc_after_wires [expr {$eco_stage ne "5_5_eco"}]
+if {!$sdc_after_wires} {
+    set ::clock_tree_built 1
+    read_constraints func
+}
 set_routing_layers -signal M2-M7 -clock M5-M7
 set block [ord::get_db_block]
 
@@ -15,8 +24,12 @@ foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 # timer at one of them only, so they are written and read back once for each.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_5_eco.spef
-foreach corner {slow fast} { read_spef -corner $corner $build/5_5_eco.spef }
+write_spef $build/${eco_stage}.spef
+foreach corner {slow fast} { read_spef -corner $corner $build/${eco_stage}.spef }
+if {$sdc_after_wires} {
+    set ::clock_tree_built 1
+    read_constraints func
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -56,7 +69,7 @@ puts "eco: $swapped cells swapped to SLVT"
 
 # Extraction drops the router's patches from the wires in memory, so this session writes only the list of
 # swaps, and scripts/apply_swaps.py makes them on the repaired database as it was written.
-set out [open $build/5_5_eco_swaps.txt w]
+set out [open $build/${eco_stage}_swaps.txt w]
 foreach inst [$block getInsts] {
     if {[dict exists $::original_masters [$inst getName]] && [dict get $::original_masters [$inst getName]] ne [[$inst getMaster] getName]} {
         puts $out "[$inst getName] [[$inst getMaster] getName]"
@@ -65,7 +78,7 @@ foreach inst [$block getInsts] {
 close $out
 
 # REPORT
-set report [open $build/5_5_eco.txt w]
+set report [open $build/${eco_stage}.txt w]
 foreach corner {slow fast} {
     puts $report [format "%s setup wns %.1f tns %.1f hold wns %.1f (extracted)" $corner \
         [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \

@@ -5,7 +5,7 @@ related_clocks = [["clk", "axi_clk"]]    # axi_clk is clk divided by two outside
 
 # The final drop's build folder; another run is judged with -D build=FOLDER.
 [vars]
-build = "build/final_flow"
+build = "build/final_flow2"
 
 [files]
 synth = "$build/1_synth.v"
@@ -19,6 +19,21 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# HAND-OFF VIEWS
+# The final drop's abstract and timing models are committed (make drop-views, then copied to views/l1pf_final)
+# and must equal the ones just built from its layout.
+[[rebuilt]]
+committed = "views/l1pf_final/l1pf_final.lef"
+built = "$build/views/l1pf_final.lef"
+
+[[rebuilt]]
+committed = "views/l1pf_final/l1pf_final_slow.lib"
+built = "$build/views/l1pf_final_slow.lib"
+
+[[rebuilt]]
+committed = "views/l1pf_final/l1pf_final_fast.lib"
+built = "$build/views/l1pf_final_fast.lib"
 
 # MACROS
 [[macro]]

@@ -24,7 +24,10 @@ module l1pf_scan_tb;
   logic [15:0] scan_in = 16'h0;
   wire [15:0] scan_out;
 
-  l1pf dut (
+`ifndef SCAN_TOP
+`define SCAN_TOP l1pf
+`endif
+  `SCAN_TOP dut (
     .clk(clk), .rst_n(1'b0), .axi_clk(axi_clk), .axi_rst_n(1'b0),
     .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out),
     .lookup0_valid(1'b0), .lookup0_line(42'h0), .lookup1_valid(1'b0), .lookup1_line(42'h0),

@@ -26,7 +26,8 @@ python3 "$here/chains.py" "$build/l1pf.v" "$chains" "$build" "$kit" | tee "$buil
 [ -f "$build/chain_table.txt" ] || { echo "scan: no chain table was written"; exit 1; }
 
 # SHIFT SIMULATION
-iverilog -g2012 -o "$build/scan.vvp" -s l1pf_scan_tb "$here/l1pf_scan_tb.sv" "$build/l1pf.v" "$build/cells.v" \
+# The final drop's netlist names its top l1pf_final, with the same ports.
+iverilog -g2012 -DSCAN_TOP="${FLOW_TOP:-l1pf}" -o "$build/scan.vvp" -s l1pf_scan_tb "$here/l1pf_scan_tb.sv" "$build/l1pf.v" "$build/cells.v" \
     "$project"/macros/*.sv > "$build/compile.log" 2>&1 || { cat "$build/compile.log"; exit 1; }
 vvp -n "$build/scan.vvp" +chains="$build/chain_table.txt" | tee "$build/scan.log"
 grep -q "^SCAN PASS" "$build/scan.log" || exit 1

@@ -1,0 +1,292 @@
+source flow/common.tcl
+source flow/eco_common.tcl
+read_stage 5_5_eco
+set_routing_layers -signal M2-M7 -clock M5-M7
+set block [ord::get_db_block]
+# The routed ECO runs alone on the machine, at a thread count of its own, as detailed routing does.
+set_thread_count 12
+
+# THIRD ROUTED ROUND: PORT REGISTERS, SLEW AND THE LAST MISSES
+# Runs on the swapped layout and its extracted wires (the swaps keep every wire, so 5_5_eco.spef holds), and
+# edits only what misses there: port registers more than 40 ps after the mean, slew and capacitance over the
+# limits, setup and hold under 0 at either corner. A layout where nothing misses is written back unchanged,
+# with no new route.
+# The SDC takes its port budgets from the register nearest the mean arrival when it is read, so the wires
+# come first. Read ahead of them, it chose that register by arrivals without wires, and on the final drop's
+# first swapped layout hold at SS read -11.2 ps where it reads -24.4 ps with the wires first (sign-off: -25.7).
+foreach corner {slow fast} { read_spef -corner $corner $build/5_5_eco.spef }
+set ::clock_tree_built 1
+read_constraints func
+set report [open $build/5_6_ports.txt w]
+report_slack $report "extracted, after the threshold swaps"
+
+set cells_before [cell_states]
+set pins_before [net_pins]
+global_route -start_incremental
+
+# PORT REGISTERS BEHIND A LATE BRANCH
+# The repair round (flow/eco_repair.tcl) moves a late port register only where a padding or split buffer
+# drives its leaf. In the final drop's first closure run 64 port registers of clk stood 67 to 88 ps after the
+# mean at SS on leaves below repeaters that the clock round had put on long branch wires, all of them behind
+# one or two single-input buffers between the branch and the leaf. A late port register's leaf is driven
+# instead from the input net of the buffer above it, or of the one above that: the first whose extracted
+# arrival brings the register within 35 ps of the mean, if that lies no more than 30 ps before it. A leaf
+# whose loads are all such registers moves whole; otherwise the late registers get a new buffer of the leaf's
+# kind at their centre, on that net, and the leaf keeps the rest.
+proc port_register_pins {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk axi_clk scan_en}} { lappend inputs $port }
+    }
+    set found {}
+    foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] [get_fanin -to [all_outputs] -flat -startpoints_only]] {
+        set term [sta::sta_to_db_pin $pin]
+        if {$term eq "NULL" || ![[[$term getInst] getMaster] isSequential]} continue
+        if {[string match ICG* [[[$term getInst] getMaster] getName]]} continue
+        dict set found [get_full_name [get_cells -of_objects $pin]]/CLK 1
+    }
+    return [dict keys $found]
+}
+
+# The driving instance of a net, if it is a single-input buffer (input A, output Y), else "".
+proc driving_buffer {net} {
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} continue
+        set inst [$term getInst]
+        set master [$inst getMaster]
+        if {[$inst findITerm A] eq "NULL" || [$inst findITerm Y] eq "NULL"} { return "" }
+        set inputs 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} { incr inputs }
+        }
+        return [expr {$inputs == 1 ? $inst : ""}]
+    }
+    return ""
+}
+
+sta::worst_slack_cmd max
+set register_mean [mean_clock_arrival clk slow]
+set plans {}
+set late_ports 0
+foreach name [port_register_pins] {
+    set arrival [clock_arrival_at $name]
+    if {$arrival eq "" || $arrival - $register_mean <= 40.0} continue
+    incr late_ports
+    set term [sta::sta_to_db_pin [get_pins $name]]
+    set leaf [driving_buffer [$term getNet]]
+    if {$leaf eq ""} {
+        puts [format "eco: port register %s %.1f ps after the mean, its leaf is no buffer" $name [expr {$arrival - $register_mean}]]
+        continue
+    }
+    set leaf_input [clock_arrival_at [$leaf getName]/A]
+    set above [driving_buffer [[$leaf findITerm A] getNet]]
+    set chosen ""
+    for {set level 1} {$level <= 2 && $above ne ""} {incr level} {
+        set tap [clock_arrival_at [$above getName]/A]
+        set landing [expr {$arrival - ($leaf_input - $tap) - $register_mean}]
+        if {$landing < -30.0} break
+        if {$landing <= 35.0} { set chosen [list [[$above findITerm A] getNet] $landing]; break }
+        set above [driving_buffer [[$above findITerm A] getNet]]
+    }
+    if {$chosen eq ""} {
+        puts [format "eco: port register %s %.1f ps after the mean, no tap above its leaf %s lands it" $name \
+            [expr {$arrival - $register_mean}] [$leaf getName]]
+        continue
+    }
+    lassign $chosen tap_net landing
+    dict lappend plans [list [$leaf getName] [$tap_net getName]] [list $term $arrival $landing]
+}
+
+set moved_ports 0
+set new_leaves 0
+dict for {key registers} $plans {
+    lassign $key leaf_name tap_name
+    set leaf [$block findInst $leaf_name]
+    set tap_net [$block findNet $tap_name]
+    set leaf_net [[$leaf findITerm Y] getNet]
+    set loads [expr {[llength [$leaf_net getITerms]] - 1}]
+    if {$loads == [llength $registers]} {
+        set input [$leaf findITerm A]
+        $input disconnect
+        $input connect $tap_net
+        puts [format "eco: leaf %s with its %d port registers moved to %s" $leaf_name $loads $tap_name]
+    } else {
+        set xs {}
+        set ys {}
+        foreach register $registers {
+            set box [[[lindex $register 0] getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set buffer [odb::dbInst_create $block [$leaf getMaster] clock_late_$new_leaves]
+        set net [odb::dbNet_create $block clock_late_${new_leaves}_net]
+        $net setSigType CLOCK
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $tap_net
+        [$buffer findITerm Y] connect $net
+        foreach register $registers {
+            set term [lindex $register 0]
+            $term disconnect
+            $term connect $net
+        }
+        puts [format "eco: %d of leaf %s's %d loads on a new buffer %s on %s" [llength $registers] $leaf_name \
+            $loads [$buffer getName] $tap_name]
+        incr new_leaves
+    }
+    foreach register $registers {
+        lassign $register term arrival landing
+        puts [format "eco: port register %s/CLK from %.1f to about %.1f ps after the mean" \
+            [[$term getInst] getName] [expr {$arrival - $register_mean}] $landing]
+        incr moved_ports
+    }
+}
+if {$new_leaves} { global_connect }
+puts $report "eco: $late_ports port registers more than 40 ps after the mean, $moved_ports moved, $new_leaves new leaf buffers"
+
+# SLEW, CAPACITANCE, SETUP AND HOLD ON EXTRACTED WIRES
+# A net that a repair makes in this session has no wires in the timer, only pin loads. In the final drop's
+# first closure run the repair round's new scan-enable nets of 71 to 75 loads routed to 0.40 ns of slew at SS
+# against 0.32, and after this round's first run, with a 20% margin, new ones of 71 loads reached 0.36 ns. So
+# a scan-enable net of more than 24 loads whose pins pass 80% of the limit is split first, its loads grouped
+# by 10 um squares, at most 24 a group, each group behind a BUFx4 at its centre, and repair_design then
+# works to a 20% margin.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts $report "eco: $slew_misses slew and $cap_misses capacitance misses on extracted wires"
+if {$slew_misses || $cap_misses} {
+    set enable_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    set split_nets 0
+    set split_buffers 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set loads {}
+        set slew 0.0
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal] && [[$term getMTerm] getName] eq "SE"} {
+                set name [[$term getInst] getName]/SE
+                lappend loads $term
+                set slew [expr {max($slew, [get_property [get_pins $name] slew_max_rise], [get_property [get_pins $name] slew_max_fall])}]
+            }
+        }
+        if {[llength $loads] <= 24 || $slew <= 256.0} continue
+        set squares {}
+        foreach term $loads {
+            set box [[$term getInst] getBBox]
+            dict lappend squares "[expr {[$box xMin] / 10000}],[expr {[$box yMin] / 10000}]" $term
+        }
+        dict for {square terms} $squares {
+            for {set first 0} {$first < [llength $terms]} {incr first 24} {
+                set group [lrange $terms $first [expr {$first + 23}]]
+                set x 0
+                set y 0
+                foreach term $group {
+                    set box [[$term getInst] getBBox]
+                    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+                    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+                }
+                set buffer [odb::dbInst_create $block $enable_buffer enable_split_$split_buffers]
+                set output [odb::dbNet_create $block enable_split_${split_buffers}_net]
+                $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+                $buffer setPlacementStatus PLACED
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $output
+                foreach term $group {
+                    $term disconnect
+                    $term connect $output
+                }
+                incr split_buffers
+            }
+        }
+        incr split_nets
+    }
+    if {$split_buffers} { global_connect }
+    puts $report "eco: $split_nets scan-enable nets split behind $split_buffers buffers"
+    repair_design -slew_margin 20 -cap_margin 20
+}
+if {[sta::worst_slack -corner slow -max] < 0.0 || [sta::worst_slack -corner fast -max] < 0.0} {
+    repair_timing -setup -setup_margin 5 -max_passes 4
+}
+if {[sta::worst_slack -corner slow -min] < 0.0 || [sta::worst_slack -corner fast -min] < 0.0} {
+    unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+    repair_timing -hold -hold_margin 10
+}
+
+if {[cell_states] eq $cells_before && [net_pins] eq $pins_before} {
+    puts $report "eco: nothing misses, the layout is written back unchanged"
+} else {
+    report_slack $report "extracted wires, edited cells, before the new route"
+
+    # PIN ACCESS AROUND THE EDITS
+    # The router keeps the access points of cells that did not move. Each routed round of the final drop's
+    # first closure run stopped with DRT-1231 late in its first pass on a scan pin of an untouched register,
+    # whose net it had ripped up, and passed that pin once the net had lost its wires before the route. So the
+    # edited cells are legalised here, and every signal net of a cell that lies within 0.5 um of a new, moved
+    # or resized cell, in its row or touching it, loses its wires too. Clock nets keep theirs.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} continue
+        if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    set bin 2000
+    set buckets {}
+    set edited {}
+    dict for {name state} [cell_states] {
+        set inst [$block findInst $name]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match TAP* [$master getName]]} continue
+        set box [$inst getBBox]
+        for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+            for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+                dict lappend buckets $bx,$by $inst
+            }
+        }
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} { lappend edited $inst }
+    }
+    set neighbours {}
+    foreach inst $edited {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - 500}]
+        set x1 [expr {[$box xMax] + 500}]
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                if {![dict exists $buckets $bx,$by]} continue
+                foreach other [dict get $buckets $bx,$by] {
+                    set near [$other getBBox]
+                    if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+                    dict set neighbours [$other getName] $other
+                }
+            }
+        }
+    }
+    set cleared 0
+    dict for {name inst} $neighbours {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+            if {[$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts $report "eco: [llength $edited] cells edited, [dict size $neighbours] cells beside them, $cleared of their nets cleared for new pin access"
+
+    lassign [route_touched $cells_before $pins_before $build/5_6_ports_drc.rpt] moved changed
+    puts $report "eco: $moved cells added, moved or resized, $changed nets routed again"
+}
+close $report
+
+write_db $build/5_6_ports.odb
