@@ -194,3 +194,33 @@ Runs
      - 0 router markers in each round
      - not measured
      - First closure run of the final drop
+   * - final drop, first closure run, sign-off of the first final layout
+     - ``72226dd``, scripts ``2387956``
+     - sign-off (SIGNOFF FAIL: frozen, slack, clocks, electrical)
+     - -23.4 (sign-off)
+     - -142
+     - -40.0 (FF, sign-off)
+     - not judged
+     - clean (sign-off drc, routing)
+     - 11,818 (sign-off)
+     - First closure run of the final drop
+   * - final drop, port round, first run
+     - ``72226dd``
+     - port round routed clean, swaps; sign-off slack, clocks, electrical
+     - -9.2 (sign-off)
+     - -11.4
+     - -18.1 (FF, sign-off)
+     - not judged
+     - 0 router markers
+     - not measured
+     - First closure run of the final drop
+   * - final drop, port round, second run (final layout)
+     - ``72226dd``, scripts ``f51692d``
+     - final layout, views, whole sign-off (SIGNOFF FAIL: slack only)
+     - -10.9 (sign-off)
+     - -14.7
+     - -18.2 (FF, sign-off)
+     - not judged
+     - clean (sign-off drc, routing)
+     - 11,915 (sign-off); 56.95% utilization
+     - First closure run of the final drop

@@ -9,21 +9,26 @@ drop, `l1pf_final`, adds per-stream accuracy feedback and a memory-pressure thro
 ![Final layout of the base: cells coloured by unit, macros named, the worst setup path at SS in red](doc/l1pf_routed.png)
 
 The picture shows the final layout of the base, its cells coloured by unit and the worst setup path at SS drawn
-in red (`make picture`, from the run Second closure run of the base in runs/).
+in red (`make picture`, from the run Second closure run of the base in runs/). doc/l1pf_final_routed.png shows
+the final drop's routed layout the same way (`make drop-picture`, run First closure run of the final drop).
 
 **Status: the base is signed off; the final drop is not.** The base (`l1pf`) was taken through the flow again on
 the 522-row outline with stacked macros 1.1 um apart, the L2 request registers on an enable instead of a clock
-gate, and a post-route ECO in two routed rounds (repeaters on long clock wires, then port registers, slew, setup
-and hold), followed by threshold swaps. A whole `signoff run signoff/l1pf.toml` of that layout ends SIGNOFF PASS, with 28 checks passed,
-nothing to judge for frozen, antenna, rebuilt, levels and faults, record written by that run, and signoff/pending
-empty. `signoff run signoff/l1pf.toml --release` on the same build, at commit `a12fde2`, also ends SIGNOFF PASS
-(29 passed).
-The final drop (`l1pf_final`) has its specification, RTL, testbench and sign-off configuration, and has been
-taken through the tree, global and detailed routing in the frozen floorplan (run First closure run of the final
-drop): detailed routing ended with 0 markers, and the routed layout, extracted, reads -44.7 ps of setup at SS and
--23.3 ps of hold at FF before the routed ECO. Its utilization on that layout is 56.33%, over the specification's
-54%, and after the ECO's clock round 64 port registers lie 69.7 to 88.4 ps after the mean, over sign-off's
-52.1 ps. Its routed ECO, sign-off and views have not been completed, and release 1.0 is not marked.
+gate, and a post-route ECO in routed rounds (repeaters on long clock wires, then port registers, slew, setup
+and hold), followed by threshold swaps. A whole `signoff run signoff/l1pf.toml --record` of that layout, run
+again at the commit that added the final drop's port round and the bench's lookups of waiting slots, ends
+SIGNOFF PASS with 28 checks passed and nothing to judge for frozen, antenna, rebuilt, levels and faults. The new
+ECO stages leave the base's layout byte for byte as it was signed off (runs: First closure run of the final
+drop, The base through the new stages).
+
+The final drop (`l1pf_final`) was taken to a routed, extracted layout in the frozen outline with hand-off views
+(run First closure run of the final drop, build/final_flow2). A whole `signoff run signoff/l1pf_final.toml
+--record` on it passes 29 checks, among them port-register skew (40.5 ps against 52.1), slew, DRC, LVS, IR drop,
+frozen outline and pins, rebuilt views, bench, mutants (30 of 30, 20 of 20) and coverage, and fails only slack:
+setup at SS by 10.9 ps on 2 endpoints and hold at FF by 18.2 ps on 59 endpoints (lookup inputs), with 2.0 ps of
+hold at SS on one scan input. Those items and the project's own utilization check (56.95% against the
+specification's 54%) stand in signoff/pending, so the final drop is not signed off, and release 1.0 is not
+marked.
 
 ## Targets and results
 
@@ -31,7 +36,8 @@ Layout and sign-off figures of the base come from `make gds views` in build/flow
 commit `ad1cbbd` (RTL unchanged since `7fbd59d` for the base: the later merge changes only the final
 drop's logic, and the base's netlist was checked byte-identical), and from `signoff run signoff/l1pf.toml
 --record` on that layout (runs: Second closure run of the base; runs/signoff.csv), recorded at commit
-`af32918`. The bench, coverage and mutant figures come from the same sign-off run. The first closure run's
+`af32918`, and again at commit `f51692d` with the same figures and SIGNOFF PASS (28 passed). The bench, coverage
+and mutant figures come from the same sign-off run. The first closure run's
 figures are kept in its record (Closure of the base on the 522-row outline). `.ci/run`, which also runs the final drop's
 sources (`signoff run signoff/l1pf_final.toml --only lock,design,bench,mutants,coverage`), passed on a clean
 clone of commit `d6fe62e` with an empty HOME in 30 minutes, beside a routed ECO round.
@@ -64,24 +70,44 @@ clone of commit `d6fe62e` with an empty HOME in 30 minutes, beside a routed ECO 
 | Scan chains | 16, each flushed | 16 of 16 shift | make scan-flush |
 | Power | | 104.1 mW on the workload (SRAMs by the specification's figures) | sign-off `power` |
 
-The final drop's figures are in runs/ (First closure run of the final drop; Bench of the final drop). On the
-RTL of commit `72226dd` (the registered lookahead count) in the frozen floorplan it placed 79,238 cells (+18.9 ps
-of setup at SS with ideal clocks). The clock tree's port-register step piled 65 registers onto one net when it
-moved them one at a time (-72.5 ps of hold at FF after the tree, -104.6 ps at global route); it now moves them
-by leaf group within a clock slew of 45 ps (commit `0711966`, the base's tree unchanged byte for byte), and the
-tree ended at -8.4 ps of setup at SS and -2.0 ps of hold at FF. Global route: -47.5 ps at SS (TNS -478 ps),
--28.3 ps of hold at FF, no overflow. Detailed route: 0 markers after 7 passes in 62 minutes; extracted, -44.7 ps
-of setup at SS (TNS -1,162 ps), -8.4 ps of hold at SS and -23.3 ps at FF; utilization 56.33% against the
-specification's 54% (scripts/check_utilization.py on that database). The routed ECO's clock round stopped once
-on a pin without access (DRT-1231), wrote it to eco_stops.txt and was started again by the flow; the second
-attempt stopped at the same point on another pin, and the third and last routed clean (1360, 784, 773, 2, 0
-markers). Extracted after that round, the layout read -67.4 ps of setup at SS and -43.1 ps of hold at FF, and 64
-port registers on leaves of the tree lay 69.7 to 88.4 ps after the mean, against sign-off's 52.1 ps, which the
-repair round cannot move. The repair round routed clean (3562, 559, 473, 12, 0 markers); after it and the
-threshold swaps the extracted layout reads -23.4 ps of setup at SS (TNS -142 ps) and -37.4 ps of hold at FF.
-The final database and GDS were written; the views and sign-off were not run. Its bench, coverage (99.8% of lines,
-99.7% of branches) and mutants (30 of 30, 20 of 20) pass. The routed ECO, sign-off and the views of the final
-drop have not been completed.
+### Final drop
+
+Layout figures of the final drop come from `make drop-views` in build/final_flow2 on the RTL of commit `72226dd`
+and the scripts of commit `f51692d`, and sign-off figures from `signoff run signoff/l1pf_final.toml --record` on
+that layout at the same commit (run First closure run of the final drop; runs/signoff.csv). The project's own
+checks are `make drop-final-checks`, `make drop-final-clocks` and `make drop-scan-flush` on the same build.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Training, issue and delivery intervals | at most 2.0 cycles | 2.000, 2.000, 2.000 | sign-off, bench `test=workload` |
+| Issue interval at pressure levels 1 and 2 | 4 and 16 cycles (throttle) | 4.000 and 16.000 | sign-off, bench |
+| Lookup to response | at most 6 cycles | 3 cycles | sign-off, every bench run |
+| Miss to first prefetch request | at most 8 cycles | 7 cycles (8 for a second candidate) | sign-off, every bench run |
+| Coverage | 90% of lines and branches | 99.78% of lines, 99.71% of branches | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 | 100% and 100% | sign-off `mutants` |
+| Setup at SS | slack of 0 or more | **-10.9 ps** (`direct_index[1]_reg` to `g_stream[0].open_filled_reg`), 2 endpoints | sign-off `slack` |
+| Hold at FF | slack of 0 or more | **-18.2 ps** (`lookup1_line[26]` to `u_lookup.g_lk1[1].high[16]_reg`), 59 endpoints; **-2.0 ps** at SS | sign-off `slack` |
+| Slew | Liberty's 320 ps | 0 pins over, worst 287.4 ps at SS (a scan-enable pin) | sign-off `electrical` |
+| Port-register skew | within 5% of the period (52.1 ps) | 40.5 ps at SS, 0 of 1,842 registers over | sign-off `clocks` |
+| Clock slew | sign-off's 60 ps at TT | 50.8 ps at the worst pin | sign-off `clocks` |
+| Register skew by domain | 50 ps at SS (own target) | **154.8 ps** (clk), 6.0 ps (axi_clk), placement parasitics | make drop-final-clocks |
+| axi_clk against clk insertion | within 30 ps | +4.6 ps at SS, +0.9 ps at FF | make drop-final-clocks |
+| Static IR drop | at most 3% per rail | VDD 1.82%, VSS 2.45% | sign-off `ir` |
+| DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
+| Routing | no marker | 0 markers, no open or short | sign-off `routing` |
+| Frozen outline, pins and pin order | the base's | unchanged; 15 macros at the base's places | sign-off `frozen`, make drop-final-frozen |
+| Committed LEF and Liberty | equal to the rebuilt views | equal | sign-off `rebuilt` |
+| Utilization | 54% at the final drop | **56.95%** (12,063.6 um2 of cells) | make drop-final-utilization |
+| SLVT share | at most 35% of cells | 5.25% | make drop-final-vt |
+| Placed cells | about 8% more than the base (plan, Final drop) | 90,151 on the final layout, 12.8% more than the base's 79,947 (76,854 after synthesis) | sign-off `placement` |
+| Scan chains | 16, each flushed | 16 of 16 shift | make drop-scan-flush |
+| Power | | 104.0 mW on the workload (SRAMs by the specification's figures) | sign-off `power` |
+
+The way there is in its record: the tree's port-register step by leaf group, detailed routing with 0 markers,
+the clock round, the repair round and the swaps, then a port round that moved 65 late port registers onto
+earlier taps of the tree, split 31 scan-enable nets and mended slew, and took the wires off the nets beside its
+edits, so that its route ran without a DRT-1231 stop. A last round for the remaining setup and hold misses
+stopped in repair_timing (RSZ-0074, signal 11) in five runs and is not part of the flow.
 
 ## Pictures
 
@@ -96,6 +122,7 @@ the base). In the maps, blue is the least and red the most of the figure named.
 | doc/l1pf_clock.png | clock arrival of the `clk` registers at SS on the final layout, mean of each 4 um bin (453.9 to 576.9 ps) |
 | doc/l1pf_ir_vdd.png, doc/l1pf_ir_vss.png | static drop on each rail at sign-off, worst of each 2 um bin (0 to 15.5 mV and 0 to 17.2 mV) |
 | doc/l1pf_routed.png | the final layout's cells by unit, with the worst setup path at SS in red |
+| doc/l1pf_final_routed.png | the same for the final drop (`make drop-picture`, First closure run of the final drop) |
 
 ## Outline
 
@@ -115,7 +142,7 @@ it.
 
 One RTL source builds both revisions. design.json describes the base (`l1pf`); design_final.json describes the
 final drop, which is rtl/l1pf.sv compiled with the define `L1PF_FINAL` (top `l1pf_final`, the same ports and
-instance names, `FEEDBACK` set). `make drop-X` runs any target X for the final drop in build/final_flow, in the
+instance names, `FEEDBACK` set). `make drop-X` runs any target X for the final drop in build/final_flow2, in the
 frozen floorplan, and signoff/l1pf_final.toml is its sign-off configuration.
 
 ## What is closed and what is open
@@ -130,15 +157,20 @@ Closed, with the figures above:
   outline within the die-area goal, its floorplan frozen for both revisions (flow/l1pf_floorplan.def) and held
   by `make final-frozen`, and the project's own checks on its final layout;
 - the base's hand-off views (`make views`: GDS, LEF, netlist, an SDC per mode, and a timing model and SPEF per
-  corner, each corner in a session of its own), which are built, not committed.
+  corner, each corner in a session of its own), which are built, not committed;
+- the final drop's routed layout in the frozen outline, pins and macro places, with every sign-off check but
+  slack passing (above), its port-register skew, slew, scan chains and IR drop, and its hand-off views
+  (`make drop-views`), of which the LEF and both Liberty models are committed in views/l1pf_final and held to the
+  rebuilt ones by sign-off.
 
-Open:
-- the final drop's routed ECO, sign-off, hand-off views and committed LEF and Liberty, and release 1.0;
-- the final drop's port registers: 64 lie 69.7 to 88.4 ps after the mean once routed, on tree leaves along the pin
-  edges, against 52.1 ps; the tree places them by placement estimates, and the routed ECO moves only those behind
-  padding or split buffers;
-- the final drop's utilization: 56.33% on its detail-routed layout before the ECO, against the specification's
-  54% in the frozen outline (11,934 um2 of cells against the plan's 11,400);
+Open (signoff/pending lists each with its figure):
+- the final drop's setup at SS (-10.9 ps, 2 endpoints) and hold at FF (-18.2 ps, 59 endpoints, the lookup inputs
+  into the port registers that the port round moved) and at SS (-2.0 ps, one scan input); the last ECO round
+  that was to mend them stopped in repair_timing and is not part of the flow;
+- the final drop's utilization: 56.95% of the free core area on its final layout, against the specification's
+  54% in the frozen outline (12,063.6 um2 of cells against the plan's 11,400), with no attempt yet to reduce it;
+- release 1.0, which waits for the final drop's sign-off;
+- the final drop's register skew of 154.8 ps at SS against the 50 ps aimed at (own target);
 - the base's register skew of 88.8 ps at SS against the 50 ps aimed at (own target); both rails' IR drop is now
   under the 2.7% aimed at for the final drop (VDD 2.22%, VSS 2.46%).
 
@@ -155,7 +187,18 @@ Open:
   after its driver once routed, against 84 ps estimated). The routed ECO's clock round repairs them after the
   fact with repeaters; the tree stage itself does not yet keep its wires short.
 - A routed ECO round whose router stops on a pin without access (DRT-1231) is run again in a fresh session,
-  which costs that round's time once more.
+  which costs that round's time once more. The port round avoids the stop by taking the wires off the nets beside
+  its edits (12,029 nets on the final drop), which made its route take 56 minutes; the clock and repair rounds
+  do not do this yet.
+- A net that an ECO round makes has no wires in that session's timer, so a round's own estimate is optimistic:
+  the final drop's rounds lost 12 to 25 ps of setup or hold once their new nets were routed.
+- The repair round and the first swaps read the SDC before the extracted wires, so their port budgets count
+  from a register chosen by arrivals without wires (13 ps of hold at SS on the final drop's lookup inputs). They
+  keep that order because the signed-off base was built with it; the port round and the later swaps read the
+  wires first.
+- The final drop's clock tree spreads 154.8 ps at SS over all `clk` registers (placement parasitics). The port
+  round moved 65 port registers onto earlier taps of the tree instead of balancing it, and put in 651 hold
+  buffers, which add to the utilization miss.
 - The SRAM timing views are typical only, so every path through a macro is an estimate, as is the macro power.
 - The shift-mode SDC reads a helper of the installed sign-off command, so it does not stand alone off this
   machine.
@@ -175,7 +218,7 @@ command, which the project needs and does not contain. `build/` may be a link to
 | `.ci/run` | the landing checks; this is the test command |
 | `make place` | synthesis, floorplan, scan swap, power grid, placement and chain stitching in build/flow |
 | `make flow-checks` | utilization, SLVT share, floorplan, pins, macros, chains, routing layers and density of the placement |
-| `make gds` | the flow on to the clock tree, global and detailed routing, the two routed ECO rounds and the threshold swaps, fill and GDS |
+| `make gds` | the flow on to the clock tree, global and detailed routing, the routed ECO rounds (clock, repair, ports) with threshold swaps after the last two, fill and GDS |
 | `make views` | hand-off views in build/flow/views: GDS, LEF, netlist, an SDC per mode, and per corner SPEF and a timing model |
 | `make signoff` | every stage that its inputs call for (all of them in a clean checkout), the views, `signoff run signoff/l1pf.toml`, and the project's own checks on the final layout |
 | `make final-checks` | utilization, SLVT share, clock insertion by domain, the frozen floorplan and the IR-drop feed points of the final layout |
@@ -184,6 +227,7 @@ command, which the project needs and does not contain. `build/` may be a link to
 | `make seeds` | every bench run on 20 more seeds, outside sign-off (tests/seeds) |
 | `make power-sources` | writes signoff/power_sources.toml, the M9 feed points of each rail, from the power grid |
 | `make floorplan-def` | writes flow/l1pf_floorplan.def from the base's floorplan |
+| `make frozen-start` | writes flow/l1pf_final_floorplan.def, the final drop's frozen start (`make frozen-start-check` holds it) |
 | `make pictures` | the pictures in doc/: placement by unit and by stream, global-route usage, clock arrivals, IR drop, final layout |
 | `make drop-X` | target X for the final drop (for example `make drop-place`, `make drop-signoff`) |
 | `make model` | the Murphi models, with rumur (Debian package `rumur`) |
