@@ -337,8 +337,13 @@ copied from its views::
     PASS  ir           2 of 2 items passed        (VDD 1.82%, VSS 2.45%)
     SIGNOFF FAIL l1pf_final (not signed off): 29 passed; failed: slack
 
-The slack items and the project's own utilization check are in signoff/pending. The project's own checks on
-the same build::
+The slack items and the project's own utilization check are in signoff/pending. With them, a second whole run
+on the same build ended::
+
+    PASS  record       22 of 22 items passed
+    SIGNOFF OPEN l1pf_final (not signed off): 30 passed; open: slack; not applicable: antenna, levels, faults
+
+The project's own checks on the same build::
 
     utilization: core 39728.2 um2, macros 18543.7, hard blockages 0.0, cells 12063.6, utilization 56.95%
     utilization: FAIL, 56.95% lies outside 45.0 to 54.0%

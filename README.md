@@ -27,8 +27,9 @@ The final drop (`l1pf_final`) was taken to a routed, extracted layout in the fro
 frozen outline and pins, rebuilt views, bench, mutants (30 of 30, 20 of 20) and coverage, and fails only slack:
 setup at SS by 10.9 ps on 2 endpoints and hold at FF by 18.2 ps on 59 endpoints (lookup inputs), with 2.0 ps of
 hold at SS on one scan input. Those items and the project's own utilization check (56.95% against the
-specification's 54%) stand in signoff/pending, so the final drop is not signed off, and release 1.0 is not
-marked.
+specification's 54%) stand in signoff/pending; with them a second whole run at commit `f51692d` ends SIGNOFF
+OPEN (30 passed, the record among them; open: slack). The final drop is therefore not signed off, and release
+1.0 is not marked.
 
 ## Targets and results
 
