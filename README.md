@@ -40,8 +40,9 @@ drop's logic, and the base's netlist was checked byte-identical), and from `sign
 `af32918`, and again at commit `f51692d` with the same figures and SIGNOFF PASS (28 passed). The bench, coverage
 and mutant figures come from the same sign-off run. The first closure run's
 figures are kept in its record (Closure of the base on the 522-row outline). `.ci/run`, which also runs the final drop's
-sources (`signoff run signoff/l1pf_final.toml --only lock,design,bench,mutants,coverage`), passed on a clean
-clone of commit `d6fe62e` with an empty HOME in 30 minutes, beside a routed ECO round.
+sources (`signoff run signoff/l1pf_final.toml --only lock,design,bench,mutants,coverage`) and the check of the
+final drop's frozen start, passed on a clean clone of commit `7bef53f` with an empty HOME in 33 minutes, beside
+a sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
