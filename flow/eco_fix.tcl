@@ -1,0 +1,171 @@
+source flow/common.tcl
+source flow/eco_common.tcl
+source flow/eco_access.tcl
+read_stage 5_7_eco
+set_routing_layers -signal M2-M7 -clock M5-M7
+set block [ord::get_db_block]
+# The routed ECO runs alone on the machine, at a thread count of its own, as detailed routing does.
+set_thread_count 12
+
+# LAST ROUTED ROUND
+# Repairs what still misses on the port round's swapped layout and its extracted wires (5_7_eco.spef), and
+# writes a layout where nothing misses back unchanged. The SDC comes after the wires, since its port budgets
+# count from the register nearest the mean arrival when it is read.
+foreach corner {slow fast} { read_spef -corner $corner $build/5_7_eco.spef }
+set ::clock_tree_built 1
+read_constraints func
+set report [open $build/5_8_fix.txt w]
+report_slack $report "extracted, after the port round's swaps"
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+set cells_before [cell_states]
+set pins_before [net_pins]
+global_route -start_incremental
+
+# SETUP BY CELL SIZE
+# repair_timing stopped here in every form tried: with the routed guides taken in, on a net whose restored
+# guide reached 1 of its 5 pins (RSZ-0074), and without them in a pin swap (signal 11). So each gate of the
+# worst path at SS, in turn, takes the size of its family and threshold voltage that helps that path most,
+# and the nets keep their extracted wires. Pin names are read before any change, since a resized cell
+# gets new pin objects.
+proc worst_path_gates {} {
+    set path [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 1] 0]
+    set end [get_full_name [$path pin]]
+    set names {}
+    foreach pin [lreverse [[$path path] pins]] { lappend names [get_full_name $pin] }
+    # The clock network stays as it is: the data path starts after the launching register's clock pin.
+    set first 0
+    for {set index 0} {$index < [llength $names]} {incr index} {
+        if {[regexp {/CLK$} [lindex $names $index]]} { set first [expr {$index + 1}] }
+    }
+    set gates {}
+    foreach name [lrange $names $first end] {
+        if {[string first / $name] >= 0} { lappend gates [file dirname $name] }
+    }
+    return [list $end [lsort -unique $gates]]
+}
+
+proc endpoint_slack {name} {
+    return [get_property [get_pins $name] slack_max]
+}
+
+proc size_worst_path {report} {
+    lassign [worst_path_gates] end gates
+    set worst [sta::worst_slack -corner slow -max]
+    set changed 0
+    foreach gate $gates {
+        set inst [sta::sta_to_db_inst [get_cells $gate]]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isSequential] || [string match ICG* $master]} continue
+        if {![regexp {^(.*?)x[0-9p]+(f?)_ASAP7_75t_(L|R|SL)$} $master -> family fast vt]} continue
+        set best $master
+        set best_slack [endpoint_slack $end]
+        set candidates {}
+        foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+            set other [get_name $cell]
+            if {$other ne $master && [regexp "^${family}x\[0-9\]+${fast}_ASAP7_75t_$vt\$" $other]} { lappend candidates $other }
+        }
+        foreach other [lsort -unique $candidates] {
+            replace_cell [get_cells $gate] $other
+            set slack [endpoint_slack $end]
+            if {$slack > $best_slack + 0.5} {
+                set best $other
+                set best_slack $slack
+            }
+        }
+        replace_cell [get_cells $gate] $best
+        if {$best ne $master && [sta::worst_slack -corner slow -max] < $worst - 0.5} {
+            replace_cell [get_cells $gate] $master
+            set best $master
+        }
+        if {$best ne $master} {
+            puts $report [format "eco: %s %s to %s, %s at %.1f ps" $gate $master $best $end $best_slack]
+            incr changed
+        }
+    }
+    return $changed
+}
+
+set resized 0
+set worst [sta::worst_slack -corner slow -max]
+if {$worst < 0.0} {
+    for {set pass 1} {$pass <= 8 && $worst < 10.0} {incr pass} {
+        set count [size_worst_path $report]
+        set now [sta::worst_slack -corner slow -max]
+        incr resized $count
+        if {!$count || $now <= $worst} break
+        set worst $now
+    }
+}
+puts $report [format "eco: %d gates resized on the worst paths at SS, worst setup %.1f ps" $resized [sta::worst_slack -corner slow -max]]
+
+# HOLD BY DELAY CELLS
+# In the port round repair_timing -hold left the lookup inputs into the moved port registers short at FF,
+# and insert_buffer stopped with signal 11. So where hold misses at either corner, every register pin within
+# 5 ps of a miss gets a delay cell of its own in front of it, connected with OpenDB, since the new route moves
+# hold by a few ps. Each pass takes the next larger cell where hold is still under the 10 ps margin and setup
+# at SS stays over 20 ps, and the next smaller one where setup has fallen under that.
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set fixes {}
+if {[sta::worst_slack -corner slow -min] < 0.0 || [sta::worst_slack -corner fast -min] < 0.0} {
+    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 5.0] {
+        set name [get_full_name [$path pin]]
+        if {[regexp {/(D|SI)$} $name]} { dict set fixes $name 0 }
+    }
+}
+set count 0
+dict for {name size} $fixes {
+    set term [sta::sta_to_db_pin [get_pins $name]]
+    set box [[$term getInst] getBBox]
+    set net [$term getNet]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_cells $size]] hold_fix_$count]
+    set output [odb::dbNet_create $block hold_fix_${count}_net]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    $term disconnect
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $output
+    $term connect $output
+    dict set fixes $name [list $size hold_fix_$count]
+    incr count
+}
+for {set pass 1} {$pass <= 4 && $count} {incr pass} {
+    set changes 0
+    dict for {name entry} $fixes {
+        lassign $entry size cell
+        set hold [get_property [get_pins $name] slack_min]
+        set setup [get_property [get_pins $name] slack_max]
+        if {$setup < 20.0 && $size > 0} {
+            incr size -1
+        } elseif {$hold < 10.0 && $setup > 20.0 && $size < [llength $delay_cells] - 1} {
+            incr size
+        } else {
+            continue
+        }
+        replace_cell [get_cells $cell] [lindex $delay_cells $size]
+        dict set fixes $name [list $size $cell]
+        incr changes
+    }
+    if {!$changes} break
+}
+if {$count} { global_connect }
+dict for {name entry} $fixes {
+    lassign $entry size cell
+    puts $report [format "eco: %s behind %s %s, hold %.1f ps, setup %.1f ps" $name $cell [lindex $delay_cells $size] \
+        [get_property [get_pins $name] slack_min] [get_property [get_pins $name] slack_max]]
+}
+puts $report [format "eco: %d delay cells in front of short register pins, hold %.1f ps at SS and %.1f ps at FF" \
+    $count [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+
+if {[cell_states] eq $cells_before && [net_pins] eq $pins_before} {
+    puts $report "eco: nothing misses, the layout is written back unchanged"
+} else {
+    report_slack $report "extracted wires, edited cells, before the new route"
+    clear_beside_edits $cells_before $report
+    lassign [route_touched $cells_before $pins_before $build/5_8_fix_drc.rpt] moved changed
+    puts $report "eco: $moved cells added, moved or resized, $changed nets routed again"
+}
+close $report
+
+write_db $build/5_8_fix.odb
