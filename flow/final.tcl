@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_stage 5_9_eco
+read_stage 5_10_balance
 set ::clock_tree_built 1
 read_constraints func
 
