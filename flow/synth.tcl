@@ -67,7 +67,11 @@ set file [open $constr w]
 puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $file "set_load 3.898"
 close $file
-abc -script [file dirname [info script]]/abc.script {*}$liberty_args {*}$dont_use_args -constr $constr -D 1041.6
+set abc_script [file dirname [info script]]/abc.script
+if {[info exists ::env(FLOW_ABC_SCRIPT)]} {
+    set abc_script $::env(FLOW_ABC_SCRIPT)
+}
+abc -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $constr -D 1041.6
 
 splitnets
 opt_clean -purge

@@ -224,3 +224,13 @@ Runs
      - clean (sign-off drc, routing)
      - 11,915 (sign-off); 56.95% utilization
      - First closure run of the final drop
+   * - final drop, logic mapped for area (amap)
+     - ``72226dd``, flow/abc_area.script
+     - global route
+     - -450.2 placed; -525.3 after the tree; -558.2 at global route
+     - -310,965 placed; -356,429 at global route
+     - -14.5 (FF) placed; +4.9 (FF) after the tree; -18.2 (FF) at global route
+     - 0
+     - not reached
+     - 9,645 placed; 51.89% utilization at global route
+     - Area mapping of the final drop
