@@ -234,3 +234,13 @@ Runs
      - not reached
      - 9,645 placed; 51.89% utilization at global route
      - Area mapping of the final drop
+   * - final drop, scan chains ordered by leaf after the tree
+     - ``72226dd``, runs/final_drop_hold_area.patch
+     - global route
+     - -93.9
+     - -1,869
+     - -32.2 (FF); -8.4 (SS)
+     - none
+     - not reached
+     - 11,750; 55.46% utilization
+     - Hold buffers and scan order of the final drop
