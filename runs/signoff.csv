@@ -25,15 +25,15 @@ l1pf_final,bench_prefetch_latency,7
 l1pf_final,bench_throttle_interval_1,4
 l1pf_final,bench_throttle_interval_2,16
 l1pf_final,bench_train_interval,2
-l1pf_final,cell_area_um2,11915.3
+l1pf_final,cell_area_um2,11921.5
 l1pf_final,core_area_um2,39728.2
 l1pf_final,die_area_um2,40955.2
 l1pf_final,excepted_endpoints,0
 l1pf_final,exceptions,2
-l1pf_final,hold_slack_ns,-0.018199
+l1pf_final,hold_slack_ns,0.004869
 l1pf_final,period_ns,1.0416
-l1pf_final,power_mw,104.047
-l1pf_final,setup_slack_ns,-0.010864
+l1pf_final,power_mw,104.049
+l1pf_final,setup_slack_ns,0.000493
 l1pf_final,synth_cells,76854
 l1pf_final,timed_endpoints,44510
-l1pf_final,wire_length_um,850368
+l1pf_final,wire_length_um,850806
