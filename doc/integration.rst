@@ -157,8 +157,8 @@ final layout with placement parasitics:
      - 34.7 ps
      - 52.1 ps on ``clk``
 
-The final drop's layout gives these figures, from its sign-off run and its clock check (run First closure run
-of the final drop):
+The final drop's layout gives these figures, from its sign-off run and its clock check (run Last round of the
+final drop):
 
 .. list-table::
    :header-rows: 1
@@ -168,20 +168,20 @@ of the final drop):
      - FF
      - Bound
    * - ``clk`` insertion, mean
-     - 462.6 ps
-     - 270.6 ps
+     - 462.3 ps
+     - 270.4 ps
      -
    * - ``axi_clk`` insertion, mean
-     - 479.2 ps
-     - 278.4 ps
+     - 478.7 ps
+     - 278.2 ps
      -
    * - ``clk`` register arrivals, spread (clock check, placement parasitics)
      - 154.8 ps
      - 106.2 ps
      -
    * - port registers, largest distance from the mean arrival
-     - 40.5 ps (0 of 1,842 over)
-     - 34.4 ps
+     - 37.1 ps (0 of 1,842 over)
+     - 32.1 ps
      - 52.1 ps on ``clk``
 
 In the ``shift`` mode the tester drives both clocks at 100 MHz from one source, in phase.
@@ -518,9 +518,10 @@ Known weaknesses
 - The base's register arrivals spread 88.8 ps at SS (clock check, placement parasitics), against the 50 ps aimed
   at. The tree is balanced on placement estimates, which underrate long clock wires, and the routed ECO mends
   the worst of them with repeaters.
-- The final drop's layout (run First closure run of the final drop) misses setup at SS by 10.9 ps on two
-  internal paths and hold at FF by 18.2 ps on 59 lookup inputs, so its views carry those misses, and it is not
-  signed off. Its utilization is 56.95%, over the specification's 54% for the frozen outline.
+- The final drop passes sign-off (run Last round of the final drop) with setup +0.5 ps at SS on a lookup input
+  and hold +4.9 ps at FF. Its lookup port registers sit about 40 ps after the mean arrival and their inputs carry
+  delay cells for hold, so a lookup input has little room on either side at the chip level. Its utilization is
+  56.97%, over the specification's 54% for the frozen outline.
 - The SRAM macros have typical views only, whose timing carries a 10% derate. Paths through the macros, the
   timing models' arcs through the macros and the macro power are therefore estimates.
 - The eviction feedback encoding is assumed and awaits the L2 owner's approval (see Feedback pins and revisions).

@@ -244,3 +244,13 @@ Runs
      - not reached
      - 11,750; 55.46% utilization
      - Hold buffers and scan order of the final drop
+   * - final drop, last round, swaps and clock-buffer swap (final layout)
+     - ``72226dd``, scripts ``2efc7d9``
+     - final layout, views, whole sign-off (SIGNOFF PASS, 30 passed; --release 31 passed)
+     - +0.5 (sign-off)
+     - 0
+     - +4.9 (FF, sign-off)
+     - not judged
+     - clean (sign-off drc, routing)
+     - 11,922 (sign-off); 56.97% utilization
+     - Last round of the final drop
