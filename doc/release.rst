@@ -1,0 +1,83 @@
+Release 1.0
+===========
+
+Release 1.0 of Variscite-L1PF holds both revisions of the block: the base (``l1pf``), whose feedback inputs are
+read by nothing, and the final drop (``l1pf_final``), with accuracy feedback and the memory-pressure throttle.
+Both have the same outline, pins and macro places. The release commit is named in the README.
+
+What is signed off
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Sign-off
+     - Layout and figures
+   * - ``l1pf``
+     - SIGNOFF PASS, 28 checks passed (``signoff run signoff/l1pf.toml --record``)
+     - build/flow, runs: Second closure run of the base; setup +3.1 ps at SS, hold +3.5 ps at FF
+   * - ``l1pf_final``
+     - SIGNOFF PASS, 30 checks passed (``signoff run signoff/l1pf_final.toml --record``, commit ``7b38715``)
+     - build/final_flow2, runs: Last round of the final drop; setup +0.5 ps at SS, hold +4.9 ps at FF
+
+The project's own checks on the final layouts (scan flush of all 16 chains, SLVT share, frozen floorplan and
+start, feed points, clock insertion of both domains) pass for both revisions, except the final drop's
+utilization below.
+
+Pending
+-------
+
+signoff/pending holds one row, a target of the specification that the project's own check measures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Figure
+     - Reason
+   * - ``final-utilization``
+     - 56.97% of the free core area (12,069.8 um2 of cells), against 54%
+     - Three different attempts missed it. Logic mapped for area reached 51.89% at global route but missed
+       setup at SS by 558 ps (runs: Area mapping of the final drop). Scan chains ordered by leaf after the tree
+       freed 184 um2 at global route (55.46%) and doubled the setup miss there (runs: Hold buffers and scan order
+       of the final drop). Downsizing on the routed layout frees 166 um2 at most (56.2%) and breaks slew on 7,594
+       pins (runs: Last round of the final drop). The design already has the 12 streams that are the smallest
+       count the specification accepts.
+
+The final drop is therefore handed off from its best routed layout, which is signed off by ``signoff`` but does
+not meet the specification's utilization.
+
+Hand-off
+--------
+
+- ``make views`` and ``make drop-views`` write, for each revision, the GDS, LEF, Verilog netlist, an SDC per
+  mode, and a Liberty timing model and SPEF per corner, each corner in a session of its own. The final drop's
+  LEF and both Liberty models are committed in views/l1pf_final, and sign-off compares them with the rebuilt
+  ones.
+- doc/integration.rst gives the pin map, clocks, port budgets, resets, the L2 contract, the assumed feedback
+  encoding, power and IR-drop assumptions, and the known weaknesses.
+
+Runs for this release
+---------------------
+
+- ``signoff run signoff/l1pf_final.toml --release`` on build/final_flow2: SIGNOFF PASS, 31 passed, its figures
+  equal to runs/signoff.csv (record, 22 of 22).
+- ``signoff run signoff/l1pf.toml --release`` on build/flow: SIGNOFF PASS, 29 passed, its figures equal to
+  runs/signoff.csv (record, 20 of 20).
+- ``.ci/run`` (``make ci``) on a clean clone of commit ``7b38715`` with an empty HOME: passed, in 25 minutes.
+- In the existing builds, ``make gds views`` and ``make drop-gds drop-views`` ran synthesis again, since its
+  script changed with the ABC script option, wrote the same netlists and rebuilt nothing else. The base's
+  6_final.odb, .def and .v are byte for byte those that were signed off.
+
+Not run
+-------
+
+- ``make signoff`` and ``make drop-signoff`` in a clean checkout, end to end. The final drop's routed rounds
+  alone took four to five hours at 12 threads, which did not fit the time left for this release, and two flat
+  routes do not fit the machine's memory side by side. The figures above come from the
+  builds in build/flow and build/final_flow2, made stage by stage with the committed scripts, whose stamps
+  match those scripts. A clean clone of commit ``1f8a0e9`` (the flow of this release) rebuilt the base from
+  synthesis, and its netlist and its floorplan, scan, grid, placement, stitch and clock tree databases came out
+  byte for byte those of build/flow. It was stopped in global route before the release was committed, so the
+  later stages were not compared.

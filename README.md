@@ -10,26 +10,24 @@ drop, `l1pf_final`, adds per-stream accuracy feedback and a memory-pressure thro
 
 The picture shows the final layout of the base, its cells coloured by unit and the worst setup path at SS drawn
 in red (`make picture`, from the run Second closure run of the base in runs/). doc/l1pf_final_routed.png shows
-the final drop's routed layout the same way (`make drop-picture`, run First closure run of the final drop).
+the final drop's routed layout the same way (`make drop-picture`, run Last round of the final drop).
 
-**Status: the base is signed off; the final drop is not.** The base (`l1pf`) was taken through the flow again on
-the 522-row outline with stacked macros 1.1 um apart, the L2 request registers on an enable instead of a clock
-gate, and a post-route ECO in routed rounds (repeaters on long clock wires, then port registers, slew, setup
-and hold), followed by threshold swaps. A whole `signoff run signoff/l1pf.toml --record` of that layout, run
-again at the commit that added the final drop's port round and the bench's lookups of waiting slots, ends
-SIGNOFF PASS with 28 checks passed and nothing to judge for frozen, antenna, rebuilt, levels and faults. The new
-ECO stages leave the base's layout byte for byte as it was signed off (runs: First closure run of the final
-drop, The base through the new stages).
+**Status: the base is signed off. The final drop ends SIGNOFF PASS but misses the specification's utilization, so it is not signed off against the whole specification.**
+The base (`l1pf`) was taken through the flow again on the 522-row outline with stacked macros 1.1 um apart, the
+L2 request registers on an enable instead of a clock gate, and a post-route ECO in routed rounds (repeaters on
+long clock wires, then port registers, slew, setup and hold), followed by threshold swaps. A whole `signoff run
+signoff/l1pf.toml --record` of that layout ends SIGNOFF PASS with 28 checks passed. The later ECO stages leave
+the base's layout byte for byte as it was signed off (runs: First closure run of the final drop, Last round of the
+final drop).
 
-The final drop (`l1pf_final`) was taken to a routed, extracted layout in the frozen outline with hand-off views
-(run First closure run of the final drop, build/final_flow2). A whole `signoff run signoff/l1pf_final.toml
---record` on it passes 29 checks, among them port-register skew (40.5 ps against 52.1), slew, DRC, LVS, IR drop,
-frozen outline and pins, rebuilt views, bench, mutants (30 of 30, 20 of 20) and coverage, and fails only slack:
-setup at SS by 10.9 ps on 2 endpoints and hold at FF by 18.2 ps on 59 endpoints (lookup inputs), with 2.0 ps of
-hold at SS on one scan input. Those items and the project's own utilization check (56.95% against the
-specification's 54%) stand in signoff/pending; with them a second whole run at commit `f51692d` ends SIGNOFF
-OPEN (30 passed, the record among them; open: slack). The final drop is therefore not signed off, and release
-1.0 is not marked.
+The final drop (`l1pf_final`) was taken to a routed, extracted layout in the frozen outline, pins and macro
+places, with hand-off views (runs: First closure run of the final drop, Last round of the final drop;
+build/final_flow2). After a port round and a last round of sizing, delay cells and one clock-buffer swap, a
+whole `signoff run signoff/l1pf_final.toml --record` at commit `7b38715` ends SIGNOFF PASS with 30 checks passed:
+setup +0.5 ps at SS, hold +4.9 ps at FF. The project's own utilization check fails on that layout, 56.97%
+against the specification's 54%, after three different attempts recorded in runs/ (logic mapped for area, scan
+chains ordered by leaf, downsizing on the routed layout); it stands in signoff/pending with its figure and cause.
+Release 1.0 is described in doc/release.rst with what was and was not run for it.
 
 ## Targets and results
 
@@ -37,12 +35,13 @@ Layout and sign-off figures of the base come from `make gds views` in build/flow
 commit `ad1cbbd` (RTL unchanged since `7fbd59d` for the base: the later merge changes only the final
 drop's logic, and the base's netlist was checked byte-identical), and from `signoff run signoff/l1pf.toml
 --record` on that layout (runs: Second closure run of the base; runs/signoff.csv), recorded at commit
-`af32918`, and again at commit `f51692d` with the same figures and SIGNOFF PASS (28 passed). The bench, coverage
+`af32918`, and again at commit `f51692d` with the same figures and SIGNOFF PASS (28 passed). `signoff run
+signoff/l1pf.toml --release` at commit `7b38715` ends SIGNOFF PASS (29 passed, its figures equal to the record). The bench, coverage
 and mutant figures come from the same sign-off run. The first closure run's
 figures are kept in its record (Closure of the base on the 522-row outline). `.ci/run`, which also runs the final drop's
 sources (`signoff run signoff/l1pf_final.toml --only lock,design,bench,mutants,coverage`) and the check of the
-final drop's frozen start, passed on a clean clone of commit `7bef53f` with an empty HOME in 33 minutes, beside
-a sign-off run.
+final drop's frozen start, passed on a clean clone of commit `7b38715` with an empty HOME in 25 minutes, beside
+a sign-off run and a flow run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -75,8 +74,9 @@ a sign-off run.
 ### Final drop
 
 Layout figures of the final drop come from `make drop-views` in build/final_flow2 on the RTL of commit `72226dd`
-and the scripts of commit `f51692d`, and sign-off figures from `signoff run signoff/l1pf_final.toml --record` on
-that layout at the same commit (run First closure run of the final drop; runs/signoff.csv). The project's own
+and the scripts of commit `2efc7d9`, and sign-off figures from `signoff run signoff/l1pf_final.toml --record` on
+that layout at commit `7b38715` (run Last round of the final drop; runs/signoff.csv). `signoff run
+signoff/l1pf_final.toml --release` on it ends SIGNOFF PASS (31 passed, its figures equal to the record). The project's own
 checks are `make drop-final-checks`, `make drop-final-clocks` and `make drop-scan-flush` on the same build.
 
 | Target | Specification | Measured | Run |
@@ -87,11 +87,11 @@ checks are `make drop-final-checks`, `make drop-final-clocks` and `make drop-sca
 | Miss to first prefetch request | at most 8 cycles | 7 cycles (8 for a second candidate) | sign-off, every bench run |
 | Coverage | 90% of lines and branches | 99.78% of lines, 99.71% of branches | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 | 100% and 100% | sign-off `mutants` |
-| Setup at SS | slack of 0 or more | **-10.9 ps** (`direct_index[1]_reg` to `g_stream[0].open_filled_reg`), 2 endpoints | sign-off `slack` |
-| Hold at FF | slack of 0 or more | **-18.2 ps** (`lookup1_line[26]` to `u_lookup.g_lk1[1].high[16]_reg`), 59 endpoints; **-2.0 ps** at SS | sign-off `slack` |
-| Slew | Liberty's 320 ps | 0 pins over, worst 287.4 ps at SS (a scan-enable pin) | sign-off `electrical` |
-| Port-register skew | within 5% of the period (52.1 ps) | 40.5 ps at SS, 0 of 1,842 registers over | sign-off `clocks` |
-| Clock slew | sign-off's 60 ps at TT | 50.8 ps at the worst pin | sign-off `clocks` |
+| Setup at SS | slack of 0 or more | +0.5 ps (`lookup0_line[34]` to `u_lookup.g_lk1[0].high[24]_reg`) | sign-off `slack` |
+| Hold at FF | slack of 0 or more | +4.9 ps (`lookup0_line[1]` to `u_lookup.lk0_line[1]_reg`), func and shift; +13.9 ps at SS | sign-off `slack` |
+| Slew | Liberty's 320 ps | 0 pins over, worst 297.1 ps at FF (a scan-enable pin) | sign-off `electrical` |
+| Port-register skew | within 5% of the period (52.1 ps) | 37.1 ps at SS, 0 of 1,842 registers over | sign-off `clocks` |
+| Clock slew | sign-off's 60 ps at TT | 48.4 ps at the worst pin | sign-off `clocks` |
 | Register skew by domain | 50 ps at SS (own target) | **154.8 ps** (clk), 6.0 ps (axi_clk), placement parasitics | make drop-final-clocks |
 | axi_clk against clk insertion | within 30 ps | +4.6 ps at SS, +0.9 ps at FF | make drop-final-clocks |
 | Static IR drop | at most 3% per rail | VDD 1.82%, VSS 2.45% | sign-off `ir` |
@@ -99,17 +99,18 @@ checks are `make drop-final-checks`, `make drop-final-clocks` and `make drop-sca
 | Routing | no marker | 0 markers, no open or short | sign-off `routing` |
 | Frozen outline, pins and pin order | the base's | unchanged; 15 macros at the base's places | sign-off `frozen`, make drop-final-frozen |
 | Committed LEF and Liberty | equal to the rebuilt views | equal | sign-off `rebuilt` |
-| Utilization | 54% at the final drop | **56.95%** (12,063.6 um2 of cells) | make drop-final-utilization |
-| SLVT share | at most 35% of cells | 5.25% | make drop-final-vt |
-| Placed cells | about 8% more than the base (plan, Final drop) | 90,151 on the final layout, 12.8% more than the base's 79,947 (76,854 after synthesis) | sign-off `placement` |
+| Utilization | 54% at the final drop | **56.97%** (12,069.8 um2 of cells), three attempts missed it | make drop-final-utilization |
+| SLVT share | at most 35% of cells | 5.27% | make drop-final-vt |
+| Placed cells | about 8% more than the base (plan, Final drop) | 90,223 on the final layout, 12.9% more than the base's 79,947 (76,854 after synthesis) | sign-off `placement` |
 | Scan chains | 16, each flushed | 16 of 16 shift | make drop-scan-flush |
 | Power | | 104.0 mW on the workload (SRAMs by the specification's figures) | sign-off `power` |
 
-The way there is in its record: the tree's port-register step by leaf group, detailed routing with 0 markers,
-the clock round, the repair round and the swaps, then a port round that moved 65 late port registers onto
-earlier taps of the tree, split 31 scan-enable nets and mended slew, and took the wires off the nets beside its
-edits, so that its route ran without a DRT-1231 stop. A last round for the remaining setup and hold misses
-stopped in repair_timing (RSZ-0074, signal 11) in five runs and is not part of the flow.
+The way there is in the two records: the tree's port-register step by leaf group, detailed routing with 0
+markers, the clock round, the repair round and the swaps, then a port round that moved 65 late port registers
+onto earlier taps of the tree, split 31 scan-enable nets and mended slew, and a last round (5_8_fix) that sized
+12 gates on the worst path at SS and put 72 delay cells in front of register pins short of hold, followed by
+threshold swaps and one clock-buffer swap for useful skew (5_10_balance). Each routed round takes the wires off
+the nets beside its edits, and none stopped with DRT-1231.
 
 ## Pictures
 
@@ -124,7 +125,7 @@ the base). In the maps, blue is the least and red the most of the figure named.
 | doc/l1pf_clock.png | clock arrival of the `clk` registers at SS on the final layout, mean of each 4 um bin (453.9 to 576.9 ps) |
 | doc/l1pf_ir_vdd.png, doc/l1pf_ir_vss.png | static drop on each rail at sign-off, worst of each 2 um bin (0 to 15.5 mV and 0 to 17.2 mV) |
 | doc/l1pf_routed.png | the final layout's cells by unit, with the worst setup path at SS in red |
-| doc/l1pf_final_routed.png | the same for the final drop (`make drop-picture`, First closure run of the final drop) |
+| doc/l1pf_final_routed.png | the same for the final drop (`make drop-picture`, Last round of the final drop) |
 
 ## Outline
 
@@ -160,18 +161,19 @@ Closed, with the figures above:
   by `make final-frozen`, and the project's own checks on its final layout;
 - the base's hand-off views (`make views`: GDS, LEF, netlist, an SDC per mode, and a timing model and SPEF per
   corner, each corner in a session of its own), which are built, not committed;
-- the final drop's routed layout in the frozen outline, pins and macro places, with every sign-off check but
-  slack passing (above), its port-register skew, slew, scan chains and IR drop, and its hand-off views
-  (`make drop-views`), of which the LEF and both Liberty models are committed in views/l1pf_final and held to the
-  rebuilt ones by sign-off.
+- the final drop (`l1pf_final`): SIGNOFF PASS of `signoff run signoff/l1pf_final.toml` in both modes at every
+  corner, in the frozen outline, pins and macro places, with the project's own checks on its final layout but
+  utilization passing (above), and its hand-off views (`make drop-views`), of which the LEF and both Liberty
+  models are committed in views/l1pf_final and held to the rebuilt ones by sign-off.
 
-Open (signoff/pending lists each with its figure):
-- the final drop's setup at SS (-10.9 ps, 2 endpoints) and hold at FF (-18.2 ps, 59 endpoints, the lookup inputs
-  into the port registers that the port round moved) and at SS (-2.0 ps, one scan input); the last ECO round
-  that was to mend them stopped in repair_timing and is not part of the flow;
-- the final drop's utilization: 56.95% of the free core area on its final layout, against the specification's
-  54% in the frozen outline (12,063.6 um2 of cells against the plan's 11,400), with no attempt yet to reduce it;
-- release 1.0, which waits for the final drop's sign-off;
+Open (signoff/pending lists the project's own miss with its figure):
+- the final drop's utilization: 56.97% of the free core area on its final layout, against the specification's
+  54% in the frozen outline (12,069.8 um2 of cells against the plan's 11,400). Three attempts missed it: logic
+  mapped for area (51.89% at global route, but setup -558 ps at SS; runs: Area mapping of the final drop), scan
+  chains ordered by leaf after the tree (184 um2 fewer at global route, 55.46%, setup -93.9 ps; runs: Hold buffers
+  and scan order of the final drop), and downsizing on the routed layout (166 um2 at most, 56.2%; runs: Last
+  round of the final drop). The design has 12 streams, the smallest count that the specification accepts;
+- a clean-checkout `make signoff` of either revision end to end, which has not been run (doc/release.rst);
 - the final drop's register skew of 154.8 ps at SS against the 50 ps aimed at (own target);
 - the base's register skew of 88.8 ps at SS against the 50 ps aimed at (own target); both rails' IR drop is now
   under the 2.7% aimed at for the final drop (VDD 2.22%, VSS 2.46%).
@@ -179,7 +181,9 @@ Open (signoff/pending lists each with its figure):
 ## Known weaknesses
 
 - The registers of one stream are not kept together in placement (doc/l1pf_streams.png); setup was met without it.
-- The base meets setup by 3.1 ps and hold by 3.5 ps at sign-off, which leaves little room for a chip's flat timing.
+- The base meets setup by 3.1 ps and hold by 3.5 ps at sign-off, and the final drop by 0.5 ps and 4.9 ps, which
+  leaves little room for a chip's flat timing. The final drop's worst setup paths are lookup inputs into port
+  registers about 40 ps after the mean arrival, whose delay cells for hold leave them a narrow window.
 - The eco_stops.txt of the base's signed-off build was written by hand from the first failed clock round's log,
   with the pin that the round now writes itself (Second closure run of the base); in a clean checkout the base's
   clock round is expected to stop once on that pin. On the final drop the round stopped on another pin, wrote it
@@ -201,6 +205,9 @@ Open (signoff/pending lists each with its figure):
 - The final drop's clock tree spreads 154.8 ps at SS over all `clk` registers (placement parasitics). The port
   round moved 65 port registers onto earlier taps of the tree instead of balancing it, and put in 651 hold
   buffers, which add to the utilization miss.
+- repair_timing stopped on the final drop's routed database in every form tried (RSZ-0074 with the routed
+  guides, signal 11 without them, and signal 11 with -recover_power), and insert_buffer with signal 11, so the
+  last round sizes gates and puts in delay cells by its own script (flow/eco_fix.tcl).
 - The SRAM timing views are typical only, so every path through a macro is an estimate, as is the macro power.
 - The shift-mode SDC reads a helper of the installed sign-off command, so it does not stand alone off this
   machine.
@@ -220,7 +227,7 @@ command, which the project needs and does not contain. `build/` may be a link to
 | `.ci/run` | the landing checks; this is the test command |
 | `make place` | synthesis, floorplan, scan swap, power grid, placement and chain stitching in build/flow |
 | `make flow-checks` | utilization, SLVT share, floorplan, pins, macros, chains, routing layers and density of the placement |
-| `make gds` | the flow on to the clock tree, global and detailed routing, the routed ECO rounds (clock, repair, ports) with threshold swaps after the last two, fill and GDS |
+| `make gds` | the flow on to the clock tree, global and detailed routing, the routed ECO rounds (clock, repair, ports, last round) with threshold swaps after the last three, clock-buffer swaps, fill and GDS |
 | `make views` | hand-off views in build/flow/views: GDS, LEF, netlist, an SDC per mode, and per corner SPEF and a timing model |
 | `make signoff` | every stage that its inputs call for (all of them in a clean checkout), the views, `signoff run signoff/l1pf.toml`, and the project's own checks on the final layout |
 | `make final-checks` | utilization, SLVT share, clock insertion by domain, the frozen floorplan and the IR-drop feed points of the final layout |
@@ -247,5 +254,6 @@ command, which the project needs and does not contain. `build/` may be a link to
 | flow/ | Yosys and OpenROAD stage scripts, the frozen floorplan, the GDS writer, the picture writer and their make fragments |
 | scripts/ | OpenDB scripts: scan swap and stitch, the IR-drop feed points, the project's own checks and the report and picture generators |
 | signoff/ | the sign-off configurations, the specification's locked limits, the feed points and the pending list |
-| doc/ | plan, interface, design review and the pictures |
+| doc/ | plan, interface, design review, integration notes, release notes and the pictures |
 | runs/ | the table of runs and a record of each run that decided something |
+| views/ | the final drop's committed LEF and Liberty models, copied from `make drop-views` |
