@@ -174,3 +174,4 @@ Not run
 - Placement and later stages of ``map -a``, which was run through synthesis only, and any script that maps
   the critical paths for delay and the rest for area.
 - Gate simulation and equivalence of the area-mapped netlist.
+- The counts by cell name came from a short OpenDB session whose script is not committed.

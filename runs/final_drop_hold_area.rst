@@ -326,3 +326,5 @@ Not run
   was not tried; nor were the padding of gated branches (250.3 um2) and the macro pins' hold buffers (129.7 um2).
 - Two comment lines in flow/cts.tcl were reworded after the run, so the build's 4_cts stamp differs from the
   committed script by those lines only.
+- The classification of hold buffers and padding buffers above came from OpenDB and timing sessions whose
+  scripts are not committed; the patch holds only the change to the flow.
