@@ -12,7 +12,8 @@ The picture shows the final layout of the base, its cells coloured by unit and t
 in red (`make picture`, from the run Second closure run of the base in runs/). doc/l1pf_final_routed.png shows
 the final drop's routed layout the same way (`make drop-picture`, run Last round of the final drop).
 
-**Status: the base is signed off. The final drop ends SIGNOFF PASS but misses the specification's utilization, so it is not signed off against the whole specification.**
+**Status: the base is signed off. The final drop ends SIGNOFF PASS but misses the specification's
+utilization, so it is not signed off against the whole specification.**
 The base (`l1pf`) was taken through the flow again on the 522-row outline with stacked macros 1.1 um apart, the
 L2 request registers on an enable instead of a clock gate, and a post-route ECO in routed rounds (repeaters on
 long clock wires, then port registers, slew, setup and hold), followed by threshold swaps. A whole `signoff run
@@ -36,10 +37,10 @@ commit `ad1cbbd` (RTL unchanged since `7fbd59d` for the base: the later merge ch
 drop's logic, and the base's netlist was checked byte-identical), and from `signoff run signoff/l1pf.toml
 --record` on that layout (runs: Second closure run of the base; runs/signoff.csv), recorded at commit
 `af32918`, and again at commit `f51692d` with the same figures and SIGNOFF PASS (28 passed). `signoff run
-signoff/l1pf.toml --release` at commit `7b38715` ends SIGNOFF PASS (29 passed, its figures equal to the record). The bench, coverage
-and mutant figures come from the same sign-off run. The first closure run's
-figures are kept in its record (Closure of the base on the 522-row outline). `.ci/run`, which also runs the final drop's
-sources (`signoff run signoff/l1pf_final.toml --only lock,design,bench,mutants,coverage`) and the check of the
+signoff/l1pf.toml --release` at commit `7b38715` ends SIGNOFF PASS (29 passed, its figures equal to the
+record). The bench, coverage and mutant figures come from the same sign-off run. The first closure run's
+figures are kept in its record (Closure of the base on the 522-row outline). `.ci/run`, which also runs the
+final drop's sources (`signoff run signoff/l1pf_final.toml --only lock,design,bench,mutants,coverage`) and the check of the
 final drop's frozen start, passed on a clean clone of commit `7b38715` with an empty HOME in 25 minutes, beside
 a sign-off run and a flow run.
 
