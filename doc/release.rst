@@ -78,6 +78,8 @@ Not run
   routes do not fit the machine's memory side by side. The figures above come from the
   builds in build/flow and build/final_flow2, made stage by stage with the committed scripts, whose stamps
   match those scripts. A clean clone of commit ``1f8a0e9`` (the flow of this release) rebuilt the base from
-  synthesis, and its netlist and its floorplan, scan, grid, placement, stitch and clock tree databases came out
-  byte for byte those of build/flow. It was stopped in global route before the release was committed, so the
-  later stages were not compared.
+  synthesis at 8 threads. Its netlist and its floorplan, scan, grid, placement, stitch, clock tree, global-route
+  and detailed-route databases came out byte for byte those of build/flow, and its extracted SPEF too but for
+  the date in its header. It was stopped in the clock round (5_3_clock) before the release was committed, so
+  the routed ECO rounds, the final database, the views and the sign-off of a clean checkout were not compared,
+  and the final drop was not rebuilt from a clean checkout at all.

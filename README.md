@@ -28,7 +28,7 @@ whole `signoff run signoff/l1pf_final.toml --record` at commit `7b38715` ends SI
 setup +0.5 ps at SS, hold +4.9 ps at FF. The project's own utilization check fails on that layout, 56.97%
 against the specification's 54%, after three different attempts recorded in runs/ (logic mapped for area, scan
 chains ordered by leaf, downsizing on the routed layout); it stands in signoff/pending with its figure and cause.
-Release 1.0 is described in doc/release.rst with what was and was not run for it.
+Release 1.0 is described in doc/release.rst, with what was and was not run for it.
 
 ## Targets and results
 
