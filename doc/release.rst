@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 of Variscite-L1PF holds both revisions of the block: the base (``l1pf``), whose feedback inputs are
 read by nothing, and the final drop (``l1pf_final``), with accuracy feedback and the memory-pressure throttle.
-Both have the same outline, pins and macro places. The release commit is named in the README.
+Both have the same outline, pins and macro places. The release commit is ``b137468``, named in the README.
 
 What is signed off
 ------------------

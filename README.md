@@ -28,7 +28,7 @@ whole `signoff run signoff/l1pf_final.toml --record` at commit `7b38715` ends SI
 setup +0.5 ps at SS, hold +4.9 ps at FF. The project's own utilization check fails on that layout, 56.97%
 against the specification's 54%, after three different attempts recorded in runs/ (logic mapped for area, scan
 chains ordered by leaf, downsizing on the routed layout); it stands in signoff/pending with its figure and cause.
-Release 1.0 is described in doc/release.rst, with what was and was not run for it.
+Release 1.0 is commit `b137468`; its notes, doc/release.rst, say what was and was not run for it.
 
 ## Targets and results
 
@@ -174,7 +174,8 @@ Open (signoff/pending lists the project's own miss with its figure):
   chains ordered by leaf after the tree (184 um2 fewer at global route, 55.46%, setup -93.9 ps; runs: Hold buffers
   and scan order of the final drop), and downsizing on the routed layout (166 um2 at most, 56.2%; runs: Last
   round of the final drop). The design has 12 streams, the smallest count that the specification accepts;
-- a clean-checkout `make signoff` of either revision end to end, which has not been run (doc/release.rst);
+- a clean-checkout `make signoff` of either revision end to end, which has not been run (a clean clone rebuilt
+  the base byte for byte through detailed routing; doc/release.rst);
 - the final drop's register skew of 154.8 ps at SS against the 50 ps aimed at (own target);
 - the base's register skew of 88.8 ps at SS against the 50 ps aimed at (own target); both rails' IR drop is now
   under the 2.7% aimed at for the final drop (VDD 2.22%, VSS 2.46%).
