@@ -1,0 +1,90 @@
+Clean rebuilds
+==============
+
+These runs rebuild the layouts from committed files alone: a fresh ``git clone`` of the repository, with its
+build/ a link to an empty folder under /var/cache, and ``make signoff`` (base) or ``make drop-signoff`` (final
+drop) at the flow's pinned thread counts (8, and 12 for detailed routing). Each stage's outputs were compared
+with ``cmp`` against the builds whose figures the README gives (build/flow for the base, build/final_flow2 for
+the final drop), and the GDS files with KLayout's LayoutDiff.
+
+Base (``l1pf``)
+---------------
+
+A clean clone of commit ``1f8a0e9`` rebuilt the base from synthesis through detailed routing and extraction, and
+was stopped in the clock round (5_3_clock). The same clone was then brought to commit ``9f129c8`` by a
+fast-forward pull and ``make signoff`` was run again. Between the two commits no file of the RTL, the flow, the
+SDC or the sign-off configuration changed except signoff/pending (the final drop's rows), and one script was
+added that the flow does not call (scripts/area_recovery.tcl); make reran none of the finished stages, whose
+stamps hash their inputs' content, and went on from the clock round.
+
+The clock round's first attempt stopped on DRT-1231 (``u_stream_table.stage_wrap[4]_reg/SE`` without an access
+point), wrote the pin to eco_stops.txt and the second attempt routed, as the round is built to do.
+
+Every stage's output equals that of build/flow byte for byte: 1_synth.v, 2_1_floorplan to 5_2_route,
+5_3_clock, 5_4_repair, 5_5_eco and its swap list, 5_6_ports to 5_10_balance, 6_final.odb, 6_final.def,
+6_final.v, and the views' LEF, netlist, both Liberty models and both SDCs. The SPEF files differ only in the
+date line of their header. 6_final.gds differs in 1,544 bytes, the time stamps of its records; LayoutDiff finds
+the two layouts equal (195 cells each).
+
+``make signoff`` then ran ``signoff run signoff/l1pf.toml --out build/signoff/l1pf`` and the project's own
+checks; it returned 0 at 18:33 UTC after starting at 16:15 (the part before the stop took about two hours)::
+
+    PASS  slack        36 of 36 items passed, 330 s
+    PASS  drc          3 of 3 items passed, 632 s
+    PASS  ir           2 of 2 items passed, 664 s
+    PASS  clocks       16 of 16 items passed, 741 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... cell_area_um2=10801 ... power_mw=104.12 period_ns=1.0416 setup_slack_ns=0.003098
+             hold_slack_ns=0.003456 timed_endpoints=42368 ...
+    SIGNOFF PASS l1pf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+    utilization: core 39728.2 um2, macros 18543.7, hard blockages 0.0, cells 10949.3, utilization 51.69%
+    vt: 79947 cells, LVT 24443, RVT 54041, SLVT 1463 (1.83%)
+    clocks: clk     slow  9044 registers, insertion 474.9 to 563.7 ps, mean 493.5, skew 88.8
+    frozen: PASS; frozen-start: PASS; power_sources: VDD 28 points, VSS 28 points (equal to the committed list)
+    SCAN PASS: 16 chains
+    XCHECK PASS
+
+The sign-off figures equal the README's and the record's (20 of 20 within the record tolerance, every figure
+above identical). ``lock`` was not applicable there: the clone lies in a folder beside which there is no copy of
+the locked limits, so sign-off compared nothing; the committed signoff/l1pf.limits.toml is the same file that
+the runs in the working repository compare (lock, 2 of 2 passed, in the release runs).
+
+Final drop (``l1pf_final``)
+---------------------------
+
+A clean clone of commit ``9f129c8`` was started with the final drop's settings (the same as ``make
+drop-signoff``) at 16:16 UTC, beside the base's run. Synthesis, floorplan, scan, grid, global placement,
+stitch, placement, the clock tree and global routing equal build/final_flow2 byte for byte (1_synth.v to
+5_1_grt.odb and their reports).
+
+Its first detailed route started while the base's sign-off ran and was ended by the kernel's out-of-memory
+killer 11 minutes in, at 27 GB, beside the sign-off's timing sessions and simulator builds (the final drop's run
+had been given the higher out-of-memory score on purpose, so that the base's run was kept). It was started again
+once the base's run had ended; make redoes the stage from its start.
+
+A pin list that the clean checkout lacked
+-----------------------------------------
+
+The routed rounds take the wires off the nets of every pin in the build's eco_stops.txt before they route (the
+cure for DRT-1231 that flow/eco_common.tcl applies). build/final_flow2's file held three pins: the two that
+stopped the clock round's first two attempts, which that round writes itself whenever it stops so, and
+``u_filter.g_entry\[15\].line\[26\]_reg/SE``, written by an earlier form of the port round that was later
+changed and run again. A clean checkout never runs that earlier form, so its file would lack the third pin.
+
+What that pin did in the signed-off rounds was measured on build/final_flow2 with scripts/beside_edits.py,
+which compares each round's input and output databases (cells new, moved or resized, and cells within 0.5 um
+beside them in their row, as the rounds clear them):
+
+- port round (5_5_eco to 5_6_ports): 970 cells edited; 18 of the 97 cells on the pin's net ``net24858`` beside
+  them, so the round cleared the net anyway and the pin changed nothing there;
+- last round (5_7_eco to 5_8_fix): 84 cells edited; none of the 97 beside them, so the net was routed again
+  only because of the pin.
+
+A clean checkout of the release commit as first marked would therefore have kept that net's wires in the last
+round, and its route could differ from the signed-off one (reasoned from the scripts and this measurement; not
+run).
+
+The flow now reads that pin from flow/eco_stops_l1pf_final.txt, adds it to eco_stops.txt ahead of the port round
+and the last round, and includes the list in both rounds' stamps. The base has no list; its stamps were computed
+again and are unchanged.
