@@ -3,7 +3,9 @@ Release 1.0
 
 Release 1.0 of Variscite-L1PF holds both revisions of the block: the base (``l1pf``), whose feedback inputs are
 read by nothing, and the final drop (``l1pf_final``), with accuracy feedback and the memory-pressure throttle.
-Both have the same outline, pins and macro places. The release commit is ``b137468``, named in the README.
+Both have the same outline, pins and macro places. The release commit is the commit that lands these notes (named in the next commit), named in the README. It
+was first marked at ``b137468``; it moved because a clean rebuild showed that the final drop's signed-off rounds
+had read a pin list that a clean checkout of that commit lacks (see Clean rebuilds below).
 
 What is signed off
 ------------------
@@ -70,16 +72,29 @@ Runs for this release
   script changed with the ABC script option, wrote the same netlists and rebuilt nothing else. The base's
   6_final.odb, .def and .v are byte for byte those that were signed off.
 
+Clean rebuilds
+--------------
+
+runs/clean_rebuild.rst (runs: Clean rebuilds) holds these runs.
+
+- Base: a fresh clone of commit ``1f8a0e9`` rebuilt the base through detailed routing and extraction and was
+  stopped in the clock round; the same clone, brought to commit ``9f129c8`` (no stage input changed, and make
+  reran no finished stage), ran ``make signoff`` to its end. Every stage's output is byte for byte that of
+  build/flow, the SPEF files but for the date in their headers and the GDS but for its time stamps (KLayout
+  finds the layouts equal). Sign-off: SIGNOFF PASS, 28 passed, record 20 of 20 equal; ``lock`` was not
+  applicable there, since the clone's folder has no locked limits beside it. The project's own checks passed.
+  The release commit changes no input of the base's stages (their stamps were computed again and are equal).
+- Final drop: a fresh clone of commit ``9f129c8`` was started with the final drop's settings. Its outputs equal
+  build/final_flow2's byte for byte from synthesis through the clock round (5_3_clock, whose first two attempts
+  stopped on the same two pins as there), the last stage it had finished when this was written. Its rounds from the port round on
+  need the pin list that the release commit adds, and the run was not finished.
+
 Not run
 -------
 
-- ``make signoff`` and ``make drop-signoff`` in a clean checkout, end to end. The final drop's routed rounds
-  alone took four to five hours at 12 threads, which did not fit the time left for this release, and two flat
-  routes do not fit the machine's memory side by side. The figures above come from the
-  builds in build/flow and build/final_flow2, made stage by stage with the committed scripts, whose stamps
-  match those scripts. A clean clone of commit ``1f8a0e9`` (the flow of this release) rebuilt the base from
-  synthesis at 8 threads. Its netlist and its floorplan, scan, grid, placement, stitch, clock tree, global-route
-  and detailed-route databases came out byte for byte those of build/flow, and its extracted SPEF too but for
-  the date in its header. It was stopped in the clock round (5_3_clock) before the release was committed, so
-  the routed ECO rounds, the final database, the views and the sign-off of a clean checkout were not compared,
-  and the final drop was not rebuilt from a clean checkout at all.
+- ``make drop-signoff`` in a clean checkout, end to end: the final drop's routed rounds take four to five hours
+  at 12 threads, and the clock round alone routes three times (its first two attempts stop on pins without
+  access, which the flow then takes off the route). The final drop's figures above come from build/final_flow2,
+  made stage by stage with the committed scripts, and with the pin that the flow now reads from
+  flow/eco_stops_l1pf_final.txt already in its eco_stops.txt. Since that list is now part of the port round's
+  and the last round's stamps, make would redo build/final_flow2 from the port round on, with the same inputs.

@@ -63,6 +63,13 @@ killer 11 minutes in, at 27 GB, beside the sign-off's timing sessions and simula
 had been given the higher out-of-memory score on purpose, so that the base's run was kept). It was started again
 once the base's run had ended; make redoes the stage from its start.
 
+From there it matched build/final_flow2 byte for byte again: 5_2_route.odb, 5_3_route.spef (but for its date
+line), and the clock round (5_3_clock.odb and its report). The clock round routed three times, as it had
+there: its first attempt stopped on DRT-1231 at ``u_filter.g_entry[6].line[19]_reg/SI`` and its second at
+``slot_low[142]_reg/SE``, after the same passes (1,320 and 783 markers), and its third routed with 1,360, 784,
+773, 2 and 0 markers, ending at 21:48 UTC. The run was in the repair round's extraction when this record
+was written, and had not reached the port round, so the pin list below was not yet exercised.
+
 A pin list that the clean checkout lacked
 -----------------------------------------
 

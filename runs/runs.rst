@@ -254,3 +254,23 @@ Runs
      - clean (sign-off drc, routing)
      - 11,922 (sign-off); 56.97% utilization
      - Last round of the final drop
+   * - base, clean clone, ``make signoff``
+     - ``7fbd59d`` (base RTL), scripts ``9f129c8``
+     - final layout, views, whole sign-off (SIGNOFF PASS, 28 passed), own checks
+     - +3.1 (sign-off)
+     - 0
+     - +3.5 (FF, sign-off)
+     - not judged
+     - clean (sign-off drc, routing)
+     - 10,801 (sign-off); 51.69% utilization
+     - Clean rebuilds
+   * - final drop, clean clone, ``make drop-signoff`` (not finished)
+     - ``72226dd``, scripts ``9f129c8``
+     - clock round (5_3_clock), byte for byte as in build/final_flow2; still running at landing
+     - not reached
+     - not reached
+     - not reached
+     - not judged
+     - not reached
+     - not reached
+     - Clean rebuilds

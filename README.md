@@ -28,7 +28,11 @@ whole `signoff run signoff/l1pf_final.toml --record` at commit `7b38715` ends SI
 setup +0.5 ps at SS, hold +4.9 ps at FF. The project's own utilization check fails on that layout, 56.97%
 against the specification's 54%, after three different attempts recorded in runs/ (logic mapped for area, scan
 chains ordered by leaf, downsizing on the routed layout); it stands in signoff/pending with its figure and cause.
-Release 1.0 is commit `b137468`; its notes, doc/release.rst, say what was and was not run for it.
+A fresh clone rebuilt the base with `make signoff` (run Clean rebuilds in runs/): every stage's output is byte
+for byte the signed-off one, and it ends SIGNOFF PASS with 28 checks passed, the record 20 of 20 equal and the
+project's own checks passing. The final drop's clean rebuild was not finished: it matched byte for byte as far
+as it got (through the clock round, 5_3_clock, at landing). Release 1.0 is commit the commit that lands these notes (named in the next commit); its notes,
+doc/release.rst, say what was and was not run for it.
 
 ## Targets and results
 
@@ -165,7 +169,9 @@ Closed, with the figures above:
 - the final drop (`l1pf_final`): SIGNOFF PASS of `signoff run signoff/l1pf_final.toml` in both modes at every
   corner, in the frozen outline, pins and macro places, with the project's own checks on its final layout but
   utilization passing (above), and its hand-off views (`make drop-views`), of which the LEF and both Liberty
-  models are committed in views/l1pf_final and held to the rebuilt ones by sign-off.
+  models are committed in views/l1pf_final and held to the rebuilt ones by sign-off;
+- a clean-checkout `make signoff` of the base, every stage's output byte for byte the signed-off one and
+  SIGNOFF PASS (runs: Clean rebuilds).
 
 Open (signoff/pending lists the project's own miss with its figure):
 - the final drop's utilization: 56.97% of the free core area on its final layout, against the specification's
@@ -174,8 +180,8 @@ Open (signoff/pending lists the project's own miss with its figure):
   chains ordered by leaf after the tree (184 um2 fewer at global route, 55.46%, setup -93.9 ps; runs: Hold buffers
   and scan order of the final drop), and downsizing on the routed layout (166 um2 at most, 56.2%; runs: Last
   round of the final drop). The design has 12 streams, the smallest count that the specification accepts;
-- a clean-checkout `make signoff` of either revision end to end, which has not been run (a clean clone rebuilt
-  the base byte for byte through detailed routing; doc/release.rst);
+- a clean-checkout `make drop-signoff` of the final drop end to end, which was started and not finished (runs:
+  Clean rebuilds; doc/release.rst);
 - the final drop's register skew of 154.8 ps at SS against the 50 ps aimed at (own target);
 - the base's register skew of 88.8 ps at SS against the 50 ps aimed at (own target); both rails' IR drop is now
   under the 2.7% aimed at for the final drop (VDD 2.22%, VSS 2.46%).
@@ -186,6 +192,11 @@ Open (signoff/pending lists the project's own miss with its figure):
 - The base meets setup by 3.1 ps and hold by 3.5 ps at sign-off, and the final drop by 0.5 ps and 4.9 ps, which
   leaves little room for a chip's flat timing. The final drop's worst setup paths are lookup inputs into port
   registers about 40 ps after the mean arrival, whose delay cells for hold leave them a narrow window.
+- The routed rounds read eco_stops.txt, a list of pins that stopped earlier routes and that a build keeps
+  adding to. The final drop's signed-off rounds ran with a pin written by an earlier form of its port round,
+  which a clean checkout never runs; that pin is now a committed input of the port and last rounds
+  (flow/eco_stops_l1pf_final.txt; runs: Clean rebuilds). A build's result can thus depend on stops of rounds
+  that were later changed, and only a clean rebuild shows it.
 - The eco_stops.txt of the base's signed-off build was written by hand from the first failed clock round's log,
   with the pin that the round now writes itself (Second closure run of the base); in a clean checkout the base's
   clock round is expected to stop once on that pin. On the final drop the round stopped on another pin, wrote it
