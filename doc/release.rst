@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 of Variscite-L1PF holds both revisions of the block: the base (``l1pf``), whose feedback inputs are
 read by nothing, and the final drop (``l1pf_final``), with accuracy feedback and the memory-pressure throttle.
-Both have the same outline, pins and macro places. The release commit is the commit that lands these notes (named in the next commit), named in the README. It
+Both have the same outline, pins and macro places. The release commit is ``d4fca8b``, named in the README. It
 was first marked at ``b137468``; it moved because a clean rebuild showed that the final drop's signed-off rounds
 had read a pin list that a clean checkout of that commit lacks (see Clean rebuilds below).
 
