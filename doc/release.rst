@@ -85,8 +85,9 @@ runs/clean_rebuild.rst (runs: Clean rebuilds) holds these runs.
   applicable there, since the clone's folder has no locked limits beside it. The project's own checks passed.
   The release commit changes no input of the base's stages (their stamps were computed again and are equal).
 - Final drop: a fresh clone of commit ``9f129c8`` was started with the final drop's settings. Its outputs equal
-  build/final_flow2's byte for byte from synthesis through the clock round (5_3_clock, whose first two attempts
-  stopped on the same two pins as there), the last stage it had finished when this was written. Its rounds from the port round on
+  build/final_flow2's byte for byte from synthesis through the swaps (5_5_eco; the clock round's first two attempts
+  stopped on the same two pins as there), the last stage it had finished when this was written. It was then
+  brought to the release commit's flow, whose pin list made its eco_stops.txt equal to build/final_flow2's. Its rounds from the port round on
   need the pin list that the release commit adds, and the run was not finished.
 
 Not run

@@ -67,8 +67,14 @@ From there it matched build/final_flow2 byte for byte again: 5_2_route.odb, 5_3_
 line), and the clock round (5_3_clock.odb and its report). The clock round routed three times, as it had
 there: its first attempt stopped on DRT-1231 at ``u_filter.g_entry[6].line[19]_reg/SI`` and its second at
 ``slot_low[142]_reg/SE``, after the same passes (1,320 and 783 markers), and its third routed with 1,360, 784,
-773, 2 and 0 markers, ending at 21:48 UTC. The run was in the repair round's extraction when this record
-was written, and had not reached the port round, so the pin list below was not yet exercised.
+773, 2 and 0 markers, ending at 21:48 UTC. The repair round (5_4_repair.odb and its report) and the swaps
+(5_5_eco.odb, its report and swap list) then matched byte for byte too.
+
+At 22:36 UTC, as the port round began, the clone's make was stopped, the clone was brought to commit ``05557fa``
+(which adds the pin list below) and make was run again. It redid only the port round, whose stamp now includes
+the list; the flow added the pin, the build's eco_stops.txt then equalled build/final_flow2's byte for byte, and
+the port round's log names the same three nets as there. The port round was still routing when this record was
+written; the later stages and the final drop's sign-off of this clone have not been run.
 
 A pin list that the clean checkout lacked
 -----------------------------------------

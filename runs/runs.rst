@@ -266,7 +266,7 @@ Runs
      - Clean rebuilds
    * - final drop, clean clone, ``make drop-signoff`` (not finished)
      - ``72226dd``, scripts ``9f129c8``
-     - clock round (5_3_clock), byte for byte as in build/final_flow2; still running at landing
+     - swaps (5_5_eco), byte for byte as in build/final_flow2; port round still running when recorded
      - not reached
      - not reached
      - not reached
