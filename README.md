@@ -31,8 +31,8 @@ chains ordered by leaf, downsizing on the routed layout); it stands in signoff/p
 A fresh clone rebuilt the base with `make signoff` (run Clean rebuilds in runs/): every stage's output is byte
 for byte the signed-off one, and it ends SIGNOFF PASS with 28 checks passed, the record 20 of 20 equal and the
 project's own checks passing. The final drop's clean rebuild was not finished: it matched byte for byte as far
-as it got (through the swaps, 5_5_eco; its port round was still routing when recorded). Release 1.0 is commit `d4fca8b`; its notes,
-doc/release.rst, say what was and was not run for it.
+as it got (through the swaps, 5_5_eco; its port round was still routing when recorded). Release 1.0 is commit
+`d4fca8b`; its notes, doc/release.rst, say what was and was not run for it.
 
 ## Targets and results
 
