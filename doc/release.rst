@@ -84,18 +84,19 @@ runs/clean_rebuild.rst (runs: Clean rebuilds) holds these runs.
   finds the layouts equal). Sign-off: SIGNOFF PASS, 28 passed, record 20 of 20 equal; ``lock`` was not
   applicable there, since the clone's folder has no locked limits beside it. The project's own checks passed.
   The release commit changes no input of the base's stages (their stamps were computed again and are equal).
-- Final drop: a fresh clone of commit ``9f129c8`` was started with the final drop's settings. Its outputs equal
-  build/final_flow2's byte for byte from synthesis through the swaps (5_5_eco; the clock round's first two attempts
-  stopped on the same two pins as there), the last stage it had finished when this was written. It was then
-  brought to the release commit's flow, whose pin list made its eco_stops.txt equal to build/final_flow2's. Its rounds from the port round on
-  need the pin list that the release commit adds, and the run was not finished.
+- Final drop: a fresh clone of commit ``9f129c8`` was started with the final drop's settings and ran through the
+  swaps (5_5_eco); it was then brought to commit ``f9ec639``, whose stage inputs are the release commit's (the
+  pin list included), and ran from the port round to the end of ``make drop-signoff``. Every stage's output is
+  byte for byte that of build/final_flow2, the SPEF files but for their header dates, the GDS but for its time
+  stamps (KLayout finds the layouts equal), and the func SDC view but for the order of its per-cell derates.
+  Sign-off: SIGNOFF PASS, 30 passed, record 22 of 22 equal, ``rebuilt`` 3 of 3 against the committed views;
+  ``lock`` was not applicable, as for the base. The project's own checks passed except utilization (56.97%),
+  the pending row above.
 
 Not run
 -------
 
-- ``make drop-signoff`` in a clean checkout, end to end: the final drop's routed rounds take four to five hours
-  at 12 threads, and the clock round alone routes three times (its first two attempts stop on pins without
-  access, which the flow then takes off the route). The final drop's figures above come from build/final_flow2,
-  made stage by stage with the committed scripts, and with the pin that the flow now reads from
-  flow/eco_stops_l1pf_final.txt already in its eco_stops.txt. Since that list is now part of the port round's
-  and the last round's stamps, make would redo build/final_flow2 from the port round on, with the same inputs.
+- The clean rebuilds ran without a copy of the locked limits beside the clone, so their sign-off did not run
+  ``lock``; the release runs above, in the working repository, ran it (base 2 of 2, final drop 1 of 1 passed).
+- ``signoff run --release`` was not run in the clean clones; their runs were ``signoff run`` with ``--out``, as
+  ``make signoff`` and ``make drop-signoff`` call it.

@@ -72,9 +72,53 @@ there: its first attempt stopped on DRT-1231 at ``u_filter.g_entry[6].line[19]_r
 
 At 22:36 UTC, as the port round began, the clone's make was stopped, the clone was brought to commit ``05557fa``
 (which adds the pin list below) and make was run again. It redid only the port round, whose stamp now includes
-the list; the flow added the pin, the build's eco_stops.txt then equalled build/final_flow2's byte for byte, and
-the port round's log names the same three nets as there. The port round was still routing when this record was
-written; the later stages and the final drop's sign-off of this clone have not been run.
+the list; the flow added the pin, and the build's eco_stops.txt then equalled build/final_flow2's byte for byte.
+That port round was ended with the session at about 22:45 UTC, before it had written its database. At 23:03 UTC
+the clone was brought to commit ``f9ec639`` (README and records only: no stage input differs from commit
+``05557fa`` or from the release commit ``d4fca8b``) and the same make was started again
+(``make signoff`` with the final drop's settings, which is what ``make drop-signoff`` runs). It redid the port
+round from its start and went on to the end, at 01:23 UTC.
+
+Every later stage matched build/final_flow2: 5_6_ports.odb and its report (970 cells edited, the same figures
+before the new route), 5_7_eco.odb, its SPEF but for the date line, its report and swap list, 5_8_fix.odb (72
+delay cells, the same report), 5_9_eco and 5_10_balance with their reports and swap lists, 6_final.odb,
+6_final.def and 6_final.v byte for byte; 6_final.gds and views/l1pf_final.gds differ only in their time stamps
+(LayoutDiff finds the layouts equal, 215 cells each). Of the views, the LEF, the netlist, both Liberty models and
+the shift SDC are byte for byte equal, and both SPEF files but for the date line. The func SDC holds the same
+lines in another order: write_sdc wrote its per-cell derates of the three SRAM masters (one group for each
+corner) in a different sequence; sorted, the two files are equal. Eight stamps differ from build/final_flow2's
+(5_3_clock, 5_4_repair, 5_6_ports, 5_8_fix, 5_10_balance, 7_gds, 7_views, 7_views_shift): each hashes a SPEF,
+whose header carries its date, or the GDS, with its time stamps; the port round's and the last round's also hash
+the pin list. The other stamps are equal. The routed-round times at 12 threads: port round 65 minutes, last
+round (5_8_fix) 16 minutes.
+
+Its sign-off (``signoff run signoff/l1pf_final.toml --out build/signoff/l1pf_final``, 849 s, then the project's
+own checks)::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  frozen       3 of 3 items passed, 156 s
+    PASS  slack        36 of 36 items passed, 299 s
+    PASS  ir           2 of 2 items passed, 551 s
+    PASS  drc          3 of 3 items passed, 605 s
+    PASS  clocks       16 of 16 items passed, 848 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS l1pf_final: 30 passed; not applicable: lock, antenna, levels, faults
+    figures: ... cell_area_um2=11922 ... power_mw=104.05 period_ns=1.0416 setup_slack_ns=0.000493
+             hold_slack_ns=0.004869 timed_endpoints=44510 ...
+
+    utilization: core 39728.2 um2, macros 18543.7, hard blockages 0.0, cells 12069.8, utilization 56.97%
+    utilization: FAIL, 56.97% lies outside 45.0 to 54.0%
+    vt: 90223 cells, LVT 26727, RVT 58742, SLVT 4754 (5.27%)
+    clocks: clk     slow  9573 registers, insertion 455.6 to 610.4 ps, mean 477.5, skew 154.8
+    frozen: PASS; frozen-start: PASS; power_sources: VDD 28 points, VSS 28 points (equal to the committed list)
+    SCAN PASS: 16 chains
+    XCHECK PASS
+
+make returned 2, for the utilization check alone, which is the miss that signoff/pending lists with its three
+attempts; every other own check passed. The sign-off figures equal the README's and the record's (22 of 22
+within the record tolerance, every figure above identical). ``rebuilt`` found the committed LEF in
+views/l1pf_final equal to the rebuilt one, and no entry of either committed Liberty model differing from the
+rebuilt ones. ``lock`` was not applicable, for the same reason as for the base.
 
 A pin list that the clean checkout lacked
 -----------------------------------------

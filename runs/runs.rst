@@ -264,13 +264,13 @@ Runs
      - clean (sign-off drc, routing)
      - 10,801 (sign-off); 51.69% utilization
      - Clean rebuilds
-   * - final drop, clean clone, ``make drop-signoff`` (not finished)
-     - ``72226dd``, scripts ``9f129c8``
-     - swaps (5_5_eco), byte for byte as in build/final_flow2; port round still running when recorded
-     - not reached
-     - not reached
-     - not reached
+   * - final drop, clean clone, ``make drop-signoff``
+     - ``72226dd``; scripts ``9f129c8`` through 5_5_eco, ``f9ec639`` after it (stage inputs as ``d4fca8b``)
+     - final layout, views, whole sign-off (SIGNOFF PASS, 30 passed), own checks but utilization
+     - +0.5 (sign-off)
+     - 0
+     - +4.9 (FF, sign-off)
      - not judged
-     - not reached
-     - not reached
+     - clean (sign-off drc, routing)
+     - 11,922 (sign-off); 56.97% utilization
      - Clean rebuilds

@@ -30,9 +30,11 @@ against the specification's 54%, after three different attempts recorded in runs
 chains ordered by leaf, downsizing on the routed layout); it stands in signoff/pending with its figure and cause.
 A fresh clone rebuilt the base with `make signoff` (run Clean rebuilds in runs/): every stage's output is byte
 for byte the signed-off one, and it ends SIGNOFF PASS with 28 checks passed, the record 20 of 20 equal and the
-project's own checks passing. The final drop's clean rebuild was not finished: it matched byte for byte as far
-as it got (through the swaps, 5_5_eco; its port round was still routing when recorded). Release 1.0 is commit
-`d4fca8b`; its notes, doc/release.rst, say what was and was not run for it.
+project's own checks passing. A fresh clone rebuilt the final drop with `make drop-signoff` from the release
+commit's stage inputs: every stage's output is byte for byte the signed-off one (the func SDC view holds the same
+lines in another order), it ends SIGNOFF PASS with 30 checks passed and the record 22 of 22 equal, and the
+project's own checks pass but utilization, the listed miss. Release 1.0 is commit `d4fca8b`; its notes,
+doc/release.rst, say what was and was not run for it.
 
 ## Targets and results
 
@@ -170,8 +172,9 @@ Closed, with the figures above:
   corner, in the frozen outline, pins and macro places, with the project's own checks on its final layout but
   utilization passing (above), and its hand-off views (`make drop-views`), of which the LEF and both Liberty
   models are committed in views/l1pf_final and held to the rebuilt ones by sign-off;
-- a clean-checkout `make signoff` of the base, every stage's output byte for byte the signed-off one and
-  SIGNOFF PASS (runs: Clean rebuilds).
+- a clean-checkout `make signoff` of the base and `make drop-signoff` of the final drop, every stage's output
+  byte for byte the signed-off one and SIGNOFF PASS for each (runs: Clean rebuilds); the final drop's own
+  utilization check fails there as listed below.
 
 Open (signoff/pending lists the project's own miss with its figure):
 - the final drop's utilization: 56.97% of the free core area on its final layout, against the specification's
@@ -180,8 +183,6 @@ Open (signoff/pending lists the project's own miss with its figure):
   chains ordered by leaf after the tree (184 um2 fewer at global route, 55.46%, setup -93.9 ps; runs: Hold buffers
   and scan order of the final drop), and downsizing on the routed layout (166 um2 at most, 56.2%; runs: Last
   round of the final drop). The design has 12 streams, the smallest count that the specification accepts;
-- a clean-checkout `make drop-signoff` of the final drop end to end, which was started and not finished (runs:
-  Clean rebuilds; doc/release.rst);
 - the final drop's register skew of 154.8 ps at SS against the 50 ps aimed at (own target);
 - the base's register skew of 88.8 ps at SS against the 50 ps aimed at (own target); both rails' IR drop is now
   under the 2.7% aimed at for the final drop (VDD 2.22%, VSS 2.46%).
@@ -198,10 +199,11 @@ Open (signoff/pending lists the project's own miss with its figure):
   (flow/eco_stops_l1pf_final.txt; runs: Clean rebuilds). A build's result can thus depend on stops of rounds
   that were later changed, and only a clean rebuild shows it.
 - The eco_stops.txt of the base's signed-off build was written by hand from the first failed clock round's log,
-  with the pin that the round now writes itself (Second closure run of the base); in a clean checkout the base's
-  clock round is expected to stop once on that pin. On the final drop the round stopped on another pin, wrote it
-  and was started again by the flow (First closure run of the final drop), but the second attempt stopped at the
-  same pass on a new pin: taking off only the stopped pins' nets does not reach the cause there.
+  with the pin that the round now writes itself (Second closure run of the base); in the clean rebuild the base's
+  clock round stopped once on that pin, as expected, and routed on its second attempt. On the final drop the round
+  stopped on another pin, wrote it and was started again by the flow (First closure run of the final drop), but
+  the second attempt stopped at the same pass on a new pin, and only the third routed (in the clean rebuild as
+  well): taking off only the stopped pins' nets does not reach the cause there.
 - The clock tree is balanced on placement estimates, which underrate long clock wires (one leaf came 153 ps
   after its driver once routed, against 84 ps estimated). The routed ECO's clock round repairs them after the
   fact with repeaters; the tree stage itself does not yet keep its wires short.
