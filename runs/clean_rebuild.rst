@@ -82,9 +82,9 @@ round from its start and went on to the end, at 01:23 UTC.
 Every later stage matched build/final_flow2: 5_6_ports.odb and its report (970 cells edited, the same figures
 before the new route), 5_7_eco.odb, its SPEF but for the date line, its report and swap list, 5_8_fix.odb (72
 delay cells, the same report), 5_9_eco and 5_10_balance with their reports and swap lists, 6_final.odb,
-6_final.def and 6_final.v byte for byte; 6_final.gds and views/l1pf_final.gds differ in 1,704 bytes, all in the date
-fields of their BGNLIB and BGNSTR records (the same 15,071,288 records otherwise equal; LayoutDiff finds the
-layouts equal, 215 cells each). Of the views, the LEF, the netlist, both Liberty models and
+6_final.def and 6_final.v byte for byte; 6_final.gds and views/l1pf_final.gds differ in 1,704 bytes, all in
+the date fields of their BGNLIB and BGNSTR records (the same 15,071,288 records, otherwise equal; LayoutDiff
+finds the layouts equal, 215 cells each). Of the views, the LEF, the netlist, both Liberty models and
 the shift SDC are byte for byte equal, and both SPEF files but for the date line. The func SDC holds the same
 lines in another order: write_sdc wrote its per-cell derates of the three SRAM masters (one group for each
 corner) in a different sequence; sorted, the two files are equal. Eight stamps differ from build/final_flow2's
