@@ -58,6 +58,12 @@ foreach net [$block getNets] {
         dict lappend squares [list [expr {$x / $size}] [expr {$y / $size}]] $term
     }
     incr split_nets
+    set leaf_driver ""
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set leaf_driver [$term getInst] }
+    }
+    set on_parent [expr {[info exists ::env(FLOW_TREE_SPLIT)] && $::env(FLOW_TREE_SPLIT) eq "parent" &&
+        $leaf_driver ne "" && [string match BUF* [[$leaf_driver getMaster] getName]]}]
     foreach terms [dict values $squares] {
         set pins {}
         set sum_x 0
@@ -72,6 +78,27 @@ foreach net [$block getNets] {
             [ord::dbu_to_microns [expr {$sum_y / [llength $terms]}]]]
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $centre \
             -buffer_name clock_split_[incr split_buffers] -net_name clock_split_net
+        if {$on_parent} {
+            foreach term [[[lindex $terms 0] getNet] getITerms] {
+                if {[$term isOutputSignal]} { set split_input [[$term getInst] findITerm A] }
+            }
+            $split_input disconnect
+            $split_input connect [[$leaf_driver findITerm A] getNet]
+        }
+    }
+
+    # With FLOW_TREE_SPLIT=parent the squares' buffers hang on the leaf buffer's input net, so the split adds no
+    # level, and the leaf buffer goes with its dummy loads once it drives no register.
+    if {$on_parent} {
+        set loads {}
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal]} { lappend loads [$term getInst] }
+        }
+        if {[llength [lsearch -all -inline -not -glob [lmap inst $loads {$inst getName}] clkload*]] == 0} {
+            foreach inst $loads { odb::dbInst_destroy $inst }
+            odb::dbInst_destroy $leaf_driver
+            odb::dbNet_destroy $net
+        }
     }
 }
 foreach net [$block getNets] {
@@ -111,6 +138,72 @@ proc net_driver {net} {
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
+# GATE DELAYS
+# The builder hangs the clock gates of clk on a short tree of their own, so a gated branch can reach its
+# registers 50 to 100 ps before the free ones, and the padding below then delays each of its leaves. With
+# FLOW_TREE_GATES=delay the delay goes in front of the gate instead: each round, every gate whose registers
+# arrive more than 15 ps before the free registers' mean gets one more small buffer ahead of its clock pin.
+proc clock_source {inst} {
+    foreach pin {A CLK} {
+        set term [$inst findITerm $pin]
+        if {$term ne "NULL" && [$term getNet] ne "NULL"} { return [$term getNet] }
+    }
+    return ""
+}
+
+# Register-weighted mean arrival of each gate's branch, and of the free leaves.
+proc gate_branches {} {
+    set ::leaf_pins {}
+    set means [leaf_means]
+    set sums {}
+    dict for {name mean} $means {
+        set net [[ord::get_db_block] findNet $name]
+        set gate free
+        for {set level 0} {$level < 40} {incr level} {
+            set driver [net_driver $net]
+            if {$driver eq ""} break
+            if {[string match ICG* [[$driver getMaster] getName]]} { set gate [$driver getName]; break }
+            set net [clock_source $driver]
+            if {$net eq ""} break
+        }
+        set count [llength [dict get $::leaf_pins $name]]
+        if {![dict exists $sums $gate]} { dict set sums $gate {0.0 0} }
+        lassign [dict get $sums $gate] total registers
+        dict set sums $gate [list [expr {$total + $mean * $count}] [expr {$registers + $count}]]
+    }
+    set branches {}
+    dict for {gate sum} $sums {
+        lassign $sum total registers
+        dict set branches $gate [expr {$total / $registers}]
+    }
+    return $branches
+}
+
+if {[info exists ::env(FLOW_TREE_GATES)] && $::env(FLOW_TREE_GATES) eq "delay"} {
+    set gate_buffers 0
+    for {set round 1} {$round <= 8} {incr round} {
+        set branches [gate_branches]
+        if {![dict exists $branches free]} { error "cts: no free register leaves of clk found" }
+        set target [dict get $branches free]
+        set early {}
+        dict for {gate branch} $branches {
+            if {$gate ne "free" && $branch < $target - 15.0} { lappend early $gate }
+        }
+        puts [format "cts: gate round %d, %d gates more than 15 ps before the free mean of %.1f ps" $round [llength $early] $target]
+        if {![llength $early]} break
+        foreach gate $early {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $gate/CLK] \
+                -buffer_name clock_gate_delay_[incr gate_buffers] -net_name clock_gate_delay_net
+        }
+        foreach net [$block getNets] {
+            if {[string match clock_gate_delay_net* [$net getName]]} { $net setSigType CLOCK }
+        }
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts "cts: $gate_buffers gate delay buffers"
+}
+
 set padding_buffers 0
 for {set round 1} {$round <= 8} {incr round} {
     set ::leaf_pins {}
@@ -126,11 +219,23 @@ for {set round 1} {$round <= 8} {incr round} {
     if {![llength $early]} break
     # Only the registers move behind the new buffer. A leaf net can also drive the next level of the tree,
     # which must not be delayed with them.
+    # With FLOW_TREE_PAD=input a leaf that drives only registers is delayed by a small buffer ahead of its
+    # driver, which costs less than a copy of the driver at its root.
     foreach name $early {
-        set driver [net_driver [$block findNet $name]]
+        set net [$block findNet $name]
+        set driver [net_driver $net]
         set master [expr {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] ? [[$driver getMaster] getName] : "BUFx4_ASAP7_75t_L"}]
-        insert_buffer -buffer_cell $master -load_pins [dict get $::leaf_pins $name] \
-            -buffer_name clock_pad_[incr padding_buffers] -net_name clock_pad_net
+        set ahead [expr {[info exists ::env(FLOW_TREE_PAD)] && $::env(FLOW_TREE_PAD) eq "input" && [string match BUF* $master]}]
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} { set ahead 0 }
+        }
+        if {$ahead} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$driver getName]/A] \
+                -buffer_name clock_pad_[incr padding_buffers] -net_name clock_pad_net
+        } else {
+            insert_buffer -buffer_cell $master -load_pins [dict get $::leaf_pins $name] \
+                -buffer_name clock_pad_[incr padding_buffers] -net_name clock_pad_net
+        }
     }
     foreach net [$block getNets] {
         if {[string match clock_pad_net* [$net getName]]} { $net setSigType CLOCK }
@@ -461,6 +566,208 @@ dict for {leaf_name names} $groups {
 }
 if {[dict size $groups]} { estimate_parasitics -placement }
 puts "cts: [llength $port_pins] port registers, $outliers more than 35 ps off the mean, $moved_ports moved"
+
+# SCAN ORDER BY LEAF
+# The stitch orders each chain by place before the tree exists, so most scan links join registers on two
+# different leaves, and those links need hold buffers for the derates on the clock paths that the two registers
+# do not share. With FLOW_SCAN_ORDER=leaf each chain keeps its registers, its first and its last, and runs
+# through them a leaf at a time. The leaves are ordered by their centres, nearest first and then improved by
+# 2-opt between the chain's two ends, so that no link puts a long wire on a functional QN net. Within a leaf the
+# nearest register comes next.
+proc nearest_in {insts x y} {
+    set best ""
+    set best_distance 1e18
+    foreach inst $insts {
+        lassign [$inst getLocation] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < $best_distance} { set best $inst; set best_distance $distance }
+    }
+    return [list $best $best_distance]
+}
+
+proc point_distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc leaf_order {chain} {
+    set groups {}
+    set first [lindex $chain 0]
+    set last [lindex $chain end]
+    foreach inst [lrange $chain 1 end-1] {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set centres {}
+    dict for {leaf insts} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $insts {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        dict set centres $leaf [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+    }
+
+    # Nearest centre first, from the first register.
+    set start [$first getLocation]
+    set end [$last getLocation]
+    set leaves {}
+    set here $start
+    set pending [dict keys $centres]
+    while {[llength $pending]} {
+        set best ""
+        set best_distance 1e18
+        foreach leaf $pending {
+            set distance [point_distance $here [dict get $centres $leaf]]
+            if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
+        }
+        lappend leaves $best
+        set pending [lsearch -all -inline -not -exact $pending $best]
+        set here [dict get $centres $best]
+    }
+
+    # 2-opt with both ends held.
+    set points [list $start]
+    foreach leaf $leaves { lappend points [dict get $centres $leaf] }
+    lappend points $end
+    set count [llength $leaves]
+    for {set pass 0} {$pass < 100} {incr pass} {
+        set improved 0
+        for {set i 1} {$i < $count} {incr i} {
+            for {set j [expr {$i + 1}]} {$j <= $count} {incr j} {
+                set before [expr {[point_distance [lindex $points [expr {$i - 1}]] [lindex $points $i]] +
+                    [point_distance [lindex $points $j] [lindex $points [expr {$j + 1}]]]}]
+                set after [expr {[point_distance [lindex $points [expr {$i - 1}]] [lindex $points $j]] +
+                    [point_distance [lindex $points $i] [lindex $points [expr {$j + 1}]]]}]
+                if {$after < $before} {
+                    set points [lreplace $points $i $j {*}[lreverse [lrange $points $i $j]]]
+                    set leaves [lreplace $leaves [expr {$i - 1}] [expr {$j - 1}] {*}[lreverse [lrange $leaves [expr {$i - 1}] [expr {$j - 1}]]]]
+                    set improved 1
+                }
+            }
+        }
+        if {!$improved} break
+    }
+
+    set order [list $first]
+    lassign $start x y
+    foreach leaf $leaves {
+        set pending [dict get $groups $leaf]
+        while {[llength $pending]} {
+            set inst [lindex [nearest_in $pending $x $y] 0]
+            set pending [lsearch -all -inline -not -exact $pending $inst]
+            lappend order $inst
+            lassign [$inst getLocation] x y
+        }
+    }
+    if {$last ne $first} { lappend order $last }
+    return $order
+}
+
+# The register whose SI the net drives, directly or through buffers (long scan_in wires have a few in a row).
+proc scan_load {net} {
+    set nets [list $net]
+    for {set level 0} {$level < 8 && [llength $nets]} {incr level} {
+        set next {}
+        foreach current $nets {
+            foreach term [$current getITerms] {
+                if {![$term isInputSignal]} continue
+                if {[[$term getMTerm] getName] eq "SI"} { return [$term getInst] }
+                if {[string match BUF* [[[$term getInst] getMaster] getName]]} { lappend next [[[$term getInst] findITerm Y] getNet] }
+            }
+        }
+        set nets $next
+    }
+    return ""
+}
+
+proc traced_chain {index} {
+    set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
+    set chain {}
+    while {$net ne "NULL"} {
+        set inst [scan_load $net]
+        if {$inst eq ""} break
+        if {[lsearch -exact $chain $inst] >= 0} { error "scan chain $index meets [$inst getName] twice" }
+        lappend chain $inst
+        set net [[$inst findITerm QN] getNet]
+    }
+    return $chain
+}
+
+# Links between leaves, and the summed and longest Manhattan length of the links in um.
+proc link_figures {order} {
+    set between 0
+    set total 0
+    set longest 0
+    for {set position 1} {$position < [llength $order]} {incr position} {
+        set from [lindex $order [expr {$position - 1}]]
+        set to [lindex $order $position]
+        if {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]} { incr between }
+        lassign [$from getLocation] x1 y1
+        lassign [$to getLocation] x2 y2
+        set length [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+        incr total $length
+        set longest [expr {max($longest, $length)}]
+    }
+    return [list $between $total $longest]
+}
+
+if {[info exists ::env(FLOW_SCAN_ORDER)] && $::env(FLOW_SCAN_ORDER) eq "leaf"} {
+    set chain_file [open $build/scan_chains.txt]
+    set stitched [split [string trim [read $chain_file]] "\n"]
+    close $chain_file
+    set listing {}
+    set before {0 0 0}
+    set after {0 0 0}
+    set dropped 0
+    for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+        set old [traced_chain $index]
+        set length [lindex [split [lindex $stitched $index] " "] 1]
+        if {[llength $old] != $length} { error "scan chain $index: [llength $old] registers traced, $length stitched" }
+        set order [leaf_order $old]
+        if {[llength [lsort -unique $order]] != [llength $old]} { error "scan chain $index: [llength $order] registers ordered of [llength $old]" }
+        foreach name {before after} chain [list $old $order] {
+            lassign [link_figures $chain] between total longest
+            lassign [set $name] sum_between sum_total sum_longest
+            set $name [list [expr {$sum_between + $between}] [expr {$sum_total + $total}] [expr {max($sum_longest, $longest)}]]
+        }
+
+        # A buffer left on an old link with nothing to drive is removed.
+        set loose {}
+        for {set position 1} {$position < [llength $order]} {incr position} {
+            set scan_in [[lindex $order $position] findITerm SI]
+            set source [[[lindex $order [expr {$position - 1}]] findITerm QN] getNet]
+            set old_net [$scan_in getNet]
+            if {$old_net eq $source} continue
+            foreach term [$old_net getITerms] {
+                if {[$term isOutputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} { lappend loose [$term getInst] }
+            }
+            $scan_in disconnect
+            $scan_in connect $source
+        }
+        foreach inst [lsort -unique $loose] {
+            set net [[$inst findITerm Y] getNet]
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+            [$inst findITerm A] disconnect
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr dropped
+        }
+        set names {}
+        foreach inst $order { lappend names [$inst getName] }
+        lappend listing "$index [llength $order] [join $names " "]"
+    }
+    set chain_file [open $build/scan_chains.txt w]
+    puts $chain_file [join $listing "\n"]
+    close $chain_file
+    estimate_parasitics -placement
+    foreach name {before after} {
+        lassign [set $name] between total longest
+        puts [format "cts: scan order %s: %d links between leaves, %.0f um of links, longest %.1f um" $name \
+            $between [ord::dbu_to_microns $total] [ord::dbu_to_microns $longest]]
+    }
+    puts "cts: $dropped loose scan buffers removed"
+}
 
 read_constraints func
 
