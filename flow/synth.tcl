@@ -71,33 +71,7 @@ set abc_script [file dirname [info script]]/abc.script
 if {[info exists ::env(FLOW_ABC_SCRIPT)]} {
     set abc_script $::env(FLOW_ABC_SCRIPT)
 }
-set abc_args [list {*}$liberty_args {*}$dont_use_args -constr $constr -D 1041.6]
-
-# AREA UNITS
-# The logic in front of the registers of the units in FLOW_ABC_AREA_UNITS is mapped with FLOW_ABC_AREA_SCRIPT
-# first. A gate that also feeds another register, a clock gate, a macro or a port stays with the delay mapping,
-# since an area mapper builds deep logic that placement cannot repair. A kept hierarchy maps whole units.
-set area_units {}
-if {[info exists ::env(FLOW_ABC_AREA_UNITS)]} {
-    set area_units $::env(FLOW_ABC_AREA_UNITS)
-}
-if {[llength $area_units]} {
-    if {$hierarchical} {
-        set area_logic {}
-        foreach unit $area_units { lappend area_logic *.$unit/t:\$_* }
-        select -set area_logic {*}$area_logic
-    } else {
-        set area_ends {}
-        foreach unit $area_units { lappend area_ends $top/$unit.*_reg }
-        select -set area_ends {*}$area_ends
-        select -set other_ends $top/t:DFF* $top/t:ICG* $top/t:fakeram* $top/o:* %u %u %u @area_ends %d
-        select -set area_logic @area_ends %ci1 %cie* @other_ends %ci1 %cie* %d $top/t:\$_* %i
-    }
-    tee -o $out_dir/synth_area_units.txt select -count @area_logic
-    abc -script $::env(FLOW_ABC_AREA_SCRIPT) {*}$abc_args @area_logic
-}
-
-abc -script $abc_script {*}$abc_args
+abc -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $constr -D 1041.6
 
 splitnets
 opt_clean -purge
