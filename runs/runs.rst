@@ -274,3 +274,33 @@ Runs
      - clean (sign-off drc, routing)
      - 11,922 (sign-off); 56.97% utilization
      - Clean rebuilds
+   * - final drop, ABC buffering at a gain of 400%
+     - ``72226dd``, scripts ``cc0c6d9`` (flow/abc_gain.script)
+     - detailed placement
+     - +18.2
+     - 0
+     - -11.7 (FF, before the tree)
+     - not reached
+     - not reached
+     - 10,568 placed; 49.89% utilization
+     - Synthesis area of the final drop
+   * - final drop, ABC buffering at a gain of 400% and fanout 20
+     - ``72226dd``, scripts ``cc0c6d9`` (flow/abc_fanout.script)
+     - detailed placement
+     - +18.8
+     - 0
+     - -11.5 (FF, before the tree)
+     - not reached
+     - not reached
+     - 10,615 placed; 50.11% utilization
+     - Synthesis area of the final drop
+   * - final drop, logic mapped for area (``map -a``)
+     - ``72226dd``, scripts ``cc0c6d9`` (flow/abc_map_area.script)
+     - detailed placement, setup repair stopped by RSZ-0062
+     - -234.0
+     - -92,439
+     - -15.9 (FF, before the tree)
+     - not reached
+     - not reached
+     - 10,605 placed; 50.06% utilization
+     - Synthesis area of the final drop
