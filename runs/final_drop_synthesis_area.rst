@@ -137,15 +137,16 @@ the candidates.
      - 6,158.6, 634.4
 
 Two more mappers were tried in ABC alone: ``&nf`` gave 5,846.5 um2 at 779.8 ps, and ``map`` without the wide-gate
-penalty (``-B``) 6,403.5 um2 at 627.7 ps. ``map -D 800`` gave the default's netlist, because the mapper's own
-area recovery already relaxes every path up to the worst one.
+penalty (``-B``) 6,403.5 um2 at 627.7 ps. ``map -D 800`` gave the same mapping as the default, because the
+mapper's own area recovery already relaxes every path up to the worst one.
 
 The per-unit candidate (commit ``ee8770e``, ``FLOW_ABC_AREA_UNITS``) selected, in the flat netlist, the gates in
 front of the registers of ``u_markov``, ``u_stride``, ``u_train``, ``u_axi``, ``u_regs``, ``g_feedback.u_accuracy``
 and ``g_feedback.u_throttle`` and mapped them with ``map -a`` before the rest. A gate that also fed another
 register, a clock gate, a macro or a port stayed with the delay mapping. That left 16,117 of the 74,995 gates for
 the area mapping, which saved 145.6 um2. Timed on the synthesised netlist without wires, after ``repair_design``,
-the delay mapping has +113.1 ps at SS and this candidate -1,171.7 ps, in the markov predictor's delta check::
+the worst register input has +113.1 ps at SS under the delay mapping and -1,171.7 ps in this candidate, in the
+markov predictor's delta check::
 
       517  267.50 1033.58  563.35  563.35 ^ u_markov.t2_line[0]_reg/QN (DFFHQNx3_ASAP7_75t_L)
       515  264.70  522.99  590.25 1153.60 v _070630_/Y (INVx8_ASAP7_75t_R)
@@ -154,8 +155,9 @@ the delay mapping has +113.1 ps at SS and this candidate -1,171.7 ps, in the mar
                                  2166.96   data arrival time
                                  -1171.72   slack (VIOLATED)
 
-The area mapper left the compare as a ripple of 17 AND-OR gates and the shared line register unbuffered. The
-unit's 367 ps of slack under the delay mapping does not cover that, so this candidate was not placed.
+The area mapper left the compare as a chain of 20 gates, 12 of them AND-OR, behind an unbuffered net of 515
+loads. The unit's registers have 367 ps or more of slack under the delay mapping, which does not cover that, so
+this candidate was not placed.
 
 Placement
 ---------
