@@ -54,25 +54,15 @@ def stream_of(name):
     return None
 
 
-def main():
-    streams = "--streams" in sys.argv
-    arguments = [argument for argument in sys.argv[1:] if argument != "--streams"]
-    if len(arguments) != 2:
-        raise SystemExit("usage: unit_dump.py [--streams] DATABASE OUTPUT")
-    sys.argv[1:] = arguments
-    db, block = open_block(sys.argv[1])
+# UNIT VOTE
+# own returns a cell's unit from its name and master, "" for a cell whose neighbours vote, or None to leave it out.
+def label_units(block, own=own_unit, rounds=4):
     units = {}
     for inst in block.getInsts():
-        if streams:
-            if inst.getMaster().isBlock():
-                units[inst.getName()] = inst.getName().split(".")[0]
-            elif inst.getMaster().isSequential():
-                units[inst.getName()] = stream_of(inst.getName()) or "other-registers"
-            continue
-        unit = own_unit(inst.getName(), inst.getMaster())
+        unit = own(inst.getName(), inst.getMaster())
         if unit is not None:
             units[inst.getName()] = unit
-    for _ in range(0 if streams else 4):
+    for _ in range(rounds):
         guessed = {}
         for inst in block.getInsts():
             name = inst.getName()
@@ -90,6 +80,25 @@ def main():
             if votes:
                 guessed[name] = votes.most_common(1)[0][0]
         units.update(guessed)
+    return units
+
+
+def main():
+    streams = "--streams" in sys.argv
+    arguments = [argument for argument in sys.argv[1:] if argument != "--streams"]
+    if len(arguments) != 2:
+        raise SystemExit("usage: unit_dump.py [--streams] DATABASE OUTPUT")
+    sys.argv[1:] = arguments
+    db, block = open_block(sys.argv[1])
+    if streams:
+        units = {}
+        for inst in block.getInsts():
+            if inst.getMaster().isBlock():
+                units[inst.getName()] = inst.getName().split(".")[0]
+            elif inst.getMaster().isSequential():
+                units[inst.getName()] = stream_of(inst.getName()) or "other-registers"
+    else:
+        units = label_units(block)
     with open(sys.argv[2], "w") as out:
         die = block.getDieArea()
         out.write(f"die {microns(block, die.xMax()):.3f} {microns(block, die.yMax()):.3f}\n")
@@ -104,4 +113,5 @@ def main():
     print(f"unit_dump: {len(units)} instances")
 
 
-main()
+if __name__ == "__main__":
+    main()
