@@ -128,13 +128,15 @@ class Netlist:
                 self.output_port[net.getId()].append(bterm.getName())
 
     # Nets reached from these nets through gates, each with the fewest gates passed, and the register and macro
-    # pins met on the way.
+    # pins met on the way. With a limit the search stops after that many nets, once it has met a pin.
     def forward(self, nets, limit=None):
         depth = dict.fromkeys(nets, 0)
         pending = collections.deque(nets)
         ends = []
-        while pending and (limit is None or len(depth) < limit):
+        examined = 0
+        while pending and (limit is None or examined < limit or not ends):
             net = pending.popleft()
+            examined += 1
             for number, pin in self.loads.get(net, ()):
                 if self.kind[number] != "gate":
                     ends.append((number, pin))
@@ -145,7 +147,7 @@ class Netlist:
                         pending.append(out)
         return depth, ends
 
-    # Registers whose outputs reach these nets through gates.
+    # Registers and macros whose outputs reach these nets through gates.
     def backward(self, nets):
         seen = set(nets)
         pending = list(nets)
@@ -392,12 +394,15 @@ def main():
         order += {"padding": PADDING, "hold": hold_order}.get(label, [label])
     order += ["taps", "end caps"]
 
+    last = ["output ports", "clock pins", "no endpoint"]
+
+    # Units lead the logic rows, by area. Elsewhere the rows by unit follow the fixed ones, by area.
     def place(item):
         (group, label), (count, area) = item
         known = label in order
-        # Units lead the logic rows, by area. Elsewhere the rows without a fixed place follow, by area.
-        return (GROUPS.index(group) if group in GROUPS else len(GROUPS), known == (group == "logic"),
-                order.index(label) if known else -area)
+        rank = 2 if label in last else int(known == (group == "logic"))
+        return (GROUPS.index(group) if group in GROUPS else len(GROUPS), rank,
+                order.index(label) if known else last.index(label) if label in last else -area)
 
     ordered = sorted(rows.items(), key=place)
     print(f"area_table: {args.odb}")
