@@ -57,6 +57,13 @@ UNTIMED_PORTS = ("clk", "axi_clk", "scan_en")
 
 MACRO_KINDS = [("line store", "u_line_store."), ("Markov banks", "u_markov."), ("stride banks", "u_stride.")]
 
+# ROWS SPLIT BY WHAT THE CELL DRIVES
+PADDING = ["padding, below a clock gate", "padding, holding port registers", "padding, free branch"]
+HOLD_ORDER = ["scan shift, links within one leaf", "scan shift, links between leaves", "scan shift from scan_in",
+              "scan shift, other driver"]
+HOLD_ORDER += [f"SRAM pins, {kind}" for kind, _ in MACRO_KINDS]
+HOLD_ORDER += [f"D from {label}" for label, _ in PORT_GROUPS if label != "scan_in"]
+
 
 def pattern_of(name):
     return re.sub(r"\d+", "N", name.replace("\\", ""))
@@ -241,10 +248,6 @@ def main():
         links[link_class[number]] += 1
 
     # HOLD CELLS BY ENDPOINT
-    hold_order = ["scan shift, links within one leaf", "scan shift, links between leaves", "scan shift from scan_in",
-                  "scan shift, other driver"]
-    hold_order += [f"SRAM pins, {kind}" for kind, _ in MACRO_KINDS]
-    hold_order += [f"D from {label}" for label, _ in PORT_GROUPS if label != "scan_in"]
     several_groups = 0
 
     # A data pin is taken as fed by the start that reaches the hold cell through the fewest gates, a port group
@@ -284,7 +287,7 @@ def main():
             several_groups += 1
         best = max(votes.values())
         tied = [label for label, count in votes.items() if count == best]
-        return min(tied, key=lambda label: (hold_order.index(label) if label in hold_order else len(hold_order), label))
+        return min(tied, key=lambda label: (HOLD_ORDER.index(label) if label in HOLD_ORDER else len(HOLD_ORDER), label))
 
     # PADDING BY LEAF
     # A padding buffer is classed by the registers below its chain: gated when a clock gate lies between them
@@ -300,8 +303,6 @@ def main():
             if net is None:
                 return False
         return False
-
-    PADDING = ["padding, below a clock gate", "padding, holding port registers", "padding, free branch"]
 
     def padding_class(number):
         pending = list(netlist.outputs[number])
@@ -391,7 +392,7 @@ def main():
     order = ["synthesis buffers", "synthesis inverters", "tie cells", "scan flops (SDF*)", "other flops",
              "clock gates (ICG*)"]
     for _, label, _ in NAMED:
-        order += {"padding": PADDING, "hold": hold_order}.get(label, [label])
+        order += {"padding": PADDING, "hold": HOLD_ORDER}.get(label, [label])
     order += ["taps", "end caps"]
 
     last = ["output ports", "clock pins", "no endpoint"]
