@@ -15,6 +15,7 @@ GROUPS = ("logic", "registers", "clock tree", "hold", "repair", "physical")
 NAMED = [
     ("clock tree", "tree buffers (clkbuf*)", r"clkbuf"),
     ("clock tree", "dummy loads (clkload*)", r"clkload"),
+    ("clock tree", "level delay buffers (delaybuf_*)", r"delaybuf_\d"),
     ("clock tree", "split buffers (clock_split_*)", r"clock_split_\d"),
     ("clock tree", "padding", r"clock_pad_\d"),
     ("clock tree", "port-group buffers (clock_port_*)", r"clock_port_\d"),
@@ -58,7 +59,7 @@ UNTIMED_PORTS = ("clk", "axi_clk", "scan_en")
 MACRO_KINDS = [("line store", "u_line_store."), ("Markov banks", "u_markov."), ("stride banks", "u_stride.")]
 
 # ROWS SPLIT BY WHAT THE CELL DRIVES
-PADDING = ["padding, below a clock gate", "padding, holding port registers", "padding, free branch"]
+PADDING = ["padding, holding port registers", "padding, below a clock gate", "padding, free branch"]
 HOLD_ORDER = ["scan shift, links within one leaf", "scan shift, links between leaves", "scan shift from scan_in",
               "scan shift, other driver"]
 HOLD_ORDER += [f"SRAM pins, {kind}" for kind, _ in MACRO_KINDS]
@@ -290,8 +291,8 @@ def main():
         return min(tied, key=lambda label: (HOLD_ORDER.index(label) if label in HOLD_ORDER else len(HOLD_ORDER), label))
 
     # PADDING BY LEAF
-    # A padding buffer is classed by the registers below its chain: gated when a clock gate lies between them
-    # and the clock port, else by whether any of them faces a port.
+    # A padding buffer is classed by the registers below its chain: by whether any of them faces a port, else
+    # gated when a clock gate lies between them and the clock port.
     def gated(net):
         for _ in range(64):
             if net not in netlist.driver:
@@ -304,24 +305,31 @@ def main():
                 return False
         return False
 
+    padded = {label: (set(), set()) for label in PADDING}
+
     def padding_class(number):
         pending = list(netlist.outputs[number])
         seen = set(pending)
-        registers = []
+        leaves, registers = set(), set()
         while pending:
             net = pending.pop()
             for load, pin in netlist.loads.get(net, ()):
                 if netlist.kind[load] == "register" and pin == "CLK":
-                    registers.append(load)
+                    leaves.add(net)
+                    registers.add(load)
                 elif netlist.kind[load] == "gate":
                     fresh = [out for out in netlist.outputs[load] if out not in seen]
                     seen.update(fresh)
                     pending.extend(fresh)
-        if gated(netlist.inputs[number].get("A")):
-            return PADDING[0]
-        if any(register in port_registers for register in registers):
-            return PADDING[1]
-        return PADDING[2]
+        if registers & port_registers:
+            label = PADDING[0]
+        elif gated(netlist.inputs[number].get("A")):
+            label = PADDING[1]
+        else:
+            label = PADDING[2]
+        padded[label][0].update(leaves)
+        padded[label][1].update(registers)
+        return label
 
     # CLASSES
     rows = collections.OrderedDict()
@@ -437,6 +445,11 @@ def main():
     print(f"scan links: {links['scan shift, links within one leaf']} within one leaf, "
           f"{links['scan shift, links between leaves']} between leaves, {links['scan shift from scan_in']} from scan_in, "
           f"{links['scan shift, other driver']} through other cells; longest {farthest}")
+    for label in PADDING:
+        leaves, registers = padded[label]
+        if leaves:
+            print(f"{label}: {len(leaves)} leaves, {len(registers)} registers, "
+                  f"{len(registers & port_registers)} of them port registers")
     if not rows.get(("clock tree", "tree buffers (clkbuf*)")):
         print("scan links: no clock tree yet, so a leaf is a clock port's net or a clock gate's output")
     if several_groups:
