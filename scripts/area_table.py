@@ -332,7 +332,7 @@ def main():
         return label
 
     # CLASSES
-    rows = collections.OrderedDict()
+    rows = {}
     unclassed = collections.Counter()
 
     def add(group, label, area, count=1):
@@ -343,6 +343,7 @@ def main():
     macros = collections.Counter()
     macro_area = collections.Counter()
     fill = [0, 0]
+    delay_cells = [0, 0]
     for inst in block.getInsts():
         master = inst.getMaster()
         name = inst.getName()
@@ -373,6 +374,9 @@ def main():
         named = next(((group, label) for group, label, pattern in NAMED if pattern.match(name)), None)
         if named == ("hold", "hold"):
             add("hold", hold_class(number), area)
+            if name.startswith("hold_fix_"):
+                delay_cells[0] += 1
+                delay_cells[1] += area
         elif named == ("clock tree", "padding"):
             add("clock tree", padding_class(number), area)
         elif named and named[0] == "repair" and any(
@@ -450,6 +454,9 @@ def main():
         if leaves:
             print(f"{label}: {len(leaves)} leaves, {len(registers)} registers, "
                   f"{len(registers & port_registers)} of them port registers")
+    if delay_cells[0]:
+        print(f"hold rows: {delay_cells[0]} of them are the last round's delay cells (hold_fix_*), "
+              f"{delay_cells[1] / square:.1f} um2")
     if not rows.get(("clock tree", "tree buffers (clkbuf*)")):
         print("scan links: no clock tree yet, so a leaf is a clock port's net or a clock gate's output")
     if several_groups:
@@ -467,6 +474,10 @@ def main():
                                  "from scan_in": links["scan shift from scan_in"],
                                  "through other cells": links["scan shift, other driver"],
                                  "longest_um": longest[0], "longest": list(longest[1:])},
+                       "padding": {label: {"leaves": len(leaves), "registers": len(registers),
+                                           "port_registers": len(registers & port_registers)}
+                                   for label, (leaves, registers) in padded.items()},
+                       "hold_delay_cells": {"count": delay_cells[0], "area_um2": delay_cells[1] / square},
                        "unclassed": dict(unclassed)}, out, indent=1)
 
     # CHECKS
