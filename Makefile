@@ -26,7 +26,8 @@ help:
 # Any target of the final drop's build: design_final.json in the base's frozen floorplan, in build/final_flow2.
 DROP_SETTINGS := FLOW_DESIGN=design_final.json FLOW_FLOORPLAN_DEF=flow/l1pf_floorplan.def \
     FLOW_BUILD=build/final_flow2 SIGNOFF_CONFIG=signoff/l1pf_final.toml \
-    FLOW_TREE_SPLIT=parent FLOW_TREE_GATES=delay FLOW_TREE_PAD=input FLOW_SCAN_ORDER=leaf
+    FLOW_TREE_SPLIT=parent FLOW_TREE_GATES=delay FLOW_TREE_PAD=input \
+    FLOW_TREE_SRAM=balance FLOW_SCAN_ORDER=leaf
 
 drop-%:
 	$(MAKE) --no-print-directory $(DROP_SETTINGS) $*

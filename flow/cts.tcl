@@ -411,6 +411,64 @@ foreach entry $macro_clocks {
     puts [format "cts: %s clock arrives %.1f ps after the register mean" $name [expr {[rise_arrival $name/clk] - $register_mean}]]
 }
 
+# SRAM CLOCK BALANCE
+# The SRAM models hold their inputs 50 ps past the clock at both corners, so a macro clocked near the
+# registers' mean needs hold buffers on many of its input pins at FF. With FLOW_TREE_SRAM=balance a macro
+# whose input pins miss hold moves up the tree one level a round, as long as its input pins keep 30 ps of setup
+# slack at SS. Its output paths gain from the earlier clock. A move that leaves less than that is taken back.
+proc macro_slacks {name} {
+    set setup 1e9
+    set hold 1e9
+    foreach term [[[ord::get_db_block] findInst $name] getITerms] {
+        if {![$term isInputSignal] || [[$term getMTerm] getName] eq "clk" || [$term getNet] eq "NULL"} continue
+        set pin [get_pins $name/[[$term getMTerm] getName]]
+        set setup [expr {min($setup, [get_property $pin slack_max])}]
+        set hold [expr {min($hold, [get_property $pin slack_min])}]
+    }
+    return [list [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+}
+
+if {[info exists ::env(FLOW_TREE_SRAM)] && $::env(FLOW_TREE_SRAM) eq "balance"} {
+    set ::clock_tree_built 1
+    read_constraints func
+    estimate_parasitics -placement
+    set moved_macros 0
+    for {set round 1} {$round <= 4} {incr round} {
+        set moved {}
+        foreach entry $macro_clocks {
+            set name [[lindex $entry 0] getName]
+            lassign [macro_slacks $name] setup hold
+            if {$hold >= 0.0 || $setup < 30.0} continue
+            set input [macro_input $name]
+            set driver [tree_driver [$input getNet]]
+            if {$driver eq ""} continue
+            set parent [[[$driver getInst] findITerm A] getNet]
+            if {[tree_driver $parent] eq ""} continue
+            dict set moved $name [list [$input getNet] $setup $hold]
+            $input disconnect
+            $input connect $parent
+        }
+        if {![dict size $moved]} break
+        estimate_parasitics -placement
+        dict for {name before} $moved {
+            lassign $before net setup hold
+            lassign [macro_slacks $name] new_setup new_hold
+            if {$new_setup < 30.0} {
+                set input [macro_input $name]
+                $input disconnect
+                $input connect $net
+                puts [format "cts: %s left, setup %.1f would be %.1f ps" $name $setup $new_setup]
+                continue
+            }
+            incr moved_macros
+            puts [format "cts: %s one level up, input setup %.1f to %.1f ps, hold %.1f to %.1f ps" $name $setup $new_setup $hold $new_hold]
+        }
+        estimate_parasitics -placement
+    }
+    puts "cts: $moved_macros SRAM clock moves for hold"
+    read_constraints func
+}
+
 # AXI ROOT DELAY
 # axi_clk reaches fewer registers over a shorter tree, so its root is delayed by buffers until its mean
 # insertion is within 30 ps of clk's at the slow corner.
@@ -571,9 +629,10 @@ puts "cts: [llength $port_pins] port registers, $outliers more than 35 ps off th
 # The stitch orders each chain by place before the tree exists, so most scan links join registers on two
 # different leaves, and those links need hold buffers for the derates on the clock paths that the two registers
 # do not share. With FLOW_SCAN_ORDER=leaf each chain keeps its registers, its first and its last, and runs
-# through them a leaf at a time. The leaves are ordered by their centres, nearest first and then improved by
-# 2-opt between the chain's two ends, so that no link puts a long wire on a functional QN net. Within a leaf the
-# nearest register comes next.
+# through them a leaf at a time. The leaves are ordered nearest first and then by 2-opt between the chain's two
+# ends. A link costs the distance between the leaf centres, three times over beyond 20 um, plus 5 um for each
+# tree buffer that the two leaves do not share, so that it neither carries a long wire on a functional QN net
+# nor spans a long unshared clock path. Within a leaf the nearest register comes next.
 proc nearest_in {insts x y} {
     set best ""
     set best_distance 1e18
@@ -585,18 +644,54 @@ proc nearest_in {insts x y} {
     return [list $best $best_distance]
 }
 
-proc point_distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+# Nets from the clock port down to a leaf net.
+proc clock_ancestors {net} {
+    set path [list [$net getName]]
+    for {set level 0} {$level < 64} {incr level} {
+        set source ""
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal]} continue
+            foreach pin {A CLK} {
+                set input [[$term getInst] findITerm $pin]
+                if {$input ne "NULL" && [$input getNet] ne "NULL"} { set source [$input getNet]; break }
+            }
+        }
+        if {$source eq ""} break
+        set net $source
+        set path [linsert $path 0 [$net getName]]
+    }
+    return $path
+}
+
+proc link_cost {a b} {
+    if {[info exists ::scan_costs($a,$b)]} { return $::scan_costs($a,$b) }
+    lassign [dict get $::scan_centres $a] ax ay
+    lassign [dict get $::scan_centres $b] bx by
+    set first [dict get $::scan_ancestors $a]
+    set second [dict get $::scan_ancestors $b]
+    set shared 0
+    foreach x $first y $second {
+        if {$x ne $y} break
+        incr shared
+    }
+    set unshared [expr {[llength $first] + [llength $second] - 2 * $shared}]
+    set distance [expr {abs($ax - $bx) + abs($ay - $by)}]
+    set ::scan_costs($a,$b) [expr {$distance + 2 * max(0, $distance - [ord::microns_to_dbu 20.0]) +
+        $unshared * [ord::microns_to_dbu 5.0]}]
+    return $::scan_costs($a,$b)
 }
 
 proc leaf_order {chain} {
+    set block [ord::get_db_block]
     set groups {}
     set first [lindex $chain 0]
     set last [lindex $chain end]
     foreach inst [lrange $chain 1 end-1] {
         dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
     }
-    set centres {}
+    set ::scan_centres {}
+    set ::scan_ancestors {}
+    array unset ::scan_costs
     dict for {leaf insts} $groups {
         set sum_x 0
         set sum_y 0
@@ -605,43 +700,43 @@ proc leaf_order {chain} {
             incr sum_x $x
             incr sum_y $y
         }
-        dict set centres $leaf [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+        dict set ::scan_centres $leaf [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+        dict set ::scan_ancestors $leaf [clock_ancestors [$block findNet $leaf]]
+    }
+    foreach {key inst} [list @start $first @end $last] {
+        dict set ::scan_centres $key [$inst getLocation]
+        dict set ::scan_ancestors $key [clock_ancestors [[$inst findITerm CLK] getNet]]
     }
 
-    # Nearest centre first, from the first register.
-    set start [$first getLocation]
-    set end [$last getLocation]
+    # Nearest first, from the first register.
     set leaves {}
-    set here $start
-    set pending [dict keys $centres]
+    set here @start
+    set pending [dict keys $groups]
     while {[llength $pending]} {
         set best ""
-        set best_distance 1e18
+        set best_cost 1e18
         foreach leaf $pending {
-            set distance [point_distance $here [dict get $centres $leaf]]
-            if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
+            set cost [link_cost $here $leaf]
+            if {$cost < $best_cost} { set best $leaf; set best_cost $cost }
         }
         lappend leaves $best
         set pending [lsearch -all -inline -not -exact $pending $best]
-        set here [dict get $centres $best]
+        set here $best
     }
 
     # 2-opt with both ends held.
-    set points [list $start]
-    foreach leaf $leaves { lappend points [dict get $centres $leaf] }
-    lappend points $end
+    set points [concat @start $leaves @end]
     set count [llength $leaves]
     for {set pass 0} {$pass < 100} {incr pass} {
         set improved 0
         for {set i 1} {$i < $count} {incr i} {
             for {set j [expr {$i + 1}]} {$j <= $count} {incr j} {
-                set before [expr {[point_distance [lindex $points [expr {$i - 1}]] [lindex $points $i]] +
-                    [point_distance [lindex $points $j] [lindex $points [expr {$j + 1}]]]}]
-                set after [expr {[point_distance [lindex $points [expr {$i - 1}]] [lindex $points $j]] +
-                    [point_distance [lindex $points $i] [lindex $points [expr {$j + 1}]]]}]
+                set before [expr {[link_cost [lindex $points [expr {$i - 1}]] [lindex $points $i]] +
+                    [link_cost [lindex $points $j] [lindex $points [expr {$j + 1}]]]}]
+                set after [expr {[link_cost [lindex $points [expr {$i - 1}]] [lindex $points $j]] +
+                    [link_cost [lindex $points $i] [lindex $points [expr {$j + 1}]]]}]
                 if {$after < $before} {
                     set points [lreplace $points $i $j {*}[lreverse [lrange $points $i $j]]]
-                    set leaves [lreplace $leaves [expr {$i - 1}] [expr {$j - 1}] {*}[lreverse [lrange $leaves [expr {$i - 1}] [expr {$j - 1}]]]]
                     set improved 1
                 }
             }
@@ -650,8 +745,8 @@ proc leaf_order {chain} {
     }
 
     set order [list $first]
-    lassign $start x y
-    foreach leaf $leaves {
+    lassign [$first getLocation] x y
+    foreach leaf [lrange $points 1 end-1] {
         set pending [dict get $groups $leaf]
         while {[llength $pending]} {
             set inst [lindex [nearest_in $pending $x $y] 0]

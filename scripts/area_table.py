@@ -17,6 +17,7 @@ NAMED = [
     ("clock tree", "dummy loads (clkload*)", r"clkload"),
     ("clock tree", "level delay buffers (delaybuf_*)", r"delaybuf_\d"),
     ("clock tree", "split buffers (clock_split_*)", r"clock_split_\d"),
+    ("clock tree", "gate delay buffers (clock_gate_delay_*)", r"clock_gate_delay_\d"),
     ("clock tree", "padding", r"clock_pad_\d"),
     ("clock tree", "port-group buffers (clock_port_*)", r"clock_port_\d"),
     ("clock tree", "SRAM clock buffers (*.clock_buffer)", r"[\w.]+\.clock_buffer$"),
