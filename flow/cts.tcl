@@ -425,7 +425,7 @@ proc macro_slacks {name} {
         set setup [expr {min($setup, [get_property $pin slack_max])}]
         set hold [expr {min($hold, [get_property $pin slack_min])}]
     }
-    return [list [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+    return [list $setup $hold]
 }
 
 if {[info exists ::env(FLOW_TREE_SRAM)] && $::env(FLOW_TREE_SRAM) eq "balance"} {
