@@ -21,16 +21,23 @@ help:
 	@echo "make model     Murphi protocol models (outside CI)"
 	@echo "make seeds     every bench run on 20 more seeds (outside CI)"
 	@echo "make drop-X    target X for the final drop (drop-place, drop-gds, drop-signoff, ...)"
+	@echo "make drop-tree-X  target X for the final drop with its tree and scan-order options"
 
 # FINAL DROP
 # Any target of the final drop's build: design_final.json in the base's frozen floorplan, in build/final_flow2.
 DROP_SETTINGS := FLOW_DESIGN=design_final.json FLOW_FLOORPLAN_DEF=flow/l1pf_floorplan.def \
-    FLOW_BUILD=build/final_flow2 SIGNOFF_CONFIG=signoff/l1pf_final.toml \
-    FLOW_TREE_SPLIT=parent FLOW_TREE_GATES=delay FLOW_TREE_PAD=input \
-    FLOW_TREE_SRAM=balance FLOW_SCAN_ORDER=leaf
+    FLOW_BUILD=build/final_flow2 SIGNOFF_CONFIG=signoff/l1pf_final.toml
 
 drop-%:
 	$(MAKE) --no-print-directory $(DROP_SETTINGS) $*
+
+# The final drop's tree and scan-order options for its area recovery, in build/final_tree (make drop-tree-X).
+# They stay out of DROP_SETTINGS until a layout built with them can go to detailed routing.
+DROP_TREE := FLOW_TREE_SPLIT=parent FLOW_TREE_GATES=delay FLOW_TREE_PAD=input FLOW_TREE_SRAM=balance \
+    FLOW_SCAN_ORDER=leaf FLOW_BUILD=build/final_tree
+
+drop-tree-%:
+	$(MAKE) --no-print-directory $(DROP_SETTINGS) $(DROP_TREE) $*
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench

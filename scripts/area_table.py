@@ -28,7 +28,7 @@ NAMED = [
     ("hold", "hold", r"hold\d|hold_fix_\d"),
     ("repair", "placement buffers (place*)", r"place\d"),
     ("repair", "rebuffer*", r"rebuffer\d"),
-    ("repair", "split*", r"split\d"),
+    ("repair", "split*", r"split(\d|$)"),
     ("repair", "wire*", r"wire\d"),
     ("repair", "load_slew*", r"load_slew\d"),
     ("repair", "max_cap*", r"max_cap\d"),
