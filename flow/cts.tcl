@@ -204,6 +204,9 @@ if {[info exists ::env(FLOW_TREE_GATES)] && $::env(FLOW_TREE_GATES) eq "delay"} 
     puts "cts: $gate_buffers gate delay buffers"
 }
 
+# FLOW_TREE_SPREAD narrows the 50 ps, which costs little once the padding sits ahead of the leaf drivers.
+set spread 50.0
+if {[info exists ::env(FLOW_TREE_SPREAD)] && $::env(FLOW_TREE_SPREAD) ne ""} { set spread $::env(FLOW_TREE_SPREAD) }
 set padding_buffers 0
 for {set round 1} {$round <= 8} {incr round} {
     set ::leaf_pins {}
@@ -212,10 +215,10 @@ for {set round 1} {$round <= 8} {incr round} {
     set latest [lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]]
     set early {}
     dict for {name mean} $means {
-        if {$mean < $latest - 50.0} { lappend early $name }
+        if {$mean < $latest - $spread} { lappend early $name }
     }
-    puts [format "cts: padding round %d, %d of %d leaves more than 50 ps ahead of %.1f ps" $round [llength $early] \
-        [dict size $means] $latest]
+    puts [format "cts: padding round %d, %d of %d leaves more than %.0f ps ahead of %.1f ps" $round [llength $early] \
+        [dict size $means] $spread $latest]
     if {![llength $early]} break
     # Only the registers move behind the new buffer. A leaf net can also drive the next level of the tree,
     # which must not be delayed with them.
