@@ -304,3 +304,33 @@ Runs
      - not reached
      - 10,605 placed; 50.06% utilization
      - Synthesis area of the final drop
+   * - final drop, released flow rebuilt through global route
+     - ``72226dd``, scripts ``d4fca8b``
+     - global route
+     - -47.5
+     - -477.6
+     - -28.3 (FF)
+     - 0
+     - not reached
+     - 11,934 at global route; 56.33% utilization
+     - Clock tree and scan order of the final drop
+   * - final drop, tree options with a greedy scan order (B1)
+     - ``72226dd``, scripts of that record (greedy order not committed)
+     - clock tree, ended by an edit of its script while it ran
+     - -11.5 (tree)
+     - -60.2 (tree)
+     - +3.7 (FF, tree)
+     - not reached
+     - not reached
+     - 11,187 after the tree; 52.81% utilization
+     - Clock tree and scan order of the final drop
+   * - final drop, tree options with the scan order by distance (B2)
+     - ``72226dd``, scripts ``b44c63f``
+     - global route
+     - -79.0
+     - -1,996.0
+     - -21.3 (FF)
+     - 0
+     - not reached
+     - 11,373 at global route; 53.68% utilization
+     - Clock tree and scan order of the final drop
