@@ -36,6 +36,15 @@ lines in another order), it ends SIGNOFF PASS with 30 checks passed and the reco
 project's own checks pass but utilization, the listed miss. Release 1.0 is commit `d4fca8b`; its notes,
 doc/release.rst, say what was and was not run for it.
 
+The final drop's area recovery has gone on from release 1.0 and is not closed. A committed area table
+(`make drop-area-table`, scripts/area_table.py) classes every cell of a stage's database. Mapping the logic
+for area in four more ways saved no area once placed (runs: Synthesis area of the final drop). New options of
+the tree stage, run by `make drop-tree-X`, take most of the padding and of the scan hold buffers out: at global
+route the best layout so far holds 11,372.7 um2 (53.68%), 560.9 um2 less than the released flow, but misses
+setup by 79.0 ps at SS against the 47.5 ps from which the release was closed, so it was not detail-routed
+(runs: Clock tree and scan order of the final drop). `make drop-X` still builds release 1.0's layout, since
+those options stay out of its settings.
+
 ## Targets and results
 
 Layout and sign-off figures of the base come from `make gds views` in build/flow on the RTL and scripts of
@@ -182,12 +191,18 @@ Open (signoff/pending lists the project's own miss with its figure):
   mapped for area (51.89% at global route, but setup -558 ps at SS; runs: Area mapping of the final drop), scan
   chains ordered by leaf after the tree (184 um2 fewer at global route, 55.46%, setup -93.9 ps; runs: Hold buffers
   and scan order of the final drop), and downsizing on the routed layout (166 um2 at most, 56.2%; runs: Last
-  round of the final drop). The design has 12 streams, the smallest count that the specification accepts;
+  round of the final drop). The design has 12 streams, the smallest count that the specification accepts. Since
+  release 1.0, remapping the logic saved no area at placement (runs: Synthesis area of the final drop), and
+  the tree's new options reach 53.68% at global route with setup at -79.0 ps at SS, short of the conditions for
+  detailed routing (runs: Clock tree and scan order of the final drop);
 - the final drop's register skew of 154.8 ps at SS against the 50 ps aimed at (own target);
 - the base's register skew of 88.8 ps at SS against the 50 ps aimed at (own target); both rails' IR drop is now
   under the 2.7% aimed at for the final drop (VDD 2.22%, VSS 2.46%).
 
 ## Known weaknesses
+
+- OpenROAD reads a script as it runs it, so a flow script edited while a stage runs it can end that stage with
+  a stray command (runs: Clock tree and scan order of the final drop). Scripts are edited only between runs.
 
 - The registers of one stream are not kept together in placement (doc/l1pf_streams.png); setup was met without it.
 - The base meets setup by 3.1 ps and hold by 3.5 ps at sign-off, and the final drop by 0.5 ps and 4.9 ps, which
