@@ -186,13 +186,21 @@ The order by distance alone (B2) left three times the hold buffers on scan links
 took the leaf sharing the most tree first, while B1's greedy order left 16 links over 60 um and one of 240 um.
 The cost of B3 weighs both.
 
-Base
-----
+With the options off
+--------------------
 
-flow/cts.tcl at commit ``b44c63f`` was run on the base's placement (the rebuilt build/flow/3_3_place.odb, at 8
-threads, none of the options set). Its 4_cts.odb, 4_cts.txt and scan_chains.txt equal build/flow's, rebuilt
-from the release's stage inputs, byte for byte (``cmp``). The later commits add only option-guarded steps; the
-same check was not repeated on them.
+The stage was run twice with none of the options set, from the placements rebuilt from the release's stage
+inputs, at 8 threads, and its outputs compared with ``cmp``:
+
+- the base, with flow/cts.tcl at commit ``b44c63f``: 4_cts.odb, 4_cts.txt and scan_chains.txt equal
+  build/flow's byte for byte;
+- the final drop, with flow/cts.tcl at commit ``9c63f15`` (the script that this record ends with): 4_cts.odb,
+  4_cts.txt and 4_cts_skew.txt equal build/final_flow2's byte for byte.
+
+So ``make drop-X`` and the base's targets still build the released layouts, and only ``make drop-tree-X`` takes
+the new steps. The base's tables at placement, tree and global route are in runs/area/ too. At global route it
+holds 678.2 um2 of clock cells and 619.0 um2 of hold cells, as many as the final drop's released flow, so the same
+options would take area out of the base as well; they were not run on it.
 
 Not run
 -------
