@@ -97,46 +97,57 @@ stamp rule of flow/Makefile.flow, so make started them at the tree.
      - released
      - B1
      - B2
+     - B4
    * - cell area, utilization
      - 11,733.1 um2, 55.39%
      - 11,186.5 um2, 52.81%
      - 11,221.7 um2, 52.97%
+     - 11,245.1 um2, 53.08%
    * - clock cells
      - 3,561, 674.9 um2
      - 2,246, 368.6 um2
      - 2,246, 368.6 um2
+     - 2,719, 407.1 um2
    * - padding (buffers, area)
      - 1,592, 318.7 um2
      - 303, 27.4 um2
      - 303, 27.4 um2
+     - 769, 65.1 um2
    * - gate delay buffers
      - none
+     - 94, 6.9 um2
      - 94, 6.9 um2
      - 94, 6.9 um2
    * - hold buffers
      - 4,370, 444.7 um2
      - 2,016, 204.2 um2
      - 2,379, 241.4 um2
+     - 2,191, 223.6 um2
    * - of them on scan links between leaves
      - 2,367, 241.6 um2
      - 187, 19.1 um2
      - 563, 57.5 um2
+     - 223, 22.8 um2
    * - scan links between leaves, longest link
      - 7,047, 62.6 um
      - 1,645, 240.0 um
      - 1,657, 97.9 um
+     - 1,649, 137.1 um
    * - setup at SS (WNS, TNS)
      - -8.4 ps, -55.7 ps
      - -11.5 ps, -60.2 ps
      - -15.0 ps, -79.0 ps
+     - -5.2 ps, -7.3 ps
    * - hold at FF
      - -2.0 ps
      - +3.7 ps
      - +4.2 ps
+     - -23.2 ps
    * - register skew of clk at SS, mean insertion
      - 119.7 ps, 477.2 ps
      - not read
      - 77.5 ps, 459.5 ps
+     - 106.5 ps, 472.4 ps
 
 .. list-table:: Global route
    :header-rows: 1
@@ -181,6 +192,15 @@ below five of the builder's level delay buffers at the register tree's root, and
 ``u_stream_table.u_direct_gate`` at 438.4 ps, so the path loses 56 ps to skew. The released tree padded that gate's
 leaves up toward 460 to 510 ps. The gate step aims at the free registers' mean, and the padding at 50 ps behind
 the late tail, so a gated capture can now sit 50 ps ahead of a late free launch.
+
+B4 weighs the unshared tree buffers in the scan order, moved 16 SRAM clocks up the tree for hold and pads
+leaves more than 35 ps ahead of the late tail. At the tree it meets setup better than the released flow (-5.2
+ps), its scan links between leaves take 22.8 um2 of hold buffers against B2's 57.5 um2, and the Markov and
+stride banks' pins take 7.2 um2 against 31.4 um2. The narrower spread costs 37.7 um2 more padding, and it left
+176 port registers more than 35 ps off the mean (B2: 9), whose groups took most of the stage's time. The
+register skew at the tree is 106.5 ps against B2's 77.5 ps, with the late tail at 559.1 ps, and hold at FF is
+-23.2 ps after the stage's hold repair, against +4.2 ps in B2. Its global route was not finished when this
+record was written.
 
 The order by distance alone (B2) left three times the hold buffers on scan links of the first order (B1), which
 took the leaf sharing the most tree first, while B1's greedy order left 16 links over 60 um and one of 240 um.
