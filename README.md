@@ -57,7 +57,8 @@ record). The bench, coverage and mutant figures come from the same sign-off run.
 figures are kept in its record (Closure of the base on the 522-row outline). `.ci/run`, which also runs the
 final drop's sources (`signoff run signoff/l1pf_final.toml --only lock,design,bench,mutants,coverage`) and the check of the
 final drop's frozen start, passed on a clean clone of commit `7b38715` with an empty HOME in 25 minutes, beside
-a sign-off run and a flow run.
+a sign-off run and a flow run, and again on a clean clone of commit `c01304d` in 27 minutes, at a lower priority
+beside three flow runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
