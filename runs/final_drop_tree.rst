@@ -206,6 +206,37 @@ The order by distance alone (B2) left three times the hold buffers on scan links
 took the leaf sharing the most tree first, while B1's greedy order left 16 links over 60 um and one of 240 um.
 The cost of B3 weighs both.
 
+Placement buffers
+-----------------
+
+The timing-driven global placement keeps what its resizer does. In the released flow its first timing-driven
+iteration removed 7,665 buffers, most of them ABC's (the netlist holds 6,233), and put in 6,422 of its own
+besides 1,471 for slew and long wires, so its ``place*`` buffers largely take the place of synthesis buffers
+rather than add to them. Two trial options of flow/global_place.tcl (commit ``24c3ccb``, taken out again in
+``36bc6bc``) were run through detailed placement at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (3_3_place.txt, without taps)
+     - released
+     - synthesis buffers removed first
+     - removed, and the placer's buffers not kept
+   * - placed cells, area
+     - 79,238, 10,396.2 um2
+     - 79,365, 10,426.6 um2
+     - 77,883, 10,766.2 um2
+   * - setup at SS (WNS, TNS)
+     - +18.9 ps, 0
+     - +11.4 ps, 0
+     - -553.5 ps, -469,338.8 ps
+   * - hold at FF
+     - -10.8 ps
+     - -8.9 ps
+     - -8.6 ps
+
+Neither saves area, and without the placer's buffers the repair in detailed placement does not recover setup.
+
 With the options off
 --------------------
 
