@@ -258,7 +258,8 @@ Not run
 
 - Detailed routing, the routed rounds and sign-off of any of these layouts, so the final utilization, skew,
   setup and hold are not measured.
-- The scan flush on the reordered chains.
+- The scan flush on B1's and B4's chains. On B2's global-route database with its rewritten scan_chains.txt it
+  passed (``tests/scan/run.sh``, SCAN PASS, 16 chains).
 - The base's global route and later stages through the changed script (the stage's database is equal, so the
   later stamps and stages are unchanged).
 - The leaf arrival reading and the gate-feed trial came from sessions that source the first part of
