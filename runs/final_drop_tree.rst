@@ -264,3 +264,7 @@ Not run
   later stamps and stages are unchanged).
 - The leaf arrival reading and the gate-feed trial came from sessions that source the first part of
   flow/cts.tcl; their scripts are not committed.
+- The area table of the released routed layouts. The final drop's rebuild here was stopped after global route,
+  and the base's rebuild had not reached its final layout when this record was written; the tables of the
+  earlier records (Hold buffers and scan order of the final drop) came from the released final layout through
+  uncommitted scripts.
