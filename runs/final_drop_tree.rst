@@ -243,8 +243,8 @@ With the options off
 The stage was run twice with none of the options set, from the placements rebuilt from the release's stage
 inputs, at 8 threads, and its outputs compared with ``cmp``:
 
-- the base, with flow/cts.tcl at commit ``b44c63f``: 4_cts.odb, 4_cts.txt and scan_chains.txt equal
-  build/flow's byte for byte;
+- the base, with flow/cts.tcl at commit ``b44c63f`` and again at ``9c63f15``: 4_cts.odb, 4_cts.txt,
+  4_cts_skew.txt and scan_chains.txt equal build/flow's byte for byte;
 - the final drop, with flow/cts.tcl at commit ``9c63f15`` (the script that this record ends with): 4_cts.odb,
   4_cts.txt and 4_cts_skew.txt equal build/final_flow2's byte for byte.
 
