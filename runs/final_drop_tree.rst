@@ -155,24 +155,35 @@ stamp rule of flow/Makefile.flow, so make started them at the tree.
    * - Figure
      - released
      - B2
+     - B4
    * - cell area, utilization
      - 11,933.6 um2, 56.33%
      - 11,372.7 um2, 53.68%
+     - 11,360.5 um2, 53.63%
    * - clock cells
      - 674.9 um2
      - 368.6 um2
+     - 407.1 um2
    * - hold buffers (all, scan links between leaves, SRAM pins)
      - 546.7, 313.7, 123.8 um2
      - 277.6, 72.5, 95.2 um2
+     - 240.3, 31.4, 87.2 um2
    * - repair buffers
      - 994.4 um2
      - 1,007.3 um2
+     - 994.2 um2
    * - setup at SS (WNS, TNS)
      - -47.5 ps, -477.6 ps
      - -79.0 ps, -1,996.0 ps
-   * - hold at FF
-     - -28.3 ps
-     - -21.3 ps
+     - -45.8 ps, -411.0 ps
+   * - hold at SS, at FF
+     - +5.3 ps, -28.3 ps
+     - +8.9 ps, -21.3 ps
+     - -16.2 ps, -53.1 ps
+   * - overflow, usage of M2 to M7
+     - none, 37.66%
+     - none, 37.04%
+     - none, 37.12%
 
 The full tables are in runs/area/ (``make drop-area-table`` on each database; ``scripts/area_compare.py`` for
 the differences).
@@ -180,7 +191,7 @@ the differences).
 What it gives
 -------------
 
-The tree changes take 306 um2 of clock cells out (padding 318.7 to 27.4 um2, and 67 leaf buffers with 52 dummy
+In B2 the tree changes take 306 um2 of clock cells out (padding 318.7 to 27.4 um2, and 67 leaf buffers with 52 dummy
 loads that the split no longer needs), and the scan order takes 184 to 222 um2 of hold buffers out at the tree.
 The register skew at the tree falls from 119.7 to 77.5 ps. Through global route B2 holds 560.9 um2 less than the
 released flow, 53.68% against the 53.3% at which detailed routing may start.
@@ -199,8 +210,14 @@ ps), its scan links between leaves take 22.8 um2 of hold buffers against B2's 57
 stride banks' pins take 7.2 um2 against 31.4 um2. The narrower spread costs 37.7 um2 more padding, and it left
 176 port registers more than 35 ps off the mean (B2: 9), whose groups took most of the stage's time. The
 register skew at the tree is 106.5 ps against B2's 77.5 ps, with the late tail at 559.1 ps, and hold at FF is
--23.2 ps after the stage's hold repair, against +4.2 ps in B2. Its global route was not finished when this
-record was written.
+-23.2 ps after the stage's hold repair, against +4.2 ps in B2.
+
+At global route B4 holds 11,360.5 um2 (53.63%) and meets setup at -45.8 ps, nearer than the closure run's -47.5
+ps, with its worst paths now into the accuracy unit's open counters. Hold misses: the global route's hold repair
+found 236 endpoints, put in 203 buffers and stopped short of its margin (RSZ-0064), and after the setup repair
+hold stands at -16.2 ps at SS and -53.1 ps at FF, against -28.3 ps in the closure run. Those endpoints were not
+read. Neither B2 nor B4 meets all the conditions for detailed routing: 53.3% or less, setup no worse than -47.5
+ps and hold no worse than -28.3 ps at global route. B4 misses the first by 0.33 points and the last by 24.8 ps.
 
 The order by distance alone (B2) left three times the hold buffers on scan links of the first order (B1), which
 took the leaf sharing the most tree first, while B1's greedy order left 16 links over 60 um and one of 240 um.

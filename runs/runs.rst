@@ -336,11 +336,11 @@ Runs
      - Clock tree and scan order of the final drop
    * - final drop, tree options with the scan order by distance and shared tree, SRAM clocks, spread 35 ps (B4)
      - ``72226dd``, scripts ``9c63f15``
-     - clock tree (global route not finished when recorded)
-     - -5.2 (tree)
-     - -7.3 (tree)
-     - -23.2 (FF, tree)
+     - global route
+     - -45.8
+     - -411.0
+     - -53.1 (FF)
+     - 0
      - not reached
-     - not reached
-     - 11,245 after the tree; 53.08% utilization
+     - 11,361 at global route; 53.63% utilization
      - Clock tree and scan order of the final drop

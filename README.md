@@ -40,9 +40,9 @@ The final drop's area recovery has gone on from release 1.0 and is not closed. A
 (`make drop-area-table`, scripts/area_table.py) classes every cell of a stage's database. Mapping the logic
 for area in four more ways saved no area once placed (runs: Synthesis area of the final drop). New options of
 the tree stage, run by `make drop-tree-X`, take most of the padding and of the scan hold buffers out: at global
-route the best layout so far holds 11,372.7 um2 (53.68%), 560.9 um2 less than the released flow, but misses
-setup by 79.0 ps at SS against the 47.5 ps from which the release was closed, so it was not detail-routed
-(runs: Clock tree and scan order of the final drop). `make drop-X` still builds release 1.0's layout, since
+route the best layout so far holds 11,360.5 um2 (53.63%), 573.1 um2 less than the released flow, with setup at
+-45.8 ps at SS (the release was closed from -47.5 ps) but hold at -53.1 ps at FF (against -28.3 ps), so it was
+not detail-routed (runs: Clock tree and scan order of the final drop). `make drop-X` still builds release 1.0's layout, since
 those options stay out of its settings.
 
 ## Targets and results
@@ -194,8 +194,8 @@ Open (signoff/pending lists the project's own miss with its figure):
   and scan order of the final drop), and downsizing on the routed layout (166 um2 at most, 56.2%; runs: Last
   round of the final drop). The design has 12 streams, the smallest count that the specification accepts. Since
   release 1.0, remapping the logic saved no area at placement (runs: Synthesis area of the final drop), and
-  the tree's new options reach 53.68% at global route with setup at -79.0 ps at SS, short of the conditions for
-  detailed routing (runs: Clock tree and scan order of the final drop);
+  the tree's new options reach 53.63% at global route with setup at -45.8 ps at SS but hold at -53.1 ps at FF,
+  short of the conditions for detailed routing (runs: Clock tree and scan order of the final drop);
 - the final drop's register skew of 154.8 ps at SS against the 50 ps aimed at (own target);
 - the base's register skew of 88.8 ps at SS against the 50 ps aimed at (own target); both rails' IR drop is now
   under the 2.7% aimed at for the final drop (VDD 2.22%, VSS 2.46%).
