@@ -27,6 +27,11 @@ foreach macro $macros { read_liberty -lib $platform/lib/NLDM/$macro.lib }
 # DFFHQx4 has no scan twin, so flops map to DFFHQN for the scan swap. SDF and ICG cells come only from the
 # scan swap and the clock gate wrapper.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
+# FLOW_SYNTH_XP=1 (the final drop's area recovery) frees the platform's fractional-drive logic cells (*xp*),
+# such as NAND2xp5 at two thirds of NAND2x1's area, for mapping. The hold buffers (HB*) stay out of it.
+if {[info exists ::env(FLOW_SYNTH_XP)] && $::env(FLOW_SYNTH_XP)} {
+    set dont_use {*x1p*_ASAP7* HB*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
+}
 set dont_use_args {}
 foreach cell $dont_use { lappend dont_use_args -dont_use $cell }
 
@@ -71,7 +76,12 @@ set abc_script [file dirname [info script]]/abc.script
 if {[info exists ::env(FLOW_ABC_SCRIPT)]} {
     set abc_script $::env(FLOW_ABC_SCRIPT)
 }
-abc -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $constr -D 1041.6
+# ABC's delay target is the clock period unless FLOW_SYNTH_DELAY (ps) sets a tighter one.
+set delay_target 1041.6
+if {[info exists ::env(FLOW_SYNTH_DELAY)] && $::env(FLOW_SYNTH_DELAY) ne ""} {
+    set delay_target $::env(FLOW_SYNTH_DELAY)
+}
+abc -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $constr -D $delay_target
 
 splitnets
 opt_clean -purge
