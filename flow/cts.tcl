@@ -106,6 +106,17 @@ foreach net [$block getNets] {
 }
 puts "cts: $split_nets long leaf nets split by $split_buffers buffers"
 
+# LONG TREE WIRES
+# A split leaves the leaf driver where the builder put it, with its squares' buffers on one unbuffered wire:
+# in a trial with fractional-drive cells, clkbuf_3_6__f_u_stream_table.direct_clk reached split buffers 113 um
+# away, 26.4 fF estimated here and 72.7 fF at global route. Some of the builder's own nets are as long: on the
+# released final drop, clkbuf_4_1__f_clk_regs (107 um across its loads) had 35.5 ps of wire delay estimated and
+# 82.0 ps extracted. FLOW_TREE_REPEAT=<um> buffers every clock net longer than that once the leaves are split,
+# ahead of the padding, which then balances the new delay.
+if {[info exists ::env(FLOW_TREE_REPEAT)] && $::env(FLOW_TREE_REPEAT) ne ""} {
+    repair_clock_nets -max_wire_length $::env(FLOW_TREE_REPEAT)
+}
+
 # LEAF PADDING
 # The builder left register arrivals from 357 to 494 ps at the slow corner, with a fifth of the leaves 60 ps or
 # more ahead of the latest. A leaf whose mean arrival is more than 50 ps ahead of the latest leaves (the 98th

@@ -29,8 +29,13 @@ foreach macro $macros { read_liberty -lib $platform/lib/NLDM/$macro.lib }
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
 # FLOW_SYNTH_XP=1 (the final drop's area recovery) frees the platform's fractional-drive logic cells (*xp*),
 # such as NAND2xp5 at two thirds of NAND2x1's area, for mapping. The hold buffers (HB*) stay out of it.
-if {[info exists ::env(FLOW_SYNTH_XP)] && $::env(FLOW_SYNTH_XP)} {
+# FLOW_SYNTH_XP=strong bars as well the xp33 cells that have a stronger twin of the same area (INVxp67, and the
+# xp5 forms of NAND2, AOI21, OAI21, AOI22 and OAI22).
+if {[info exists ::env(FLOW_SYNTH_XP)] && $::env(FLOW_SYNTH_XP) in {1 strong}} {
     set dont_use {*x1p*_ASAP7* HB*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
+    if {$::env(FLOW_SYNTH_XP) eq "strong"} {
+        lappend dont_use INVxp33_ASAP7* NAND2xp33_ASAP7* AOI21xp33_ASAP7* OAI21xp33_ASAP7* AOI22xp33_ASAP7* OAI22xp33_ASAP7*
+    }
 }
 set dont_use_args {}
 foreach cell $dont_use { lappend dont_use_args -dont_use $cell }
@@ -76,12 +81,7 @@ set abc_script [file dirname [info script]]/abc.script
 if {[info exists ::env(FLOW_ABC_SCRIPT)]} {
     set abc_script $::env(FLOW_ABC_SCRIPT)
 }
-# ABC's delay target is the clock period unless FLOW_SYNTH_DELAY (ps) sets a tighter one.
-set delay_target 1041.6
-if {[info exists ::env(FLOW_SYNTH_DELAY)] && $::env(FLOW_SYNTH_DELAY) ne ""} {
-    set delay_target $::env(FLOW_SYNTH_DELAY)
-}
-abc -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $constr -D $delay_target
+abc -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $constr -D 1041.6
 
 splitnets
 opt_clean -purge
