@@ -95,8 +95,8 @@ The misses sit on single nets whose routed wire is far longer than the estimate'
      - 42.5 / 37.7
 
 ``clkbuf_3_0_0_u_deliver.raw_line_clk`` spans 32.6 um (half-perimeter) along the core's bottom edge, from x = 17
-to 47 um at y = 3 to 5 um, and its routed wire holds over four times the estimated capacitance; the reason for the
-detour there (clock wires are kept to M5 to M7) was not read in this run. The leaves that arrive latest against
+to 47 um at y = 3 to 5 um, and its routed wire holds over four times the estimated capacitance, a detour whose
+reason (clock wires are kept to M5 to M7) was not read in this run. The leaves that arrive latest against
 the tree stage (+45 to +49 ps) are twelve padding leaves of 12 registers each, all below
 ``clkbuf_4_1__f_clk_regs`` (traced on the routed database): 42 to 46 ps of their lateness lies ahead of the
 padding buffer, and on one of them the step through that net to the leaf buffer ``clkbuf_leaf_33_clk_regs`` rose
@@ -105,9 +105,11 @@ from 73.5 ps to 136.4 ps (``report_checks -format full_clock_expanded`` on both)
 What follows for the tree stage
 -------------------------------
 
-- The wire model's per-um values stand; the skew that the routed layout adds comes from a few detoured nets that
-  only a route of the clock nets shows. The global route's estimate already sees them (spread 8.6 ps against
-  12.0 ps), so the tree stage's padding and port-register steps should read arrivals on a global route of the
-  clock nets rather than on the placement estimate. That change was not made or run here.
+- The wire model's per-um values stand; the skew that the routed layout adds comes from a few long nets whose
+  routed wire holds far more than their Steiner estimate (``clkbuf_4_1__f_clk_regs`` spans 107 um across its
+  loads). The global route's estimate already sees them (spread 8.6 ps against 12.0 ps). Two fixes follow:
+  repeaters on clock nets above a length once the leaves are split (``FLOW_TREE_REPEAT`` in ``flow/cts.tcl``,
+  tried in Fractional-drive cells in the final drop's synthesis), and the padding and port-register steps
+  reading arrivals on a global route of the clock nets rather than on the placement estimate (not made).
 - Not done: the same comparison on a layout built with the tree options, and the skew targets (50 ps at SS,
   clock slew, port registers within 52.1 ps, ``axi_clk`` within 30 ps of ``clk``) on a final layout.
