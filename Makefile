@@ -18,6 +18,7 @@ help:
 	@echo "make signoff   every stage from a clean checkout, then the sign-off run and the project's own checks"
 	@echo "make views     hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make area-table  cells by class on one stage's database (AREA_STAGE=6_final, 5_1_grt, ...)"
+	@echo "make clock-compare  clock arrivals of the tree stage and global route against the routed extraction"
 	@echo "make model     Murphi protocol models (outside CI)"
 	@echo "make seeds     every bench run on 20 more seeds (outside CI)"
 	@echo "make drop-X    target X for the final drop (drop-place, drop-gds, drop-signoff, ...)"

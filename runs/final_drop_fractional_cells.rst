@@ -73,8 +73,8 @@ Tree and global route
        order, spread 35 ps), at 4 threads
      - -77.4 / -33,592.4
      - -35.2 / -22.8
-     - see below
-     - see below
+     - -748.5
+     - -388.8
 
 With the freed cells, the tree's repair ended at -79.6 ps with 1,321 endpoints failing, against 57 at placement's
 -22.3 ps (``scripts/endpoints.tcl`` on the placed database): the netlist leaves far more paths near the limit, and the tree's skew takes them over. 83 of the 1,000
@@ -88,8 +88,49 @@ clock arrives 244 ps late through one net: ``clkbuf_3_6__f_u_stream_table.direct
 and 203.6 ps at global route (``scripts/clock_nets.tcl``, tree stage against global route). The global route's
 hold repair then stopped (RSZ-0064), and setup repair ended at -692.9 ps. Over all 3,654 tree nets, global route
 sees 18% more clock wire capacitance than the tree stage (8,909 against 7,556 fF), and the gain sits in the long
-nets listed. The same kind of net delays the released layout (Clock arrivals of the final drop, estimated against
+nets listed. With the tree options (xp8t) the worst hold path at global route ends on ``direct_index[2]_reg`` (-385.7 ps after the
+hold repair), on the same gate's branch. The same kind of net delays the released layout (Clock arrivals of the final drop, estimated against
 extracted), where its worst cost 46 ps.
 
-Not routed. Next: the tree with ``FLOW_TREE_REPEAT`` (repeaters on clock nets longer than a given length after
-the split), on this netlist and on the released one, judged at global route.
+Repeaters on long clock nets
+----------------------------
+
+``FLOW_TREE_REPEAT=60`` runs ``repair_clock_nets -max_wire_length 60`` once the leaves are split (35 long wires,
+59 buffers on the released netlist; the resizer warns that under 151 um repeaters add delay). Both runs at 4
+threads from their placements above, tree options otherwise off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS after the tree (WNS / TNS, ps)
+     - Setup at SS at global route (WNS / TNS, ps)
+     - Hold at global route (SS / FF, ps)
+     - Utilization at global route
+   * - released final drop
+     - -8.4 / -55.7
+     - -47.5 / -477.6
+     - 5.3 / -28.3
+     - 56.33%
+   * - relr, released netlist, repeaters
+     - -16.9 / -213.5
+     - -37.6 / -223.9
+     - -26.9 / -27.3
+     - 56.55%
+   * - xp8r, fractional-drive cells, repeaters
+     - -78.0 / -32,291.7
+     - -595.4 / -226,662.7
+     - -55.5 / -93.5
+     - not read
+
+On the released netlist the repeaters take 10 ps off the worst setup at global route and half its TNS, at 45.8 um2
+more: the clock tree holds 93.7 um2 more (3,994 cells, 768.6 um2: the repeaters, and padding that balances them),
+and hold buffers 39.4 um2 less (4,973 cells, 507.3 um2; area tables of both global routes). With the fractional-drive cells they do not save the run:
+the global route's worst setup path starts on ``direct_index[1]_reg``, whose clock reaches it through a repeater
+net (``wire33162``, 57.4 fF, then 188.2 ps to the next repeater). That net joins pins 72 um apart (x = 75 to 143
+um at y = 56 to 60 um), but its global-route guides span x = 17.7 to 143.6 um and y = 55.3 to 120.8 um: it goes
+round the line store's SRAMs (``u_line_store.u_data2`` stands at x = 77 to 110 um, y = 23.8 to 70.6 um). Why the
+global route leaves M5 and M6 over that macro was not read. The new net is not marked as a clock net, so it routes
+as a signal.
+
+Not routed: no run here meets the conditions for detailed routing.

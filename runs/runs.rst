@@ -344,3 +344,63 @@ Runs
      - not reached
      - 11,361 at global route; 53.63% utilization
      - Clock tree and scan order of the final drop
+   * - released final drop, detailed route rebuilt from the released global route (for the clock comparison)
+     - ``72226dd``, scripts ``72ea3cc``
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 markers after the last pass
+     - not tabled
+     - Clock arrivals of the final drop, estimated against extracted
+   * - final drop, fractional-drive cells in synthesis (xp8)
+     - ``72226dd``, scripts ``72ea3cc`` with the synthesis option of ``2d87e2e``
+     - global route
+     - -696.9
+     - -421,042.3
+     - -172.9 (FF)
+     - 0
+     - not reached
+     - 10,942.5 at global route; 51.65% utilization
+     - Fractional-drive cells in the final drop's synthesis
+   * - final drop, fractional-drive cells and the B4 tree options (xp8t)
+     - ``72226dd``, scripts ``72ea3cc`` with the synthesis option of ``2d87e2e``
+     - global route
+     - -748.5
+     - -763,958.2
+     - -388.8 (FF)
+     - 0
+     - not reached
+     - 10,264.0 at global route; 48.45% utilization
+     - Fractional-drive cells in the final drop's synthesis
+   * - final drop, fractional-drive cells without the xp33 cells that have a stronger twin (xq)
+     - ``72226dd``, scripts ``79e61bd``
+     - detailed placement
+     - -48.4
+     - -3,081.4
+     - -11.5 (FF)
+     - not reached
+     - not reached
+     - 9,145.5 placed; 43.17% utilization
+     - Fractional-drive cells in the final drop's synthesis
+   * - final drop, fractional-drive cells, repeaters on clock nets over 60 um (xp8r)
+     - ``72226dd``, scripts ``79e61bd``
+     - global route
+     - -595.4
+     - -226,662.7
+     - -93.5 (FF)
+     - 0
+     - not reached
+     - not tabled
+     - Fractional-drive cells in the final drop's synthesis
+   * - final drop, released netlist, repeaters on clock nets over 60 um (relr)
+     - ``72226dd``, scripts ``79e61bd``
+     - global route
+     - -37.6
+     - -223.9
+     - -27.3 (FF)
+     - 0
+     - not reached
+     - 11,979.4 at global route; 56.55% utilization
+     - Fractional-drive cells in the final drop's synthesis

@@ -45,6 +45,18 @@ route the best layout so far holds 11,360.5 um2 (53.63%), 573.1 um2 less than th
 not detail-routed (runs: Clock tree and scan order of the final drop). `make drop-X` still builds release 1.0's layout, since
 those options stay out of its settings.
 
+Two more levers were measured and are not closed either. The kit's fractional-drive cells (`*xp*`), which the
+platform bars, were freed for synthesis (`FLOW_SYNTH_XP=1`): the final drop's netlist shrinks from 9,316.8 to
+7,552.3 um2 and its placement from 49.07% to 43.21%, but setup ends at -79.6 ps after the tree and at -696.9 ps
+at global route (runs: Fractional-drive cells in the final drop's synthesis). The released layout's detailed
+route, rebuilt and extracted, shows where the tree's estimates fail: the clock wire model is right to 3% in
+total, and the skew that routing adds sits on a few long clock nets that route far longer than estimated
+(`make clock-compare`; runs: Clock arrivals of the final drop, estimated against extracted). Repeaters on clock
+nets over 60 um after the leaf split (`FLOW_TREE_REPEAT=60`) take the released netlist's setup at global route
+from -47.5 to -37.6 ps for 45.8 um2 more, and do not mend the fractional-drive run, whose long clock nets go
+round the line store's SRAMs in the global route. All these options are off by default, so every released
+stage input builds as before (the base's netlist byte for byte).
+
 ## Targets and results
 
 Layout and sign-off figures of the base come from `make gds views` in build/flow on the RTL and scripts of
@@ -193,9 +205,11 @@ Open (signoff/pending lists the project's own miss with its figure):
   chains ordered by leaf after the tree (184 um2 fewer at global route, 55.46%, setup -93.9 ps; runs: Hold buffers
   and scan order of the final drop), and downsizing on the routed layout (166 um2 at most, 56.2%; runs: Last
   round of the final drop). The design has 12 streams, the smallest count that the specification accepts. Since
-  release 1.0, remapping the logic saved no area at placement (runs: Synthesis area of the final drop), and
+  release 1.0, remapping the logic saved no area at placement (runs: Synthesis area of the final drop),
   the tree's new options reach 53.63% at global route with setup at -45.8 ps at SS but hold at -53.1 ps at FF,
-  short of the conditions for detailed routing (runs: Clock tree and scan order of the final drop);
+  short of the conditions for detailed routing (runs: Clock tree and scan order of the final drop), and the
+  fractional-drive cells reach 43.21% at placement and 48.45% to 51.65% at global route, with setup broken there
+  (-696.9 ps and worse; runs: Fractional-drive cells in the final drop's synthesis);
 - the final drop's register skew of 154.8 ps at SS against the 50 ps aimed at (own target);
 - the base's register skew of 88.8 ps at SS against the 50 ps aimed at (own target); both rails' IR drop is now
   under the 2.7% aimed at for the final drop (VDD 2.22%, VSS 2.46%).
@@ -221,8 +235,14 @@ Open (signoff/pending lists the project's own miss with its figure):
   the second attempt stopped at the same pass on a new pin, and only the third routed (in the clean rebuild as
   well): taking off only the stopped pins' nets does not reach the cause there.
 - The clock tree is balanced on placement estimates, which underrate long clock wires (one leaf came 153 ps
-  after its driver once routed, against 84 ps estimated). The routed ECO's clock round repairs them after the
-  fact with repeaters; the tree stage itself does not yet keep its wires short.
+  after its driver once routed, against 84 ps estimated). On the released final drop's rebuilt detailed route,
+  per-leaf arrivals differ from the tree stage's by 12.0 ps (standard deviation) and from the global route's by
+  8.6 ps, and one 107 um tree net went from 35.5 ps of wire delay to 82.0 ps (runs: Clock arrivals of the final
+  drop, estimated against extracted). The routed ECO's clock round repairs them after the fact with repeaters;
+  `FLOW_TREE_REPEAT` buffers long clock nets in the tree stage but stays off, and the padding still reads the
+  placement estimate.
+- Global route takes some clock nets far round the line store's SRAMs (a net of pins 72 um apart got guides 126
+  um by 66 um; runs: Fractional-drive cells in the final drop's synthesis); the cause was not found.
 - A routed ECO round whose router stops on a pin without access (DRT-1231) is run again in a fresh session,
   which costs that round's time once more. The port round avoids the stop by taking the wires off the nets beside
   its edits (12,029 nets on the final drop), which made its route take 56 minutes; the clock and repair rounds
