@@ -254,6 +254,78 @@ rather than add to them. Two trial options of flow/global_place.tcl (commit ``24
 
 Neither saves area, and without the placer's buffers the repair in detailed placement does not recover setup.
 
+Which nets the placer buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/placement_buffers.py`` follows each tree of ``place*`` buffers back to its driver and classes it by
+its loads and by the span (half-perimeter) of driver and loads. On the released final drop's placed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffered net
+     - Nets
+     - Buffers
+     - Area (um2)
+   * - 32 loads or more
+     - 330
+     - 1,977
+     - 200.0
+   * - 12 to 31 loads
+     - 634
+     - 1,057
+     - 100.3
+   * - fewer than 12 loads, span 60 um or more
+     - 1,410
+     - 1,897
+     - 185.3
+   * - fewer than 12 loads, span 25 to 60 um
+     - 1,107
+     - 1,179
+     - 102.5
+   * - fewer than 12 loads, span under 25 um
+     - 1,316
+     - 1,412
+     - 111.3
+
+A fifth of the buffers thus sit on short nets of few loads, which need no buffer for slew or capacitance where
+they ended; 1,230 of those nets hold one buffer. 5,907 buffers hang below logic cells and 1,615 below scan flops'
+QN. The global placement's database (``3_1_gpl``) gives nearly the same table, so the placer leaves them from its
+own repair, made while the cells were still spread out.
+
+A trial on the released placed layout took the placer's buffers off a class of nets (``remove_buffers`` by name),
+then ran the stage's own ``repair_design`` and ``repair_timing -setup -setup_margin 20`` (scripts in the
+session's scratch folder, not committed; the same removal is now ``FLOW_PLACE_UNBUFFER``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taken off
+     - Buffers off
+     - After repair_design
+     - After repair_timing: area (um2), setup at SS
+   * - none (released)
+     - 0
+     - none
+     - 10,396.2, +18.9 ps
+   * - fewer than 12 loads within 25 um
+     - 1,412
+     - no slew or capacitance miss
+     - 10,289.8, +20.0 ps
+   * - fewer than 12 loads within 60 um
+     - 2,591
+     - 75 buffers on 30 nets for slew
+     - 10,200.3, +20.2 ps
+   * - fewer than 12 loads, any span
+     - 4,488
+     - 993 buffers on 320 nets for slew
+     - 10,243.3, +19.7 ps
+
+``FLOW_PLACE_UNBUFFER=60`` (flow/detail_place.tcl) does the 60 um removal in the stage itself, after the port
+buffers and before its repair. From the release's global placement, at 8 threads, it took 2,585 buffers off and
+placed 10,206.7 um2 (189.5 um2 less than released) with setup at +18.6 ps and hold at -7.3 ps at FF
+(run ``ub``; its tree and global route follow in Fractional-drive cells in the final drop's synthesis).
+
 With the options off
 --------------------
 
