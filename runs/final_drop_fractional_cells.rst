@@ -134,3 +134,33 @@ global route leaves M5 and M6 over that macro was not read. The new net is not m
 as a signal.
 
 Not routed: no run here meets the conditions for detailed routing.
+
+Fractional-drive twins on the global route
+------------------------------------------
+
+Where synthesis with the cells freed everywhere broke setup, ``flow/area_swap.tcl`` swaps them in only where
+there is slack, on the repaired global route: a NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, AOI211, NAND3, NOR3,
+XOR2, XNOR2 or AOI221 of x1 takes its fractional-drive twin (same pins and threshold, no wider) where its output
+has 40 ps or more of setup slack at SS and drives at most 4 pins; then, round by round on fresh estimates, every
+swap on a path under 25 ps goes back, and so does a swapped cell that drives a slew or capacitance miss. A driver
+outside the flow (the stage's layers and adjustments, ``global_route -start_incremental`` around the swaps, the
+func SDC read as in the stage's report) ran it on two global routes at 4 and 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Swapped, kept (rounds)
+     - Cell area (um2), utilization
+     - Setup at SS (WNS / TNS, ps)
+     - Hold (SS / FF, ps)
+   * - released, before
+     - none
+     - 11,933.6, 56.33%
+     - -47.5 / -528.9
+     - 10.1 / -18.9
+   * - released, after
+     - 15,507, 14,301 (6)
+     - 11,440.1, 54.00%
+     - -47.4 / -577.1
+     - 6.5 / -18.9

@@ -324,7 +324,27 @@ session's scratch folder, not committed; the same removal is now ``FLOW_PLACE_UN
 ``FLOW_PLACE_UNBUFFER=60`` (flow/detail_place.tcl) does the 60 um removal in the stage itself, after the port
 buffers and before its repair. From the release's global placement, at 8 threads, it took 2,585 buffers off and
 placed 10,206.7 um2 (189.5 um2 less than released) with setup at +18.6 ps and hold at -7.3 ps at FF
-(run ``ub``; its tree and global route follow in Fractional-drive cells in the final drop's synthesis).
+(run ``ub``). With the released tree and global route after it (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - released: setup at SS (WNS / TNS, ps), hold SS / FF (ps)
+     - ``ub``
+   * - tree
+     - -8.4 / -55.7, 5.2 / -2.0
+     - -8.4 / -57.5, 5.3 / -2.0
+   * - global route
+     - -47.5 / -477.6, 5.3 / -28.3
+     - -42.9 / -375.0, -9.4 / -30.2
+   * - global route, utilization (area table)
+     - 56.33% (11,933.6 um2)
+     - 55.59% (11,777.0 um2), no overflow
+
+Of the 189.5 um2 taken off at placement, 156.6 um2 remain at global route. Setup at global route is 4.6 ps better
+than the release's, and hold at FF 1.9 ps worse, so the run misses the conditions for detailed routing on hold
+and on utilization (53.3%).
 
 With the options off
 --------------------

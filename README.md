@@ -57,6 +57,15 @@ from -47.5 to -37.6 ps for 45.8 um2 more, and do not mend the fractional-drive r
 round the line store's SRAMs in the global route. All these options are off by default, so every released
 stage input builds as before (the base's netlist byte for byte).
 
+Two steps do save area with timing held, and are measured up to global route but not yet routed. Taking the
+placer's leftover buffers off nets of fewer than 12 loads within 60 um before the placement repair
+(`FLOW_PLACE_UNBUFFER=60`) places 189.5 um2 less with setup at +18.6 ps, and its global route holds 11,777.0 um2
+(55.59%) with setup at -42.9 ps at SS and hold at -30.2 ps at FF (runs: Clock tree and scan order of the final
+drop). Swapping logic cells with slack for the kit's fractional-drive twins on the global route and swapping
+back every cell on a path under 25 ps (flow/area_swap.tcl) takes 493.5 um2 off the released global route, to
+54.00%, with setup at -47.4 ps (runs: Fractional-drive cells in the final drop's synthesis). The swap is not yet
+a step of the flow.
+
 ## Targets and results
 
 Layout and sign-off figures of the base come from `make gds views` in build/flow on the RTL and scripts of
