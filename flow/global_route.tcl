@@ -46,6 +46,18 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing
 
+# AREA RECOVERY
+# FLOW_GRT_XP=<slack>,<margin>,<loads> swaps logic cells for their fractional-drive twins where setup has the
+# slack, and back on every path under the margin (flow/area_swap.tcl), on the incremental route. Off by default.
+if {[info exists ::env(FLOW_GRT_XP)] && $::env(FLOW_GRT_XP) ne ""} {
+    source flow/area_swap.tcl
+    lassign [split $::env(FLOW_GRT_XP) ,] swap_slack swap_margin swap_loads
+    global_route -start_incremental
+    swap_fractional_drive $swap_slack $swap_margin $swap_loads
+    global_route -end_incremental -congestion_report_file $build/5_1_congestion_swap.rpt
+    estimate_parasitics -global_routing
+}
+
 write_db $build/5_1_grt.odb
 
 # REPORT
