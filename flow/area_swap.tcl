@@ -50,7 +50,7 @@ proc swap_fractional_drive {slack margin loads} {
         set back [lsort -unique $back]
         if {![llength $back]} break
         incr rounds
-        if {$rounds > 10} { error "area_swap: swaps still on paths under $margin ps after 10 rounds" }
+        if {$rounds > 40} { error "area_swap: swaps still on paths under $margin ps after 40 rounds" }
         foreach name $back {
             swap_lib_cell $name [dict get $swapped $name]
             dict unset swapped $name

@@ -164,3 +164,11 @@ func SDC read as in the stage's report) ran it on two global routes at 4 and 6 t
      - 11,440.1, 54.00%
      - -47.4 / -577.1
      - 6.5 / -18.9
+
+On ``ub``'s global route (the placer's leftover buffers taken off; 6 threads) the driver stopped with an error
+after ten rounds (854, 148, ... 5, 4 and 2 swaps back), since each round's swaps back slow other paths that hold
+swaps; the limit is now 40 rounds, and the run inside the stage follows. The incremental route around the swaps
+reported nothing and ``check_placement`` found no fault; no swapped layout has been detail-routed, so whether the
+router reaches the twins' pins on the old guides has not been seen. The driver reads its estimates in a fresh
+session, so its figures before the swaps differ from the stage reports (released: hold -18.9 ps at FF against
+the report's -28.3 ps).

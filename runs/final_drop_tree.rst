@@ -342,6 +342,10 @@ placed 10,206.7 um2 (189.5 um2 less than released) with setup at +18.6 ps and ho
      - 56.33% (11,933.6 um2)
      - 55.59% (11,777.0 um2), no overflow
 
+The same placement with the B4 run's tree options (split on the parent, gate delays, input padding, SRAM step,
+leaf scan order, spread 35 ps; run ``ubt``, 4 threads) reached 53.03% at global route (11,234.2 um2, 126.3 um2
+under B4) with setup at -43.6 / -489.1 ps at SS, but hold at -68.7 ps at SS and -66.6 ps at FF, worse than B4's.
+
 Of the 189.5 um2 taken off at placement, 156.6 um2 remain at global route. Setup at global route is 4.6 ps better
 than the release's, and hold at FF 1.9 ps worse, so the run misses the conditions for detailed routing on hold
 and on utilization (53.3%).

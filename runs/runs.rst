@@ -404,3 +404,33 @@ Runs
      - not reached
      - 11,979.4 at global route; 56.55% utilization
      - Fractional-drive cells in the final drop's synthesis
+   * - final drop, the placer's leftover buffers taken off within 60 um (ub)
+     - ``72226dd``, scripts ``b3e671d``
+     - global route
+     - -42.9
+     - -375.0
+     - -30.2 (FF)
+     - 0
+     - not reached
+     - 11,777.0 at global route; 55.59% utilization
+     - Clock tree and scan order of the final drop
+   * - final drop, ub with the B4 tree options (ubt)
+     - ``72226dd``, scripts ``b3e671d``
+     - global route
+     - -43.6
+     - -489.1
+     - -66.6 (FF)
+     - 0
+     - not reached
+     - 11,234.2 at global route; 53.03% utilization
+     - Clock tree and scan order of the final drop
+   * - released final drop's global route, fractional-drive swaps by a driver outside the flow
+     - ``72226dd``, flow/area_swap.tcl ``25474ee``
+     - global route, swapped
+     - -47.4
+     - -577.1
+     - -18.9 (FF, driver's estimate)
+     - not read
+     - not reached
+     - 11,440.1; 54.00% utilization
+     - Fractional-drive cells in the final drop's synthesis
