@@ -218,7 +218,10 @@ Open (signoff/pending lists the project's own miss with its figure):
   the tree's new options reach 53.63% at global route with setup at -45.8 ps at SS but hold at -53.1 ps at FF,
   short of the conditions for detailed routing (runs: Clock tree and scan order of the final drop), and the
   fractional-drive cells reach 43.21% at placement and 48.45% to 51.65% at global route, with setup broken there
-  (-696.9 ps and worse; runs: Fractional-drive cells in the final drop's synthesis);
+  (-696.9 ps and worse; runs: Fractional-drive cells in the final drop's synthesis). Two steps that hold timing
+  were measured to global route only: the placer's leftover buffers taken off (55.59%, setup -42.9 ps, hold
+  -30.2 ps at FF; 53.03% with the tree options, but hold -66.6 ps) and fractional-drive swaps on the global
+  route (54.00% on the released route, setup -47.4 ps); none of these layouts was detail-routed;
 - the final drop's register skew of 154.8 ps at SS against the 50 ps aimed at (own target);
 - the base's register skew of 88.8 ps at SS against the 50 ps aimed at (own target); both rails' IR drop is now
   under the 2.7% aimed at for the final drop (VDD 2.22%, VSS 2.46%).
@@ -227,6 +230,12 @@ Open (signoff/pending lists the project's own miss with its figure):
 
 - OpenROAD reads a script as it runs it, so a flow script edited while a stage runs it can end that stage with
   a stray command (runs: Clock tree and scan order of the final drop). Scripts are edited only between runs.
+- The stage options added for the area recovery (`FLOW_SYNTH_XP`, `FLOW_PLACE_UNBUFFER`, `FLOW_TREE_REPEAT`,
+  `FLOW_GRT_XP`) sit in guarded blocks of flow/synth.tcl, detail_place.tcl, cts.tcl and global_route.tcl. With
+  them off, the base's netlist was rebuilt byte for byte; the later stages were not rebuilt and compared after
+  these edits, so a clean `make signoff` or `make drop-signoff` reruns them without that check having been made.
+- The fractional-drive swaps on the global route change cell masters under the global route's guides; no
+  swapped layout has been detail-routed yet.
 
 - The registers of one stream are not kept together in placement (doc/l1pf_streams.png); setup was met without it.
 - The base meets setup by 3.1 ps and hold by 3.5 ps at sign-off, and the final drop by 0.5 ps and 4.9 ps, which
