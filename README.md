@@ -78,8 +78,8 @@ record). The bench, coverage and mutant figures come from the same sign-off run.
 figures are kept in its record (Closure of the base on the 522-row outline). `.ci/run`, which also runs the
 final drop's sources (`signoff run signoff/l1pf_final.toml --only lock,design,bench,mutants,coverage`) and the check of the
 final drop's frozen start, passed on a clean clone of commit `7b38715` with an empty HOME in 25 minutes, beside
-a sign-off run and a flow run, and again on a clean clone of commit `c01304d` in 27 minutes, at a lower priority
-beside three flow runs.
+a sign-off run and a flow run, again on a clean clone of commit `c01304d` in 27 minutes, at a lower priority
+beside three flow runs, and on a clean clone of commit `e7be293` in 15 minutes (exit status 0), beside two.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -232,8 +232,10 @@ Open (signoff/pending lists the project's own miss with its figure):
   a stray command (runs: Clock tree and scan order of the final drop). Scripts are edited only between runs.
 - The stage options added for the area recovery (`FLOW_SYNTH_XP`, `FLOW_PLACE_UNBUFFER`, `FLOW_TREE_REPEAT`,
   `FLOW_GRT_XP`) sit in guarded blocks of flow/synth.tcl, detail_place.tcl, cts.tcl and global_route.tcl. With
-  them off, the base's netlist was rebuilt byte for byte; the later stages were not rebuilt and compared after
-  these edits, so a clean `make signoff` or `make drop-signoff` reruns them without that check having been made.
+  them off, the base's netlist and placed database were rebuilt byte for byte (the CI run on a clean clone of
+  `e7be293`, compared with the released base's); its tree and routing stages and the final drop's stages were
+  not rebuilt and compared after these edits, so a clean `make signoff` or `make drop-signoff` reruns them
+  without that check having been made.
 - The fractional-drive swaps on the global route change cell masters under the global route's guides; no
   swapped layout has been detail-routed yet.
 
