@@ -172,3 +172,35 @@ reported nothing and ``check_placement`` found no fault; no swapped layout has b
 router reaches the twins' pins on the old guides has not been seen. The driver reads its estimates in a fresh
 session, so its figures before the swaps differ from the stage reports (released: hold -18.9 ps at FF against
 the report's -28.3 ps).
+
+Inside the stage
+----------------
+
+``FLOW_GRT_XP=40,25,4`` with ``FLOW_PLACE_UNBUFFER=60`` (run ``ubx``: ``ub``'s placement and tree, the global
+route stage rerun at 6 threads with the swaps after its setup repair) swapped 15,217 cells and kept 14,003 after
+11 rounds, none sent back for slew or capacitance. The stage's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Setup at SS (WNS / TNS, ps)
+     - Hold (SS / FF, ps)
+     - Cell area (um2), utilization
+   * - released
+     - -47.5 / -477.6
+     - 5.3 / -28.3
+     - 11,933.6, 56.33%
+   * - ``ub``, 8 threads, no swaps
+     - -42.9 / -375.0
+     - -9.4 / -30.2
+     - 11,777.0, 55.59%
+   * - ``ubx``, swaps in the stage
+     - -42.6 / -358.7
+     - -9.4 / -30.2
+     - 11,297.0, 53.33%
+
+The first global route had no overflow. The incremental route after the swaps wrote no congestion report, as it
+found no net to route again (a master swap does not mark its nets), so the guides stay those of the repaired
+route. ``ubx`` misses the conditions for detailed routing by 0.03 points of utilization (53.33% against 53.3%) and
+by 1.9 ps of hold at FF (-30.2 against -28.3 ps), and was not routed.

@@ -434,3 +434,13 @@ Runs
      - not reached
      - 11,440.1; 54.00% utilization
      - Fractional-drive cells in the final drop's synthesis
+   * - final drop, ub with the fractional-drive swaps in the global-route stage (ubx)
+     - ``72226dd``, scripts ``e7be293``
+     - global route
+     - -42.6
+     - -358.7
+     - -30.2 (FF)
+     - 0
+     - not reached
+     - 11,297.0 at global route; 53.33% utilization
+     - Fractional-drive cells in the final drop's synthesis

@@ -63,8 +63,10 @@ placer's leftover buffers off nets of fewer than 12 loads within 60 um before th
 (55.59%) with setup at -42.9 ps at SS and hold at -30.2 ps at FF (runs: Clock tree and scan order of the final
 drop). Swapping logic cells with slack for the kit's fractional-drive twins on the global route and swapping
 back every cell on a path under 25 ps (flow/area_swap.tcl) takes 493.5 um2 off the released global route, to
-54.00%, with setup at -47.4 ps (runs: Fractional-drive cells in the final drop's synthesis). The swap is not yet
-a step of the flow.
+54.00%, with setup at -47.4 ps (runs: Fractional-drive cells in the final drop's synthesis). Both together, as
+options of the flow (`FLOW_PLACE_UNBUFFER=60 FLOW_GRT_XP=40,25,4`), reach 53.33% at global route with setup at
+-42.6 ps at SS and hold at -30.2 ps at FF: 0.03 points and 1.9 ps short of the conditions set for detailed
+routing (53.3%, hold -28.3 ps), so that layout was not routed either.
 
 ## Targets and results
 
@@ -221,7 +223,8 @@ Open (signoff/pending lists the project's own miss with its figure):
   (-696.9 ps and worse; runs: Fractional-drive cells in the final drop's synthesis). Two steps that hold timing
   were measured to global route only: the placer's leftover buffers taken off (55.59%, setup -42.9 ps, hold
   -30.2 ps at FF; 53.03% with the tree options, but hold -66.6 ps) and fractional-drive swaps on the global
-  route (54.00% on the released route, setup -47.4 ps); none of these layouts was detail-routed;
+  route (54.00% on the released route, setup -47.4 ps; 53.33% with both, setup -42.6 ps, hold -30.2 ps at FF);
+  none of these layouts was detail-routed;
 - the final drop's register skew of 154.8 ps at SS against the 50 ps aimed at (own target);
 - the base's register skew of 88.8 ps at SS against the 50 ps aimed at (own target); both rails' IR drop is now
   under the 2.7% aimed at for the final drop (VDD 2.22%, VSS 2.46%).
