@@ -14,6 +14,15 @@ set_global_routing_layer_adjustment M4-M7 0.2
 global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
+# FLOW_GRT_HOLD=<margin> reads the mode's constraints again on this estimate, so that the port budgets count
+# from the register nearest the mean clock arrival on routed wires, as in the stage's report and every later
+# stage, and not from the register chosen on the tree's database without wires (35 ps later at SS on the
+# final drop). Hold is then repaired once more after setup repair, with that margin. Off by default.
+set grt_hold [expr {[info exists ::env(FLOW_GRT_HOLD)] && $::env(FLOW_GRT_HOLD) ne ""}]
+if {$grt_hold} {
+    read_constraints func
+}
+
 # REPAIR ON ROUTED ESTIMATES
 # scan_en stays free, as after the tree, so the shift paths keep their hold repair. Each repair is routed
 # incrementally on the same route, which detailed routing then follows. A whole new route after hold repair
@@ -45,6 +54,21 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing
+
+# Hold once more after setup repair (FLOW_GRT_HOLD), ahead of the swaps below: after their replace_cell edits,
+# repair_timing stopped with EST-0104 (inconsistent parasitics state). The swaps only slow cells, or put the
+# old ones back.
+if {$grt_hold} {
+    read_constraints func
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $::env(FLOW_GRT_HOLD)
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $build/5_1_congestion_hold2.rpt
+    estimate_parasitics -global_routing
+}
 
 # AREA RECOVERY
 # FLOW_GRT_XP=<slack>,<margin>,<loads> swaps logic cells for their fractional-drive twins where setup has the

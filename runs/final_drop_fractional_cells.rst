@@ -204,3 +204,74 @@ The first global route had no overflow. The incremental route after the swaps wr
 found no net to route again (a master swap does not mark its nets), so the guides stay those of the repaired
 route. ``ubx`` misses the conditions for detailed routing by 0.03 points of utilization (53.33% against 53.3%) and
 by 1.9 ps of hold at FF (-30.2 against -28.3 ps), and was not routed.
+
+The port budgets' reference on the route's estimate
+---------------------------------------------------
+
+The stage's report and a fresh session disagree on the same database: read in a session that loads ``ubx``'s
+``5_1_grt.odb`` and its constraints before the global-route estimate, hold at FF is -18.6 ps; with the
+constraints read after the estimate, as the stage's report and every later stage read them, it is -30.2 ps. The
+constraints count the port budgets from a register nearest the mean clock arrival (``at_mean_arrival``), and
+that register is chosen when the file is read. The stage reads the file once on the tree's database, before any
+wire is estimated, so its repairs time the ports from a register 35.6 ps later at SS (550.6 against 515.0 ps of
+clock network delay at ``lookup1_line[41]``) and 11.6 ps later at FF (273.1 against 261.5 ps) than the register
+that the report chooses. A second read replaces the delays (``set_input_delay`` with another reference pin took
+the place of the first), so the report is not a mix of both. The worst hold paths at FF are the lookup inputs
+into ``u_lookup.g_lk1[*].high`` registers on a leaf 84 ps after the reference; 74 endpoints were under 0 and
+5 under -28.3 ps. The same cause explains why the swap driver's fresh session read -18.9 ps at FF on the
+released global route where the report says -28.3 ps.
+
+``FLOW_GRT_HOLD=<margin>`` (flow/global_route.tcl, off by default) reads the constraints again on the first
+global-route estimate, so that every repair of the stage times the ports as the report does, and repairs hold
+once more after setup repair, with that margin. The first form put that last hold repair after the swaps; it
+stopped both runs with EST-0104 (inconsistent parasitics state) right after the swaps, and the pass now stands
+ahead of them, since the swaps only slow cells or put the old ones back.
+
+Both runs below rerun only the global-route stage of ``ubx`` (``ub``'s placement and tree, restamped for their
+own build folders; commit ``2692af4``'s scripts plus this option) with ``FLOW_PLACE_UNBUFFER=60 FLOW_GRT_HOLD=0``,
+at the flow's 8 threads, side by side. ``v1`` keeps ``ubx``'s swaps (``FLOW_GRT_XP=40,25,4``), ``v2`` swaps from
+32 ps of slack on cells of up to 6 loads (``FLOW_GRT_XP=32,25,6``). With the early read, the first hold repair
+put in 888 buffers (870 in ``ubx``) and ended at +2.2 ps, short of its 8 ps margin on lookup registers
+(RSZ-0064); setup repair then found 1,621 endpoints under its margin and ended at -39.2 ps with 20 of them
+left (``ubx``: -41.5 ps, 280 left), and the second hold repair found 38 endpoints under 0 and mended them with
+3 buffers. The stage's report and the area table (``make area-table AREA_STAGE=5_1_grt``; runs/area/v1_5_1_grt.txt
+and v2_5_1_grt.txt, the released global route's in released_5_1_grt.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Swapped, kept (rounds)
+     - Setup at SS (WNS / TNS, ps)
+     - Hold (SS / FF, ps)
+     - Cell area (um2), utilization
+   * - released
+     - none
+     - -47.5 / -477.6
+     - 5.3 / -28.3
+     - 11,933.6, 56.33%
+   * - ``ubx``
+     - 15,217, 14,003 (11)
+     - -42.6 / -358.7
+     - -9.4 / -30.2
+     - 11,297.0, 53.33%
+   * - ``v1``
+     - 15,252, 14,043 (12)
+     - -40.1 / -447.5
+     - 7.5 / -6.2
+     - 11,287.5, 53.28%
+   * - ``v2``
+     - 15,738, 14,117 (12)
+     - -38.9 / -443.0
+     - 7.5 / -5.3
+     - 11,285.4, 53.27%
+
+Both global routes had no overflow (37.46% of the resources used). Against the released global route, ``v2``'s
+logic is 471.6 um2 smaller (6,014.1 to 5,542.5 um2; the x1 cells swapped to their twins), its placement buffers
+216.9 um2 smaller (709.0 to 492.1 um2, with the leftover ones taken off before repair), its hold buffers 20.9 um2
+smaller (546.7 to 525.8 um2: the line store's SRAM pins 24.1 um2 less, the lookup inputs 5.4 um2 more) and its
+clock tree equal (675.0 um2). Its worst
+setup paths at SS are those of the closure run (``u_inval.high[3]_reg`` into the accuracy counters' open flags,
+``u_deliver.raw_beat_reg`` into the error events), then lookup inputs into ``u_lookup.g_lk1[*].high`` registers.
+``v2`` meets every condition for detailed routing (no overflow, 53.3% or less, setup and hold no worse than the
+closure run's -47.5 ps and -28.3 ps at FF) and went on to detailed routing and the routed rounds.

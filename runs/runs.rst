@@ -444,3 +444,33 @@ Runs
      - not reached
      - 11,297.0 at global route; 53.33% utilization
      - Fractional-drive cells in the final drop's synthesis
+   * - final drop, ubx's global route again with the constraints read on the route's estimate and a last hold repair after the swaps (v1, v2, first form)
+     - ``72226dd``, scripts ``2692af4`` and FLOW_GRT_HOLD's first form
+     - global route, stopped with EST-0104 after the swaps
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not reached
+     - Fractional-drive cells in the final drop's synthesis
+   * - final drop, ubx's global route with FLOW_GRT_HOLD=0 (v1, swaps 40,25,4)
+     - ``72226dd``, scripts of this record's commit
+     - global route
+     - -40.1
+     - -447.5
+     - -6.2 (FF)
+     - 0
+     - not reached
+     - 11,287.5 at global route; 53.28% utilization
+     - Fractional-drive cells in the final drop's synthesis
+   * - final drop, ubx's global route with FLOW_GRT_HOLD=0 (v2, swaps 32,25,6)
+     - ``72226dd``, scripts of this record's commit
+     - global route, then detailed routing
+     - -38.9
+     - -443.0
+     - -5.3 (FF)
+     - 0
+     - not reached
+     - 11,285.4 at global route; 53.27% utilization
+     - Fractional-drive cells in the final drop's synthesis
