@@ -1,0 +1,80 @@
+Routed area recovery of the final drop
+======================================
+
+Run ``v2`` of the record Fractional-drive cells in the final drop's synthesis went on from its global route
+(53.27%, setup -38.9 ps at SS, hold -5.3 ps at FF, no overflow) through detailed routing and the routed rounds,
+with the scripts of commit ``6ab65cc`` and the final drop's settings plus the area options::
+
+    make FLOW_DESIGN=design_final.json FLOW_FLOORPLAN_DEF=flow/l1pf_floorplan.def \
+         SIGNOFF_CONFIG=signoff/l1pf_final.toml FLOW_PLACE_UNBUFFER=60 FLOW_GRT_HOLD=0 FLOW_GRT_XP=32,25,6 \
+         FLOW_BUILD=build/v2 signoff
+
+The stages up to the tree are ``ub``'s (``ubx``'s), restamped for this build folder; its netlist and global
+placement are byte for byte the released final drop's (compared with ``cmp``). Detailed routing and the routed
+rounds ran at their own 12 threads, alone but for light jobs at a lower priority.
+
+Detailed route
+--------------
+
+Detailed routing (flow/detail_route.tcl) ran to the end in 45 minutes (31.0 GB at its peak), with markers after
+each pass::
+
+    23303, 2862, 1819, 36, 4, 4, 0
+
+against the released global route's 22776, 3140, 1976, 49, 8, 8, 0: the fractional-drive twins, swapped under the
+repaired route's guides, routed as cleanly as the released layout. Extracted in a session of its own::
+
+    slow setup wns -48.3 tns -8376.9 hold wns -6.8 (extracted, before the ECO)
+    fast setup wns 152.8 tns 0.0 hold wns -9.3 (extracted, before the ECO)
+
+The worst slack is near the released layout's (-44.7 ps), but the total is seven times larger (-1,161.9 ps
+there): the swaps keep paths of 25 ps or more on global-route estimates, and the extracted wires take many of them
+below 0.
+
+Routed rounds
+-------------
+
+The clock round (5_3_clock) put 9 repeaters on the 155 clock nets over 40 um, repaired slew with 142 buffers on
+65 nets, and routed at its first attempt (markers 1886, 818, 797, 7, 0), where the released layout's round needed
+three. Its layout read, at the start of the repair round::
+
+    slow setup wns -48.2 tns -1509.6 hold wns -24.9 (extracted, after the clock round)
+    fast setup wns 160.2 tns 0.0 hold wns -27.9 (extracted, after the clock round)
+
+The repair round (5_4_repair) moved 10 of 67 port registers more than 40 ps after the mean, and changed 336
+cells in all (789 nets to route again)::
+
+    slow setup wns -14.6 tns -42.6 hold wns 10.9 (extracted wires, repaired cells, before the new route)
+    fast setup wns 162.4 tns 0.0 hold wns -5.1 (extracted wires, repaired cells, before the new route)
+
+Its first attempt stopped in the first pass on a pin of a net that it had not touched::
+
+    [ERROR DRT-1231] Pin u_stride.u_bank0.write_data\[18\]_reg/SE does not have access point
+
+The flow wrote the pin to the build's eco_stops.txt and started the second attempt, which took that net off the
+route too and routed to the end in 30 minutes (34.3 GB at its peak; markers 3381, 482, 444, 0). The threshold
+swaps (5_5_eco) then moved 163 cells to SLVT::
+
+    slow setup wns -9.8 tns -20.7 hold wns 10.7 (extracted)
+    fast setup wns 167.8 tns 0.0 hold wns -5.2 (extracted)
+
+The area table of 5_5_eco.odb: 11,326.6 um2 of cells, 53.47% (41.2 um2 more than at global route).
+
+The port round (5_6_ports) moved all 57 port registers more than 40 ps after the mean (2 new leaf buffers),
+repaired 183 slew misses and split 31 scan-enable nets behind 191 buffers; 1,158 cells changed and 2,136 nets
+were routed again, after the committed stop pin (flow/eco_stops_l1pf_final.txt) and the repair round's were
+added to eco_stops.txt::
+
+    slow setup wns 1.4 tns 0.0 hold wns 12.5 (extracted wires, edited cells, before the new route)
+    fast setup wns 170.1 tns 0.0 hold wns -3.6 (extracted wires, edited cells, before the new route)
+
+Before its route, the round cleared 13,656 nets of the 7,795 cells beside its 1,158 edited ones for new pin
+access; the route ran to the end at its first attempt in 45 minutes (34.9 GB at its peak), with markers after each
+pass::
+
+    25450, 1713, 1006, 16, 2, 2, 0
+
+The threshold swaps on its extraction (5_7_eco) moved 51 cells to SLVT::
+
+    slow setup wns -1.1 tns -1.1 hold wns 10.3 (extracted)
+    fast setup wns 170.7 tns 0.0 hold wns -17.7 (extracted)

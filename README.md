@@ -57,16 +57,20 @@ from -47.5 to -37.6 ps for 45.8 um2 more, and do not mend the fractional-drive r
 round the line store's SRAMs in the global route. All these options are off by default, so every released
 stage input builds as before (the base's netlist byte for byte).
 
-Two steps do save area with timing held, and are measured up to global route but not yet routed. Taking the
-placer's leftover buffers off nets of fewer than 12 loads within 60 um before the placement repair
-(`FLOW_PLACE_UNBUFFER=60`) places 189.5 um2 less with setup at +18.6 ps, and its global route holds 11,777.0 um2
-(55.59%) with setup at -42.9 ps at SS and hold at -30.2 ps at FF (runs: Clock tree and scan order of the final
-drop). Swapping logic cells with slack for the kit's fractional-drive twins on the global route and swapping
-back every cell on a path under 25 ps (flow/area_swap.tcl) takes 493.5 um2 off the released global route, to
-54.00%, with setup at -47.4 ps (runs: Fractional-drive cells in the final drop's synthesis). Both together, as
-options of the flow (`FLOW_PLACE_UNBUFFER=60 FLOW_GRT_XP=40,25,4`), reach 53.33% at global route with setup at
--42.6 ps at SS and hold at -30.2 ps at FF: 0.03 points and 1.9 ps short of the conditions set for detailed
-routing (53.3%, hold -28.3 ps), so that layout was not routed either.
+Two steps save area with timing held. Taking the placer's leftover buffers off nets of fewer than 12 loads
+within 60 um before the placement repair (`FLOW_PLACE_UNBUFFER=60`) places 189.5 um2 less with setup at +18.6 ps
+(runs: Clock tree and scan order of the final drop). Swapping logic cells with slack for the kit's
+fractional-drive twins on the repaired global route, and back on every path under 25 ps (flow/area_swap.tcl,
+`FLOW_GRT_XP`), takes about 480 um2 off the logic (runs: Fractional-drive cells in the final drop's synthesis).
+The global-route stage also read the port budgets from a reference register chosen before any wire was
+estimated, 35.6 ps off at SS, so its repairs timed the ports differently from its own report; `FLOW_GRT_HOLD=0`
+reads the constraints again on the route's estimate and repairs hold once more before the swaps. With all three
+(run v2, scripts of commit `6ab65cc`), the global route holds 11,285.4 um2 (53.27%) with setup at -38.9 ps at SS
+and hold at -5.3 ps at FF and no overflow, which meets the conditions set for detailed routing. That layout was
+detail-routed (0 violations) and taken through the routed rounds (runs: Routed area recovery of the final
+drop); at this commit its rounds had reached the last round, with 53.47% after the repair round and setup at
+-1.1 ps at SS and hold at -17.7 ps at FF after the port round, and it has not been signed off. These options
+are not in `make drop-X`'s settings, which still build release 1.0's layout.
 
 ## Targets and results
 
@@ -220,11 +224,11 @@ Open (signoff/pending lists the project's own miss with its figure):
   the tree's new options reach 53.63% at global route with setup at -45.8 ps at SS but hold at -53.1 ps at FF,
   short of the conditions for detailed routing (runs: Clock tree and scan order of the final drop), and the
   fractional-drive cells reach 43.21% at placement and 48.45% to 51.65% at global route, with setup broken there
-  (-696.9 ps and worse; runs: Fractional-drive cells in the final drop's synthesis). Two steps that hold timing
-  were measured to global route only: the placer's leftover buffers taken off (55.59%, setup -42.9 ps, hold
-  -30.2 ps at FF; 53.03% with the tree options, but hold -66.6 ps) and fractional-drive swaps on the global
-  route (54.00% on the released route, setup -47.4 ps; 53.33% with both, setup -42.6 ps, hold -30.2 ps at FF);
-  none of these layouts was detail-routed;
+  (-696.9 ps and worse; runs: Fractional-drive cells in the final drop's synthesis). The placer's leftover
+  buffers taken off, fractional-drive swaps on the global route and the port budgets read on the route's
+  estimate reach 53.27% at global route with timing held (run v2); that layout is detail-routed and in its
+  routed rounds (53.47% after the repair round), not yet signed off (runs: Routed area recovery of the final
+  drop);
 - the final drop's register skew of 154.8 ps at SS against the 50 ps aimed at (own target);
 - the base's register skew of 88.8 ps at SS against the 50 ps aimed at (own target); both rails' IR drop is now
   under the 2.7% aimed at for the final drop (VDD 2.22%, VSS 2.46%).
@@ -234,13 +238,14 @@ Open (signoff/pending lists the project's own miss with its figure):
 - OpenROAD reads a script as it runs it, so a flow script edited while a stage runs it can end that stage with
   a stray command (runs: Clock tree and scan order of the final drop). Scripts are edited only between runs.
 - The stage options added for the area recovery (`FLOW_SYNTH_XP`, `FLOW_PLACE_UNBUFFER`, `FLOW_TREE_REPEAT`,
-  `FLOW_GRT_XP`) sit in guarded blocks of flow/synth.tcl, detail_place.tcl, cts.tcl and global_route.tcl. With
-  them off, the base's netlist and placed database were rebuilt byte for byte (the CI run on a clean clone of
-  `e7be293`, compared with the released base's); its tree and routing stages and the final drop's stages were
-  not rebuilt and compared after these edits, so a clean `make signoff` or `make drop-signoff` reruns them
-  without that check having been made.
-- The fractional-drive swaps on the global route change cell masters under the global route's guides; no
-  swapped layout has been detail-routed yet.
+  `FLOW_GRT_XP`, `FLOW_GRT_HOLD`) sit in guarded blocks of flow/synth.tcl, detail_place.tcl, cts.tcl and
+  global_route.tcl. With them off, the base's netlist and placed database were rebuilt byte for byte (the CI run
+  on a clean clone of `e7be293`), and its tree and global route with the scripts of commit `6ab65cc` (from the
+  released placement, compared with `cmp` against the released base's 4_cts.odb and 5_1_grt.odb); the later
+  stages' scripts are unchanged since release 1.0. The base was not taken through a whole `make signoff` again.
+- The fractional-drive swaps change cell masters under the global route's guides. The one swapped layout routed
+  so far (v2) routed to 0 violations, but its extracted setup total was seven times the released layout's, since
+  the swaps leave many paths with little slack on global-route estimates.
 
 - The registers of one stream are not kept together in placement (doc/l1pf_streams.png); setup was met without it.
 - The base meets setup by 3.1 ps and hold by 3.5 ps at sign-off, and the final drop by 0.5 ps and 4.9 ps, which
