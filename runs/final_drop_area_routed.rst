@@ -78,3 +78,77 @@ The threshold swaps on its extraction (5_7_eco) moved 51 cells to SLVT::
 
     slow setup wns -1.1 tns -1.1 hold wns 10.3 (extracted)
     fast setup wns 170.7 tns 0.0 hold wns -17.7 (extracted)
+
+The last round (5_8_fix) resized 4 gates on the worst path at SS (worst setup 0.1 ps on its estimate) and put 73
+delay cells (HB1 to HB4) in front of short register pins, 52 of them lookup inputs into ``u_lookup.g_lk1[*].high``
+registers (hold 13.6 ps at SS and 5.3 ps at FF on its estimate). Its first attempt stopped on another untouched
+pin::
+
+    [ERROR DRT-1231] Pin u_stride.next_entry\[58\]_reg/SE does not have access point
+
+and its second routed to the end in 30 minutes (34.6 GB at its peak; markers 3127, 333, 258, 11, 0). The
+threshold swaps on its extraction (5_9_eco) moved 13 cells to SLVT::
+
+    slow setup wns -0.0 tns -0.0 hold wns 13.9 (extracted)
+    fast setup wns 171.1 tns 0.0 hold wns 5.7 (extracted)
+
+So two rounds of this layout (repair and last) stopped once each on DRT-1231 at a scan-enable pin whose net they
+had not touched, and routed at their second attempt; the clock and port rounds routed at their first. The
+committed stop list was still read by the port and last rounds.
+
+The clock-buffer swaps (5_10_balance) swapped one padding buffer to RVT for the worst path (setup -0.0 to
+2.2 ps at SS), and 6_final, the GDS and the views were written::
+
+    slow setup wns 2.2 tns 0.0 hold wns 13.9 (extracted, after the clock buffer swaps)
+    fast setup wns 171.1 tns 0.0 hold wns 5.7 (extracted, after the clock buffer swaps)
+
+Final layout: utilization missed by 0.02 points
+-----------------------------------------------
+
+The project's own checks on 6_final.odb (the ``signoff`` target's list, run by the make command above)::
+
+    utilization: core 39728.2 um2, macros 18543.7, hard blockages 0.0, cells 11444.0, utilization 54.02%
+    utilization: FAIL, 54.02% lies outside 45.0 to 54.0%
+    vt: 88306 cells, LVT 25031, RVT 58935, SLVT 4340 (4.91%)
+    vt: PASS
+    clocks: PASS
+    frozen: PASS
+    frozen-start: PASS
+
+So the final layout holds 11,444.0 um2 of cells, 625.8 um2 less than release 1.0's final drop (12,069.8 um2,
+56.97%), and misses the specification's 54% (11,439.6 um2) by 4.4 um2. The routed stages added 158.6 um2 after
+global route (release 1.0: 136.2 um2), by the area tables of 5_1_grt, 5_5_eco and 6_final (runs/area/v2_*.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (um2)
+     - 5_1_grt
+     - 5_5_eco
+     - 6_final
+   * - logic
+     - 5,542.5
+     - 5,544.5
+     - 5,545.0
+   * - clock tree
+     - 675.0
+     - 677.1
+     - 677.5
+   * - hold, of it scan links between leaves
+     - 525.8, 309.8
+     - 544.6, 321.7
+     - 636.3, 393.1
+   * - repair (placement, wire, slew, port buffers)
+     - 838.5
+     - 856.8
+     - 881.7
+   * - cells, utilization
+     - 11,285.4, 53.27%
+     - 11,326.6, 53.47%
+     - 11,444.0, 54.02%
+
+Most of the growth is hold repair on scan links between clock leaves (83.3 um2, 71.4 of it after the repair
+round, in the port and last rounds on extracted wires), then slew repair (wire and load_slew buffers, 23.4 um2) and lookup-input delay cells
+(7.0 um2). The layout was not taken further: an area step on the routed layout (for example the same swaps on
+cells with ample slack on extracted wires, with their nets routed again as the rounds do) would need another
+routed round, extraction, views and sign-off, which did not fit in the session.

@@ -474,3 +474,13 @@ Runs
      - not reached
      - 11,285.4 at global route; 53.27% utilization
      - Fractional-drive cells in the final drop's synthesis
+   * - final drop v2, detailed route and every routed round
+     - ``72226dd``, scripts ``6ab65cc``
+     - final layout, views
+     - +2.2
+     - 0.0
+     - +5.7 (FF)
+     - 0
+     - 0 markers after each route
+     - 11,444.0; 54.02% utilization
+     - Routed area recovery of the final drop

@@ -67,9 +67,10 @@ estimated, 35.6 ps off at SS, so its repairs timed the ports differently from it
 reads the constraints again on the route's estimate and repairs hold once more before the swaps. With all three
 (run v2, scripts of commit `6ab65cc`), the global route holds 11,285.4 um2 (53.27%) with setup at -38.9 ps at SS
 and hold at -5.3 ps at FF and no overflow, which meets the conditions set for detailed routing. That layout was
-detail-routed (0 violations) and taken through the routed rounds (runs: Routed area recovery of the final
-drop); at this commit its rounds had reached the last round, with 53.47% after the repair round and setup at
--1.1 ps at SS and hold at -17.7 ps at FF after the port round, and it has not been signed off. These options
+detail-routed (0 violations) and taken through all the routed rounds to a final layout with setup at +2.2 ps
+at SS and hold at +5.7 ps at FF on the last round's extraction; its cells hold 11,444.0 um2, 54.02% of the
+free core area, 625.8 um2 under release 1.0's final drop but 4.4 um2 over the specification's 54%, mostly
+from hold repair on scan links in the port and last rounds (runs: Routed area recovery of the final drop). These options
 are not in `make drop-X`'s settings, which still build release 1.0's layout.
 
 ## Targets and results
@@ -226,9 +227,8 @@ Open (signoff/pending lists the project's own miss with its figure):
   fractional-drive cells reach 43.21% at placement and 48.45% to 51.65% at global route, with setup broken there
   (-696.9 ps and worse; runs: Fractional-drive cells in the final drop's synthesis). The placer's leftover
   buffers taken off, fractional-drive swaps on the global route and the port budgets read on the route's
-  estimate reach 53.27% at global route with timing held (run v2); that layout is detail-routed and in its
-  routed rounds (53.47% after the repair round), not yet signed off (runs: Routed area recovery of the final
-  drop);
+  estimate reach 53.27% at global route with timing held (run v2); routed through every round, that layout ends at
+  54.02% (11,444.0 um2, 4.4 um2 over), so it is not handed off (runs: Routed area recovery of the final drop);
 - the final drop's register skew of 154.8 ps at SS against the 50 ps aimed at (own target);
 - the base's register skew of 88.8 ps at SS against the 50 ps aimed at (own target); both rails' IR drop is now
   under the 2.7% aimed at for the final drop (VDD 2.22%, VSS 2.46%).
