@@ -152,3 +152,29 @@ round, in the port and last rounds on extracted wires), then slew repair (wire a
 (7.0 um2). The layout was not taken further: an area step on the routed layout (for example the same swaps on
 cells with ample slack on extracted wires, with their nets routed again as the rounds do) would need another
 routed round, extraction, views and sign-off, which did not fit in the session.
+
+Sign-off of the final layout
+----------------------------
+
+``signoff run signoff/l1pf_final.toml -D build=build/v2 --out build/signoff/v2`` (scripts of commit ``6ab65cc``,
+``signoff`` 1.6d, about 11 minutes) ended SIGNOFF FAIL with 27 checks passed and 4 failed (antenna, levels and
+faults not applicable); the ``signoff`` target's own run had judged build/final_flow2, absent from this build
+folder, and stopped on missing files. Setup +1.0 ps at SS, hold +5.7 ps at FF, 44,510 timed endpoints, power
+103.66 mW. The failures::
+
+    FAIL  rebuilt      views/l1pf_final/l1pf_final.lef: differs from build/v2/views/l1pf_final.lef (and both
+                       Liberty models: area 30024.021 against 29399.104, pin capacitances and constraints)
+    FAIL  electrical   slew/func/SS: 2 pins over; worst u_line_store.beat0_check[13]_reg/D 0.3311 ns (at most 0.32)
+                       slew/func/FF: 38 pins over; worst t1_line[34]_reg/SE 0.333 ns (at most 0.32)
+                       (and the same in shift mode)
+    FAIL  clocks       port_skew/func/SS/clk: 0.056562 ns (at most 0.05208), u_lookup.g_lk1[0].high[24]_reg/CLK
+                       at 0.5187, mean 0.4622; 52 of 1842 port registers over
+    FAIL  record       cell_area_um2: 11296, recorded as 11922 (within 238)
+
+``rebuilt`` and ``record`` compare with release 1.0's committed views and figures and would be renewed with a
+layout that is handed off. The other two are misses of this layout: 40 pins over the slew limit (the D pins of
+two line-store check registers at SS, scan-enable pins of ``t1_line`` registers at FF, after the port round had
+split 31 scan-enable nets) and 52 lookup port registers 52.1 to 56.6 ps after the mean, although the port round
+had moved all 57 that were more than 40 ps late on its extraction. The project's own checks: utilization FAIL
+(54.02%), SLVT share, clock insertion, frozen floorplan and start, feed points, the scan flush of all 16 chains
+(``SCAN PASS: 16 chains``) and the X check passed.

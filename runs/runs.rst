@@ -476,11 +476,11 @@ Runs
      - Fractional-drive cells in the final drop's synthesis
    * - final drop v2, detailed route and every routed round
      - ``72226dd``, scripts ``6ab65cc``
-     - final layout, views
-     - +2.2
+     - final layout, views, sign-off FAIL (slew, port skew, views, record)
+     - +1.0 (sign-off)
      - 0.0
      - +5.7 (FF)
      - 0
-     - 0 markers after each route
+     - drc PASS
      - 11,444.0; 54.02% utilization
      - Routed area recovery of the final drop

@@ -70,7 +70,10 @@ and hold at -5.3 ps at FF and no overflow, which meets the conditions set for de
 detail-routed (0 violations) and taken through all the routed rounds to a final layout with setup at +2.2 ps
 at SS and hold at +5.7 ps at FF on the last round's extraction; its cells hold 11,444.0 um2, 54.02% of the
 free core area, 625.8 um2 under release 1.0's final drop but 4.4 um2 over the specification's 54%, mostly
-from hold repair on scan links in the port and last rounds (runs: Routed area recovery of the final drop). These options
+from hold repair on scan links in the port and last rounds. Its sign-off run ends SIGNOFF FAIL: besides the
+committed views and recorded figures of release 1.0, 40 pins miss the slew limit (0.333 ns at most, against
+0.32) and 52 lookup port registers lie up to 56.6 ps after the mean (52.1 ps allowed) (runs: Routed area recovery
+of the final drop). These options
 are not in `make drop-X`'s settings, which still build release 1.0's layout.
 
 ## Targets and results
@@ -228,7 +231,8 @@ Open (signoff/pending lists the project's own miss with its figure):
   (-696.9 ps and worse; runs: Fractional-drive cells in the final drop's synthesis). The placer's leftover
   buffers taken off, fractional-drive swaps on the global route and the port budgets read on the route's
   estimate reach 53.27% at global route with timing held (run v2); routed through every round, that layout ends at
-  54.02% (11,444.0 um2, 4.4 um2 over), so it is not handed off (runs: Routed area recovery of the final drop);
+  54.02% (11,444.0 um2, 4.4 um2 over) and fails sign-off on slew (40 pins) and port-register skew (52
+  registers), so it is not handed off (runs: Routed area recovery of the final drop);
 - the final drop's register skew of 154.8 ps at SS against the 50 ps aimed at (own target);
 - the base's register skew of 88.8 ps at SS against the 50 ps aimed at (own target); both rails' IR drop is now
   under the 2.7% aimed at for the final drop (VDD 2.22%, VSS 2.46%).
