@@ -260,4 +260,8 @@ feedback and throttle) before its RTL was written.
      - high
      - The lookahead counts requested slots only. A requested slot leaves the count when its fill returns,
        whether or not the line is used, and ready lines stay bounded by the stream's eight slots as in the base.
-     - bench run of the final revision at lookahead 1 with ready lines that are never looked up
+       Once all eight slots of a stream are ready, a candidate in its range that finds no open slot reallocates
+       it (Variscite-L1PF plan, Filter and allocation, step 3), in both revisions, so the stream is freed
+       without waiting to be a victim.
+     - bench run of the final revision at lookahead 1 with ready lines that are never looked up; bench case of
+       eight ready lines that are never looked up, followed by a stride in their range, in both revisions

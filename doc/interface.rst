@@ -266,8 +266,11 @@ read beat 1: 2 cycles to the request, at most L to beat 1, 8 until a lookup is s
 until the lock clears, so at least L+16 cycles. S streams in use therefore carry at most 8S/(L+16) requests a
 cycle. That is below one every two cycles for fewer than 3 streams at L = 20, and below 32/(L+4) for fewer than 5
 streams at L = 100. A line that the L1 looks up later than that, or never, keeps its slot longer, until its stream
-is reallocated or the line is invalidated. A candidate whose stream has no free, unlocked slot is dropped
-(Variscite-L1PF plan, Filter and allocation), and the request and delivery rates then fall below these figures.
+is reallocated or the line is invalidated. A candidate in the range of a stream whose eight lines are all ready
+reallocates that stream and is requested as any other, so lines that are never looked up hold up a range only
+until the next candidate in it. A candidate whose streams have no free, unlocked slot and each hold a line that
+is not yet ready is dropped (Variscite-L1PF plan, Filter and allocation), and the request and delivery rates then
+fall below these figures.
 
 L2 fill
 -------

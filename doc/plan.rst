@@ -120,7 +120,10 @@ dropped. Any other is inserted in place of the oldest and goes to allocation (T5
 1. A candidate that a slot holds in any state but free is dropped.
 2. Otherwise the lowest-numbered stream whose range ``base`` to ``base + 1023`` holds the line and that has a
    free, unlocked slot takes it in the lowest such slot, as pending.
-3. If some range holds the line but none of those streams has such a slot, the candidate is dropped.
+3. If some range holds the line but none of those streams has such a slot, the lowest-numbered of those
+   streams whose eight slots are all ready, and that a lookup in LK2 may not hit (step 4), is reallocated as in
+   step 4, and its ready lines are given up. If there is no such stream the candidate is dropped, so a stream
+   whose slots are still pending, requested or locked keeps them.
 4. If no range holds it, the stream with the lowest priority counter among those with no locked slot is
    reallocated. Ties go to the first stream in the order that starts at the victim pointer and wraps at
    ``STREAMS``. The pointer is cleared by the core reset and moves to the stream after each victim, so that
@@ -131,8 +134,12 @@ dropped. Any other is inserted in place of the oldest and goes to allocation (T5
    whose line's upper 32 bits equal those of the stream's base, or those plus one, as the stream held them
    in the cycle of the lookup. If no stream is left the candidate is dropped.
 
-The lookup rule of step 4 takes in every stream that can be granted in the T5 cycle, and it is read from LK1's
-registers, so the victim choice does not wait for LK2's slot match and credits. A stream holds no range, and no
+A stream whose eight lines are ready and whose range still takes candidates holds lines that the L1 has not
+asked for, while the misses have gone on past them. Step 3 frees it, or it would keep its range for good. A ready
+slot is never locked, because the grant frees the slot as it sets the lock.
+
+The lookup rule of steps 3 and 4 takes in every stream that can be granted in the T5 cycle, and it is read from
+LK1's registers, so the victim choice does not wait for LK2's slot match and credits. A stream holds no range, and no
 lookup reaches it, from the core reset until its next reallocation.
 
 Each drop counts in ``CAND_DROP``. The core reset clears the counters. A hit counts its stream's priority counter

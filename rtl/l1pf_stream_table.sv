@@ -243,9 +243,15 @@ module l1pf_stream_table #(
   // T5 VICTIM
   // A stream with a locked slot is never a victim, nor is one that a lookup in LK2 may hit in this cycle.
   // The second comes from LK1's stream compare and not from the grant, which arrives too late for T5.
+  // A candidate that some range holds, with no open slot in any of those streams, reallocates the
+  // lowest-numbered of them whose eight slots are all ready and that a lookup in LK2 may not hit. A ready
+  // slot is never locked, since the grant frees it as it sets the lock.
   logic [STREAMS-1:0] stream_locked;
   logic [STREAMS-1:0] eligible;
   logic [STREAMS-1:0] victim;
+  logic [STREAMS-1:0] stream_full;
+  logic [STREAMS-1:0] reclaimable;
+  logic [STREAMS-1:0] chosen;
   logic               reallocate;
   logic [STREAMS-1:0] reallocate_stream;
   logic [3:0]         victim_pointer;
@@ -274,18 +280,22 @@ module l1pf_stream_table #(
       end
     end
 
-    assign victim[stream] = eligible[stream] & ~(|beaten);
+    assign victim[stream]      = eligible[stream] & ~(|beaten);
+    assign stream_full[stream] = &slot_ready[stream*8 +: 8];
   end
 
-  assign reallocate        = t5_valid & ~duplicate & ~(|in_range) & (|eligible);
-  assign reallocate_stream = reallocate ? victim : '0;
+  assign reclaimable       = in_range & stream_full & ~lookup_streams;
+  assign chosen            = (|in_range) ? STREAMS'(first_set(128'(reclaimable))) : victim;
+  assign reallocate        = t5_valid & ~duplicate
+                           & ((~(|in_range) & (|eligible)) | (~(|stream_open) & (|reclaimable)));
+  assign reallocate_stream = reallocate ? chosen : '0;
 
   // T5 RESULT
   logic [3:0] victim_index;
   logic [6:0] place_index;
   logic       direct_clk;
 
-  assign victim_index = 4'(encode(128'(victim)));
+  assign victim_index = 4'(encode(128'(chosen)));
   assign place_index  = encode(128'(place));
 
   // VICTIM POINTER
