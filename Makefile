@@ -9,7 +9,7 @@ include flow/views.mk
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CONFIG ?= signoff/l1pf.toml
 
-.PHONY: help ci bench seeds early signoff views scan-flush
+.PHONY: help ci bench seeds drop-seeds early signoff views scan-flush
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -21,6 +21,7 @@ help:
 	@echo "make clock-compare  clock arrivals of the tree stage and global route against the routed extraction"
 	@echo "make model     Murphi protocol models (outside CI)"
 	@echo "make seeds     every bench run on 20 more seeds (outside CI)"
+	@echo "make drop-seeds  every bench run of both revisions on the final drop, on the same seeds"
 	@echo "make drop-X    target X for the final drop (drop-place, drop-gds, drop-signoff, ...)"
 	@echo "make drop-tree-X  target X for the final drop with its tree and scan-order options"
 
@@ -52,6 +53,14 @@ SEEDS_BUILD ?= build/seeds
 
 seeds:
 	tests/seeds/run.py --build $(SEEDS_BUILD) --jobs 3 --seeds 21-40
+
+# Sign-off holds twelve runs of the final drop, so the base's runs that it leaves out are swept on the final
+# drop here, together with its own, in $(DROP_SEEDS_BUILD)/results.txt.
+DROP_SEEDS_BUILD ?= build/seeds_final
+
+drop-seeds:
+	tests/seeds/run.py --design design_final.json --runs-of design.json,design_final.json \
+	    --build $(DROP_SEEDS_BUILD) --jobs 3 --seeds 21-40
 
 # FULL SIGN-OFF
 # Every stage is rebuilt as its inputs require (all of them in a clean checkout), then the sign-off run and

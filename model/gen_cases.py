@@ -34,20 +34,44 @@ class Case:
         self.drop_total = 0
         self.equal_total = 0
         self.reset_filter_lines = set()
+        self.in_flight = set()      # streams allocated since the last quiesce
+        self.settles = 0
 
     def op(self, code, arg=0, flags=0, a=0, b=0):
         self.ops.append((code, arg, flags, a, b))
 
     def miss(self, line, pc, gap=0):
         line &= model.LINE_MASK
+        index = len(self.ops)
         self.op(MISS, pc & 0xFFFF, gap, line)
-        return self.engine.miss(line, pc & 0xFFFF)
+        results = self.engine.miss(line, pc & 0xFFFF)
+
+        # The engine reclaims a full stream only once all eight of its lines are ready, and drops the
+        # candidate until then. A miss that reclaims a stream allocated since the last quiesce therefore
+        # waits for a quiesce of its own, which the untimed model does not see. No wait can help a stream
+        # that the same miss filled.
+        fresh = set()
+        settle = False
+        for _, candidate, outcome, stream in results:
+            if outcome == model.RECLAIMED:
+                assert stream not in fresh, "line %x reclaims stream %d in the miss that fills it" % (
+                    candidate, stream)
+                settle = settle or stream in self.in_flight
+            if stream is not None:
+                fresh.add(stream)
+        if settle:
+            self.ops.insert(index, (QUIESCE, 0, 0, 0, 0))
+            self.in_flight.clear()
+            self.settles += 1
+        self.in_flight |= fresh
+        return results
 
     def wait(self, cycles):
         self.op(WAIT, cycles)
 
     def quiesce(self):
         self.op(QUIESCE)
+        self.in_flight.clear()
 
     def ctrl(self, value):
         self.quiesce()
@@ -225,7 +249,7 @@ def build(**options):
 
     # DUPLICATE LINE STILL HELD AFTER THE FILTER HAS MOVED ON
     stream_base = 0x3C00000
-    stride_train(case, 0x0D0D, stream_base, 1, 12)
+    stride_train(case, 0x0D0D, stream_base, 1, 11)
     case.wait(20)
     table = engine.table
     target = (stream_base + 4) & model.LINE_MASK
@@ -361,9 +385,9 @@ def build(**options):
     case.check()
 
     # EVERY FILTER ENTRY
-    # Thirty-two candidates of one stream fill the filter from a reset, the eight lines that the
-    # stream holds are consumed, and a second PC then predicts the same lines. The filter must drop
-    # every one, because the stream's free slots would take any that got through.
+    # Thirty-two candidates of one PC fill the filter from a reset. Their stream is reclaimed after
+    # every eight, its last eight lines are consumed, and a second PC then predicts the same lines.
+    # The filter must drop every one, because any that got through would be requested.
     case.reset()
     case.ctrl(0x5)
     start = 0x7000000
@@ -449,6 +473,38 @@ def build(**options):
     assert table.find(trigger + 5) == (0, 0)
     case.quiesce()
     case.check()
+
+    # TWO FULL STREAMS IN ONE RANGE
+    # Stream 0 is raised by hits and filled again, and stream 1 then takes a range below it that
+    # overlaps its own. A candidate in both ranges reclaims stream 0, the lower-numbered, although its
+    # counter is the higher, and the ready lines of stream 0 no longer hit.
+    case.reset()
+    low = 0x7A00000
+    high = low + 500
+    stride_train(case, 0x2801, high, 1, 11)
+    case.wait(20)
+    case.quiesce()
+    case.lookup(high + 4, high + 4)
+    case.lookup(high + 5, None)
+    case.quiesce()
+    outcomes = stride_train(case, 0x2801, high + 11, 1, 2)
+    assert [result[0][2:] for result in outcomes] == [(model.ALLOCATED, 0)] * 2, outcomes
+    stride_train(case, 0x2802, low, 1, 11)
+    expected = [low + offset for offset in range(4, 12)] + [high + offset for offset in range(6, 14)]
+    assert sorted(table.held_lines()) == expected, table.held_lines()
+    assert table.priority[:2] == [6, 4], table.priority
+    case.wait(20)
+    case.quiesce()
+    outcomes = stride_train(case, 0x2803, high + 88, 4, 4)
+    assert outcomes[3] == [(0, high + 104, model.RECLAIMED, 0)], outcomes
+    case.wait(20)
+    case.quiesce()
+    hits = case.lookup(high + 6, high + 12)
+    assert hits == (False, False), hits
+    hits = case.lookup(low + 4, high + 104)
+    assert hits == (True, True), hits
+    case.quiesce()
+    case.check()
     case.end()
     return case
 
@@ -498,6 +554,7 @@ def main():
         len(case.ops), engine.misses, len(engine.requests), len(engine.responses), len(engine.deliveries)))
     print("second candidates requested %d" % sum(position for _, position, _, _ in engine.requests))
     print("candidate outcomes %s, equal second candidates %d" % (outcomes, engine.equal_drops))
+    print("quiesces before a reclaim %d" % case.settles)
 
 
 if __name__ == "__main__":

@@ -14,9 +14,9 @@ HELD = 1
 # Allocation outcomes
 ALLOCATED = "allocated"
 REALLOCATED = "reallocated"
+RECLAIMED = "reclaimed"
 DROP_FILTER = "filter"
 DROP_DUPLICATE = "duplicate"
-DROP_NO_SLOT = "no_slot"
 DROP_NO_VICTIM = "no_victim"
 
 
@@ -169,12 +169,17 @@ class StreamTable:
                     self.state[stream][slot] = HELD
                     self.offset[stream][slot] = (line - self.base[stream]) & LINE_MASK
                     return ALLOCATED, stream, slot, []
-        if holders:
-            return DROP_NO_SLOT, None, None, []
+
         # Locks and lookups in flight last a few cycles; the untimed model has neither at allocation.
-        # Equal counters go to the first stream from the pointer on.
-        victim = min(range(STREAMS),
-                     key=lambda stream: (self.priority[stream], (stream - self.pointer) % STREAMS))
+        # Held slots count as ready, so the lowest-numbered stream in range is full and is reclaimed.
+        if holders:
+            victim = holders[0]
+            outcome = RECLAIMED
+        else:
+            # Equal counters go to the first stream from the pointer on.
+            victim = min(range(STREAMS),
+                         key=lambda stream: (self.priority[stream], (stream - self.pointer) % STREAMS))
+            outcome = REALLOCATED
         self.pointer = (victim + 1) % STREAMS
         freed = [self.slot_line(victim, slot) for slot in range(SLOTS) if self.state[victim][slot] == HELD]
         self.base[victim] = line
@@ -185,7 +190,7 @@ class StreamTable:
                 self.priority[stream] = 4
             else:
                 self.priority[stream] = max(self.priority[stream] - 1, 0)
-        return REALLOCATED, victim, 0, freed
+        return outcome, victim, 0, freed
 
     def consume(self, stream, slot, hits):
         self.state[stream][slot] = FREE
@@ -262,7 +267,7 @@ class Engine:
                 stream = None
             else:
                 outcome, stream, _, _ = self.table.allocate(candidate)
-            if outcome in (ALLOCATED, REALLOCATED):
+            if outcome in (ALLOCATED, REALLOCATED, RECLAIMED):
                 self.requests.append((number, position, stream, candidate))
                 self.counters["ISSUE_COUNT"] += 1
             else:

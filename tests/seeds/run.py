@@ -23,18 +23,28 @@ def seed_list(text):
 
 
 parser = argparse.ArgumentParser()
+parser.add_argument('--design', default='design.json', help='design file whose RTL, defines and bench are built')
+parser.add_argument('--runs-of', default='', help='comma-separated design files whose runs are swept; default --design')
 parser.add_argument('--build', default=os.path.join(root, 'build', 'seeds'))
 parser.add_argument('--jobs', type=int, default=3)
 parser.add_argument('--seeds', default='21-40', help='list or ranges, such as 21-40 or 5,41')
-parser.add_argument('--tests', default='', help='comma-separated test names; default every run of design.json')
+parser.add_argument('--tests', default='', help='comma-separated test names; default every run of --runs-of')
 parser.add_argument('--plusargs', default='', help='added to every run after the test and seed')
 parser.add_argument('--timeout', type=float, default=120.0, help='seconds a run may take')
 parser.add_argument('--no-build', action='store_true', help='run the bench already built in the build folder')
 parser.add_argument('--table', default='results.txt', help='file name in the build folder')
 args = parser.parse_args()
 
-design = json.load(open(os.path.join(root, 'design.json')))
+def design_file(name):
+    return json.load(open(os.path.join(root, name)))
+
+
+design = design_file(args.design)
 bench = design['bench']
+defines = []
+for define in (design.get('defines') or []) + (bench.get('defines') or []):
+    if define not in defines:
+        defines.append(define)
 period_ns = design['clocks'][0]['period_ns']
 build = os.path.abspath(args.build)
 binary = os.path.join(build, 'obj', 'bench')
@@ -52,7 +62,8 @@ if not args.no_build:
                 '--Mdir', os.path.join(build, 'obj'), '--cc', '--main', '--exe', '--prefix', 'Vbench',
                 '--top-module', bench['top'], '-o', 'bench', '--x-initial', 'unique', '--x-assign', 'unique',
                 '--output-groups', str(args.jobs), '--output-split-cfuncs', '1000',
-                '-I' + os.path.join(root, 'tb'), '-I' + os.path.join(root, 'rtl'), '-I' + root] + sources
+                '-I' + os.path.join(root, 'tb'), '-I' + os.path.join(root, 'rtl'), '-I' + root]
+    verilate += ['-D' + define for define in defines] + sources
     compile_c = ['make', '-s', '-C', os.path.join(build, 'obj'), '-f', 'Vbench.mk', '-j', str(args.jobs),
                  'OPT_FAST=-O1', 'OPT_GLOBAL=-O1', 'OBJCACHE=']
     for name, command in (('verilate', verilate), ('compile', compile_c)):
@@ -68,10 +79,11 @@ if not os.access(binary, os.X_OK):
 
 # RUNS
 tests = []
-for entry in bench['plusargs']:
-    match = re.search(r'\+test=(\S+)', entry)
-    if match and match.group(1) not in tests:
-        tests.append(match.group(1))
+for name in (args.runs_of or args.design).split(','):
+    for entry in design_file(name)['bench']['plusargs']:
+        match = re.search(r'\+test=(\S+)', entry)
+        if match and match.group(1) not in tests:
+            tests.append(match.group(1))
 if args.tests:
     tests = args.tests.split(',')
 runs = [(test, seed) for test in tests for seed in seed_list(args.seeds)]
@@ -117,7 +129,8 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
 # TABLE
 table_path = os.path.join(build, args.table)
 with open(table_path, 'w') as table:
-    table.write(f'# bench {binary}, plusargs "{args.plusargs}", {args.jobs} jobs\n')
+    label = ' '.join([design['top']] + defines)
+    table.write(f'# bench {binary} of {args.design} ({label}), plusargs "{args.plusargs}", {args.jobs} jobs\n')
     table.write('test\tseed\tresult\tseconds\tfigures\tmessage\n')
     for test, seed, verdict, figures, message, seconds in results:
         table.write(f'{test}\t{seed}\t{verdict}\t{seconds:.1f}\t{"; ".join(figures)}\t{message}\n')

@@ -9,6 +9,7 @@ module l1pf_xcheck_tb;
   reg axi_rst_n = 1'b0;
   integer cycle = 0;
   integer unknown = 0;
+  integer miss;
 
   always begin
     #0.5208;
@@ -44,6 +45,17 @@ module l1pf_xcheck_tb;
   reg [11:0] axi_araddr = 12'h0;
   reg axi_rready = 1'b0;
 
+  // The feedback pins are driven from time 0, so a flop that the reset misses carries an unknown into the
+  // throttle and the accuracy counters. The base ignores them.
+  reg [1:0] mc_pressure = 2'd3;
+  reg l2_evict_valid = 1'b1;
+  reg [3:0] l2_evict_stream = 4'd5;
+
+  always @(negedge clk) begin
+    l2_evict_valid <= ~l2_evict_valid;
+    l2_evict_stream <= (l2_evict_stream == 4'd11) ? 4'd0 : l2_evict_stream + 4'd1;
+  end
+
   wire lookup0_resp_valid;
   wire lookup0_resp_hit;
   wire lookup1_resp_valid;
@@ -69,7 +81,10 @@ module l1pf_xcheck_tb;
   wire [1:0] axi_rresp;
   wire [15:0] scan_out;
 
-  l1pf dut (
+`ifndef XCHECK_TOP
+`define XCHECK_TOP l1pf
+`endif
+  `XCHECK_TOP dut (
     .clk(clk), .rst_n(rst_n),
     .lookup0_valid(lookup0_valid), .lookup0_line(lookup0_line),
     .lookup1_valid(lookup1_valid), .lookup1_line(lookup1_line),
@@ -83,7 +98,7 @@ module l1pf_xcheck_tb;
     .l2_fill_valid(l2_fill_valid), .l2_fill_ready(l2_fill_ready), .l2_fill_id(l2_fill_id),
     .l2_fill_beat(l2_fill_beat), .l2_fill_data(l2_fill_data),
     .l2_inval_valid(l2_inval_valid), .l2_inval_line(l2_inval_line),
-    .l2_evict_valid(1'b0), .l2_evict_stream(4'h0), .mc_pressure(2'h0),
+    .l2_evict_valid(l2_evict_valid), .l2_evict_stream(l2_evict_stream), .mc_pressure(mc_pressure),
     .axi_clk(axi_clk), .axi_rst_n(axi_rst_n),
     .axi_awvalid(axi_awvalid), .axi_awready(axi_awready), .axi_awaddr(axi_awaddr),
     .axi_wvalid(axi_wvalid), .axi_wready(axi_wready), .axi_wdata(axi_wdata), .axi_wstrb(axi_wstrb),
@@ -94,9 +109,15 @@ module l1pf_xcheck_tb;
   );
 
   // CONTROL OUTPUTS
-  wire [20:0] control = {lookup0_resp_valid, lookup0_resp_hit, lookup1_resp_valid, lookup1_resp_hit, train_ready,
+  wire [18:0] control = {lookup0_resp_valid, lookup0_resp_hit, lookup1_resp_valid, lookup1_resp_hit, train_ready,
                          fill_valid, fill_beat, fill_error, l2_req_valid, l2_fill_ready, axi_awready, axi_wready,
                          axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rresp};
+
+  integer taken = 0;
+
+  always @(posedge clk)
+    if (l2_req_valid === 1'b1 && l2_req_ready)
+      taken = taken + 1;
 
   // Checked mid-cycle, from the first cycle after both resets have been released
   always @(negedge clk) begin
@@ -111,23 +132,48 @@ module l1pf_xcheck_tb;
     // Both resets at their minimum lengths
     repeat (8) @(negedge clk);
     rst_n = 1'b1;
-    // Through the sweep, then a read and a miss so that the handshakes move once
+    // Through the sweep at pressure level 3, then an AXI read
     repeat (300) @(negedge clk);
     axi_araddr = 12'h000;
     axi_arvalid = 1'b1;
     axi_rready = 1'b1;
     repeat (8) @(negedge clk);
     axi_arvalid = 1'b0;
-    train_valid = 1'b1;
-    train_line = 42'h0A0_0000_1000;
+
+    // Six misses of one PC at a stride of one line allocate a stream. Its requests are taken at levels 1 and 2,
+    // where the throttle judges each take on its count of cycles since the last one.
+    mc_pressure = 2'd1;
     train_pc = 16'h1234;
-    repeat (2) @(negedge clk);
-    train_valid = 1'b0;
-    repeat (40) @(negedge clk);
-    if (unknown == 0)
-      $display("XCHECK PASS");
-    else
+    for (miss = 0; miss < 6; miss = miss + 1) begin
+      train_valid = 1'b1;
+      train_line = 42'h0A0_0000_1000 + miss;
+      while (train_ready !== 1'b1)
+        @(negedge clk);
+      @(negedge clk);
+      train_valid = 1'b0;
+      repeat (3) @(negedge clk);
+    end
+    repeat (20) @(negedge clk);
+    l2_req_ready = 1'b1;
+    repeat (20) @(negedge clk);
+    mc_pressure = 2'd2;
+    repeat (20) @(negedge clk);
+    l2_req_ready = 1'b0;
+    repeat (20) @(negedge clk);
+
+    if (unknown != 0)
       $display("XCHECK FAIL %0d cycles with an unknown control output", unknown);
+    else if (taken == 0)
+      $display("XCHECK FAIL no L2 request was taken, so the throttle and the issue path went unchecked");
+    else
+      $display("XCHECK PASS after %0d L2 requests", taken);
+    $finish;
+  end
+
+  // A miss that is never accepted would hold the stimulus forever.
+  initial begin
+    #2000;
+    $display("XCHECK FAIL the stimulus stalled in cycle %0d", cycle);
     $finish;
   end
 
