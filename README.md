@@ -115,7 +115,7 @@ beside three flow runs, and on a clean clone of commit `e7be293` in 15 minutes (
 | Utilization | about 50% in the base, 54% at the final drop | 51.69% (routed base) | make final-utilization |
 | SLVT share | at most 35% of cells | 1.83% | make final-vt |
 | Placed density | every 10 um bin at 70% or less | 62.6% at the densest bin | make check-density (CI) |
-| Placed cells | about 77,000 at 12 streams (specification, corrected size) | 79,947 (67,290 after synthesis) | sign-off `placement` |
+| Placed cells | about 49,000 in the base | **79,947**, 63% over (67,275 after synthesis): the stream table, lookup lanes and invalidation match scale with the streams, and 12 is the smallest count allowed, already taken | sign-off `placement` |
 | Scan chains | 16, each flushed | 16 of 16 shift | make scan-flush |
 | Power | | 104.1 mW on the workload (SRAMs by the specification's figures) | sign-off `power` |
 
@@ -149,7 +149,7 @@ checks are `make drop-final-checks`, `make drop-final-clocks` and `make drop-sca
 | Committed LEF and Liberty | equal to the rebuilt views | equal | sign-off `rebuilt` |
 | Utilization | 54% at the final drop | **56.97%** (12,069.8 um2 of cells), three attempts missed it | make drop-final-utilization |
 | SLVT share | at most 35% of cells | 5.27% | make drop-final-vt |
-| Placed cells | about 8% more than the base (plan, Final drop) | 90,223 on the final layout, 12.9% more than the base's 79,947 (76,854 after synthesis) | sign-off `placement` |
+| Placed cells | about 53,000 at the final drop | **90,223**, 70% over (76,854 after synthesis), for the same cause as the base's | sign-off `placement` |
 | Scan chains | 16, each flushed | 16 of 16 shift | make drop-scan-flush |
 | Power | | 104.0 mW on the workload (SRAMs by the specification's figures) | sign-off `power` |
 
