@@ -201,8 +201,9 @@ A lookup presented in cycle c is answered in cycle c+3 on the same lane with ``r
 Lookups are not flow-controlled: both lanes may present one every cycle.
 
 A lookup hits when a slot of some stream is ready and holds the line, ``CTRL.lookup_en`` is set and a hit-queue
-credit is left. A stream holds line ``base + offset`` in a slot, for offsets 0 to 1023. A hit consumes the slot:
-the slot becomes free for lookups at once, and the line is delivered once on the fill port.
+credit is left. ``CTRL.lookup_en`` is read in the cycle after the lookup is presented. A stream holds line
+``base + offset`` in a slot, for offsets 0 to 1023. A hit consumes the slot: the slot becomes free for lookups at
+once, and the line is delivered once on the fill port.
 
 .. list-table:: Requests that meet
    :header-rows: 1
@@ -221,25 +222,27 @@ the slot becomes free for lookups at once, and the line is delivered once on the
      - presented in cycle f+8 or later: hit; earlier: the order is free (either answer, and a hit delivers the
        correct data)
    * - a lookup of a line invalidated in cycle v
-     - presented in cycle v+1 or later: miss; in cycle v or earlier: the order is free, and a hit whose beat 1
-       leaves in cycle v+4 or later carries ``fill_error``
+     - presented in cycle v or later: miss; earlier: answered as any lookup, and a hit whose beat 1 leaves in
+       cycle v+4 or later carries ``fill_error``
    * - a lookup during the table sweep after reset
      - answered miss
    * - a lookup while ``rst_n`` is low, or in the first cycle in which ``rst_n`` is sampled high
      - no response; a lookup one cycle later is answered
 
-The hit queue holds 8 deliveries. Its credits are taken at the grant and returned when a delivery reads beat 1.
+The hit queue holds 8 deliveries. Its credits are taken at the grant and returned when a delivery reads beat 1,
+at the end of that cycle, three cycles before beat 1 leaves. A grant can use the credit from the next cycle.
 Lookups beyond the credits are answered miss and leave the slot ready.
 
 L1 fill
 -------
 
 Each delivered line appears as beat 0 in some cycle d and beat 1 in cycle d+1, with ``fill_line`` the line
-looked up. Deliveries leave in the order of their grants, at most one line every two cycles. ``fill_data`` is
-corrected by the SEC-DED code of the line store. ``fill_error`` is set on a beat when that beat had an error that
-the code can only detect. It is set on beat 1, and on beat 0 where it has not yet left, when the line was
-invalidated by the L2 after its grant (see L2 invalidation). The L1 drops a line whose either beat carries
-``fill_error``, and fetches it again. The fill port has no ready: the L1 always takes a beat.
+looked up. Deliveries leave in the order of their grants, at most one line every two cycles. Beat 0 of a hit
+answered in cycle r leaves in cycle r+4 or r+5, or two cycles after beat 0 of the delivery before it, whichever is
+later. ``fill_data`` is corrected by the SEC-DED code of the line store. ``fill_error`` is set on a beat when that
+beat had an error that the code can only detect. For an invalidation it is set on both beats, exactly when beat 1
+carries it (see L2 invalidation). The L1 drops a line whose either beat carries ``fill_error``, and fetches it
+again. The fill port has no ready: the L1 always takes a beat.
 
 L1 miss training
 ----------------
@@ -247,7 +250,9 @@ L1 miss training
 ``train_ready`` is high in every other cycle once the sweep after reset has ended, and low while ``rst_n`` is low
 and during the sweep. An accepted miss trains the stride predictor (indexed by ``train_pc[7:0]``, tagged by
 ``train_pc[15:8]``) and the Markov predictor (indexed by ``train_line[10:0]``, tagged by ``train_line[33:11]``),
-and yields at most two candidate lines, as the plan (Variscite-L1PF plan, Predictors) defines. The first candidate of a miss,
+and yields at most two candidate lines, as the plan (Variscite-L1PF plan, Predictors) defines. ``CTRL.stride_en``
+and ``CTRL.markov_en`` are read three cycles after the miss is accepted, and the candidates are ordered after
+them, so that with no stride candidate enabled the Markov candidate is the first. The first candidate of a miss,
 when it is issued, leaves on ``l2_req_*`` exactly 7 cycles after the miss was accepted, provided that an ID is
 free and ``l2_req_ready`` is high. The second leaves one cycle after the first under the same conditions.
 
@@ -255,10 +260,11 @@ L2 request
 ----------
 
 ``l2_req_valid`` stays high, with ID, line and stream unchanged, until a cycle with ``l2_req_ready`` high. No
-request is repeated or lost. The ID is free before the request and stays busy until beat 1 of its fill has been
-taken, so at most 32 requests are outstanding and no two carry one ID. The engine never requests a line that a
-slot already holds in any state but free. With the L2 returning beat 1 within L cycles of the request, one ID is
-busy for at most L+4 cycles, so the request rate is one every two cycles for L up to 60 and 32/(L+4) beyond.
+request is repeated or lost. An ID is outstanding from the cycle in which its request is first on ``l2_req_*``
+until beat 1 of its fill has been taken, so at most 32 requests are outstanding and no two carry one ID. The
+engine never requests a line that a slot already holds in any state but free. With the L2 returning beat 1 within
+L cycles of the request, one ID is busy for at most L+4 cycles, so the request rate is one every two cycles for L
+up to 60 and 32/(L+4) beyond.
 
 These rates are what the IDs allow. They are reached only while a slot is pending whenever an ID is free, and
 the slots can run short first. A slot is out of use from its allocation in T5 until the delivery of its line has
@@ -277,7 +283,8 @@ L2 fill
 
 A fill is two transfers of one ID, beat 0 then beat 1, with no transfer of another ID between them. Idle cycles
 may separate them. Fills of different IDs return in any order. ``l2_fill_ready`` is registered. It is low while
-``rst_n`` is low and during the sweep, and may fall at any time otherwise.
+``rst_n`` is low and during the sweep. After the sweep it falls only when its skid buffer may fill, for at most
+one cycle at a time.
 
 .. list-table:: Fills that meet other requests
    :header-rows: 1
@@ -285,7 +292,9 @@ may separate them. Fills of different IDs return in any order. ``l2_fill_ready``
    * - Case
      - Outcome
    * - fill for an ID that is not outstanding (after a core reset, or a bad ID)
-     - dropped, counted in ``FILL_DROP``
+     - dropped, counted in ``FILL_DROP``. It is judged when the fill unit takes beat 0, one or two cycles after
+       its handshake, so the fill is dropped and counted even when the engine issues that ID again later,
+       before beat 1
    * - fill for a slot that was reallocated, reused or invalidated after the request
      - dropped, counted in ``FILL_DROP``, its ID freed
    * - invalidation or reallocation of the slot in the cycle the fill writes it
@@ -297,11 +306,15 @@ L2 invalidation
 ---------------
 
 The L2 sends ``l2_inval_valid`` with the line for every line that it invalidates, or hands out for ownership, in
-this core. There is no ready. An invalidation presented in cycle v frees, at the end of cycle v+1, every slot that holds the
-line in any state. A fill requested before that is dropped, and a ready line is never delivered again. A request
-for the line sent in cycle v+2 or later fetches the line afresh, since it reaches the L2 after the invalidation.
-Every delivery of the line granted before cycle v+1 whose beat 1 leaves the fill port in cycle v+4 or later
-carries ``fill_error`` on beat 1. A line requested again after the invalidation is delivered without it. A delivery whose beat 1 leaves earlier is the L1's to match against the invalidation, which it also receives.
+this core. There is no ready. An invalidation presented in cycle v frees, at the end of cycle v+1, every slot that
+holds the line in any state. A fill requested before that is dropped, and a ready line is never delivered again. A
+request for the line sent in cycle v+2 or later fetches the line afresh, since it reaches the L2 after the
+invalidation. A slot that T5 allocates to the line in cycle v+1 is kept, and its request fetches the line afresh.
+A slot freed in cycle v+1 whose request T6 loads in that cycle still sends the request, and its fill is dropped
+and counted in ``FILL_DROP``. Every delivery of the line granted in cycle v+1 or earlier whose beat 1 leaves the
+fill port in cycle v+4 or later carries ``fill_error`` on beat 1. A line requested again after the invalidation is
+delivered without it. A delivery whose beat 1 leaves earlier is the L1's to match against the invalidation, which
+it also receives.
 
 Accuracy feedback and throttle
 ------------------------------
@@ -350,8 +363,8 @@ Counting
      - ``l2_evict_stream`` in cycle e
 
 The stream of a hit is known at the ports, because a line is requested again only after every slot has let it
-go. Both lanes answered hit on one line in one cycle count once. A counter read is served in one core cycle c and
-includes the events of the ports up to cycle c-2.
+go. Both lanes answered hit on one line in one cycle count once. A read of these counters served in cycle c (see
+AXI4-Lite registers) includes the events of the ports up to cycle c-2.
 
 A window closes with its 1,024th handshake on ``l2_req_*``, in cycle h. It holds the handshakes, hit responses
 and evictions of every cycle after the previous window, up to and including cycle h. The first window after a
@@ -423,12 +436,16 @@ AXI4-Lite registers
 -------------------
 
 The port is an AXI4-Lite slave on ``axi_clk``. Addresses are byte addresses of 32-bit registers; ``axi_wstrb``
-selects the bytes written. One write and one read may be in progress at a time. ``axi_awready``, ``axi_wready``
-and ``axi_arready`` are registered and low while either reset is asserted and during the sweep. A write is acknowledged
-with ``axi_bresp`` OKAY after it has taken effect in the core. An address not in the table, or not a multiple of 4, gives SLVERR, and a read of
-one returns 0. A write to ``ID`` or ``STATUS`` is answered OKAY and changes nothing. A read in the cycle of a write
-to the same register returns the value before the write. A request that a core reset catches after it was accepted is answered SLVERR, and a write so caught
-has no effect.
+selects the bytes written. One write and one read may be in progress at a time. The slave keeps ``axi_awready``
+and ``axi_wready`` low from a write's acceptance until its response is taken, and ``axi_arready`` likewise for a
+read, so the master may present the next request at any time. ``axi_awready``, ``axi_wready`` and
+``axi_arready`` are registered and low while either reset is asserted and during the sweep. A write is
+acknowledged with ``axi_bresp`` OKAY after it has taken effect in the core. A read is served in one core cycle c
+between the AR handshake and ``axi_rvalid``, and returns the values of cycle c. A read in the cycle of a write to
+the same register returns the value before the write. An address not in the table, or not a multiple of 4, gives
+SLVERR, and a read of one returns 0. A write to a read-only register (``ID``, ``STATUS``, ``FB_STATUS``,
+``STREAM_COUNT``) is answered OKAY and changes nothing. A request accepted and not yet answered on the port in
+the cycle after ``rst_n`` is first sampled low is answered SLVERR, and a write so caught has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +469,10 @@ has no effect.
      - ``STATUS``
      - RO
      - 0
-     - [5:0] outstanding L2 IDs, [11:8] queued deliveries, [16] sweep busy
+     - [5:0] outstanding L2 IDs, [11:8] queued deliveries, [16] sweep busy. An ID counts from the cycle its
+       request is first on ``l2_req_*`` until the cycle in which the fill unit takes its beat 1, one or two
+       cycles after the handshake of that beat. A delivery counts from its response until the cycle that reads
+       beat 1, three cycles before beat 1 leaves.
    * - 0x00C
      - ``ERR_INJECT``
      - RW
@@ -500,8 +520,41 @@ has no effect.
      - invalidations that freed a slot or flagged a delivery
 
 Counters are 32 bits and wrap. Writing a counter sets it to the written bytes. A write and a hardware update of one
-register in one cycle: the write wins. ``ERR_INJECT`` applies to the data written for the next fill after the
-write has taken effect, then clears.
+register in one cycle: the write wins, and the bytes not written keep their value from before that cycle, so the
+update is lost. ``ERR_INJECT`` lies in byte 0 alone, so a write that does not strobe byte 0 leaves its clear to
+take effect. ``ERR_INJECT`` applies to beat 0 of the next line written into the line
+store after the write has taken effect, then clears. A fill dropped before its beat 0 is written leaves it set.
+
+Each counter counts its event at the end of the cycle below, and a read served in a later cycle includes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Event
+     - Counted at the end of
+   * - ``HIT_COUNT``
+     - ``resp_hit`` high on a lane in cycle r
+     - cycle r+1
+   * - ``TRAIN_COUNT``
+     - a miss accepted in cycle a
+     - cycle a+2
+   * - ``ISSUE_COUNT``
+     - ``l2_req_valid`` and ``l2_req_ready`` high in cycle h
+     - cycle h+2
+   * - ``FILL_DROP``
+     - a dropped fill whose beat 1 is taken in cycle f
+     - cycle f+6 or f+7
+   * - ``ECC_CORRECTED``, ``ECC_UNCORRECTABLE``
+     - a beat leaving the fill port in cycle d
+     - cycle d+1
+   * - ``CAND_DROP``
+     - a dropped candidate of a miss accepted in cycle a
+     - cycle a+6 for the first candidate dropped by the filter, one cycle later for the second candidate, and
+       one more for a drop in allocation, so a+6 to a+8
+   * - ``INVAL_HIT``
+     - ``l2_inval_valid`` high in cycle v
+     - cycle v+3
 
 The final revision adds the registers below. In the base revision their addresses are not in the map.
 
@@ -566,15 +619,18 @@ Resets
        revision the feedback counters, window and registers to their reset values, every lookahead 8
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
-     - AXI slave idle, all AXI outputs low; the core keeps its registers and finishes or drops an access already
-       handed to it, without a response and without replay
+     - AXI slave idle. The AXI outputs are low after the second ``axi_clk`` edge that samples ``axi_rst_n`` low,
+       until the second edge that samples it high. The core keeps its registers and finishes or drops an access
+       already handed to it, without a response and without replay
    * - both
      - both minimums
      - both effects
 
 The reset register delays the core reset by one cycle, so ``train_ready``, ``l2_fill_ready`` and the AXI ready
 signals are low from the second cycle after ``rst_n`` is first sampled low (the third for the AXI ready signals,
-which follow ``axi_clk``). A transfer taken in those cycles is discarded, or answered SLVERR on the AXI port.
+which follow ``axi_clk``). A transfer taken in those cycles is discarded, or answered SLVERR on the AXI port. A
+lookup whose response is due before the second cycle after ``rst_n`` is first sampled low is answered, and later
+ones are not.
 While ``rst_n`` is asserted, the L1 and the L2 abandon their transactions with the engine: hits already answered
 are not delivered, and outstanding requests are discarded. A fill for an ID that is not outstanding is dropped and
 counted. The L2 must send no beat of a request that the reset discarded after ``rst_n`` is released,

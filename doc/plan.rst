@@ -113,7 +113,7 @@ bits, signed). The entry is ``L[10:0]``, in bank ``L[2:0]`` at row ``L[10:3]``.
 Filter and allocation
 ---------------------
 
-Candidates pass the filter one a cycle, in order. The core reset clears the filter, and invalidations leave it
+Candidates pass the filter one a cycle, in order. The core reset empties the filter, and invalidations leave it
 as it is. A candidate equal to one of the 32 lines in the filter is
 dropped. Any other is inserted in place of the oldest and goes to allocation (T5), which works as follows:
 
@@ -131,8 +131,8 @@ dropped. Any other is inserted in place of the oldest and goes to allocation (T5
    slot 0 is pending at offset 0, and the other slots are free. Its counter is set to 4, and every other
    stream's counter counts down by one, to at least 0. A stream with a locked slot is no victim. Neither is a
    stream that a lookup in LK2 may hit: a lookup presented two cycles before T5 with ``CTRL.lookup_en`` set,
-   whose line's upper 32 bits equal those of the stream's base, or those plus one, as the stream held them
-   in the cycle of the lookup. If no stream is left the candidate is dropped.
+   whose line's upper 32 bits equal those of the stream's base, or those plus one, as LK1 compared them, in
+   the cycle after the lookup was presented. If no stream is left the candidate is dropped.
 
 A stream whose eight lines are ready and whose range still takes candidates holds lines that the L1 has not
 asked for, while the misses have gone on past them. Step 3 frees it, or it would keep its range for good. A ready
@@ -144,6 +144,8 @@ lookup reaches it, from the core reset until its next reallocation.
 
 Each drop counts in ``CAND_DROP``. The core reset clears the counters. A hit counts its stream's priority counter
 up by one, to at most 15, in the cycle after its grant, so two lanes answered hit on one slot count it up by two.
+Hits that count in the cycle of a reallocation of another stream leave the counter at p plus the hits less one,
+within 0 to 15, where p is its value before that cycle.
 
 Slot states
 -----------
@@ -258,7 +260,8 @@ write is pending, because the write comes with a candidate leaving T5, which win
 A candidate leaving T5 goes straight to T6 and takes the next issue slot when an ID is free and the request
 registers can load. Otherwise its slot stays pending. Pending slots are chosen by the highest priority counter,
 ties to the lowest stream and slot, take two cycles from choice to the request registers, and yield to a
-candidate leaving T5 in the cycle that they would load.
+candidate leaving T5 in the cycle that they would load. A choice made from the pending slots of cycle x is loaded
+in x+1 and is on ``l2_req_*`` from x+2.
 
 Fill: F0 is the skid buffer and input register, F1 looks up the ID and encodes beat 0's or beat 1's check bits,
 F2 writes beat 0 in an odd cycle and beat 1 in the next even cycle, once both beats are in. The slot becomes ready
@@ -618,8 +621,8 @@ open again nothing is lost or repeated:
 - Pending slots stay pending, and a candidate leaving T5 becomes a pending slot.
 - Lookups, hits and queued deliveries run at full rate. A line for which a lookup was answered hit is never held
   back, and its slot unlocks after beat 1 is read, as in the base.
-- Training, the filter and allocation go on. A stream whose eight slots are all in use drops further candidates
-  in its range, and a reallocation frees the victim's pending slots, as in the base.
+- Training, the filter and allocation go on. A stream whose eight slots are all in use and not all ready drops
+  further candidates in its range, and a reallocation frees the victim's pending slots, as in the base.
 
 Resets
 ~~~~~~
