@@ -363,6 +363,14 @@ module l1pf_tb;
 
   typedef struct {
     logic [41:0] line;
+    int stream;
+    longint cycle;
+  } request_t;
+  request_t request_log [$];          // requests first on the port while a test logs them
+  bit log_requests = 1'b0;
+
+  typedef struct {
+    logic [41:0] line;
     longint filled;
     int tries;
     int stream;
@@ -442,6 +450,13 @@ module l1pf_tb;
         fail($sformatf("L2 request ID %0d for line %h while the ID is still outstanding", l2_req_id, l2_req_line));
       l2_busy++;
       l2_last_request = c;
+      if (log_requests) begin
+        request_t entry;
+        entry.line = l2_req_line;
+        entry.stream = int'(l2_req_stream);
+        entry.cycle = c;
+        request_log.push_back(entry);
+      end
     end
 
     // Request taken
@@ -1097,6 +1112,9 @@ module l1pf_tb;
   int cov_pending_killed = 0;
   int cov_waiting_lookup [2][2][SLOTS];  // lane, pending or requested, slot: lookups answered miss
   int victims_unresolved = 0;
+  int cov_reclaim = 0;              // full streams reallocated by allocation step 3
+  int cov_reclaim_lookup = 0;       // full streams passed over for a lookup in LK2
+  int cov_reclaim_partial = 0;      // candidates dropped beside ready slots of a stream not yet full
   int cov_sweep_lookup = 0;
 
   // FEEDBACK REFERENCE
@@ -1939,6 +1957,127 @@ module l1pf_tb;
     end
   endfunction
 
+  // Ready slots of a stream in cycle t: 0 if some slot is surely not ready, 2 if all eight surely are,
+  // else 1. A filled slot may be ready from 2 cycles after its beat 1 was taken and surely is from 10.
+  function automatic int stream_full(input int stream, input longint t);
+    int full;
+    full = 2;
+    for (int k = 0; k < 8; k++) begin
+      int i;
+      i = 8 * stream + k;
+      if (sl_state[i] != ST_REQ || sl_filled[i] < 0 || t <= sl_filled[i] + 1)
+        return 0;
+      if (t < sl_filled[i] + 10)
+        full = 1;
+    end
+    return full;
+  endfunction
+
+  function automatic bit stream_holds(input int stream, input logic [41:0] line);
+    return sh_live[stream] && 42'(line - sh_base[stream]) < 42'd1024;
+  endfunction
+
+  // Step 3 for a candidate that some range holds with no open slot in any of those streams: the
+  // lowest-numbered of them whose eight slots are ready and that no lookup in LK2 may hit, or -1 for a
+  // drop. A stream that is only perhaps full, or perhaps reached by a lookup, may be taken but beats no
+  // other, so the candidate's request then shows the outcome.
+  function automatic int reclaim_choice(input candidate_t candidate, input longint t);
+    bit reach [STREAMS];
+    bit reach_open [STREAMS];
+    bit possible [STREAMS];
+    int choice;
+    int options;
+    bit partial;
+    lookup_reach(t, reach, reach_open);
+    choice = -1;
+    options = 0;
+    partial = 1'b0;
+    possible = '{default: 1'b0};
+    for (int s = 0; s < STREAMS && choice < 0; s++) begin
+      int full;
+      if (!stream_holds(s, candidate.line))
+        continue;
+      full = stream_full(s, t);
+      if (full == 0) begin
+        for (int k = 0; k < 8; k++)
+          if (sl_state[8 * s + k] == ST_REQ && sl_filled[8 * s + k] >= 0 && t >= sl_filled[8 * s + k] + 10)
+            partial = 1'b1;
+        continue;
+      end
+      if (reach[s]) begin
+        if (full == 2)
+          cov_reclaim_lookup++;
+        continue;
+      end
+      possible[s] = 1'b1;
+      options++;
+      if (full == 2 && !reach_open[s])
+        choice = s;
+    end
+    if (options == 0 || (options == 1 && choice >= 0)) begin
+      if (choice < 0 && partial)
+        cov_reclaim_partial++;
+      return choice;
+    end
+
+    begin
+      bit requested;
+      requested = 1'b0;
+      for (longint x = t + 2; x < t + LAG && !requested; x++) begin
+        if (new_request(x) && ob_rq_line[ix(x)] == candidate.line && int'(ob_rq_stream[ix(x)]) < STREAMS
+            && possible[ob_rq_stream[ix(x)]]) begin
+          requested = 1'b1;
+          choice = int'(ob_rq_stream[ix(x)]);
+        end
+      end
+      if (requested)
+        return choice;
+      if (choice >= 0) begin
+        victims_unresolved++;
+        return choice;
+      end
+      // Dropped. A reallocated stream holds no requested slot, so its candidate would have left two
+      // cycles after T5 with an ID free, the port open and the throttle open.
+      if ((!ob_rq_valid[ix(t + 1)] || ob_rq_ready[ix(t + 1)]) && !busy_view_full(t + 1)
+          && throttle_gate(t + 1) == 1) begin
+        count(C_CAND_DROP, 1, 1);
+      end else begin
+        victims_unresolved++;
+        count(C_CAND_DROP, 0, 1);
+      end
+      return -2;
+    end
+  endfunction
+
+  // Reallocation of allocation steps 3 and 4: the stream's base becomes the line, slot 0 pending at
+  // offset 0, every other slot free, its counter 4 and every other counter one lower.
+  function automatic void reallocate(input int victim, input logic [41:0] line, input longint t);
+    if (FINAL && sh_live[victim] && (la_low[victim] != 8 || fb_issued[victim] > 0 || fb_unused_low[victim] > 0))
+      cov_realloc_kept++;
+    for (int k = 0; k < 8; k++) begin
+      if (sl_state[8 * victim + k] != ST_FREE)
+        realloc_freed.push_back(slot_line(8 * victim + k));
+      free_slot(8 * victim + k, t);
+    end
+    sh_base[victim] = line;
+    sh_base_valid[victim] = 1'b1;
+    sh_live[victim] = 1'b1;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (s == victim) begin
+        sh_prio_low[s] = 4;
+        sh_prio_high[s] = 4;
+        sh_hits_due[s] = 0;
+      end else if (sh_hits_due[s] > 0) begin
+        count_hits_and_decay(s, sh_hits_due[s]);
+        sh_hits_due[s] = 0;
+      end else begin
+        sh_prio_low[s] = clamp_counter(sh_prio_low[s] - 1);
+        sh_prio_high[s] = clamp_counter(sh_prio_high[s] - 1);
+      end
+    end
+    sh_pointer = (victim + 1) % STREAMS;
+  endfunction
+
   // T5 of a candidate
   function automatic void shadow_t5(input candidate_t candidate, input longint t);
     int holder;
@@ -1961,7 +2100,7 @@ module l1pf_tb;
     end
     holder = 0;
     for (int s = 0; s < STREAMS && chosen < 0; s++) begin
-      if (sh_live[s] && 42'(candidate.line - sh_base[s]) < 42'd1024) begin
+      if (stream_holds(s, candidate.line)) begin
         holder = 1;
         for (int k = 0; k < 8; k++) begin
           if (sl_state[8 * s + k] == ST_FREE && !sl_lock[8 * s + k]) begin
@@ -1972,11 +2111,20 @@ module l1pf_tb;
       end
     end
     if (chosen < 0 && holder) begin
-      trace(t, $sformatf("T5 %h of miss %0d dropped, no free slot", candidate.line, candidate.number));
-      count(C_CAND_DROP, 1, 1);
-      if (in_premise(t))
-        slot_drops.push_back(t);
-      return;
+      victim = reclaim_choice(candidate, t);
+      if (victim < 0) begin
+        trace(t, $sformatf("T5 %h of miss %0d dropped, no open slot and no full stream", candidate.line,
+                           candidate.number));
+        if (victim == -1)
+          count(C_CAND_DROP, 1, 1);
+        if (in_premise(t))
+          slot_drops.push_back(t);
+        return;
+      end
+      trace(t, $sformatf("T5 %h of miss %0d reallocates full stream %0d", candidate.line, candidate.number, victim));
+      cov_reclaim++;
+      reallocate(victim, candidate.line, t);
+      chosen = 8 * victim;
     end
     if (chosen < 0) begin
       // Victim: lowest priority counter among streams with no locked slot and none that a lookup in
@@ -2066,30 +2214,7 @@ module l1pf_tb;
         trace(t, $sformatf("victim stream %0d for %h, pointer %0d, counters%s", victim, candidate.line, sh_pointer,
                            counters));
       end
-      if (FINAL && sh_live[victim] && (la_low[victim] != 8 || fb_issued[victim] > 0 || fb_unused_low[victim] > 0))
-        cov_realloc_kept++;
-      for (int k = 0; k < 8; k++) begin
-        if (sl_state[8 * victim + k] != ST_FREE)
-          realloc_freed.push_back(slot_line(8 * victim + k));
-        free_slot(8 * victim + k, t);
-      end
-      sh_base[victim] = candidate.line;
-      sh_base_valid[victim] = 1'b1;
-      sh_live[victim] = 1'b1;
-      for (int s = 0; s < STREAMS; s++) begin
-        if (s == victim) begin
-          sh_prio_low[s] = 4;
-          sh_prio_high[s] = 4;
-          sh_hits_due[s] = 0;
-        end else if (sh_hits_due[s] > 0) begin
-          count_hits_and_decay(s, sh_hits_due[s]);
-          sh_hits_due[s] = 0;
-        end else begin
-          sh_prio_low[s] = clamp_counter(sh_prio_low[s] - 1);
-          sh_prio_high[s] = clamp_counter(sh_prio_high[s] - 1);
-        end
-      end
-      sh_pointer = (victim + 1) % STREAMS;
+      reallocate(victim, candidate.line, t);
       chosen = 8 * victim;
     end
     trace(t, $sformatf("T5 %h of miss %0d to slot %0d expect %0d (busy %0d, port %b%b)", candidate.line,
@@ -3549,9 +3674,15 @@ module l1pf_tb;
     return real'(high - low) / real'(n - 1);
   endfunction
 
+  bit test_done = 1'b0;              // the test ended with every ID free
+
   task automatic finish_run();
     // Let the shadow catch up with the ports before judging.
     repeat (LAG + 8) @(negedge clk);
+    if (test_done)
+      for (int i = 0; i < SLOTS; i++)
+        if (sl_state[i] == ST_PEND)
+          fail($sformatf("slot %0d holds line %h pending with every ID free: its request was lost", i, slot_line(i)));
     if (lookups_sent > 0)
       $display("FIGURE lookup_latency %0d", lookup_latency_max);
     else
@@ -3573,6 +3704,8 @@ module l1pf_tb;
     $display("note: coverage victim-locked %0d duplicate %0d ecc-single %0d ecc-double %0d pending-killed %0d",
              cov_victim_locked, cov_dup_drop, cov_ecc_single, cov_ecc_double, cov_pending_killed);
     $display("note: coverage victim-granted %0d victim-lookup %0d", cov_victim_granted, cov_victim_lookup);
+    $display("note: coverage full streams reallocated %0d, passed over for a lookup %0d, drops beside ready slots %0d",
+             cov_reclaim, cov_reclaim_lookup, cov_reclaim_partial);
     $display("note: lookups during a sweep %0d, issue choices against another stream %0d", cov_sweep_lookup,
              cov_issue_choice);
     if (issue_order_misses > 0)
@@ -3638,6 +3771,9 @@ module l1pf_tb;
         require(cov_same_slot > 2, "both lanes on one slot");
       end
       "stale": begin
+        require(cov_reclaim >= 8 && cov_reclaim_lookup > 0 && cov_reclaim_partial > 0,
+                "full streams reallocated, and passed over for a lookup in LK2 or for a slot not yet ready");
+        require(reclaim_requests > 8, "requests of a second stride in the range of a full stream");
         require(cov_stale_drop > 4, "stale fills dropped");
         require(cov_victim_locked > 4, "victims refused for a locked slot");
         require(cov_victim_granted > 0, "a victim refused for a grant in the same cycle");
@@ -3673,6 +3809,10 @@ module l1pf_tb;
         require(cov_throttle_block > 100, "slots pending while the throttle held issue");
       end
       "fb_inflight": begin
+        require(cov_reclaim >= 8 && cov_reclaim_lookup > 0 && cov_reclaim_partial > 0,
+                "full streams reallocated, and passed over for a lookup in LK2 or for a slot not yet ready");
+        require(reclaim_requests > 16 && reclaim_at_limit == 8,
+                "requests of a second stride in the range of a full stream, at lookaheads 8 and 1");
         require(cov_limit_block > 50, "slots pending in streams at their lookahead");
         require(cov_t6_hold > 0, "a candidate leaving T5 at its stream's lookahead");
         require(cov_pending_killed > 0, "a pending slot invalidated at pressure level 3");
@@ -4485,6 +4625,192 @@ module l1pf_tb;
     tick(LAG);
   endtask
 
+  // FULL STREAMS OF LINES NEVER LOOKED UP
+  // A candidate whose cycle on the port the plan fixes: its miss was accepted with an ID free and
+  // l2_req_ready high, so it leaves 7 cycles later.
+  longint due_at [logic [41:0]];
+  int reclaim_requests = 0;         // requests of the second stride in the full-stream cases
+  int reclaim_at_limit = 0;         // of those, at lookahead 1
+
+  // Misses of one PC at start, start + stride, and so on, one in each cycle with train_ready high. The
+  // fourth miss is the first whose stride entry predicts.
+  task automatic stride_misses(input logic [41:0] start, input int stride, input int misses, input logic [15:0] pc);
+    for (int n = 0; n < misses; n++) begin
+      logic [41:0] line;
+      longint accepted;
+      line = start + 42'(longint'(n * stride));
+      train(line, pc, accepted);
+      if (n >= 3)
+        due_at[line + 42'(longint'(stride))] = accepted + 7;
+    end
+  endtask
+
+  // Stream of the logged request for a line, or -1. With exact set the request must leave in its cycle.
+  function automatic int logged_stream(input logic [41:0] line, input bit exact);
+    foreach (request_log[n]) begin
+      if (request_log[n].line != line)
+        continue;
+      if (exact && due_at.exists(line) && request_log[n].cycle != due_at[line])
+        fail($sformatf("request for line %h first on the port in cycle %0d, 7 cycles after its miss is %0d", line,
+                       request_log[n].cycle, due_at[line]));
+      return request_log[n].stream;
+    end
+    return -1;
+  endfunction
+
+  // A first stride fills one stream with eight lines that are never looked up, and a second stride then
+  // runs through its range. The first candidate of the second stride finds the stream full and
+  // reallocates it, the next seven are placed in it, and the stream is reallocated again each time its
+  // eight new lines are ready. At lookahead 8 every candidate placed leaves 7 cycles after its miss. At
+  // lookahead 1 the eight slots are filled one after another, which outlasts the 27 candidates of 30
+  // misses, so exactly eight leave.
+  task automatic full_stream_case(input logic [41:0] base, input int misses, input bit at_limit);
+    logic [31:0] drops_before;
+    int stream;
+    int requests;
+    int reclaims;
+    bit hit0;
+    bit hit1;
+    l2_latency_min = 14;
+    l2_latency_max = 20;
+    l2_ready_percent = 100;
+    reg_read(REG_CAND_DROP, drops_before);
+    due_at.delete();
+    request_log.delete();
+    log_requests = 1'b1;
+
+    // First stride: B + 4 to B + 11 placed, B + 12 dropped
+    stride_misses(base, 1, 12, 16'h1234);
+    wait_quiet();
+    stream = logged_stream(base + 42'd4, 1'b1);
+    if (stream < 0)
+      fail($sformatf("line %h of the first stride was not requested", base + 42'd4));
+    for (int k = 5; k < 12; k++)
+      if (logged_stream(base + 42'(k), !at_limit) != stream)
+        fail($sformatf("line %h of the first stride was not requested for stream %0d", base + 42'(k), stream));
+    if (logged_stream(base + 42'd12, 1'b0) >= 0)
+      fail($sformatf("line %h requested, although its stream had no free slot and no ready line", base + 42'd12));
+    expect_reg(REG_CAND_DROP, drops_before + 32'd1, "CAND_DROP after the first stride");
+
+    // Second stride: B + 112, B + 115, ... in the range of the full stream
+    request_log.delete();
+    reclaims = cov_reclaim;
+    stride_misses(base + 42'd100, 3, misses, 16'h5678);
+    wait_quiet();
+    tick(LAG);
+    if (logged_stream(base + 42'd112, 1'b1) != stream)
+      fail($sformatf("line %h, the first candidate in the range of full stream %0d, was not requested for it",
+                     base + 42'd112, stream));
+    requests = 0;
+    foreach (request_log[n]) begin
+      if (!due_at.exists(request_log[n].line) || request_log[n].line < base + 42'd112) begin
+        fail($sformatf("request for line %h, which the second stride does not predict", request_log[n].line));
+      end else begin
+        requests++;
+        void'(logged_stream(request_log[n].line, !at_limit));
+      end
+    end
+    log_requests = 1'b0;
+    note($sformatf("full stream at %h: %0d of %0d candidates requested, %0d reallocations of a full stream", base,
+                   requests, misses - 3, cov_reclaim - reclaims));
+    if (at_limit && requests != 8)
+      fail($sformatf("%0d candidates of the second stride requested at lookahead 1, expected 8", requests));
+    // Lookahead 8: a stream's eight requests leave within 16 cycles of its reallocation, their fills within
+    // 21 more, and the stream is surely full 10 cycles after the last fill, so the candidates of every 48
+    // cycles put at least eight on the port.
+    if (!at_limit && requests < 8 * ((2 * (misses - 3)) / 48))
+      fail($sformatf("%0d of %0d candidates of the second stride requested at lookahead 8", requests, misses - 3));
+    expect_reg(REG_CAND_DROP, drops_before + 32'(1 + misses - 3 - requests), "CAND_DROP after the second stride");
+    lookup_expect(1'b1, base + 42'd4, 1'b1, base + 42'd11, hit0, hit1);
+    if (hit0 || hit1)
+      fail($sformatf("a line of the reallocated stream hit (%h %0d, %h %0d)", base + 42'd4, hit0, base + 42'd11, hit1));
+    reclaim_requests += requests;
+    if (at_limit)
+      reclaim_at_limit += requests;
+    wait_quiet();
+  endtask
+
+  // Stream A at base H + 4 and stream B below it at L + 4 hold eight ready lines each, and their ranges
+  // overlap. A third stride's first candidate C lies in both: it reallocates A, the lower-numbered stream,
+  // and the next seven go to A. Candidate C + 24 then finds A's new slots requested and reallocates B.
+  // With a lookup of a line in A's range two cycles before C's T5, A is passed over and the roles swap.
+  // The region is a multiple of 1024 lines, so that A's and B's bases differ in their upper bits and the
+  // lookup, one block above A's base, can reach A alone.
+  task automatic overlap_full_case(input logic [41:0] region, input bit probe);
+    logic [41:0] high;
+    logic [41:0] low;
+    logic [41:0] first;
+    logic [31:0] drops_before;
+    int stream_a;
+    int stream_b;
+    bit hit0;
+    bit hit1;
+    high = region + 42'h100;
+    low = region - 42'hF8;
+    first = region + 42'h200;
+    l2_latency_min = 14;
+    l2_latency_max = 20;
+    l2_ready_percent = 100;
+    reg_read(REG_CAND_DROP, drops_before);
+    due_at.delete();
+    request_log.delete();
+    log_requests = 1'b1;
+    stride_misses(high, 1, 12, 16'h2345);
+    stride_misses(low, 1, 12, 16'h3456);
+    wait_quiet();
+    stream_a = logged_stream(high + 42'd4, 1'b1);
+    stream_b = logged_stream(low + 42'd4, 1'b1);
+    if (stream_a < 0 || stream_b < 0 || stream_a == stream_b)
+      fail($sformatf("the two first strides were requested for streams %0d and %0d", stream_a, stream_b));
+    request_log.delete();
+    fork
+      stride_misses(first - 42'd12, 3, 12, 16'h4567);
+      if (probe) begin
+        longint miss_at;
+        while (!(train_valid && train_ready && rst_n && train_line == first - 42'd3)) begin
+          @(negedge clk);
+          settle();
+        end
+        miss_at = cycle;
+        while (cycle < miss_at + 2)
+          @(negedge clk);
+        lookup(1'b1, region + 42'h450, 1'b0, '0);
+      end
+    join
+    wait_quiet();
+    tick(LAG);
+    if (logged_stream(first, 1'b1) != (probe ? stream_b : stream_a))
+      fail($sformatf("line %h in the ranges of full streams %0d and %0d went to stream %0d%s", first, stream_a,
+                     stream_b, logged_stream(first, 1'b0),
+                     probe ? string'(", with a lookup in the first stream's range") : string'("")));
+    for (int n = 1; n < 8; n++)
+      if (logged_stream(first + 42'(3 * n), 1'b1) != (probe ? stream_b : stream_a))
+        fail($sformatf("line %h did not follow line %h into its stream", first + 42'(3 * n), first));
+    if (logged_stream(first + 42'd24, 1'b1) != (probe ? stream_a : stream_b))
+      fail($sformatf("line %h did not reallocate the other full stream", first + 42'd24));
+    log_requests = 1'b0;
+    expect_reg(REG_CAND_DROP, drops_before + 32'd2, "CAND_DROP after two full streams");
+    lookup_expect(1'b1, high + 42'd4, 1'b1, low + 42'd4, hit0, hit1);
+    if (hit0 || hit1)
+      fail($sformatf("a line of a reallocated stream hit (%h %0d, %h %0d)", high + 42'd4, hit0, low + 42'd4, hit1));
+    lookup_expect(1'b1, first, 1'b1, first + 42'd24, hit0, hit1);
+    if (!hit0 || !hit1)
+      fail($sformatf("a line placed by a reallocation missed (%h %0d, %h %0d)", first, hit0, first + 42'd24, hit1));
+    wait_quiet();
+    forget_filled(first);
+    forget_filled(first + 42'd24);
+  endtask
+
+  // Each case starts from a core reset, the first from the one that the run starts with.
+  task automatic full_stream_cases();
+    full_stream_case(42'h0D4_0000_0300, 100, 1'b0);
+    core_reset(8);
+    overlap_full_case(42'h0D5_0000_0400, 1'b0);
+    core_reset(8);
+    overlap_full_case(42'h0D6_0000_0400, 1'b1);
+    core_reset(8);
+  endtask
+
   // STALE AND UNEXPECTED FILLS
   task automatic stale_fill_case(input int delta);
     logic [41:0] region;
@@ -4659,6 +4985,7 @@ module l1pf_tb;
 
   task automatic test_stale();
     logic [31:0] data;
+    full_stream_cases();
     for (int offset = -1; offset <= 1; offset++) begin
       lookup_victim_case(offset, 1'b0);
       lookup_victim_case(offset, 1'b1);
@@ -5300,7 +5627,7 @@ module l1pf_tb;
     logic [31:0] data;
     logic [41:0] lines [$];
     filled_line_t saved [$];
-    longint fills;
+    longint taken;
     bit hit0;
     bit hit1;
 
@@ -5377,12 +5704,17 @@ module l1pf_tb;
     traffic_random_lookup_percent = 0;
     traffic_streams = 1;
     traffic_lookup_percent = 0;
-    fills = l2_fills_done;
+    // The fills wait until the candidates after the eighth have been dropped, since one that found all
+    // eight lines ready would reallocate the stream.
+    taken = l2_requests_taken;
+    l2_hold = 1'b1;
     traffic_on = 1'b1;
-    while (l2_fills_done < fills + 8)
+    while (l2_requests_taken < taken + 8)
       tick();
-    tick(40);
     traffic_on = 1'b0;
+    tick(20);
+    l2_hold = 1'b0;
+    release_held(2);
     wait_quiet();
     saved = filled_lines;
     filled_lines.delete();
@@ -5707,6 +6039,8 @@ module l1pf_tb;
     int stream;
     bit streams_seen [STREAMS];
 
+    full_stream_cases();
+
     // Every slot of every stream counts. At lookahead 7 a stream holds seven requests and its eighth
     // candidate waits. Once its first line is filled and used, the eighth goes and a ninth candidate
     // waits in the freed slot 0 behind slots 1 to 7.
@@ -5846,6 +6180,13 @@ module l1pf_tb;
     wait_quiet();
     foreach (lines[n])
       forget_filled(lines[n]);
+
+    // Fields written as 0 read 1. A full stream at lookahead 1 is reallocated as at lookahead 8.
+    reg_write(REG_LOOKAHEAD_LO, 32'h0);
+    reg_write(REG_LOOKAHEAD_HI, 32'h0);
+    expect_reg(REG_LOOKAHEAD_LO, 32'h1111_1111, "lookaheads written as 0");
+    expect_reg(REG_LOOKAHEAD_HI, 32'h0000_1111, "lookaheads written as 0");
+    full_stream_case(42'h1A3_8000_0300, 30, 1'b1);
 
     // limit_en clear: lookahead 1 limits nothing. Set again, the stream waits, and a raised lookahead lets
     // its pending slots go.
@@ -6311,9 +6652,7 @@ module l1pf_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
-    for (int i = 0; i < SLOTS; i++)
-      if (sl_state[i] == ST_PEND)
-        fail($sformatf("slot %0d holds line %h pending with every ID free: its request was lost", i, slot_line(i)));
+    test_done = 1'b1;
     finish_run();
   end
 endmodule
