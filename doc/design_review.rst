@@ -53,7 +53,8 @@ feedback and throttle) before its RTL was written.
      - high
      - Level request and acknowledge; both ends idle during either reset; a request caught by a core reset is
        answered SLVERR.
-     - bench runs ``test=reset_core``, ``test=reset_axi`` and ``test=reset_both``
+     - bench runs ``test=reset_core``, ``test=reset_axi`` and ``test=reset_both`` of the base; on the final
+       drop ``test=reset_core`` in sign-off and all three in its seed sweep (``make drop-seeds``)
    * - R7
      - After a core reset, an old fill for ID 0 lands in the new line of ID 0; hits answered before the reset
        are never delivered.
@@ -114,7 +115,8 @@ feedback and throttle) before its RTL was written.
      - high
      - Responses are held back only while the core reset is asserted; during the sweep lookups are answered
        miss.
-     - bench runs ``test=reset_core``, ``test=reset_axi`` and ``test=reset_both``
+     - bench runs ``test=reset_core``, ``test=reset_axi`` and ``test=reset_both`` of the base; on the final
+       drop ``test=reset_core`` in sign-off and all three in its seed sweep (``make drop-seeds``)
    * - C4
      - T5 needs two lookup stages and an allocation in one cycle; splitting it puts the request at 9 cycles.
      - medium
@@ -179,7 +181,8 @@ feedback and throttle) before its RTL was written.
      - low
      - None needed: the reset clears ``stream_valid``, which qualifies every range match, so an old base is
        never used, and slot states reset to free.
-     - tests/xcheck; bench runs ``test=reset_core`` and ``test=reset_both``
+     - tests/xcheck on both revisions; bench runs ``test=reset_core`` and ``test=reset_both`` of the base, and
+       on the final drop ``test=reset_core`` in sign-off and ``test=reset_both`` in its seed sweep
    * - F6
      - With the stream gates opened by ``t5_valid`` alone, all 12 streams' 1,944 base and slot-line flops
        clock on every T5 cycle, about 1 to 2 mW more than gating by the written stream.
@@ -231,7 +234,8 @@ feedback and throttle) before its RTL was written.
      - The pressure register has no reset and samples the pin in every cycle, and the core reset sets the count
        to 15, so the first take after the reset is judged on the pin's level alone. No take can happen before
        the sweep ends in any case.
-     - tests/xcheck; bench run of the final revision with ``mc_pressure`` at 3 through a core reset
+     - tests/xcheck of the final revision, with ``mc_pressure`` at 3 and evictions driven through the reset;
+       bench run of the final revision with ``mc_pressure`` at 3 through a core reset
    * - A5
      - The throttle with hits pending. At level 3 a throttle that also held the line-store reads or
        ``l2_fill_ready`` would keep a line answered hit from being delivered, and its locked slot would keep its

@@ -164,3 +164,19 @@ On the RTL of the second closure run
 The sweep ran again (``tests/seeds/run.py --jobs 8 --seeds 21-40``) at commit ``3af0f1e``, whose base RTL holds
 the request registers on an enable (``7fbd59d``). All 240 runs passed, with the workload's intervals at 2.000,
 the lookup latency at 3 and the prefetch latency at 7 on every seed.
+
+On the RTL of allocation step 3, both revisions
+-----------------------------------------------
+
+At commit ``fcc03f2`` (allocation step 3 in the RTL, the bench and the model), ``make seeds`` ran the base's
+twelve runs on seeds 21 to 40, and ``make drop-seeds`` ran every run of both design files, 19 in all, on the
+final drop (design_final.json, define ``L1PF_FINAL``) on the same seeds, three at a time. The base passed 240 of
+240 and the final drop 380 of 380, so ``ecc``, ``hitqueue``, ``stale``, ``inval``, ``latency``, ``reset_axi``
+and ``reset_both``, which the final drop's sign-off does not run, passed on it 20 times each. The workload's
+intervals stayed at 2.000 on every seed, with the lookup latency at 3 and the prefetch latency at 7 (8 in
+``predict``, for a second candidate).
+
+Before the bench followed step 3, the same final-drop sweep on the RTL of ``37dc3e5`` passed 232 of 380: its
+runs failed on the bench's old allocation shadow ("request for line ... that no slot holds as pending") and
+``fb_count`` on its saturation phase, which assumed that a full ready stream keeps its lines. On the RTL before
+step 3 (``83f08a2``) that bench passed 380 of 380.
