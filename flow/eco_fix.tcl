@@ -46,8 +46,11 @@ proc worst_path_gates {} {
     return [list $end [lsort -unique $gates]]
 }
 
+# The worst endpoint can be an output port as well as a register pin.
 proc endpoint_slack {name} {
-    return [get_property [get_pins $name] slack_max]
+    set endpoint [get_pins -quiet $name]
+    if {$endpoint eq ""} { set endpoint [get_ports $name] }
+    return [get_property $endpoint slack_max]
 }
 
 proc size_worst_path {report} {

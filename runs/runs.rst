@@ -484,3 +484,23 @@ Runs
      - drc PASS
      - 11,444.0; 54.02% utilization
      - Routed area recovery of the final drop
+   * - base on allocation step 3, ``make signoff``
+     - ``37dc3e5``, scripts ``83f08a2``
+     - port round and its swaps (5_7_eco); the last round stopped on STA-2200
+     - -37.7
+     - -37.7
+     - -2.0 (FF)
+     - 0
+     - 0 router violations
+     - 9,301.8 placed
+     - Allocation of full ready streams
+   * - final drop on allocation step 3, release settings
+     - ``37dc3e5``, scripts ``83f08a2``
+     - global route
+     - -13.4
+     - -34.3
+     - -3.4 (FF)
+     - 0
+     - not reached
+     - 10,556.0 placed
+     - Allocation of full ready streams

@@ -1,0 +1,108 @@
+Allocation of full ready streams
+================================
+
+A stream whose eight slots held ready lines that the L1 never looked up kept its range for good. A candidate in
+that range found no free, unlocked slot, so allocation step 3 dropped it, and since some range held the line the
+stream was never a victim either. The case: twelve misses at train_pc 0x1234 from line B fill one stream with
+B+4 to B+11, whose lines the L1 had already fetched itself, and then 100 misses at stride 3 from B+100 give 97
+candidates in that stream's range. On the RTL of ``83f08a2`` none was requested and ``CAND_DROP`` rose by 97.
+
+Fix
+---
+
+Step 3 now reallocates, as step 4 does, the lowest-numbered stream that holds the line in its range and whose
+eight slots are all ready, provided a lookup in LK2 may not hit it (the same rule as step 4's victims). A stream
+whose slots are pending, requested or locked still drops the candidate. A ready slot is never locked, since the
+grant frees the slot as it sets the lock, so no lock term is needed. The change is in T5 of
+rtl/l1pf_stream_table.sv (``reclaimable``, ``chosen``) and reuses the whole reallocation path: the base write at
+the next edge, slot 0 pending, the counters and the victim pointer. The request leaves 7 cycles after the miss as
+for any reallocation. Both revisions take the change, since the stream table has no ``FEEDBACK`` parameter.
+
+Bench and model
+---------------
+
+With the bench's allocation shadow still on the old rule, the new RTL failed 6 of the base's 12 runs (predict,
+stale, inval and the three reset runs: "request for line ... that no slot holds as pending"), which shows how
+often the bench's traffic fills a stream with ready lines. The bench now follows step 3, and the case above runs
+as the first phase of ``stale`` (base) and of ``fb_inflight`` (final drop, also at lookahead 1), followed by a
+core reset. On the old stream table the new case fails::
+
+    BENCH FAIL cycle 470: candidate 0d400000370 of miss 15 was not requested 2 cycles after its T5 (ID free, port free)
+    BENCH FAIL cycle 687: line 0d400000370, the first candidate in the range of full stream 0, was not requested for it
+
+With the fix, 40 of the 97 candidates are requested (the bench requires at least 32, from the fill and ready
+limits), every one 7 cycles after its miss, and ``CAND_DROP`` read over AXI equals 1 + 97 less the requests.
+
+The reference model reallocates the lowest-numbered holder in step 3. It treats every held line as ready, so the
+generator puts a quiesce before any miss whose candidate would reallocate a stream allocated since the last
+quiesce, and the prediction case reaches step 3 seven times (701 requests, each at its exact cycle).
+
+.. list-table:: Sign-off groups on the sources, commit ``fcc03f2``
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final drop
+   * - Bench runs
+     - 12 of 12
+     - 12 of 12
+   * - Coverage, lines and branches
+     - 99.75%, 99.66%
+     - 99.78%, 99.72%
+   * - Mutants caught
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - Seed sweep, seeds 21 to 40
+     - 240 of 240 (``make seeds``)
+     - 380 of 380, every run of both revisions (``make drop-seeds``)
+
+Layouts on the new RTL
+----------------------
+
+Both revisions were started from a clean build folder on the RTL of ``37dc3e5`` (the stream table is the same at
+``fcc03f2``), with the release's flow settings: the base by ``make signoff`` in build/flow, the final drop by its
+drop settings up to global route in build/final_flow2, beside it at a lower priority. The final drop was not
+detail-routed: its router needs about 32 GB, and the base's routed rounds held 31 to 35 GB throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Base
+     - Final drop
+   * - Synthesis
+     - 67,408 cells, 8,331.9 um2
+     - 9,373.1 um2
+   * - Placement: cells, area; setup at SS
+     - 69,156, 9,301.8 um2; +21.1 ps
+     - 80,756, 10,556.0 um2; -16.2 ps
+   * - Tree: setup at SS, hold at FF
+     - -9.5 ps, -3.4 ps
+     - -27.1 ps, +3.7 ps
+   * - Global route: setup at SS (TNS), hold at FF
+     - -49.3 ps (-49.3 ps), -26.5 ps
+     - -13.4 ps (-34.3 ps), -3.4 ps
+   * - Detailed route
+     - 0 violations, 67 minutes, 30.0 GB at its peak
+     - not run
+   * - Extracted, before the clock round
+     - -94.3 ps (TNS -589.7 ps), -26.9 ps
+     -
+   * - Clock round (25 repeaters), repair round, swaps
+     - 0 violations; +0.6 ps at SS, -11.8 ps at FF after the swaps
+     -
+   * - Port round (8 port registers moved), its swaps
+     - -37.7 ps at SS (one endpoint), -2.0 ps at FF
+     -
+
+The base's one failing endpoint at global route runs from ``direct_index[1]_reg`` through the invalidation match
+of the pending table write into ``event_inval_hit_reg``, as in release 1.0's worst path (+3.1 ps there at
+sign-off); it reads -14.5 ps with placement estimates. None of the new step-3 logic is on it. The final drop's
+worst paths at global route end at the accuracy unit's ``open_filled`` and ``open_held`` of stream 10, from
+``u_inval.high[2]_reg``.
+
+The last round (5_8_fix) stopped at once with ``[ERROR STA-2200] get_property object is null``
+(flow/eco_fix.tcl): the worst endpoint after the port round is the output port ``lookup0_resp_hit``, and the
+round read its slack as a pin's. The round now reads a port's slack as well, and ``make signoff`` was started
+again from that round. No final layout, views or sign-off run of either revision on the new RTL exist in this
+record.

@@ -12,8 +12,16 @@ The picture shows the final layout of the base, its cells coloured by unit and t
 in red (`make picture`, from the run Second closure run of the base in runs/). doc/l1pf_final_routed.png shows
 the final drop's routed layout the same way (`make drop-picture`, run Last round of the final drop).
 
-**Status: the base is signed off. The final drop ends SIGNOFF PASS but misses the specification's
-utilization, so it is not signed off against the whole specification.**
+**Status: neither revision is signed off on the current RTL.** Allocation step 3 changed at commit `37dc3e5`
+(Variscite-L1PF plan, Filter and allocation): a candidate in the range of streams with no open slot now
+reallocates the lowest-numbered of them whose eight slots are all ready, so lines that the L1 never looks up no
+longer stop prefetching in their range (runs: Allocation of full ready streams). The bench, the reference model,
+coverage, mutants and the seed sweeps pass on that RTL in both revisions. The layouts and sign-off figures below
+are those of the RTL before that change (release 1.0): the base was signed off there, and the final drop ended
+SIGNOFF PASS but missed the specification's utilization. On the current RTL the base has been taken through
+detailed routing and into the routed rounds, and the final drop to global route; neither has a final layout or a
+sign-off run yet (signoff/pending, row `relayout`).
+
 The base (`l1pf`) was taken through the flow again on the 522-row outline with stacked macros 1.1 um apart, the
 L2 request registers on an enable instead of a clock gate, and a post-route ECO in routed rounds (repeaters on
 long clock wires, then port registers, slew, setup and hold), followed by threshold swaps. A whole `signoff run
@@ -98,9 +106,9 @@ beside three flow runs, and on a clean clone of commit `e7be293` in 15 minutes (
 | Delivery interval | at most 2.0 cycles | 2.000 | sign-off, bench `test=workload` |
 | Lookup to response | at most 6 cycles | 3 cycles | sign-off, every bench run |
 | Miss to first prefetch request | at most 8 cycles | 7 cycles (8 for a second candidate) | sign-off, every bench run |
-| Bench on 20 more seeds | every run passes | 240 of 240 (commit `3af0f1e`) | `make seeds` (Bench seed sweep) |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 | 100% and 100% | sign-off `mutants` |
+| Bench on 20 more seeds | every run passes | 240 of 240 (commit `fcc03f2`) | `make seeds` (Bench seed sweep) |
+| Coverage | 90% of lines and branches | 99.75% of lines, 99.66% of branches (commit `fcc03f2`) | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 | 100% and 100% (commit `fcc03f2`) | sign-off `mutants` |
 | Setup at SS | slack of 0 or more | +3.1 ps (`u_inval.high[18]_reg` to `event_inval_hit_reg`) | sign-off `slack` |
 | Hold at FF | slack of 0 or more | +3.5 ps (func and shift) | sign-off `slack` |
 | Slew | Liberty's 320 ps | 0 pins over, worst 315.5 ps at FF (a scan-enable pin) | sign-off `electrical` |
@@ -133,8 +141,9 @@ checks are `make drop-final-checks`, `make drop-final-clocks` and `make drop-sca
 | Issue interval at pressure levels 1 and 2 | 4 and 16 cycles (throttle) | 4.000 and 16.000 | sign-off, bench |
 | Lookup to response | at most 6 cycles | 3 cycles | sign-off, every bench run |
 | Miss to first prefetch request | at most 8 cycles | 7 cycles (8 for a second candidate) | sign-off, every bench run |
-| Coverage | 90% of lines and branches | 99.78% of lines, 99.71% of branches | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 | 100% and 100% | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.78% of lines, 99.72% of branches (commit `fcc03f2`) | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 | 100% and 100% (commit `fcc03f2`) | sign-off `mutants` |
+| Every base run on the final drop | every run passes | 380 of 380: the 19 runs of both revisions on seeds 21 to 40 (commit `fcc03f2`) | `make drop-seeds` (Bench seed sweep) |
 | Setup at SS | slack of 0 or more | +0.5 ps (`lookup0_line[34]` to `u_lookup.g_lk1[0].high[24]_reg`) | sign-off `slack` |
 | Hold at FF | slack of 0 or more | +4.9 ps (`lookup0_line[1]` to `u_lookup.lk0_line[1]_reg`), func and shift; +13.9 ps at SS | sign-off `slack` |
 | Slew | Liberty's 320 ps | 0 pins over, worst 297.1 ps at FF (a scan-enable pin) | sign-off `electrical` |
@@ -203,21 +212,28 @@ Closed, with the figures above:
   table (Design review of the plan) with rows A1 to A7, and the integration notes (Variscite-L1PF integration
   notes);
 - the Murphi models of the L2 messages and of the slot pipeline (`make model`, outside CI);
-- the RTL of both revisions, the testbench of each with its reference, coverage and mutants; the seed sweep;
-- the base (`l1pf`): SIGNOFF PASS of `signoff run signoff/l1pf.toml` in both modes at every corner on the 522-row
-  outline within the die-area goal, its floorplan frozen for both revisions (flow/l1pf_floorplan.def) and held
-  by `make final-frozen`, and the project's own checks on its final layout;
-- the base's hand-off views (`make views`: GDS, LEF, netlist, an SDC per mode, and a timing model and SPEF per
-  corner, each corner in a session of its own), which are built, not committed;
-- the final drop (`l1pf_final`): SIGNOFF PASS of `signoff run signoff/l1pf_final.toml` in both modes at every
-  corner, in the frozen outline, pins and macro places, with the project's own checks on its final layout but
-  utilization passing (above), and its hand-off views (`make drop-views`), of which the LEF and both Liberty
-  models are committed in views/l1pf_final and held to the rebuilt ones by sign-off;
-- a clean-checkout `make signoff` of the base and `make drop-signoff` of the final drop, every stage's output
-  byte for byte the signed-off one and SIGNOFF PASS for each (runs: Clean rebuilds); the final drop's own
-  utilization check fails there as listed below.
+- the RTL of both revisions with allocation step 3, the testbench of each with its reference, coverage and mutants,
+  the seed sweeps of both (`make seeds`, `make drop-seeds`), and the four-state reset check of each (tests/xcheck,
+  with the final drop's pressure and eviction pins driven through reset), all on commit `fcc03f2`;
+- on release 1.0's RTL, before allocation step 3, and not yet on the current RTL: the base (`l1pf`): SIGNOFF PASS
+  of `signoff run signoff/l1pf.toml` in both modes at every corner on the 522-row outline within the die-area goal,
+  its floorplan frozen for both revisions (flow/l1pf_floorplan.def) and held by `make final-frozen`, and the
+  project's own checks on its final layout;
+- on release 1.0's RTL, the base's hand-off views (`make views`: GDS, LEF, netlist, an SDC per mode, and a timing
+  model and SPEF per corner, each corner in a session of its own), which are built, not committed;
+- on release 1.0's RTL, the final drop (`l1pf_final`): SIGNOFF PASS of `signoff run signoff/l1pf_final.toml` in
+  both modes at every corner, in the frozen outline, pins and macro places, with the project's own checks on its
+  final layout but utilization passing (above), and its hand-off views (`make drop-views`), of which the LEF and
+  both Liberty models are committed in views/l1pf_final and held to the rebuilt ones by sign-off;
+- on release 1.0's commit, a clean-checkout `make signoff` of the base and `make drop-signoff` of the final drop,
+  every stage's output byte for byte the signed-off one and SIGNOFF PASS for each (runs: Clean rebuilds); the final
+  drop's own utilization check fails there as listed below.
 
-Open (signoff/pending lists the project's own miss with its figure):
+Open (signoff/pending lists the project's own misses with their figures):
+- both layouts on the current RTL (row `relayout`): the base and the final drop must be taken through the flow
+  again, `make signoff` and `make drop-signoff` must end SIGNOFF PASS, and the final drop's committed LEF and
+  Liberty must be renewed. Until then views/l1pf_final holds release 1.0's models, which a new layout's views
+  will not equal. The runs reached so far are in the record Allocation of full ready streams;
 - the final drop's utilization: 56.97% of the free core area on its final layout, against the specification's
   54% in the frozen outline (12,069.8 um2 of cells against the plan's 11,400). Three attempts missed it: logic
   mapped for area (51.89% at global route, but setup -558 ps at SS; runs: Area mapping of the final drop), scan
@@ -239,6 +255,12 @@ Open (signoff/pending lists the project's own miss with its figure):
 
 ## Known weaknesses
 
+- The four-state reset check misses a lost reset of a stream's lookahead in the accuracy unit, found by a probe
+  with that reset removed: the unknown is lost in the issue unit's `if` choice, so Icarus drives known outputs
+  (a limit of four-state RTL simulation). A lost reset of the throttle's count is caught.
+- The stale-stream case of the bench does not tell a stream full at seven ready slots from one full at eight,
+  because the bench's window for a slot's ready cycle is several cycles wide; a stream table changed that way in
+  a probe failed only the later traffic of the `stale` run.
 - OpenROAD reads a script as it runs it, so a flow script edited while a stage runs it can end that stage with
   a stray command (runs: Clock tree and scan order of the final drop). Scripts are edited only between runs.
 - The stage options added for the area recovery (`FLOW_SYNTH_XP`, `FLOW_PLACE_UNBUFFER`, `FLOW_TREE_REPEAT`,
@@ -317,6 +339,7 @@ command, which the project needs and does not contain. `build/` may be a link to
 | `make setup-endpoints` | the worst 200 setup endpoints at SS grouped by launching and capturing unit (ENDPOINTS_STAGE picks the database) |
 | `make scan-flush` | traces every scan chain of the final netlist and shifts a pattern through it (tests/scan) |
 | `make seeds` | every bench run on 20 more seeds, outside sign-off (tests/seeds) |
+| `make drop-seeds` | every bench run of both revisions on the final drop, on the same 20 seeds |
 | `make power-sources` | writes signoff/power_sources.toml, the M9 feed points of each rail, from the power grid |
 | `make floorplan-def` | writes flow/l1pf_floorplan.def from the base's floorplan |
 | `make frozen-start` | writes flow/l1pf_final_floorplan.def, the final drop's frozen start (`make frozen-start-check` holds it) |
