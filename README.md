@@ -20,7 +20,8 @@ coverage, mutants and the seed sweeps pass on that RTL in both revisions. The la
 are those of the RTL before that change (release 1.0): the base was signed off there, and the final drop ended
 SIGNOFF PASS but missed the specification's utilization. On the current RTL the base has been taken through
 detailed routing and into the routed rounds, and the final drop to global route; neither has a final layout or a
-sign-off run yet (signoff/pending, row `relayout`).
+sign-off run yet (signoff/pending, row `relayout`). `.ci/run` passed on a clean clone of commit `9454852` with
+an empty HOME (exit status 0, in 36 minutes beside a flow run).
 
 The base (`l1pf`) was taken through the flow again on the 522-row outline with stacked macros 1.1 um apart, the
 L2 request registers on an enable instead of a clock gate, and a post-route ECO in routed rounds (repeaters on
