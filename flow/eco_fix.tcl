@@ -53,6 +53,14 @@ proc endpoint_slack {name} {
     return [get_property $endpoint slack_max]
 }
 
+# A delay cell that hold repair put on a net shared with the worst path can take a shorter one of its threshold
+# voltage (HB1xp67 to HB4xp67). In the base's port round a HB4xp67 in front of a scan link's SI pin also fed
+# the lookup0_resp_hit output, 111 ps at SS. No candidate of any gate may lower the worst hold slack at
+# either corner.
+proc worst_hold {} {
+    return [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+}
+
 proc size_worst_path {report} {
     lassign [worst_path_gates] end gates
     set worst [sta::worst_slack -corner slow -max]
@@ -64,7 +72,13 @@ proc size_worst_path {report} {
         if {![regexp {^(.*?)x[0-9p]+(f?)_ASAP7_75t_(L|R|SL)$} $master -> family fast vt]} continue
         set best $master
         set best_slack [endpoint_slack $end]
+        set hold [worst_hold]
         set candidates {}
+        if {[regexp {^HB[1-4]$} $family]} {
+            foreach size {1 2 3 4} {
+                if {"HB${size}xp67_ASAP7_75t_$vt" ne $master} { lappend candidates HB${size}xp67_ASAP7_75t_$vt }
+            }
+        }
         foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
             set other [get_name $cell]
             if {$other ne $master && [regexp "^${family}x\[0-9\]+${fast}_ASAP7_75t_$vt\$" $other]} { lappend candidates $other }
@@ -72,7 +86,7 @@ proc size_worst_path {report} {
         foreach other [lsort -unique $candidates] {
             replace_cell [get_cells $gate] $other
             set slack [endpoint_slack $end]
-            if {$slack > $best_slack + 0.5} {
+            if {$slack > $best_slack + 0.5 && [worst_hold] >= $hold - 0.5} {
                 set best $other
                 set best_slack $slack
             }

@@ -103,6 +103,36 @@ worst paths at global route end at the accuracy unit's ``open_filled`` and ``ope
 
 The last round (5_8_fix) stopped at once with ``[ERROR STA-2200] get_property object is null``
 (flow/eco_fix.tcl): the worst endpoint after the port round is the output port ``lookup0_resp_hit``, and the
-round read its slack as a pin's. The round now reads a port's slack as well, and ``make signoff`` was started
-again from that round. No final layout, views or sign-off run of either revision on the new RTL exist in this
-record.
+round read its slack as a pin's. The round now reads a port's slack as well.
+
+Second build of the base
+------------------------
+
+On a new machine the base was built again from an empty build folder by ``make signoff`` at commit ``ef1d9ef``,
+and the final drop to global route beside it at a lower priority. Every figure above came out the same, stage for
+stage, up to the port round's swaps (5_7_eco: setup -37.7 ps at SS, one endpoint, hold -2.0 ps at FF); the final
+drop's global route again read -13.4 ps at SS. The base's detailed route took about 60 minutes at about 30 GB.
+
+The path to ``lookup0_resp_hit``, read on 5_7_eco.odb and its extraction at SS::
+
+    lookup0_resp_hit_reg/CLK   520.2     (leaf moved 45 ps earlier by the port round)
+    lookup0_resp_hit_reg/QN    579.5
+    rebuffer21348/Y  BUFx3     610.6     also drives place13121
+    hold21635/Y      HB4xp67   722.4     111.2 ps; drives _064135_ and u_stream_table.stream_valid[4]_reg/SI
+    _064135_/Y       INVx1     759.0
+    place12233/Y     BUFx3     800.0     24.6 fF, 97.8 ps slew
+    output14088/Y    BUFx4f    863.1
+    required                   825.8     slack -37.7 ps
+
+Hold repair had put a HB4xp67 on the net that feeds both the scan link into ``stream_valid[4]_reg/SI`` and the
+output's inverter, so the output carried 111 ps of delay meant for the scan link. The last round's sizing kept
+every delay cell as it was, since its families are read from the cell name (``HB4`` has no other drive). With
+the old script, the round's sizing reached -17.6 ps before its new route (the inverter and both buffers sized up; the
+attempt's report, read before it was stopped in its route).
+
+flow/eco_fix.tcl now offers a delay cell on the worst path the other delay cells of its threshold voltage
+(HB1xp67 to HB4xp67), and takes no candidate of any gate that lowers the worst hold slack at either corner. On
+the same database the round then sizes 44 gates, among them four HB4xp67 to HB1xp67, ``hold21635`` first
+(``lookup0_resp_hit`` at +10.5 ps, +23.6 ps once the path's buffers are sized), and reaches setup +10.5 ps at
+SS and hold +12.7 ps at SS and +1.8 ps at FF with its 12 delay cells, before its new route. In a session that ran
+the new sizing alone on that database, the scan link's hold at FF read 22.3 ps with the shorter delay cell. ``make signoff`` went on from that round.

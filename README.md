@@ -18,9 +18,11 @@ reallocates the lowest-numbered of them whose eight slots are all ready, so line
 longer stop prefetching in their range (runs: Allocation of full ready streams). The bench, the reference model,
 coverage, mutants and the seed sweeps pass on that RTL in both revisions. The layouts and sign-off figures below
 are those of the RTL before that change (release 1.0): the base was signed off there, and the final drop ended
-SIGNOFF PASS but missed the specification's utilization. On the current RTL the base has been taken through
-detailed routing and into the routed rounds, and the final drop to global route; neither has a final layout or a
-sign-off run yet (signoff/pending, row `relayout`). `.ci/run` passed on a clean clone of commit `9454852` with
+SIGNOFF PASS but missed the specification's utilization. On the current RTL the base has been built again from an empty folder through detailed routing and every routed
+round up to the last; that round's sizing may now shorten a delay cell that hold repair put on a net shared with
+an output path (flow/eco_fix.tcl). The final drop has been taken to global route only, since its router and the
+base's routed rounds each need 30 to 35 GB. Neither has a final layout or a sign-off run on this RTL yet
+(signoff/pending, row `relayout`). `.ci/run` passed on a clean clone of commit `9454852` with
 an empty HOME (exit status 0, in 36 minutes beside a flow run).
 
 The base (`l1pf`) was taken through the flow again on the 522-row outline with stacked macros 1.1 um apart, the
