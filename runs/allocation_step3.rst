@@ -136,3 +136,55 @@ the same database the round then sizes 44 gates, among them four HB4xp67 to HB1x
 (``lookup0_resp_hit`` at +10.5 ps, +23.6 ps once the path's buffers are sized), and reaches setup +10.5 ps at
 SS and hold +12.7 ps at SS and +1.8 ps at FF with its 12 delay cells, before its new route. In a session that ran
 the new sizing alone on that database, the scan link's hold at FF read 22.3 ps with the shorter delay cell. ``make signoff`` went on from that round.
+
+The last round's new route had its first attempt stop on DRT-1231 (``u_filter.g_entry[16].line[36]_reg/SE``
+without an access point), and its second routed to 0 violations. The rounds after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+   * - Last round, extracted after its route (5_9_eco)
+     - +7.8 ps
+     - +3.1 ps
+   * - Clock-buffer swaps (5_10_balance)
+     - +7.8 ps (0 buffers swapped)
+     - +3.1 ps
+
+From there the final layout, GDS and views were written, and ``signoff run signoff/l1pf.toml --record`` was run
+on that layout at commit ``9451f09`` (started by hand in place of make's own sign-off step, so that the new
+figures are recorded in one run)::
+
+    PASS  slack        36 of 36 items passed, 299 s
+    PASS  drc          3 of 3 items passed, 619 s
+    PASS  ir           2 of 2 items passed, 652 s
+    FAIL  clocks       13 of 16 items passed, 802 s
+        fail port_skew/func/SS/clk: 0.074378 ns (at most 0.05208), status_ids[5]_reg/CLK at 0.5394, mean 0.465; 4 of 1817 port registers over
+        fail port_skew/func/TT/clk: 0.060303 ns (at most 0.05208), status_ids[5]_reg/CLK at 0.4033, mean 0.343; 4 of 1817 port registers over
+        fail port_skew/func/FF/clk: 0.052604 ns (at most 0.05208), status_ids[5]_reg/CLK at 0.3274, mean 0.2748; 4 of 1817 port registers over
+    figures: ... synth_cells=67393 die_area_um2=40955 core_area_um2=39728 cell_area_um2=10624
+             wire_length_um=8.1645e+05 power_mw=102.93 period_ns=1.0416 setup_slack_ns=0.007833
+             hold_slack_ns=0.001146 timed_endpoints=42368 ...
+    SIGNOFF FAIL l1pf (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The four registers over are ``status_ids[2]`` to ``status_ids[5]`` (0.5393 ns at SS, 74 ps after sign-off's
+reference; ``ctrl_lookup_en`` and ``status_queue[0]`` lie as late but are not port registers there). Why the port
+round, which moves port registers more than 40 ps after the mean, left them was not read before the session
+ended. The run wrote its figures to runs/signoff.csv, which was restored to release 1.0's record, since this
+layout is not signed off.
+
+The project's own checks on the same final layout (``make final-utilization final-vt final-clocks final-frozen
+frozen-start-check power-sources-check scan-flush`` and tests/xcheck/run.sh) all passed::
+
+    utilization: core 39728.2 um2, macros 18543.7, hard blockages 0.0, cells 10772.4, utilization 50.85%
+    vt: 78770 cells, LVT 24598, RVT 52005, SLVT 2167 (2.75%)
+    clocks: clk     slow  9044 registers, insertion 432.7 to 588.6 ps, mean 477.5, skew 155.9
+    clocks: axi_clk mean minus clk mean at slow: 4.5 ps
+    frozen: PASS; frozen-start: PASS; power_sources: VDD 28 points, VSS 28 points
+    SCAN PASS: 16 chains
+    XCHECK PASS after 3 L2 requests
+
+``make picture`` drew this layout into doc/l1pf_routed.png (worst setup path at SS: +7.8 ps, into
+``u_stream_table.reallocated[11]_reg/D``). The final drop was not taken past global route.

@@ -6,10 +6,11 @@ lines, and answers two L1 lookups a cycle from them, with the lines held in SEC-
 flat level, `l1pf`, in ASAP7 at 960 MHz, with 15 SRAM macros and an AXI4-Lite register port at 480 MHz. The final
 drop, `l1pf_final`, adds per-stream accuracy feedback and a memory-pressure throttle in the same outline.
 
-![Final layout of the base: cells coloured by unit, macros named, the worst setup path at SS in red](doc/l1pf_routed.png)
+![Final layout of the base on the current RTL, not signed off: cells coloured by unit, macros named, the worst setup path at SS in red](doc/l1pf_routed.png)
 
-The picture shows the final layout of the base, its cells coloured by unit and the worst setup path at SS drawn
-in red (`make picture`, from the run Second closure run of the base in runs/). doc/l1pf_final_routed.png shows
+The picture shows the base's final layout on the current RTL, which is not signed off (port-register skew),
+its cells coloured by unit and the worst setup path at SS drawn in red (`make picture`, from the run Allocation
+of full ready streams in runs/). doc/l1pf_final_routed.png shows
 the final drop's routed layout the same way (`make drop-picture`, run Last round of the final drop).
 
 **Status: neither revision is signed off on the current RTL.** Allocation step 3 changed at commit `37dc3e5`
@@ -18,11 +19,12 @@ reallocates the lowest-numbered of them whose eight slots are all ready, so line
 longer stop prefetching in their range (runs: Allocation of full ready streams). The bench, the reference model,
 coverage, mutants and the seed sweeps pass on that RTL in both revisions. The layouts and sign-off figures below
 are those of the RTL before that change (release 1.0): the base was signed off there, and the final drop ended
-SIGNOFF PASS but missed the specification's utilization. On the current RTL the base has been built again from an empty folder through detailed routing and every routed
-round up to the last; that round's sizing may now shorten a delay cell that hold repair put on a net shared with
-an output path (flow/eco_fix.tcl). The final drop has been taken to global route only, since its router and the
-base's routed rounds each need 30 to 35 GB. Neither has a final layout or a sign-off run on this RTL yet
-(signoff/pending, row `relayout`). `.ci/run` passed on a clean clone of commit `9454852` with
+SIGNOFF PASS but missed the specification's utilization. On the current RTL the base has been built again from an empty folder to a final layout: the last routed round
+may now shorten a delay cell that hold repair put on a net shared with an output path (flow/eco_fix.tcl), and
+the layout reaches 0 router violations and setup +7.8 ps at SS, but its sign-off run at commit `9451f09` ends
+SIGNOFF FAIL on port-register skew alone (74.4 ps at SS against 52.1 ps, 4 of 1,817 port registers). The final
+drop has been taken to global route only, since its router and the base's routed rounds each need 30 to 35 GB.
+signoff/pending, row `relayout`, holds these figures. `.ci/run` passed on a clean clone of commit `9454852` with
 an empty HOME (exit status 0, in 36 minutes beside a flow run).
 
 The base (`l1pf`) was taken through the flow again on the 522-row outline with stacked macros 1.1 um apart, the
