@@ -170,9 +170,13 @@ figures are recorded in one run)::
     SIGNOFF FAIL l1pf (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The four registers over are ``status_ids[2]`` to ``status_ids[5]`` (0.5393 ns at SS, 74 ps after sign-off's
-reference; ``ctrl_lookup_en`` and ``status_queue[0]`` lie as late but are not port registers there). Why the port
-round, which moves port registers more than 40 ps after the mean, left them was not read before the session
-ended. The run wrote its figures to runs/signoff.csv, which was restored to release 1.0's record, since this
+reference; ``ctrl_lookup_en`` and ``status_queue[0]`` lie as late but are not port registers there). The port
+round moves a port register that lies more than 40 ps after the mean arrival of all clk registers in the flow's
+own timer (flow/eco_ports.tcl). That mean reads 477.5 ps at SS on the final layout (``make final-clocks``), while
+sign-off measures the skew from its reference at 465.0 ps, so a register that the round leaves at 40 ps after
+its mean can lie 52.5 ps after sign-off's, over the limit. The arrival of ``status_ids[5]`` in the flow's timer
+was not read, so this is the likely cause, not a measured one. The next step is to judge port registers in
+the port round against the SDC's reference register, as sign-off does, and to take a smaller threshold. The run wrote its figures to runs/signoff.csv, which was restored to release 1.0's record, since this
 layout is not signed off.
 
 The project's own checks on the same final layout (``make final-utilization final-vt final-clocks final-frozen
