@@ -30,7 +30,8 @@ global_route -start_incremental
 # mean at SS on leaves below repeaters that the clock round had put on long branch wires, all of them behind
 # one or two single-input buffers between the branch and the leaf. A late port register's leaf is driven
 # instead from the input net of the buffer above it, or of the one above that: the first whose extracted
-# arrival brings the register within 35 ps of the mean, if that lies no more than 30 ps before it. A leaf
+# arrival brings the register within 35 ps of the mean, if that lies no more than 30 ps before it. The mean here
+# is the arrival of the SDC's reference register, the one nearest the mean, from which sign-off counts. A leaf
 # whose loads are all such registers moves whole; otherwise the late registers get a new buffer of the leaf's
 # kind at their centre, on that net, and the leaf keeps the rest.
 proc port_register_pins {} {
@@ -65,7 +66,8 @@ proc driving_buffer {net} {
 }
 
 sta::worst_slack_cmd max
-set register_mean [mean_clock_arrival clk slow]
+set reference_pin [get_full_name [lindex $::core_clock [expr {[lsearch $::core_clock -reference_pin] + 1}]]]
+set register_mean [clock_arrival_at $reference_pin]
 set plans {}
 set late_ports 0
 foreach name [port_register_pins] {
@@ -94,22 +96,54 @@ foreach name [port_register_pins] {
         continue
     }
     lassign $chosen tap_net landing
-    dict lappend plans [list [$leaf getName] [$tap_net getName]] [list $term $arrival $landing]
+    dict lappend plans [list [$leaf getName] [$tap_net getName]] [list $term $arrival $landing $name]
+}
+
+# LOAD ON THE TAP
+# A tap net carries other leaves too. On the base's first layout of the step-3 RTL four new leaf buffers on one
+# tap net delayed the net's other loads by 20 ps, and four port registers below them, which had been 38 ps
+# after the mean, reached 74 ps in sign-off. So each move is timed on placement estimates before and after,
+# the change is added to every port register's extracted arrival, and a move that takes another port register
+# more than 40 ps after the mean is undone. The extracted wires are read again afterwards.
+proc port_arrivals {names} {
+    sta::worst_slack_cmd max
+    set times {}
+    foreach name [concat [list $::reference_pin] $names] { dict set times $name [clock_arrival_at $name] }
+    return $times
+}
+set port_names [port_register_pins]
+set extracted [port_arrivals $port_names]
+estimate_parasitics -placement
+set estimate_start [port_arrivals $port_names]
+proc predicted_offsets {estimate} {
+    set reference [expr {[dict get $::extracted $::reference_pin] + [dict get $estimate $::reference_pin] \
+        - [dict get $::estimate_start $::reference_pin]}]
+    set offsets {}
+    foreach name $::port_names {
+        set arrival [dict get $::extracted $name]
+        if {$arrival eq ""} continue
+        dict set offsets $name [expr {$arrival + [dict get $estimate $name] - [dict get $::estimate_start $name] - $reference}]
+    }
+    return $offsets
 }
 
 set moved_ports 0
 set new_leaves 0
+set undone 0
+set offsets [predicted_offsets $estimate_start]
 dict for {key registers} $plans {
     lassign $key leaf_name tap_name
     set leaf [$block findInst $leaf_name]
     set tap_net [$block findNet $tap_name]
     set leaf_net [[$leaf findITerm Y] getNet]
     set loads [expr {[llength [$leaf_net getITerms]] - 1}]
+    set buffer ""
     if {$loads == [llength $registers]} {
         set input [$leaf findITerm A]
+        set leaf_input_net [$input getNet]
         $input disconnect
         $input connect $tap_net
-        puts [format "eco: leaf %s with its %d port registers moved to %s" $leaf_name $loads $tap_name]
+        set action [format "leaf %s with its %d port registers moved to %s" $leaf_name $loads $tap_name]
     } else {
         set xs {}
         set ys {}
@@ -132,18 +166,53 @@ dict for {key registers} $plans {
             $term disconnect
             $term connect $net
         }
-        puts [format "eco: %d of leaf %s's %d loads on a new buffer %s on %s" [llength $registers] $leaf_name \
+        set action [format "%d of leaf %s's %d loads on a new buffer %s on %s" [llength $registers] $leaf_name \
             $loads [$buffer getName] $tap_name]
-        incr new_leaves
     }
+
+    estimate_parasitics -placement
+    set trial [predicted_offsets [port_arrivals $port_names]]
+    set moved {}
+    foreach register $registers { dict set moved [lindex $register 3] 1 }
+    set harmed {}
+    dict for {name offset} $trial {
+        if {[dict exists $moved $name]} continue
+        if {$offset > 40.0 && $offset > [dict get $offsets $name] + 1.0} {
+            lappend harmed [format "%s %.1f to %.1f" $name [dict get $offsets $name] $offset]
+        }
+    }
+    if {[llength $harmed]} {
+        if {$buffer eq ""} {
+            $input disconnect
+            $input connect $leaf_input_net
+        } else {
+            foreach register $registers {
+                set term [lindex $register 0]
+                $term disconnect
+                $term connect $leaf_net
+            }
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm Y] disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+        puts "eco: undone, $action, would take [llength $harmed] port registers late: [lrange $harmed 0 3]"
+        incr undone
+        continue
+    }
+    puts "eco: $action"
+    if {$buffer ne ""} { incr new_leaves }
     foreach register $registers {
-        lassign $register term arrival landing
-        puts [format "eco: port register %s/CLK from %.1f to about %.1f ps after the mean" \
-            [[$term getInst] getName] [expr {$arrival - $register_mean}] $landing]
+        lassign $register term arrival landing name
+        puts [format "eco: port register %s from %.1f to about %.1f ps after the mean (%.1f on the estimate)" \
+            $name [expr {$arrival - $register_mean}] $landing [dict get $trial $name]]
         incr moved_ports
     }
+    set offsets $trial
 }
 if {$new_leaves} { global_connect }
+foreach corner {slow fast} { read_spef -corner $corner $build/5_5_eco.spef }
+puts $report "eco: $late_ports port registers more than 40 ps after the mean, $moved_ports moved, $new_leaves new leaf buffers, $undone moves undone for their load on the tap"
 puts $report "eco: $late_ports port registers more than 40 ps after the mean, $moved_ports moved, $new_leaves new leaf buffers"
 
 # SLEW, CAPACITANCE, SETUP AND HOLD ON EXTRACTED WIRES
