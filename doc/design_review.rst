@@ -266,6 +266,8 @@ feedback and throttle) before its RTL was written.
        whether or not the line is used, and ready lines stay bounded by the stream's eight slots as in the base.
        Once all eight slots of a stream are ready, a candidate in its range that finds no open slot reallocates
        it (Variscite-L1PF plan, Filter and allocation, step 3), in both revisions, so the stream is freed
-       without waiting to be a victim.
+       without waiting to be a victim. Only a lookup of one of the stream's own lines in the same cycle keeps
+       it. Lookups elsewhere in its region, as from an L1 that works there, do not.
      - bench run of the final revision at lookahead 1 with ready lines that are never looked up; bench case of
-       eight ready lines that are never looked up, followed by a stride in their range, in both revisions
+       eight ready lines that are never looked up, followed by a stride in their range, in both revisions, with
+       and without lookups of each miss's line in the stream's region

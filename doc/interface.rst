@@ -274,8 +274,10 @@ cycle. That is below one every two cycles for fewer than 3 streams at L = 20, an
 streams at L = 100. A line that the L1 looks up later than that, or never, keeps its slot longer, until its stream
 is reallocated or the line is invalidated. A candidate in the range of a stream whose eight lines are all ready
 reallocates that stream and is requested as any other, so lines that are never looked up hold up a range only
-until the next candidate in it. A candidate whose streams have no free, unlocked slot and each hold a line that
-is not yet ready is dropped (Variscite-L1PF plan, Filter and allocation), and the request and delivery rates then
+until the next candidate in it. Lookups of other lines in the stream's region do not delay this. Only a lookup
+that names one of the eight lines in the cycle of the candidate's allocation keeps the stream, because that line
+is then delivered. A candidate whose streams have no free, unlocked slot and each hold a line that is not yet
+ready is dropped (Variscite-L1PF plan, Filter and allocation), and the request and delivery rates then
 fall below these figures.
 
 L2 fill

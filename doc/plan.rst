@@ -121,9 +121,10 @@ dropped. Any other is inserted in place of the oldest and goes to allocation (T5
 2. Otherwise the lowest-numbered stream whose range ``base`` to ``base + 1023`` holds the line and that has a
    free, unlocked slot takes it in the lowest such slot, as pending.
 3. If some range holds the line but none of those streams has such a slot, the lowest-numbered of those
-   streams whose eight slots are all ready, and that a lookup in LK2 may not hit (step 4), is reallocated as in
-   step 4, and its ready lines are given up. If there is no such stream the candidate is dropped, so a stream
-   whose slots are still pending, requested or locked keeps them.
+   streams whose eight slots are all ready, and none of whose eight lines is the line of a lookup in LK2, is
+   reallocated as in step 4, and its ready lines are given up. A lookup counts here when it was presented two
+   cycles before T5 with ``CTRL.lookup_en`` set. If there is no such stream the candidate is dropped, so a
+   stream whose slots are still pending, requested or locked keeps them.
 4. If no range holds it, the stream with the lowest priority counter among those with no locked slot is
    reallocated. Ties go to the first stream in the order that starts at the victim pointer and wraps at
    ``STREAMS``. The pointer is cleared by the core reset and moves to the stream after each victim, so that
@@ -138,9 +139,14 @@ A stream whose eight lines are ready and whose range still takes candidates hold
 asked for, while the misses have gone on past them. Step 3 frees it, or it would keep its range for good. A ready
 slot is never locked, because the grant frees the slot as it sets the lock.
 
-The lookup rule of steps 3 and 4 takes in every stream that can be granted in the T5 cycle, and it is read from
-LK1's registers, so the victim choice does not wait for LK2's slot match and credits. A stream holds no range, and no
-lookup reaches it, from the core reset until its next reallocation.
+The lookup rules of steps 3 and 4 take in every stream that can be granted in the T5 cycle, and both are read
+from LK1's registers, so the victim choice does not wait for LK2's slot match and credits. Step 4 passes over any
+stream whose region holds the lookup. Step 3 passes over a full stream only when a lookup names one of its lines,
+which for a stream whose slots are all ready is exactly LK2's slot match before the credits. The mark is taken
+in LK1 from the slots as they stood in LK0, and a full stream in T5 has had none of its slots written since.
+Lookups elsewhere in a full stream's region, which an L1 working there presents in nearly every cycle, therefore
+do not hold the stream. A stream holds no range, and no lookup reaches it, from the core reset until its next
+reallocation.
 
 Each drop counts in ``CAND_DROP``. The core reset clears the counters. A hit counts its stream's priority counter
 up by one, to at most 15, in the cycle after its grant, so two lanes answered hit on one slot count it up by two.

@@ -536,7 +536,22 @@ def write(directory, case):
         handle.write("%012x\n" % ((1 << 48) - 1))
 
 
+def check_step3_lookups():
+    # STEP 3 AND LOOKUPS IN LK2
+    # A full stream passes over a candidate only for a lookup of one of its own lines. A lookup of any
+    # other line in its region, as from an L1 working there, leaves it to be reclaimed.
+    table = model.StreamTable()
+    base = 0x5000100
+    for offset in range(model.SLOTS):
+        assert table.allocate(base + offset)[0] in (model.REALLOCATED, model.ALLOCATED)
+    candidate = base + 12
+    assert table.allocate(candidate, looked_up=(base + 3,))[0] == model.DROP_FULL
+    outcome, stream, slot, freed = table.allocate(candidate, looked_up=(base + 100, candidate))
+    assert (outcome, freed) == (model.RECLAIMED, [base + offset for offset in range(model.SLOTS)]), outcome
+
+
 def main():
+    check_step3_lookups()
     case = build()
     # The specification leaves these open, so every reading must give the same requests and lookups:
     # the reset value of a base, and whether the core reset empties the filter.

@@ -18,6 +18,7 @@ RECLAIMED = "reclaimed"
 DROP_FILTER = "filter"
 DROP_DUPLICATE = "duplicate"
 DROP_NO_VICTIM = "no_victim"
+DROP_FULL = "full"
 
 
 def signed(value, bits):
@@ -158,8 +159,8 @@ class StreamTable:
     def in_range(self, stream, line):
         return self.base[stream] is not None and ((line - self.base[stream]) & LINE_MASK) < RANGE
 
-    def allocate(self, line):
-        """Returns (outcome, stream, slot, freed lines)."""
+    def allocate(self, line, looked_up=()):
+        """Returns (outcome, stream, slot, freed lines). looked_up holds the lines of lookups in LK2."""
         if self.find(line) is not None:
             return DROP_DUPLICATE, None, None, []
         holders = [stream for stream in range(STREAMS) if self.in_range(stream, line)]
@@ -170,10 +171,16 @@ class StreamTable:
                     self.offset[stream][slot] = (line - self.base[stream]) & LINE_MASK
                     return ALLOCATED, stream, slot, []
 
-        # Locks and lookups in flight last a few cycles; the untimed model has neither at allocation.
-        # Held slots count as ready, so the lowest-numbered stream in range is full and is reclaimed.
+        # Locks last a few cycles, and the untimed model has none at allocation. Held slots count as ready,
+        # so every stream in range is full. Step 3 passes over a full stream only for a lookup in LK2 that
+        # names one of its lines, and lookups elsewhere in its region do not count.
         if holders:
-            victim = holders[0]
+            reclaimable = [stream for stream in holders
+                           if not any(self.state[stream][slot] == HELD and self.slot_line(stream, slot) in looked_up
+                                      for slot in range(SLOTS))]
+            if not reclaimable:
+                return DROP_FULL, None, None, []
+            victim = reclaimable[0]
             outcome = RECLAIMED
         else:
             # Equal counters go to the first stream from the pointer on.

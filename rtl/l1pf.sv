@@ -207,6 +207,7 @@ module l1pf #(
   logic [STREAMS-1:0]              grant_lane0;
   logic [STREAMS-1:0]              grant_lane1;
   logic [STREAMS-1:0]              lookup_streams;
+  logic [STREAMS-1:0]              lookup_named;
   logic [SLOTS-1:0]                inval_slots;
   logic                            direct_valid;
   logic [6:0]                      direct_index;
@@ -246,6 +247,7 @@ module l1pf #(
     .grant_lane0     (grant_lane0),
     .grant_lane1     (grant_lane1),
     .lookup_streams  (lookup_streams),
+    .lookup_named    (lookup_named),
     .inval_slots     (inval_slots),
     .direct_valid    (direct_valid),
     .direct_index    (direct_index),
@@ -315,6 +317,7 @@ module l1pf #(
     .grant_lane0        (grant_lane0),
     .grant_lane1        (grant_lane1),
     .lookup_streams     (lookup_streams),
+    .lookup_named       (lookup_named),
     .credit_one         (credit_one),
     .credit_two         (credit_two),
     .grant_count        (grant_count),

@@ -29,6 +29,7 @@ module l1pf_lookup #(
   output logic [STREAMS-1:0]        grant_lane0,
   output logic [STREAMS-1:0]        grant_lane1,
   output logic [STREAMS-1:0]        lookup_streams,
+  output logic [STREAMS-1:0]        lookup_named,
 
   // hit-queue credits
   input  logic                      credit_one,
@@ -91,12 +92,16 @@ module l1pf_lookup #(
   // multiple of 1024 lines needs no 42-bit subtract. The lower 10 bits are compared with every slot here
   // too. The table lands an edge after T5, so LK1 misses the writes of the last two T5 decisions. Those
   // slots are pending or requested in LK2, never ready, so LK2 needs no second look at them.
+  // Each stream is also marked when one of its eight slots holds the lane's line, whether or not the slot
+  // is ready. A stream whose slots are all ready in LK2 had none of them written since LK1 read them, so
+  // for such a stream the mark is the LK2 slot match without the ready bits, taken from a register.
   logic [1:0]                lk1_valid;
   logic [1:0]                lk1_enable;
   logic                      lk1_pair;
   logic [1:0][STREAMS-1:0]   lk1_same;
   logic [1:0][STREAMS-1:0]   lk1_next;
   logic [1:0][SLOTS-1:0]     lk1_low_match;
+  logic [1:0][STREAMS-1:0]   lk1_named;
   logic                      same_line;
 
   assign same_line = (lk0_line[0] == lk0_line[1]);
@@ -119,9 +124,27 @@ module l1pf_lookup #(
     logic [STREAMS-1:0] same;
     logic [STREAMS-1:0] next;
     logic [SLOTS-1:0]   low_match;
+    logic [STREAMS-1:0] named;
     logic [41:0]        line;
+    logic [STREAMS-1:0] same_now;
+    logic [STREAMS-1:0] next_now;
+    logic [SLOTS-1:0]   low_now;
+    logic [STREAMS-1:0] named_now;
 
     assign high = lk0_line[lane][41:10];
+
+    for (genvar stream = 0; stream < STREAMS; stream++) begin : g_compare
+      logic [7:0] holds;
+
+      assign same_now[stream] = base_valid[stream] & (high == base_high[stream]);
+      assign next_now[stream] = base_valid[stream] & (high == base_next[stream]);
+      for (genvar slot = 0; slot < 8; slot++) begin : g_holds
+        assign low_now[stream*8 + slot] = (slot_low[stream*8 + slot] == lk0_line[lane][9:0]);
+        assign holds[slot] = low_now[stream*8 + slot]
+                           & (slot_upper[stream*8 + slot] ? next_now[stream] : same_now[stream]);
+      end
+      assign named_now[stream] = |holds;
+    end
 
     l1pf_clock_gate u_lane_gate (
       .clk         (clk),
@@ -131,17 +154,15 @@ module l1pf_lookup #(
     );
 
     always_ff @(posedge lane_clk) begin
-      for (int stream = 0; stream < STREAMS; stream++) begin
-        same[stream] <= base_valid[stream] & (high == base_high[stream]);
-        next[stream] <= base_valid[stream] & (high == base_next[stream]);
-      end
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        low_match[slot] <= (slot_low[slot] == lk0_line[lane][9:0]);
-      end
-      line <= lk0_line[lane];
+      same      <= same_now;
+      next      <= next_now;
+      low_match <= low_now;
+      named     <= named_now;
+      line      <= lk0_line[lane];
     end
 
     assign lk1_same[lane]      = same;
+    assign lk1_named[lane]     = named;
     assign lk1_next[lane]      = next;
     assign lk1_low_match[lane] = low_match;
     assign lk2_line[lane]      = line;
@@ -195,6 +216,15 @@ module l1pf_lookup #(
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_reach
     assign lookup_streams[stream] = (lk1_enable[0] & (lk1_same[0][stream] | lk1_next[0][stream]))
                                   | (lk1_enable[1] & (lk1_same[1][stream] | lk1_next[1][stream]));
+  end
+
+  // LK2 STREAMS NAMED
+  // The streams one of whose slots holds the line of a lookup in LK2, from LK1's registers. For a stream
+  // whose eight slots are all ready these are the streams that a lookup in LK2 matches, before the credits,
+  // so allocation step 3 in T5 passes over every full stream that a lookup can hit in this cycle and over
+  // no other.
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_named
+    assign lookup_named[stream] = (lk1_enable[0] & lk1_named[0][stream]) | (lk1_enable[1] & lk1_named[1][stream]);
   end
 
   // LK2 GRANT

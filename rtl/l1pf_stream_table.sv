@@ -28,6 +28,7 @@ module l1pf_stream_table #(
   input  logic [STREAMS-1:0]              grant_lane0,
   input  logic [STREAMS-1:0]              grant_lane1,
   input  logic [STREAMS-1:0]              lookup_streams, // streams that a lookup in LK2 may hit
+  input  logic [STREAMS-1:0]              lookup_named,   // streams with a slot that holds a line looked up in LK2
 
   // invalidation
   input  logic [STREAMS*8-1:0]            inval_slots,
@@ -244,8 +245,9 @@ module l1pf_stream_table #(
   // A stream with a locked slot is never a victim, nor is one that a lookup in LK2 may hit in this cycle.
   // The second comes from LK1's stream compare and not from the grant, which arrives too late for T5.
   // A candidate that some range holds, with no open slot in any of those streams, reallocates the
-  // lowest-numbered of them whose eight slots are all ready and that a lookup in LK2 may not hit. A ready
-  // slot is never locked, since the grant frees it as it sets the lock.
+  // lowest-numbered of them whose eight slots are all ready and none of whose lines a lookup in LK2 names.
+  // For a full stream that is the LK2 slot match before the credits, so a lookup elsewhere in the stream's
+  // region holds nothing up. A ready slot is never locked, since the grant frees it as it sets the lock.
   logic [STREAMS-1:0] stream_locked;
   logic [STREAMS-1:0] eligible;
   logic [STREAMS-1:0] victim;
@@ -284,7 +286,7 @@ module l1pf_stream_table #(
     assign stream_full[stream] = &slot_ready[stream*8 +: 8];
   end
 
-  assign reclaimable       = in_range & stream_full & ~lookup_streams;
+  assign reclaimable       = in_range & stream_full & ~lookup_named;
   assign chosen            = (|in_range) ? STREAMS'(first_set(128'(reclaimable))) : victim;
   assign reallocate        = t5_valid & ~duplicate
                            & ((~(|in_range) & (|eligible)) | (~(|stream_open) & (|reclaimable)));
