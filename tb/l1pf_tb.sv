@@ -1113,7 +1113,8 @@ module l1pf_tb;
   int cov_waiting_lookup [2][2][SLOTS];  // lane, pending or requested, slot: lookups answered miss
   int victims_unresolved = 0;
   int cov_reclaim = 0;              // full streams reallocated by allocation step 3
-  int cov_reclaim_lookup = 0;       // full streams passed over for a lookup in LK2
+  int cov_reclaim_lookup = 0;       // full streams passed over for a lookup in LK2 that names one of their lines
+  int cov_reclaim_granted = 0;      // of those, with the named slot granted in the same cycle
   int cov_reclaim_partial = 0;      // candidates dropped beside ready slots of a stream not yet full
   int cov_sweep_lookup = 0;
 
@@ -1925,8 +1926,8 @@ module l1pf_tb;
     end
   endfunction
 
-  // Streams that a lookup in LK2 may hit in cycle t: the lookup of cycle t - 2 against the bases held
-  // then, with the upper 32 bits equal to a base's or to that plus one. A change of CTRL.lookup_en
+  // Streams that step 4 passes over for a lookup in LK2 in cycle t: the lookup of cycle t - 2 against the
+  // bases held then, with the upper 32 bits equal to a base's or to that plus one. A change of CTRL.lookup_en
   // in flight leaves the stream open.
   function automatic void lookup_reach(input longint t, output bit sure [STREAMS], output bit maybe [STREAMS]);
     longint c;
@@ -1957,6 +1958,51 @@ module l1pf_tb;
     end
   endfunction
 
+  // Streams one of whose slots holds the line of a lookup in LK2 in cycle t, from the lookup of cycle
+  // t - 2. Only full streams ask, and their slot lines have not changed since, so the shadow's own lines
+  // serve. A change of CTRL.lookup_en in flight leaves the stream open.
+  function automatic void lookup_named(input longint t, output bit sure [STREAMS], output bit maybe [STREAMS]);
+    longint c;
+    bit open;
+    c = t - 2;
+    for (int s = 0; s < STREAMS; s++) begin
+      sure[s] = 1'b0;
+      maybe[s] = 1'b0;
+    end
+    open = ctrl_hist_amb[ix(t)][2] || ctrl_hist_amb[ix(c)][2] || ctrl_hist_amb[ix(t - 1)][2];
+    if (response_rule(c) == 0 || (!open && !ctrl_hist_value[ix(t)][2]))
+      return;
+    if (response_rule(c) == 2)
+      open = 1'b1;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (!ob_lk_valid[lane][ix(c)])
+        continue;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (sh_live[i / 8] && slot_line(i) == ob_lk_line[lane][ix(c)]) begin
+          if (open)
+            maybe[i / 8] = 1'b1;
+          else
+            sure[i / 8] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  // A stream whose eight slots were surely ready until a grant of this cycle freed some of them
+  function automatic bit full_until_grant(input int stream, input longint t);
+    bit granted;
+    granted = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      int i;
+      i = 8 * stream + k;
+      if (sl_state[i] == ST_FREE && sl_lock[i] && sl_lock_cycle[i] == t)
+        granted = 1'b1;
+      else if (sl_state[i] != ST_REQ || sl_filled[i] < 0 || t < sl_filled[i] + 10)
+        return 1'b0;
+    end
+    return granted;
+  endfunction
+
   // Ready slots of a stream in cycle t: 0 if some slot is surely not ready, 2 if all eight surely are,
   // else 1. A filled slot may be ready from 2 cycles after its beat 1 was taken and surely is from 10.
   function automatic int stream_full(input int stream, input longint t);
@@ -1978,17 +2024,19 @@ module l1pf_tb;
   endfunction
 
   // Step 3 for a candidate that some range holds with no open slot in any of those streams: the
-  // lowest-numbered of them whose eight slots are ready and that no lookup in LK2 may hit, or -1 for a
-  // drop. A stream that is only perhaps full, or perhaps reached by a lookup, may be taken but beats no
-  // other, so the candidate's request then shows the outcome.
+  // lowest-numbered of them whose eight slots are ready and none of whose lines a lookup in LK2 names, or
+  // -1 for a drop. A lookup elsewhere in the stream's region keeps nothing. A stream that is only perhaps
+  // full, or perhaps named, may be taken but beats no other, so the candidate's request then shows the
+  // outcome. The shadow frees a slot at its grant before T5 of the same cycle, where the design still
+  // sees it ready and passes the stream over for the lookup, so that case counts with the others.
   function automatic int reclaim_choice(input candidate_t candidate, input longint t);
-    bit reach [STREAMS];
-    bit reach_open [STREAMS];
+    bit named [STREAMS];
+    bit named_open [STREAMS];
     bit possible [STREAMS];
     int choice;
     int options;
     bit partial;
-    lookup_reach(t, reach, reach_open);
+    lookup_named(t, named, named_open);
     choice = -1;
     options = 0;
     partial = 1'b0;
@@ -1999,19 +2047,24 @@ module l1pf_tb;
         continue;
       full = stream_full(s, t);
       if (full == 0) begin
+        if (named[s] && full_until_grant(s, t)) begin
+          cov_reclaim_lookup++;
+          cov_reclaim_granted++;
+          continue;
+        end
         for (int k = 0; k < 8; k++)
           if (sl_state[8 * s + k] == ST_REQ && sl_filled[8 * s + k] >= 0 && t >= sl_filled[8 * s + k] + 10)
             partial = 1'b1;
         continue;
       end
-      if (reach[s]) begin
+      if (named[s]) begin
         if (full == 2)
           cov_reclaim_lookup++;
         continue;
       end
       possible[s] = 1'b1;
       options++;
-      if (full == 2 && !reach_open[s])
+      if (full == 2 && !named_open[s])
         choice = s;
     end
     if (options == 0 || (options == 1 && choice >= 0)) begin
@@ -3704,8 +3757,8 @@ module l1pf_tb;
     $display("note: coverage victim-locked %0d duplicate %0d ecc-single %0d ecc-double %0d pending-killed %0d",
              cov_victim_locked, cov_dup_drop, cov_ecc_single, cov_ecc_double, cov_pending_killed);
     $display("note: coverage victim-granted %0d victim-lookup %0d", cov_victim_granted, cov_victim_lookup);
-    $display("note: coverage full streams reallocated %0d, passed over for a lookup %0d, drops beside ready slots %0d",
-             cov_reclaim, cov_reclaim_lookup, cov_reclaim_partial);
+    $display("note: coverage full streams reallocated %0d, passed over for a lookup %0d (granted %0d), drops beside ready slots %0d",
+             cov_reclaim, cov_reclaim_lookup, cov_reclaim_granted, cov_reclaim_partial);
     $display("note: lookups during a sweep %0d, issue choices against another stream %0d", cov_sweep_lookup,
              cov_issue_choice);
     if (issue_order_misses > 0)
@@ -3771,8 +3824,9 @@ module l1pf_tb;
         require(cov_same_slot > 2, "both lanes on one slot");
       end
       "stale": begin
-        require(cov_reclaim >= 8 && cov_reclaim_lookup > 0 && cov_reclaim_partial > 0,
-                "full streams reallocated, and passed over for a lookup in LK2 or for a slot not yet ready");
+        require(cov_reclaim >= 8 && cov_reclaim_granted > 0 && cov_reclaim_lookup > cov_reclaim_granted
+                && cov_reclaim_partial > 0,
+                "full streams reallocated, and passed over for a slot not yet ready or for a lookup in LK2 that names one of their lines, granted and refused");
         require(reclaim_requests > 8, "requests of a second stride in the range of a full stream");
         require(cov_stale_drop > 4, "stale fills dropped");
         require(cov_victim_locked > 4, "victims refused for a locked slot");
@@ -3809,8 +3863,9 @@ module l1pf_tb;
         require(cov_throttle_block > 100, "slots pending while the throttle held issue");
       end
       "fb_inflight": begin
-        require(cov_reclaim >= 8 && cov_reclaim_lookup > 0 && cov_reclaim_partial > 0,
-                "full streams reallocated, and passed over for a lookup in LK2 or for a slot not yet ready");
+        require(cov_reclaim >= 8 && cov_reclaim_granted > 0 && cov_reclaim_lookup > cov_reclaim_granted
+                && cov_reclaim_partial > 0,
+                "full streams reallocated, and passed over for a slot not yet ready or for a lookup in LK2 that names one of their lines, granted and refused");
         require(reclaim_requests > 16 && reclaim_at_limit == 8,
                 "requests of a second stride in the range of a full stream, at lookaheads 8 and 1");
         require(cov_limit_block > 50, "slots pending in streams at their lookahead");
@@ -4633,15 +4688,46 @@ module l1pf_tb;
   int reclaim_at_limit = 0;         // of those, at lookahead 1
 
   // Misses of one PC at start, start + stride, and so on, one in each cycle with train_ready high. The
-  // fourth miss is the first whose stride entry predicts.
-  task automatic stride_misses(input logic [41:0] start, input int stride, input int misses, input logic [15:0] pc);
+  // fourth miss is the first whose stride entry predicts. With look set, lane 0 looks up the line of each
+  // miss from the cycle in which the miss is presented until the next one is, as an L1 does whose loads go
+  // on to a line that they have just missed.
+  task automatic stride_misses(input logic [41:0] start, input int stride, input int misses, input logic [15:0] pc,
+                               input bit look = 1'b0);
+    if (look) begin
+      // The next falling edge starts a cycle with train_ready high.
+      @(negedge clk);
+      settle();
+      if (train_ready)
+        @(negedge clk);
+    end
     for (int n = 0; n < misses; n++) begin
       logic [41:0] line;
       longint accepted;
       line = start + 42'(longint'(n * stride));
-      train(line, pc, accepted);
+      if (look) begin
+        @(negedge clk);
+        train_valid = 1'b1;
+        train_line = line;
+        train_pc = pc;
+        lookup0_valid = 1'b1;
+        lookup0_line = line;
+        settle();
+        while (!(train_ready && rst_n)) begin
+          @(negedge clk);
+          settle();
+        end
+        accepted = cycle;
+        @(negedge clk);
+        train_valid = 1'b0;
+      end else begin
+        train(line, pc, accepted);
+      end
       if (n >= 3)
         due_at[line + 42'(longint'(stride))] = accepted + 7;
+    end
+    if (look) begin
+      @(negedge clk);
+      lookup0_valid = 1'b0;
     end
   endtask
 
@@ -4663,12 +4749,21 @@ module l1pf_tb;
   // reallocates it, the next seven are placed in it, and the stream is reallocated again each time its
   // eight new lines are ready. At lookahead 8 every candidate placed leaves 7 cycles after its miss. At
   // lookahead 1 the eight slots are filled one after another, which outlasts the 27 candidates of 30
-  // misses, so exactly eight leave.
-  task automatic full_stream_case(input logic [41:0] base, input int misses, input bit at_limit);
+  // misses, so exactly eight leave. With look set, lane 0 looks up the line of each miss of the second
+  // stride while it is the latest. Those lookups fall in the stream's region in nearly every cycle but
+  // name none of its lines, since each is the line of a candidate still to come, so the outcome is the
+  // same as without them.
+  task automatic full_stream_case(input logic [41:0] base, input int misses, input bit at_limit, input bit look = 1'b0);
     logic [31:0] drops_before;
+    logic [31:0] drops_after;
     int stream;
     int requests;
     int reclaims;
+    int least;
+    longint first_due;
+    longint last_due;
+    longint previous;
+    longint longest_gap;
     bit hit0;
     bit hit1;
     l2_latency_min = 14;
@@ -4695,7 +4790,7 @@ module l1pf_tb;
     // Second stride: B + 112, B + 115, ... in the range of the full stream
     request_log.delete();
     reclaims = cov_reclaim;
-    stride_misses(base + 42'd100, 3, misses, 16'h5678);
+    stride_misses(base + 42'd100, 3, misses, 16'h5678, look);
     wait_quiet();
     tick(LAG);
     if (logged_stream(base + 42'd112, 1'b1) != stream)
@@ -4711,15 +4806,41 @@ module l1pf_tb;
       end
     end
     log_requests = 1'b0;
-    note($sformatf("full stream at %h: %0d of %0d candidates requested, %0d reallocations of a full stream", base,
-                   requests, misses - 3, cov_reclaim - reclaims));
+    note($sformatf("full stream at %h%s: %0d of %0d candidates requested, %0d reallocations of a full stream", base,
+                   look ? string'(" with lookups of the misses") : string'(""), requests, misses - 3,
+                   cov_reclaim - reclaims));
     if (at_limit && requests != 8)
       fail($sformatf("%0d candidates of the second stride requested at lookahead 1, expected 8", requests));
+
     // Lookahead 8: a stream's eight requests leave within 16 cycles of its reallocation, their fills within
     // 21 more, and the stream is surely full 10 cycles after the last fill, so the candidates of every 48
-    // cycles put at least eight on the port.
-    if (!at_limit && requests < 8 * ((2 * (misses - 3)) / 48))
-      fail($sformatf("%0d of %0d candidates of the second stride requested at lookahead 8", requests, misses - 3));
+    // cycles put at least eight on the port, and no 48 cycles of the misses pass without a request.
+    least = at_limit ? 8 : 8 * ((2 * (misses - 3)) / 48);
+    if (!at_limit && requests < least)
+      fail($sformatf("%0d of %0d candidates of the second stride requested at lookahead 8%s, expected at least %0d",
+                     requests, misses - 3, look ? string'(" with lookups of the misses") : string'(""), least));
+    if (!at_limit) begin
+      first_due = due_at[base + 42'd112];
+      last_due = due_at[base + 42'd100 + 42'(longint'(3 * misses))];
+      previous = first_due;
+      longest_gap = 0;
+      foreach (request_log[n]) begin
+        if (request_log[n].cycle > last_due)
+          break;
+        if (request_log[n].cycle - previous > longest_gap)
+          longest_gap = request_log[n].cycle - previous;
+        previous = request_log[n].cycle;
+      end
+      if (last_due - previous > longest_gap)
+        longest_gap = last_due - previous;
+      if (longest_gap >= 48)
+        fail($sformatf("l2_req_valid low for %0d cycles while the second stride's misses went on (cycles %0d to %0d)",
+                       longest_gap, first_due, last_due));
+    end
+    reg_read(REG_CAND_DROP, drops_after);
+    if (drops_after - drops_before - 32'd1 > 32'(misses - 3 - least))
+      fail($sformatf("CAND_DROP rose by %0d over the %0d candidates of the second stride, at most %0d expected",
+                     drops_after - drops_before - 32'd1, misses - 3, misses - 3 - least));
     expect_reg(REG_CAND_DROP, drops_before + 32'(1 + misses - 3 - requests), "CAND_DROP after the second stride");
     lookup_expect(1'b1, base + 42'd4, 1'b1, base + 42'd11, hit0, hit1);
     if (hit0 || hit1)
@@ -4733,24 +4854,44 @@ module l1pf_tb;
   // Stream A at base H + 4 and stream B below it at L + 4 hold eight ready lines each, and their ranges
   // overlap. A third stride's first candidate C lies in both: it reallocates A, the lower-numbered stream,
   // and the next seven go to A. Candidate C + 24 then finds A's new slots requested and reallocates B.
-  // With a lookup of a line in A's range two cycles before C's T5, A is passed over and the roles swap.
-  // The region is a multiple of 1024 lines, so that A's and B's bases differ in their upper bits and the
-  // lookup, one block above A's base, can reach A alone.
-  task automatic overlap_full_case(input logic [41:0] region, input bit probe);
+  // The region is a multiple of 1024 lines, so that A's and B's bases differ in their upper bits and a
+  // lookup one block above A's base is in A's region alone. Two cycles before C's T5 the probe presents:
+  //   0: no lookup
+  //   1: on lane 0, a line in A's region that none of A's slots holds, which changes nothing
+  //   2: on lane 0, A's line H + 11, which hits, so A is passed over and C reallocates B, and on lane 1 the
+  //      line of probe 1
+  //   3: as 2 with the lanes swapped
+  //   4: on lane 1, A's line H + 11 with the hit queue full, so it misses and A stays full, and on lane 0
+  //      a line of another stream
+  // After 2 and 3 the candidates that follow C go to B and to A's granted slot, as the lock allows, and
+  // none is dropped. After 4, A is passed over for C alone: the next seven go to B, and C + 24 reallocates
+  // A.
+  task automatic overlap_full_case(input logic [41:0] region, input int probe);
     logic [41:0] high;
     logic [41:0] low;
     logic [41:0] first;
+    logic [41:0] named;
+    logic [41:0] elsewhere;
+    logic [41:0] ready [$];
     logic [31:0] drops_before;
     int stream_a;
     int stream_b;
+    int first_stream;
+    int later_stream;
+    bit kept;
     bit hit0;
     bit hit1;
     high = region + 42'h100;
     low = region - 42'hF8;
     first = region + 42'h200;
+    named = high + 42'd11;
+    elsewhere = region + 42'h450;
+    kept = probe == 2 || probe == 3;
     l2_latency_min = 14;
     l2_latency_max = 20;
     l2_ready_percent = 100;
+    if (probe == 4)
+      build_ready_lines(region + 42'h10_0000, 4, ready);
     reg_read(REG_CAND_DROP, drops_before);
     due_at.delete();
     request_log.delete();
@@ -4762,10 +4903,12 @@ module l1pf_tb;
     stream_b = logged_stream(low + 42'd4, 1'b1);
     if (stream_a < 0 || stream_b < 0 || stream_a == stream_b)
       fail($sformatf("the two first strides were requested for streams %0d and %0d", stream_a, stream_b));
+    first_stream = probe >= 2 ? stream_b : stream_a;
+    later_stream = probe >= 2 ? stream_a : stream_b;
     request_log.delete();
     fork
       stride_misses(first - 42'd12, 3, 12, 16'h4567);
-      if (probe) begin
+      if (probe > 0 && probe < 4) begin
         longint miss_at;
         while (!(train_valid && train_ready && rst_n && train_line == first - 42'd3)) begin
           @(negedge clk);
@@ -4774,41 +4917,98 @@ module l1pf_tb;
         miss_at = cycle;
         while (cycle < miss_at + 2)
           @(negedge clk);
-        lookup(1'b1, region + 42'h450, 1'b0, '0);
+        case (probe)
+          1: lookup(1'b1, elsewhere, 1'b0, '0);
+          2: lookup(1'b1, named, 1'b1, elsewhere);
+          default: lookup(1'b1, elsewhere, 1'b1, named);
+        endcase
+        if (kept) begin
+          tick(2);
+          settle();
+          if (!(probe == 2 ? lookup0_resp_hit : lookup1_resp_hit) || !lookup0_resp_valid || !lookup1_resp_valid)
+            fail($sformatf("lookup of ready line %h on lane %0d was not answered hit", named, probe - 2));
+        end
+      end
+      if (probe == 4) begin
+        // Two hits a cycle from the third stride's first miss on fill the hit queue before the probe.
+        longint miss_at;
+        int next;
+        while (!(train_valid && train_ready && rst_n && train_line == first - 42'd12)) begin
+          @(negedge clk);
+          settle();
+        end
+        miss_at = -1;
+        next = 0;
+        forever begin
+          @(negedge clk);
+          if (miss_at >= 0 && cycle == miss_at + 3)
+            break;
+          lookup0_valid = 1'b1;
+          lookup0_line = ready[next];
+          lookup1_valid = 1'b1;
+          lookup1_line = ready[next + 1];
+          next += 2;
+          settle();
+          if (train_valid && train_ready && rst_n && train_line == first - 42'd3)
+            miss_at = cycle;
+        end
+        lookup0_line = ready[next];
+        lookup1_line = named;
+        lookup_release();
+        tick(2);
+        settle();
+        if (!lookup1_resp_valid || lookup1_resp_hit)
+          fail($sformatf("lookup of ready line %h on lane 1 with the hit queue full was not answered miss", named));
       end
     join
     wait_quiet();
     tick(LAG);
-    if (logged_stream(first, 1'b1) != (probe ? stream_b : stream_a))
+    if (logged_stream(first, 1'b1) != first_stream)
       fail($sformatf("line %h in the ranges of full streams %0d and %0d went to stream %0d%s", first, stream_a,
                      stream_b, logged_stream(first, 1'b0),
-                     probe ? string'(", with a lookup in the first stream's range") : string'("")));
-    for (int n = 1; n < 8; n++)
-      if (logged_stream(first + 42'(3 * n), 1'b1) != (probe ? stream_b : stream_a))
-        fail($sformatf("line %h did not follow line %h into its stream", first + 42'(3 * n), first));
-    if (logged_stream(first + 42'd24, 1'b1) != (probe ? stream_a : stream_b))
-      fail($sformatf("line %h did not reallocate the other full stream", first + 42'd24));
+                     probe == 1 ? string'(", with a lookup elsewhere in the first stream's region")
+                     : probe >= 2 ? string'(", with a lookup of one of the first stream's lines") : string'("")));
+    if (!kept) begin
+      for (int n = 1; n < 8; n++)
+        if (logged_stream(first + 42'(3 * n), 1'b1) != first_stream)
+          fail($sformatf("line %h did not follow line %h into its stream", first + 42'(3 * n), first));
+      if (logged_stream(first + 42'd24, 1'b1) != later_stream)
+        fail($sformatf("line %h did not reallocate the other full stream", first + 42'd24));
+    end else begin
+      for (int n = 1; n <= 8; n++) begin
+        int stream;
+        stream = logged_stream(first + 42'(3 * n), 1'b1);
+        if (stream != stream_a && stream != stream_b)
+          fail($sformatf("line %h was requested for stream %0d, not for %0d or %0d", first + 42'(3 * n), stream,
+                         stream_a, stream_b));
+      end
+    end
     log_requests = 1'b0;
     expect_reg(REG_CAND_DROP, drops_before + 32'd2, "CAND_DROP after two full streams");
     lookup_expect(1'b1, high + 42'd4, 1'b1, low + 42'd4, hit0, hit1);
-    if (hit0 || hit1)
-      fail($sformatf("a line of a reallocated stream hit (%h %0d, %h %0d)", high + 42'd4, hit0, low + 42'd4, hit1));
+    if (hit0 != kept || hit1)
+      fail($sformatf("line %h of the stream %s hit %0d, line %h of a reallocated stream hit %0d", high + 42'd4,
+                     kept ? string'("that was kept") : string'("that was reallocated"), hit0, low + 42'd4, hit1));
     lookup_expect(1'b1, first, 1'b1, first + 42'd24, hit0, hit1);
     if (!hit0 || !hit1)
       fail($sformatf("a line placed by a reallocation missed (%h %0d, %h %0d)", first, hit0, first + 42'd24, hit1));
     wait_quiet();
     forget_filled(first);
     forget_filled(first + 42'd24);
+    forget_filled(named);
+    forget_filled(high + 42'd4);
   endtask
 
   // Each case starts from a core reset, the first from the one that the run starts with.
   task automatic full_stream_cases();
     full_stream_case(42'h0D4_0000_0300, 100, 1'b0);
     core_reset(8);
-    overlap_full_case(42'h0D5_0000_0400, 1'b0);
+    full_stream_case(42'h0D3_0000_0100, 100, 1'b0, 1'b1);
     core_reset(8);
-    overlap_full_case(42'h0D6_0000_0400, 1'b1);
-    core_reset(8);
+    for (int probe = 0; probe < 5; probe++) begin
+      overlap_full_case(42'h0D5_0000_0400 + 42'(probe) * 42'h0_4000_0000, probe);
+      core_reset(8);
+    end
   endtask
 
   // STALE AND UNEXPECTED FILLS
