@@ -170,13 +170,40 @@ figures are recorded in one run)::
     SIGNOFF FAIL l1pf (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The four registers over are ``status_ids[2]`` to ``status_ids[5]`` (0.5393 ns at SS, 74 ps after sign-off's
-reference; ``ctrl_lookup_en`` and ``status_queue[0]`` lie as late but are not port registers there). The port
-round moves a port register that lies more than 40 ps after the mean arrival of all clk registers in the flow's
-own timer (flow/eco_ports.tcl). That mean reads 477.5 ps at SS on the final layout (``make final-clocks``), while
-sign-off measures the skew from its reference at 465.0 ps, so a register that the round leaves at 40 ps after
-its mean can lie 52.5 ps after sign-off's, over the limit. The arrival of ``status_ids[5]`` in the flow's timer
-was not read, so this is the likely cause, not a measured one. The next step is to judge port registers in
-the port round against the SDC's reference register, as sign-off does, and to take a smaller threshold. The run wrote its figures to runs/signoff.csv, which was restored to release 1.0's record, since this
+reference; ``ctrl_lookup_en`` and ``status_queue[0]`` lie as late but are not port registers there). Their
+clock arrivals were read afterwards in the flow's timer, on the port round's input (5_5_eco) and output
+(5_7_eco) with each one's extraction, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - 5_5_eco
+     - 5_7_eco
+   * - Reference register (nearest the mean), mean
+     - 464.5 ps, 464.7 ps
+     - 465.0 ps, 465.0 ps
+   * - ``clock_repeater_2521373/A`` on net14180
+     - 418.2 ps
+     - 438.6 ps
+   * - ``status_ids[2]_reg/CLK``, behind that repeater and ``clock_port_2``
+     - 502.8 ps (38.1 ps late)
+     - 539.1 ps (74.1 ps late)
+   * - ``status_ids[0]_reg/CLK``, moved by the round
+     - 506.2 ps
+     - 490.0 ps
+
+The flow's mean and sign-off's reference agree to 0.5 ps, so the threshold was not the cause. The port round
+put four new leaf buffers for eight late port registers on net14180, which also feeds the clock round's
+repeater above ``clock_port_2``. The added load delayed that repeater's input by 20 ps and the four
+``status_ids`` registers below it by 36 ps, and the round did not time the other loads of the net it tapped.
+flow/eco_ports.tcl now times each move on placement estimates before and after, adds the change to every port
+register's extracted arrival, and undoes a move that would take another port register more than 40 ps after
+the reference. Run up to its moves on the same 5_5_eco database, it undoes all four (``status_ids[2]`` would
+read 45.0 to 64.2 ps late) and leaves the eight registers at 41 to 48 ps in the flow's timer, under the
+52.1 ps limit.
+
+The sign-off run wrote its figures to runs/signoff.csv, which was restored to release 1.0's record, since this
 layout is not signed off.
 
 The project's own checks on the same final layout (``make final-utilization final-vt final-clocks final-frozen
@@ -192,3 +219,59 @@ frozen-start-check power-sources-check scan-flush`` and tests/xcheck/run.sh) all
 
 ``make picture`` drew this layout into doc/l1pf_routed.png (worst setup path at SS: +7.8 ps, into
 ``u_stream_table.reallocated[11]_reg/D``). The final drop was not taken past global route.
+
+Step 3 beside lookups
+---------------------
+
+Step 3 as built above passed over a full stream whenever a lookup in LK2 fell in the stream's 1,024-line
+region or the next, the rule that step 4 uses for its victims. A candidate reaches T5 five cycles after its
+miss, so an L1 that looks up lines near its own misses held the full stream for good. The case: the same
+twelve misses from line B (B mod 1024 = 256) fill one stream with eight ready lines, then 100 misses at
+stride 3 from B+100 come one every two cycles, and lane 0 looks up the line of the latest miss in every
+cycle. On the RTL of ``e40a56e`` none of the 97 candidates was requested and ``CAND_DROP`` rose by 96.
+
+Step 3 now passes over a full stream only when a lookup in LK2 names one of its eight lines. LK1 marks, for
+each lane and stream, whether a slot of the stream holds the lane's line, from the same slot and base compares
+that it registers already (``lookup_named``, 32 registers in all). A full stream has had no slot written since
+LK1 read the table, so for it the mark equals LK2's slot match before the credits, and a lookup that can hit
+the stream in that cycle still keeps it. Step 4 keeps its region rule. T5 reads one more registered term, so
+its depth is as before.
+
+The bench's allocation shadow follows the new rule, and the case runs as a phase of ``stale`` (base) and of
+``fb_inflight`` (final drop), with and without the lookups. The overlap case now probes a lookup elsewhere in
+the region (no effect), a named line on either lane (the stream is passed over), and a named line refused for a
+full hit queue. On the old RTL the new phase fails in both runs::
+
+    BENCH FAIL cycle 1226: candidate 0d300000170 of miss 127 was not requested 2 cycles after its T5 (ID free, port free)
+    BENCH FAIL cycle 1468: 1 of 97 candidates of the second stride requested at lookahead 8 with lookups of the misses, expected at least 32
+    BENCH FAIL cycle 1468: l2_req_valid low for 192 cycles while the second stride's misses went on (cycles 1131 to 1323)
+    BENCH FAIL cycle 1477: CAND_DROP rose by 96 over the 97 candidates of the second stride, at most 65 expected
+
+With the mend, 40 of the 97 candidates are requested with the lookups, as without them, with 5 reallocations of
+the full stream. The bench holds the design at 12 streams, so a 16-stream build was not run. The reference
+model's allocation takes the lines looked up in LK2, and the case generator checks that a lookup elsewhere in
+a full stream's region leaves it to be reclaimed while a lookup of one of its lines keeps it (this check fails
+on the old rule). The prediction vectors came out unchanged.
+
+.. list-table:: Sign-off groups on the sources, commit ``82d9bf0``
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final drop
+   * - Bench runs
+     - 12 of 12
+     - 12 of 12
+   * - Coverage, lines and branches
+     - 99.75%, 99.66%
+     - 99.78%, 99.72%
+   * - Mutants caught
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - Seed sweep, seeds 21 to 40
+     - 240 of 240 (``make seeds``)
+     - 380 of 380, every run of both revisions (``make drop-seeds``)
+
+No drawn mutant fell in ``lookup_named`` or in the step-3 ``reclaimable`` term. One made by hand, with lane 1
+left out of ``lookup_named``, fails the base's bench in ``stale`` (the overlap probe with the named line on lane
+1) and in ``reset_core``. No run presents a named line on lane 0 that is refused for want of a credit.
