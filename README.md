@@ -13,19 +13,20 @@ its cells coloured by unit and the worst setup path at SS drawn in red (`make pi
 of full ready streams in runs/). doc/l1pf_final_routed.png shows
 the final drop's routed layout the same way (`make drop-picture`, run Last round of the final drop).
 
-**Status: neither revision is signed off on the current RTL.** Allocation step 3 changed at commit `37dc3e5`
-(Variscite-L1PF plan, Filter and allocation): a candidate in the range of streams with no open slot now
-reallocates the lowest-numbered of them whose eight slots are all ready, so lines that the L1 never looks up no
-longer stop prefetching in their range (runs: Allocation of full ready streams). The bench, the reference model,
-coverage, mutants and the seed sweeps pass on that RTL in both revisions. The layouts and sign-off figures below
-are those of the RTL before that change (release 1.0): the base was signed off there, and the final drop ended
-SIGNOFF PASS but missed the specification's utilization. On the current RTL the base has been built again from an empty folder to a final layout: the last routed round
-may now shorten a delay cell that hold repair put on a net shared with an output path (flow/eco_fix.tcl), and
-the layout reaches 0 router violations and setup +7.8 ps at SS, but its sign-off run at commit `9451f09` ends
-SIGNOFF FAIL on port-register skew alone (74.4 ps at SS against 52.1 ps, 4 of 1,817 port registers). The final
-drop has been taken to global route only, since its router and the base's routed rounds each need 30 to 35 GB.
-signoff/pending, row `relayout`, holds these figures. `.ci/run` passed on a clean clone of commit `9454852` with
-an empty HOME (exit status 0, in 36 minutes beside a flow run).
+**Status: neither revision is signed off on the current RTL.** Allocation step 3 (Variscite-L1PF plan, Filter
+and allocation) now reallocates, for a candidate in the range of streams with no open slot, the lowest-numbered
+of them whose eight slots are all ready and none of whose lines a lookup in LK2 names (commits `37dc3e5` and
+`e314dd8`). Ready lines that the L1 never looks up therefore no longer stop prefetching in their range, even
+while the L1 looks up other lines of that region (runs: Allocation of full ready streams). The bench, the
+reference model, coverage, mutants and the seed sweeps pass on that RTL in both revisions (commit `82d9bf0`).
+The layouts and sign-off figures below are those of the RTL before these changes (release 1.0). There the base
+was signed off, and the final drop ended SIGNOFF PASS but missed the specification's utilization. On the
+current RTL the base has been placed (setup +21.1 ps at SS), globally routed (-6.1 ps) and detail-routed to 0
+violations from an empty build folder, and the final drop globally routed (-54.0 ps at SS, hold -40.7 ps at
+FF). The base's routed rounds and sign-off are not yet done, and the port round now undoes a move whose load
+on the tapped clock net would make other port registers late, the cause of the earlier base layout's skew miss
+(runs: Allocation of full ready streams). signoff/pending, row `relayout`, holds these figures. `.ci/run`
+passed on a clean clone of commit `9454852` with an empty HOME (exit status 0, in 36 minutes beside a flow run).
 
 The base (`l1pf`) was taken through the flow again on the 522-row outline with stacked macros 1.1 um apart, the
 L2 request registers on an enable instead of a clock gate, and a post-route ECO in routed rounds (repeaters on
@@ -217,9 +218,10 @@ Closed, with the figures above:
   table (Design review of the plan) with rows A1 to A7, and the integration notes (Variscite-L1PF integration
   notes);
 - the Murphi models of the L2 messages and of the slot pipeline (`make model`, outside CI);
-- the RTL of both revisions with allocation step 3, the testbench of each with its reference, coverage and mutants,
-  the seed sweeps of both (`make seeds`, `make drop-seeds`), and the four-state reset check of each (tests/xcheck,
-  with the final drop's pressure and eviction pins driven through reset), all on commit `fcc03f2`;
+- the RTL of both revisions with allocation step 3 and its lookup rule, the testbench of each with its reference,
+  coverage and mutants, the seed sweeps of both (`make seeds`, `make drop-seeds`), all on commit `82d9bf0`, and the
+  four-state reset check of each (tests/xcheck, with the final drop's pressure and eviction pins driven through
+  reset), last run on commit `fcc03f2`;
 - on release 1.0's RTL, before allocation step 3, and not yet on the current RTL: the base (`l1pf`): SIGNOFF PASS
   of `signoff run signoff/l1pf.toml` in both modes at every corner on the 522-row outline within the die-area goal,
   its floorplan frozen for both revisions (flow/l1pf_floorplan.def) and held by `make final-frozen`, and the
