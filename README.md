@@ -26,7 +26,7 @@ violations from an empty build folder, and the final drop globally routed (-54.0
 FF). The base's routed rounds and sign-off are not yet done, and the port round now undoes a move whose load
 on the tapped clock net would make other port registers late, the cause of the earlier base layout's skew miss
 (runs: Allocation of full ready streams). signoff/pending, row `relayout`, holds these figures. `.ci/run`
-passed on a clean clone of commit `9454852` with an empty HOME (exit status 0, in 36 minutes beside a flow run).
+passed on a clean clone of commit `82d9bf0` with an empty HOME (exit status 0, in 32 minutes beside a flow run).
 
 The base (`l1pf`) was taken through the flow again on the 522-row outline with stacked macros 1.1 um apart, the
 L2 request registers on an enable instead of a clock gate, and a post-route ECO in routed rounds (repeaters on
@@ -219,9 +219,9 @@ Closed, with the figures above:
   notes);
 - the Murphi models of the L2 messages and of the slot pipeline (`make model`, outside CI);
 - the RTL of both revisions with allocation step 3 and its lookup rule, the testbench of each with its reference,
-  coverage and mutants, the seed sweeps of both (`make seeds`, `make drop-seeds`), all on commit `82d9bf0`, and the
-  four-state reset check of each (tests/xcheck, with the final drop's pressure and eviction pins driven through
-  reset), last run on commit `fcc03f2`;
+  coverage and mutants, the seed sweeps of both (`make seeds`, `make drop-seeds`), and the four-state reset check
+  of each (tests/xcheck, with the final drop's pressure and eviction pins driven through reset), all on commit
+  `82d9bf0`;
 - on release 1.0's RTL, before allocation step 3, and not yet on the current RTL: the base (`l1pf`): SIGNOFF PASS
   of `signoff run signoff/l1pf.toml` in both modes at every corner on the 522-row outline within the die-area goal,
   its floorplan frozen for both revisions (flow/l1pf_floorplan.def) and held by `make final-frozen`, and the
