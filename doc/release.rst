@@ -7,6 +7,10 @@ Both have the same outline, pins and macro places. The release commit is ``d4fca
 was first marked at ``b137468``; it moved because a clean rebuild showed that the final drop's signed-off rounds
 had read a pin list that a clean checkout of that commit lacks (see Clean rebuilds below).
 
+Allocation step 3 changed after the release, so that full streams of ready lines that the L1 never looks up are
+reallocated (Variscite-L1PF plan, Filter and allocation). That RTL is not part of release 1.0, and neither
+revision is signed off on it yet. The README states its status.
+
 What is signed off
 ------------------
 
