@@ -39,6 +39,60 @@ proc clock_arrival_at {pin} {
     return ""
 }
 
+# PIN ACCESS AROUND THE EDITS
+# The router keeps the access points of cells that did not move, and it stops with DRT-1231 on a pin of an
+# untouched cell beside an edit whose access the routed wires around it now block. The base's clock round on
+# the RTL of allocation step 3 with its lookup rule stopped so three times, each on another pin beside its
+# edits. So every signal net of a cell that lies within 0.5 um of a new, moved or resized cell, in its row or
+# touching it, loses its wires before the route. Clock nets keep theirs.
+proc clear_beside_edits {cells_before} {
+    set block [ord::get_db_block]
+    set bin 2000
+    set buckets {}
+    set edited {}
+    dict for {name state} [cell_states] {
+        set inst [$block findInst $name]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match TAP* [$master getName]]} continue
+        set box [$inst getBBox]
+        for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+            for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+                dict lappend buckets $bx,$by $inst
+            }
+        }
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} { lappend edited $inst }
+    }
+    set neighbours {}
+    foreach inst $edited {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - 500}]
+        set x1 [expr {[$box xMax] + 500}]
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                if {![dict exists $buckets $bx,$by]} continue
+                foreach other [dict get $buckets $bx,$by] {
+                    set near [$other getBBox]
+                    if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+                    dict set neighbours [$other getName] $other
+                }
+            }
+        }
+    }
+    set cleared 0
+    dict for {name inst} $neighbours {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+            if {[$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco: [llength $edited] cells edited, [dict size $neighbours] cells beside them, $cleared of their nets cleared for new pin access"
+}
+
 # Legalises the new and resized cells only, so that routed neighbours stay where they are, takes the wires
 # off every net with a new, moved or resized pin, and routes those nets again.
 proc route_touched {cells_before pins_before drc_report} {
@@ -55,6 +109,7 @@ proc route_touched {cells_before pins_before drc_report} {
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
+    clear_beside_edits $cells_before
 
     set pins_after [net_pins]
     set moved {}
