@@ -180,3 +180,11 @@ Before the bench followed step 3, the same final-drop sweep on the RTL of ``37dc
 runs failed on the bench's old allocation shadow ("request for line ... that no slot holds as pending") and
 ``fb_count`` on its saturation phase, which assumed that a full ready stream keeps its lines. On the RTL before
 step 3 (``83f08a2``) that bench passed 380 of 380.
+
+With the lookup rule of step 3
+------------------------------
+
+At commit ``82d9bf0`` (step 3 passes over a full stream only for a lookup in LK2 that names one of its lines,
+with the bench and the model), ``make seeds`` passed 240 of 240 and ``make drop-seeds`` 380 of 380, the same
+runs on the same seeds as above. The workload's intervals stayed at 2.000 on every seed of both revisions, the
+lookup latency at 3, and the prefetch latency at 7 (8 in ``predict``).
