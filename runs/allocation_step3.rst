@@ -275,3 +275,50 @@ on the old rule). The prediction vectors came out unchanged.
 No drawn mutant fell in ``lookup_named`` or in the step-3 ``reclaimable`` term. One made by hand, with lane 1
 left out of ``lookup_named``, fails the base's bench in ``stale`` (the overlap probe with the named line on lane
 1) and in ``reset_core``. No run presents a named line on lane 0 that is refused for want of a credit.
+
+Layouts on the RTL with the lookup rule
+---------------------------------------
+
+Both revisions were started again from their stage inputs at commit ``e40a56e`` (the RTL of ``e314dd8``), on
+the same machine, whose earlier stages had been built for the RTL before the lookup rule: the base by ``make
+signoff`` in build/flow, the final drop to global route in build/final_flow2 beside it at a lower priority.
+Cells and area of synthesis are Yosys's counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Base
+     - Final drop
+   * - Synthesis
+     - 68,374 cells, 8,434.3 um2
+     - 78,220 cells, 9,448.4 um2
+   * - Placement: cells, area; setup at SS
+     - 70,095, 9,399.2 um2; +21.1 ps
+     - 81,400, 10,606.4 um2; +15.4 ps
+   * - Tree: setup at SS, hold at FF
+     - -3.7 ps, +3.5 ps
+     - -14.8 ps, -7.7 ps
+   * - Global route: setup at SS (TNS), hold at FF
+     - -6.1 ps (-56.8 ps), -7.5 ps
+     - -54.0 ps (-1,040.8 ps), -40.7 ps
+   * - Detailed route
+     - 0 violations, 48 minutes, 30.2 GB at its peak
+     - not run
+   * - Extracted, before the clock round: setup at SS (TNS), hold at FF
+     - -49.8 ps (-3,102.6 ps), -5.6 ps
+     -
+
+The base's worst paths on the extraction start at ``u_stream_table.reallocated[1]_reg``, whose leaf
+``clkbuf_leaf_2_clk_regs`` hangs 145 ps below a long unbuffered branch (541 ps at SS), and end at T5's
+``direct_next`` and ``direct_line`` registers; the clock round puts repeaters on such branches. The final
+drop's worst paths at global route run from ``direct_index`` into the accuracy unit's ``open_taken``,
+``open_held`` and ``open_filled`` of streams 4 to 8.
+
+The base's clock round (24 repeaters on 194 clock nets over 40 um) stopped three times in its route with
+DRT-1231, each time on another pin: ``u_filter.g_entry[16].line[36]_reg/SE``, then
+``u_filter.g_entry[1].line[8]_reg/SE`` and ``u_regs.counter_value[229]_reg/SI``, then
+``u_filter.g_entry[13].line[40]_reg/D``, each attempt with the nets of the earlier pins cleared. The flow ran
+out of its three attempts. Every routed round now clears the nets of the cells beside its edits before the
+route, as the port round already did (flow/eco_common.tcl), and ``make signoff`` went on from the clock round
+at commit ``b22cb5e``: 26 cells edited, 133 beside them, 253 of their nets cleared.
