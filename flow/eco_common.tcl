@@ -134,7 +134,8 @@ proc route_touched {cells_before pins_before drc_report} {
     # stream-table register in the first routed ECO). A router that stops has taken the routed wires in and
     # loses them, so the session cannot route again: the pin goes to $build/eco_stops.txt and the session
     # ends with an error, and the flow runs the stage again, whose nets of those pins lose their wires before
-    # the route. The file is kept for every later round of the build.
+    # the route. The file is kept for every later round of the build. The round also leaves a mark beside its
+    # router report, so that its next attempt routes every signal net again.
     set stops $::build/eco_stops.txt
     if {[file exists $stops]} {
         set file [open $stops]
@@ -147,6 +148,20 @@ proc route_touched {cells_before pins_before drc_report} {
         }
         close $file
     }
+    # A round whose route stopped before routes every signal net again from its guides. On the base's layout
+    # of the RTL with the lookup rule, the clock round's route stopped four times, each time on another pin, with
+    # the nets of the earlier ones cleared.
+    set stopped [file rootname $drc_report].stopped
+    if {[file exists $stopped]} {
+        set cleared 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+        puts "eco: an earlier route of this round stopped, so all $cleared routed signal nets are routed again"
+    }
+
     # The guides restored from a routed database leave some resources counted twice, so a few overflows are
     # let through to the detailed router, which works on the real wires.
     global_route -end_incremental -allow_congestion
@@ -161,7 +176,11 @@ proc route_touched {cells_before pins_before drc_report} {
             puts "eco: the route stopped at $pin"
         }
         close $file
+        set file [open $stopped a]
+        puts $file [clock format [clock seconds] -format %Y-%m-%dT%H:%M:%S]
+        close $file
         error $message
     }
+    file delete $stopped
     return [list [dict size $moved] $changed]
 }
