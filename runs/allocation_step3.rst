@@ -321,4 +321,11 @@ DRT-1231, each time on another pin: ``u_filter.g_entry[16].line[36]_reg/SE``, th
 ``u_filter.g_entry[13].line[40]_reg/D``, each attempt with the nets of the earlier pins cleared. The flow ran
 out of its three attempts. Every routed round now clears the nets of the cells beside its edits before the
 route, as the port round already did (flow/eco_common.tcl), and ``make signoff`` went on from the clock round
-at commit ``b22cb5e``: 26 cells edited, 133 beside them, 253 of their nets cleared.
+at commit ``b22cb5e``: 26 cells edited, 133 beside them, 253 of their nets cleared. That route stopped too, in
+its second pass, on ``u_stride.next_entry[46]_reg/SI``, a pin that none of the edits lies beside.
+
+A round whose route has stopped now marks it beside its router report, and its next attempt routes every
+signal net again from the guides, as for a first detailed route (commit ``3dfc716``). The clock round ran so
+from the mark of the stopped attempts: 77,708 signal nets routed again, 0 violations after four passes, in 70
+minutes at 33.0 GB at its peak, with the 24 repeaters in place. The repair round followed. A round that routes
+to the end deletes its mark, so the later rounds route only what they touch until one of them stops.

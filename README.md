@@ -22,10 +22,12 @@ reference model, coverage, mutants and the seed sweeps pass on that RTL in both 
 The layouts and sign-off figures below are those of the RTL before these changes (release 1.0). There the base
 was signed off, and the final drop ended SIGNOFF PASS but missed the specification's utilization. On the
 current RTL the base has been placed (setup +21.1 ps at SS), globally routed (-6.1 ps) and detail-routed to 0
-violations from an empty build folder, and the final drop globally routed (-54.0 ps at SS, hold -40.7 ps at
-FF). The base's routed rounds and sign-off are not yet done, and the port round now undoes a move whose load
-on the tapped clock net would make other port registers late, the cause of the earlier base layout's skew miss
-(runs: Allocation of full ready streams). signoff/pending, row `relayout`, holds these figures. `.ci/run`
+violations, and taken through the clock round, and the final drop globally routed (-54.0 ps at SS, hold
+-40.7 ps at FF). The clock round's incremental route stopped four times on DRT-1231, each time on another pin,
+so a round whose route has stopped now routes every signal net again on its next attempt (70 minutes, 0
+violations). The base's later routed rounds and sign-off are not yet done. The port round now undoes a move
+whose load on the tapped clock net would make other port registers late, the cause of the earlier base
+layout's skew miss (runs: Allocation of full ready streams). signoff/pending, row `relayout`, holds these figures. `.ci/run`
 passed on a clean clone of commit `82d9bf0` with an empty HOME (exit status 0, in 32 minutes beside a flow run).
 
 The base (`l1pf`) was taken through the flow again on the 522-row outline with stacked macros 1.1 um apart, the
