@@ -267,6 +267,8 @@ Open (signoff/pending lists the project's own misses with their figures):
 - The four-state reset check misses a lost reset of a stream's lookahead in the accuracy unit, found by a probe
   with that reset removed: the unknown is lost in the issue unit's `if` choice, so Icarus drives known outputs
   (a limit of four-state RTL simulation). A lost reset of the throttle's count is caught.
+- The bench builds the design at its 12 streams, so allocation step 3 beside lookups was not run at 16 streams,
+  and no run presents a lookup on lane 0 that names a line of a full stream and is refused for want of a credit.
 - The stale-stream case of the bench does not tell a stream full at seven ready slots from one full at eight,
   because the bench's window for a slot's ready cycle is several cycles wide; a stream table changed that way in
   a probe failed only the later traffic of the `stale` run.
@@ -307,9 +309,10 @@ Open (signoff/pending lists the project's own misses with their figures):
 - Global route takes some clock nets far round the line store's SRAMs (a net of pins 72 um apart got guides 126
   um by 66 um; runs: Fractional-drive cells in the final drop's synthesis); the cause was not found.
 - A routed ECO round whose router stops on a pin without access (DRT-1231) is run again in a fresh session,
-  which costs that round's time once more. The port round avoids the stop by taking the wires off the nets beside
-  its edits (12,029 nets on the final drop), which made its route take 56 minutes; the clock and repair rounds
-  do not do this yet.
+  which costs that round's time once more. Every round takes the wires off the nets beside its edits (12,029
+  nets in the final drop's port round), yet the base's clock round on the current RTL still stopped on pins away
+  from its edits. Its next attempt then routes every signal net again, which took 70 minutes there, and the
+  cause of the stops was not found.
 - A net that an ECO round makes has no wires in that session's timer, so a round's own estimate is optimistic:
   the final drop's rounds lost 12 to 25 ps of setup or hold once their new nets were routed.
 - The repair round and the first swaps read the SDC before the extracted wires, so their port budgets count
