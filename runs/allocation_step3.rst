@@ -327,5 +327,12 @@ its second pass, on ``u_stride.next_entry[46]_reg/SI``, a pin that none of the e
 A round whose route has stopped now marks it beside its router report, and its next attempt routes every
 signal net again from the guides, as for a first detailed route (commit ``3dfc716``). The clock round ran so
 from the mark of the stopped attempts: 77,708 signal nets routed again, 0 violations after four passes, in 70
-minutes at 33.0 GB at its peak, with the 24 repeaters in place. The repair round followed. A round that routes
-to the end deletes its mark, so the later rounds route only what they touch until one of them stops.
+minutes at 33.0 GB at its peak, with the 24 repeaters in place. A round that routes to the end deletes its
+mark, so the later rounds route only what they touch until one of them stops.
+
+The repair round read setup -30.0 ps at SS and hold -34.5 ps at SS and -39.2 ps at FF on the clock round's
+extraction. It moved two port registers of LK1 (``u_lookup.g_lk1[0].next[3]`` and ``low_match[30]``, 73 ps
+late) and repaired to setup +0.1 ps at SS and hold -6.7 ps at SS and -6.3 ps at FF before its new route. That
+route stopped too, on ``u_markov.t2_line[8]_reg/SE``, and its next attempt routes all 74,816 signal nets again.
+The run was still in that route when these figures were taken, so the repair round's routed result, the port
+and last rounds, the final layout and the sign-off run are not yet recorded.

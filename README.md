@@ -25,7 +25,8 @@ current RTL the base has been placed (setup +21.1 ps at SS), globally routed (-6
 violations, and taken through the clock round, and the final drop globally routed (-54.0 ps at SS, hold
 -40.7 ps at FF). The clock round's incremental route stopped four times on DRT-1231, each time on another pin,
 so a round whose route has stopped now routes every signal net again on its next attempt (70 minutes, 0
-violations). The base's later routed rounds and sign-off are not yet done. The port round now undoes a move
+violations). The repair round's route stopped the same way and was routing every net again at this commit.
+The base's later routed rounds and sign-off are not yet done. The port round now undoes a move
 whose load on the tapped clock net would make other port registers late, the cause of the earlier base
 layout's skew miss (runs: Allocation of full ready streams). signoff/pending, row `relayout`, holds these figures. `.ci/run`
 passed on a clean clone of commit `82d9bf0` with an empty HOME (exit status 0, in 32 minutes beside a flow run).
