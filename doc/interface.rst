@@ -275,10 +275,10 @@ streams at L = 100. A line that the L1 looks up later than that, or never, keeps
 is reallocated or the line is invalidated. A candidate in the range of a stream whose eight lines are all ready
 reallocates that stream and is requested as any other, so lines that are never looked up hold up a range only
 until the next candidate in it. Lookups of other lines in the stream's region do not delay this. Only a lookup
-that names one of the eight lines in the cycle of the candidate's allocation keeps the stream, because that line
-is then delivered. A candidate whose streams have no free, unlocked slot and each hold a line that is not yet
-ready is dropped (Variscite-L1PF plan, Filter and allocation), and the request and delivery rates then
-fall below these figures.
+that names one of the eight lines and is in LK2 in the cycle of the candidate's allocation (presented two cycles
+before T5) keeps the stream, whether or not it is granted a credit. A candidate whose streams have no free,
+unlocked slot and each hold a line that is not yet ready is dropped (Variscite-L1PF plan, Filter and
+allocation), and the request and delivery rates then fall below these figures.
 
 L2 fill
 -------
