@@ -111,10 +111,16 @@ proc port_arrivals {names} {
     foreach name [concat [list $::reference_pin] $names] { dict set times $name [clock_arrival_at $name] }
     return $times
 }
+# The estimate is made only when a move is planned. After it the timer reads the extracted wires again, but
+# the estimator stays in its placement state, and on the base's 5_5_eco of the RTL with the lookup rule (no
+# move planned) repair_design below then stopped with EST-0104 (inconsistent parasitics state). A round that
+# plans a move still meets that stop.
 set port_names [port_register_pins]
-set extracted [port_arrivals $port_names]
-estimate_parasitics -placement
-set estimate_start [port_arrivals $port_names]
+if {[dict size $plans]} {
+    set extracted [port_arrivals $port_names]
+    estimate_parasitics -placement
+    set estimate_start [port_arrivals $port_names]
+}
 proc predicted_offsets {estimate} {
     set reference [expr {[dict get $::extracted $::reference_pin] + [dict get $estimate $::reference_pin] \
         - [dict get $::estimate_start $::reference_pin]}]
@@ -130,7 +136,7 @@ proc predicted_offsets {estimate} {
 set moved_ports 0
 set new_leaves 0
 set undone 0
-set offsets [predicted_offsets $estimate_start]
+if {[dict size $plans]} { set offsets [predicted_offsets $estimate_start] }
 dict for {key registers} $plans {
     lassign $key leaf_name tap_name
     set leaf [$block findInst $leaf_name]
@@ -213,7 +219,6 @@ dict for {key registers} $plans {
 if {$new_leaves} { global_connect }
 foreach corner {slow fast} { read_spef -corner $corner $build/5_5_eco.spef }
 puts $report "eco: $late_ports port registers more than 40 ps after the mean, $moved_ports moved, $new_leaves new leaf buffers, $undone moves undone for their load on the tap"
-puts $report "eco: $late_ports port registers more than 40 ps after the mean, $moved_ports moved, $new_leaves new leaf buffers"
 
 # SLEW, CAPACITANCE, SETUP AND HOLD ON EXTRACTED WIRES
 # A net that a repair makes in this session has no wires in the timer, only pin loads. In the final drop's
