@@ -104,22 +104,42 @@ foreach name [port_register_pins] {
 # tap net delayed the net's other loads by 20 ps, and four port registers below them, which had been 38 ps
 # after the mean, reached 74 ps in sign-off. So each move is timed on placement estimates before and after,
 # the change is added to every port register's extracted arrival, and a move that takes another port register
-# more than 40 ps after the mean is undone. The extracted wires are read again afterwards.
+# more than 40 ps after the mean is undone.
+# The estimates are made in a session of their own (ECO_PORTS_TRIAL=1), which writes each planned move's
+# verdict to $build/5_6_ports_moves.txt and ends; the round's session then applies the moves kept there with
+# no estimate. After a placement estimate in the round's own session, repair_design stopped with EST-0104
+# (inconsistent parasitics state) even with the extracted wires read again, with or without the estimator's
+# source set to global or detailed routing (on the base's 5_5_eco of the RTL with the lookup rule). With the
+# 40 ps bound lowered to 20 ps on that layout, to plan moves, the trial kept all four planned moves (seven
+# registers) and the round's session applied them and went through repair_design; with one verdict taken out
+# of the file, the round's session stopped on the missing verdict.
+set trial_mode [expr {[info exists ::env(ECO_PORTS_TRIAL)] && $::env(ECO_PORTS_TRIAL)}]
+set verdict_file $build/5_6_ports_moves.txt
 proc port_arrivals {names} {
     sta::worst_slack_cmd max
     set times {}
     foreach name [concat [list $::reference_pin] $names] { dict set times $name [clock_arrival_at $name] }
     return $times
 }
-# The estimate is made only when a move is planned. After it the timer reads the extracted wires again, but
-# the estimator stays in its placement state, and on the base's 5_5_eco of the RTL with the lookup rule (no
-# move planned) repair_design below then stopped with EST-0104 (inconsistent parasitics state). A round that
-# plans a move still meets that stop.
 set port_names [port_register_pins]
-if {[dict size $plans]} {
-    set extracted [port_arrivals $port_names]
-    estimate_parasitics -placement
-    set estimate_start [port_arrivals $port_names]
+set verdicts {}
+if {$trial_mode} {
+    set verdict_out [open $verdict_file w]
+    if {[dict size $plans]} {
+        set extracted [port_arrivals $port_names]
+        estimate_parasitics -placement
+        set estimate_start [port_arrivals $port_names]
+    }
+} elseif {[dict size $plans]} {
+    # Every planned move must have its verdict from the trial session of the same input.
+    set file [open $verdict_file]
+    foreach line [split [string trim [read $file]] \n] {
+        dict set verdicts [lindex $line 1] $line
+    }
+    close $file
+    dict for {key registers} $plans {
+        if {![dict exists $verdicts $key]} { error "eco: no verdict in $verdict_file for the planned move $key" }
+    }
 }
 proc predicted_offsets {estimate} {
     set reference [expr {[dict get $::extracted $::reference_pin] + [dict get $estimate $::reference_pin] \
@@ -136,8 +156,13 @@ proc predicted_offsets {estimate} {
 set moved_ports 0
 set new_leaves 0
 set undone 0
-if {[dict size $plans]} { set offsets [predicted_offsets $estimate_start] }
+if {$trial_mode && [dict size $plans]} { set offsets [predicted_offsets $estimate_start] }
 dict for {key registers} $plans {
+    if {!$trial_mode && [lindex [dict get $verdicts $key] 0] eq "undo"} {
+        puts "eco: undone, [lindex [dict get $verdicts $key] 2]"
+        incr undone
+        continue
+    }
     lassign $key leaf_name tap_name
     set leaf [$block findInst $leaf_name]
     set tap_net [$block findNet $tap_name]
@@ -176,6 +201,18 @@ dict for {key registers} $plans {
             $loads [$buffer getName] $tap_name]
     }
 
+    if {!$trial_mode} {
+        puts "eco: $action"
+        if {$buffer ne ""} { incr new_leaves }
+        set estimates [lindex [dict get $verdicts $key] 2]
+        foreach register $registers {
+            lassign $register term arrival landing name
+            puts [format "eco: port register %s from %.1f to about %.1f ps after the mean (%.1f on the estimate)" \
+                $name [expr {$arrival - $register_mean}] $landing [dict get $estimates $name]]
+            incr moved_ports
+        }
+        continue
+    }
     estimate_parasitics -placement
     set trial [predicted_offsets [port_arrivals $port_names]]
     set moved {}
@@ -202,22 +239,31 @@ dict for {key registers} $plans {
             odb::dbInst_destroy $buffer
             odb::dbNet_destroy $net
         }
-        puts "eco: undone, $action, would take [llength $harmed] port registers late: [lrange $harmed 0 3]"
+        set message "$action, would take [llength $harmed] port registers late: [lrange $harmed 0 3]"
+        puts "eco: undone, $message"
+        puts $verdict_out [list undo $key $message]
         incr undone
         continue
     }
     puts "eco: $action"
     if {$buffer ne ""} { incr new_leaves }
+    set estimates {}
     foreach register $registers {
         lassign $register term arrival landing name
         puts [format "eco: port register %s from %.1f to about %.1f ps after the mean (%.1f on the estimate)" \
             $name [expr {$arrival - $register_mean}] $landing [dict get $trial $name]]
+        dict set estimates $name [dict get $trial $name]
         incr moved_ports
     }
+    puts $verdict_out [list keep $key $estimates]
     set offsets $trial
 }
+if {$trial_mode} {
+    close $verdict_out
+    puts "eco: trial of [dict size $plans] planned moves: $moved_ports port registers kept, $undone moves undone"
+    exit
+}
 if {$new_leaves} { global_connect }
-foreach corner {slow fast} { read_spef -corner $corner $build/5_5_eco.spef }
 puts $report "eco: $late_ports port registers more than 40 ps after the mean, $moved_ports moved, $new_leaves new leaf buffers, $undone moves undone for their load on the tap"
 
 # SLEW, CAPACITANCE, SETUP AND HOLD ON EXTRACTED WIRES

@@ -58,6 +58,17 @@ foreach name [port_register_pins] {
     set input [$driver findITerm A]
     set landing [clock_arrival_at [$driver getName]/A]
     if {$landing eq "" || abs($landing - $register_mean) >= $arrival - $register_mean} continue
+    # The register takes the slew at the buffer's input. On the base's layout of the RTL with the lookup rule
+    # two registers moved to a split buffer's input net, 80 um from its driver, read 75.1 ps of clock slew at TT
+    # in sign-off (60 allowed), 80.8 ps at SS on the last extraction. A register stays where the buffer's input
+    # reads more than 50 ps at its worst corner, and the port round then handles it. On that layout's clock
+    # round extraction both registers stay (91.8 ps at the buffer's input).
+    set input_slew [get_property [get_pins [$driver getName]/A] slew_max]
+    if {$input_slew > 50.0} {
+        puts [format "eco: port register %s %.1f ps after the mean, left behind %s, whose input reads %.1f ps of slew" \
+            $name [expr {$arrival - $register_mean}] [$driver getName] $input_slew]
+        continue
+    }
     set parent [$input getNet]
     $term disconnect
     $term connect $parent
