@@ -126,16 +126,17 @@ The path to ``lookup0_resp_hit``, read on 5_7_eco.odb and its extraction at SS::
 
 Hold repair had put a HB4xp67 on the net that feeds both the scan link into ``stream_valid[4]_reg/SI`` and the
 output's inverter, so the output carried 111 ps of delay meant for the scan link. The last round's sizing kept
-every delay cell as it was, since its families are read from the cell name (``HB4`` has no other drive). With
-the old script, the round's sizing reached -17.6 ps before its new route (the inverter and both buffers sized up; the
+every delay cell as it was, since its families are read from the cell name (``HB4`` has no other drive). With the
+old script, the round's sizing reached -17.6 ps before its new route (the inverter and both buffers sized up; the
 attempt's report, read before it was stopped in its route).
 
-flow/eco_fix.tcl now offers a delay cell on the worst path the other delay cells of its threshold voltage
-(HB1xp67 to HB4xp67), and takes no candidate of any gate that lowers the worst hold slack at either corner. On
-the same database the round then sizes 44 gates, among them four HB4xp67 to HB1xp67, ``hold21635`` first
-(``lookup0_resp_hit`` at +10.5 ps, +23.6 ps once the path's buffers are sized), and reaches setup +10.5 ps at
-SS and hold +12.7 ps at SS and +1.8 ps at FF with its 12 delay cells, before its new route. In a session that ran
-the new sizing alone on that database, the scan link's hold at FF read 22.3 ps with the shorter delay cell. ``make signoff`` went on from that round.
+flow/eco_fix.tcl now offers a delay cell on the worst path the other delay cells of its threshold voltage (HB1xp67
+to HB4xp67), and takes no candidate of any gate that lowers the worst hold slack at either corner. On the same
+database the round then sizes 44 gates, among them four HB4xp67 to HB1xp67, ``hold21635`` first
+(``lookup0_resp_hit`` at +10.5 ps, +23.6 ps once the path's buffers are sized), and reaches setup +10.5 ps at SS
+and hold +12.7 ps at SS and +1.8 ps at FF with its 12 delay cells, before its new route. In a session that ran the
+new sizing alone on that database, the scan link's hold at FF read 22.3 ps with the shorter delay cell. ``make
+signoff`` went on from that round.
 
 The last round's new route had its first attempt stop on DRT-1231 (``u_filter.g_entry[16].line[36]_reg/SE``
 without an access point), and its second routed to 0 violations. The rounds after it:
@@ -334,5 +335,61 @@ The repair round read setup -30.0 ps at SS and hold -34.5 ps at SS and -39.2 ps 
 extraction. It moved two port registers of LK1 (``u_lookup.g_lk1[0].next[3]`` and ``low_match[30]``, 73 ps
 late) and repaired to setup +0.1 ps at SS and hold -6.7 ps at SS and -6.3 ps at FF before its new route. That
 route stopped too, on ``u_markov.t2_line[8]_reg/SE``, and its next attempt routes all 74,816 signal nets again.
-The run was still in that route when these figures were taken, so the repair round's routed result, the port
-and last rounds, the final layout and the sign-off run are not yet recorded.
+That route of every net ended with 0 violations after 71 minutes, at 33.5 GB at its peak, and the extraction
+read setup +0.8 ps and hold -7.2 ps at SS and -5.8 ps at FF. The threshold swaps (5_5_eco) changed 141 cells.
+
+The port round (5_6_ports) then stopped three times at once with ``[ERROR EST-0104] inconsistent parasitics
+state`` in repair_design. The placement estimate of its new load check (commit ``e40a56e``) leaves the
+estimator in a state that repair_design refuses, though the extracted wires are read again after it. The same
+stop came with the estimator's source set to global or to detailed routing after the new read. At commit
+``e6fa0f4`` the round makes the estimate only when a move is planned (none was on this layout), and from
+commit ``cc5d0db`` the estimates are made in a session of their own, whose verdicts the round's session
+applies (checked on this layout with the 40 ps bound lowered to 20 ps, see flow/eco_ports.tcl). From commit
+``56216c4`` the port round, and from ``e6fa0f4`` the last round too, start with the mark of a stopped route and
+route every signal net, since each of the five routes of only the touched nets in the clock and repair rounds
+on this RTL had stopped on DRT-1231.
+
+``make signoff`` went on at commit ``e6fa0f4``: the port round found no port register more than 40 ps after the
+mean, split 26 scan-enable nets behind 163 buffers for 7 slew misses, repaired to setup +7.2 ps at SS and routed
+every signal net to 0 violations (71 minutes, 34.4 GB at its peak); its swaps' extraction read setup +5.9 ps at
+SS, hold +4.8 ps at SS and +3.4 ps at FF. The last round, the last swaps and the clock-buffer swaps found nothing
+to do. The views read setup +6.6 ps at SS and hold +0.9 ps at SS (+3.0 ps at FF) on their own extraction.
+
+``signoff run signoff/l1pf.toml --record`` on that layout (build/signoff/l1pf; its figures were not
+committed to runs/signoff.csv, since the run failed) ends SIGNOFF FAIL, with 27 checks passed and one failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off run on the base at ``e6fa0f4``
+   * - Setup, worst of the corners
+     - +5.9 ps at SS (``u_stream_table.slot_state[37]_reg`` to ``push_index[9]_reg``)
+   * - Hold, worst of the corners
+     - +2.1 ps at SS (``scan_in[6]`` to ``slot_low[562]_reg/SI``), +3.4 ps at FF
+   * - Port-register skew, clk
+     - 31.1 ps at SS (52.1 allowed), 0 of 1,817 registers over
+   * - Clock slew at TT
+     - **75.1 ps** at ``u_lookup.g_lk1[0].next[3]_reg/CLK`` (60 allowed), 2 of 9,174 pins over: failed
+   * - Slew, capacitance
+     - 0 pins over; worst slew 304 ps at FF (320 allowed)
+   * - Static IR drop
+     - VDD 2.00%, VSS 2.45%
+   * - Placed cells, cell area
+     - 79,083 cells, 10,665.0 um2
+   * - Power on the workload at TT
+     - 103.5 mW
+   * - Bench, coverage, mutants
+     - 16 of 16 items; 99.75% of lines, 99.66% of branches; 30 of 30 and 20 of 20
+
+The project's own checks on that layout pass: utilization 51.04%, SLVT 1.61% of cells, register insertion
+spread 115.5 ps at SS for clk (placement parasitics), axi_clk against clk +1.9 ps at SS, the frozen outline and
+start, the power sources, 16 of 16 scan chains flushed and the X check.
+
+The two pins over the clock-slew limit are the port registers that the repair round moved: they hang on the input
+net of ``clock_split_19514594``, 80 um from the net's driver ``clkbuf_4_0__f_u_lookup.g_lk1[0].lane_clk``, with
+80.8 ps of slew at SS there against 35.3 ps at the driver (read on 6_final with the last round's extraction). From
+commit ``cc5d0db`` the repair round leaves a port register where the buffer's input reads more than 50 ps of slew
+at its worst corner (flow/eco_repair.tcl); on this layout's clock-round extraction it leaves both (91.8 ps). That
+change and the port round's separate trial session change the stage inputs of the repair and port rounds, so the
+base must be taken again from its repair round; that was not run.

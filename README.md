@@ -8,28 +8,30 @@ drop, `l1pf_final`, adds per-stream accuracy feedback and a memory-pressure thro
 
 ![Final layout of the base on the current RTL, not signed off: cells coloured by unit, macros named, the worst setup path at SS in red](doc/l1pf_routed.png)
 
-The picture shows the base's final layout on the current RTL, which is not signed off (port-register skew),
-its cells coloured by unit and the worst setup path at SS drawn in red (`make picture`, from the run Allocation
-of full ready streams in runs/). doc/l1pf_final_routed.png shows
+The picture shows the base's final layout on the current RTL, built at commit `e6fa0f4`, which is not signed
+off (clock slew on two pins), its cells coloured by unit and the worst setup path at SS drawn in red (`make
+picture`, from the run Allocation of full ready streams in runs/). doc/l1pf_final_routed.png shows
 the final drop's routed layout the same way (`make drop-picture`, run Last round of the final drop).
 
-**Status: neither revision is signed off on the current RTL.** Allocation step 3 (Variscite-L1PF plan, Filter
-and allocation) now reallocates, for a candidate in the range of streams with no open slot, the lowest-numbered
-of them whose eight slots are all ready and none of whose lines a lookup in LK2 names (commits `37dc3e5` and
-`e314dd8`). Ready lines that the L1 never looks up therefore no longer stop prefetching in their range, even
-while the L1 looks up other lines of that region (runs: Allocation of full ready streams). The bench, the
-reference model, coverage, mutants and the seed sweeps pass on that RTL in both revisions (commit `82d9bf0`).
-The layouts and sign-off figures below are those of the RTL before these changes (release 1.0). There the base
-was signed off, and the final drop ended SIGNOFF PASS but missed the specification's utilization. On the
-current RTL the base has been placed (setup +21.1 ps at SS), globally routed (-6.1 ps) and detail-routed to 0
-violations, and taken through the clock round, and the final drop globally routed (-54.0 ps at SS, hold
--40.7 ps at FF). The clock round's incremental route stopped four times on DRT-1231, each time on another pin,
-so a round whose route has stopped now routes every signal net again on its next attempt (70 minutes, 0
-violations). The repair round's route stopped the same way and was routing every net again at this commit.
-The base's later routed rounds and sign-off are not yet done. The port round now undoes a move
-whose load on the tapped clock net would make other port registers late, the cause of the earlier base
-layout's skew miss (runs: Allocation of full ready streams). signoff/pending, row `relayout`, holds these figures. `.ci/run`
-passed on a clean clone of commit `82d9bf0` with an empty HOME (exit status 0, in 32 minutes beside a flow run).
+**Status: neither revision is signed off on the current RTL.** Allocation step 3 (Variscite-L1PF plan, Filter and
+allocation) now reallocates, for a candidate in the range of streams with no open slot, the lowest-numbered of
+them whose eight slots are all ready and none of whose lines a lookup in LK2 names (commits `37dc3e5` and
+`e314dd8`). Ready lines that the L1 never looks up therefore no longer stop prefetching in their range, even while
+the L1 looks up other lines of that region (runs: Allocation of full ready streams). The bench, the reference
+model, coverage, mutants and the seed sweeps pass on that RTL in both revisions (commit `82d9bf0`). The layouts
+and sign-off figures below are those of the RTL before these changes (release 1.0). There the base was signed off,
+and the final drop ended SIGNOFF PASS but missed the specification's utilization. On the current RTL the base was
+taken by `make signoff` at commit `e6fa0f4` to a final layout on which `signoff run signoff/l1pf.toml --record`
+ends SIGNOFF FAIL with 27 checks passed: setup +5.9 ps at SS, hold +2.1 ps at SS and +3.4 ps at FF, port-register
+skew 31.1 ps (52.1 allowed), but clock slew 75.1 ps at TT against 60 on two port registers of LK1 that the repair
+round had moved onto a long clock net. The project's own checks pass on that layout (utilization 51.04%). The
+repair round now leaves such a register in place, and the port round times its moves in a session of its own,
+since its placement estimate had stopped repair_design with EST-0104; the base has not been taken again from its
+repair round with these changes. The repair and port rounds routed every signal net, since each of the five routes
+of only the touched nets on this RTL had stopped on DRT-1231. The final drop has been globally routed on the
+current RTL (-54.0 ps at SS, hold -40.7 ps at FF) and not detail-routed. signoff/pending, row `relayout`, holds
+these figures. `.ci/run` passed on a clean clone of commit `82d9bf0` with an empty HOME (exit status 0, in 32
+minutes beside a flow run).
 
 The base (`l1pf`) was taken through the flow again on the 522-row outline with stacked macros 1.1 um apart, the
 L2 request registers on an enable instead of a clock gate, and a post-route ECO in routed rounds (repeaters on
@@ -313,7 +315,16 @@ Open (signoff/pending lists the project's own misses with their figures):
   which costs that round's time once more. Every round takes the wires off the nets beside its edits (12,029
   nets in the final drop's port round), yet the base's clock round on the current RTL still stopped on pins away
   from its edits. Its next attempt then routes every signal net again, which took 70 minutes there, and the
-  cause of the stops was not found.
+  cause of the stops was not found. Each of the five routes of only the touched nets on the current RTL
+  stopped, so the port round and the last round now route every signal net from the start, which costs about
+  70 minutes whenever they edit anything.
+- The port round's moves of late port registers are timed in a session of their own, since a placement
+  estimate in the round's own session stopped repair_design with EST-0104. The two sessions were run together
+  only on the base's layout with the lateness bound lowered to 20 ps, not in a whole flow run.
+- The repair round can move a port register onto a clock net whose far end is slow: the base's layout on the
+  current RTL failed sign-off on clock slew at two such registers. The round now reads the slew at the tapped
+  buffer's input first (50 ps at most); the port round does not read slew before tapping a net, and a register
+  it moves whole with its leaf, or behind a new buffer, is not exposed to it.
 - A net that an ECO round makes has no wires in that session's timer, so a round's own estimate is optimistic:
   the final drop's rounds lost 12 to 25 ps of setup or hold once their new nets were routed.
 - The repair round and the first swaps read the SDC before the extracted wires, so their port budgets count
