@@ -245,7 +245,10 @@ Open (signoff/pending lists the project's own misses with their figures):
 - both layouts on the current RTL (row `relayout`): the base and the final drop must be taken through the flow
   again, `make signoff` and `make drop-signoff` must end SIGNOFF PASS, and the final drop's committed LEF and
   Liberty must be renewed. Until then views/l1pf_final holds release 1.0's models, which a new layout's views
-  will not equal. The runs reached so far are in the record Allocation of full ready streams;
+  will not equal. The base's layout built at commit `e6fa0f4` fails sign-off on clock slew only (75.1 ps at TT
+  on two registers, 60 allowed), and must be taken again from its repair round with the scripts of commit
+  `cc5d0db`; the final drop has been globally routed. The runs reached so far are in the record Allocation of
+  full ready streams;
 - the final drop's utilization: 56.97% of the free core area on its final layout, against the specification's
   54% in the frozen outline (12,069.8 um2 of cells against the plan's 11,400). Three attempts missed it: logic
   mapped for area (51.89% at global route, but setup -558 ps at SS; runs: Area mapping of the final drop), scan
@@ -262,7 +265,8 @@ Open (signoff/pending lists the project's own misses with their figures):
   54.02% (11,444.0 um2, 4.4 um2 over) and fails sign-off on slew (40 pins) and port-register skew (52
   registers), so it is not handed off (runs: Routed area recovery of the final drop);
 - the final drop's register skew of 154.8 ps at SS against the 50 ps aimed at (own target);
-- the base's register skew of 88.8 ps at SS against the 50 ps aimed at (own target); both rails' IR drop is now
+- the base's register skew of 88.8 ps at SS against the 50 ps aimed at (own target; 115.5 ps on the layout of
+  the current RTL built at `e6fa0f4`); both rails' IR drop is now
   under the 2.7% aimed at for the final drop (VDD 2.22%, VSS 2.46%).
 
 ## Known weaknesses
