@@ -320,8 +320,9 @@ Open (signoff/pending lists the project's own misses with their figures):
   nets in the final drop's port round), yet the base's clock round on the current RTL still stopped on pins away
   from its edits. Its next attempt then routes every signal net again, which took 70 minutes there, and the
   cause of the stops was not found. Each of the five routes of only the touched nets on the current RTL
-  stopped, so the port round and the last round now route every signal net from the start, which costs about
-  70 minutes whenever they edit anything.
+  stopped, so every routed round now routes every signal net from the start, which costs about 70 minutes
+  whenever it edits anything; the layout built at commit `e6fa0f4` had this only from its port round on (its
+  repair round after a stop).
 - The port round's moves of late port registers are timed in a session of their own, since a placement
   estimate in the round's own session stopped repair_design with EST-0104. The two sessions were run together
   only on the base's layout with the lateness bound lowered to 20 ps, not in a whole flow run.
