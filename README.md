@@ -30,8 +30,8 @@ since its placement estimate had stopped repair_design with EST-0104; the base h
 repair round with these changes. The repair and port rounds routed every signal net, since each of the five routes
 of only the touched nets on this RTL had stopped on DRT-1231. The final drop has been globally routed on the
 current RTL (-54.0 ps at SS, hold -40.7 ps at FF) and not detail-routed. signoff/pending, row `relayout`, holds
-these figures. `.ci/run` passed on a clean clone of commit `82d9bf0` with an empty HOME (exit status 0, in 32
-minutes beside a flow run).
+these figures. `.ci/run` passed on a clean clone of commit `221b62f` with an empty HOME (exit status 0, in 30
+minutes beside the final drop's detailed route).
 
 The base (`l1pf`) was taken through the flow again on the 522-row outline with stacked macros 1.1 um apart, the
 L2 request registers on an enable instead of a clock gate, and a post-route ECO in routed rounds (repeaters on
