@@ -393,3 +393,10 @@ commit ``cc5d0db`` the repair round leaves a port register where the buffer's in
 at its worst corner (flow/eco_repair.tcl); on this layout's clock-round extraction it leaves both (91.8 ps). That
 change and the port round's separate trial session change the stage inputs of the repair and port rounds, so the
 base must be taken again from its repair round; that was not run.
+
+The final drop's detailed route on the current RTL (``make`` of ``build/final_flow2/5_2_route.odb`` with the
+final drop's settings, at commit ``221b62f``, beside ``.ci/run``) ended with 0 violations after 52 minutes, at
+31.9 GB at its peak. Its extraction (5_3_route.spef) read, in a separate timing session on the routed
+database, setup -36.1 ps at SS (TNS -919.3 ps), hold -10.0 ps at SS and -26.0 ps at FF; the worst endpoints are
+the accuracy unit's ``open_taken``, ``open_held`` and ``open_filled`` of streams 5 and 6 and
+``u_issue.choice_index[0]``. Its routed rounds were not run.

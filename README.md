@@ -28,10 +28,10 @@ round had moved onto a long clock net. The project's own checks pass on that lay
 repair round now leaves such a register in place, and the port round times its moves in a session of its own,
 since its placement estimate had stopped repair_design with EST-0104; the base has not been taken again from its
 repair round with these changes. The repair and port rounds routed every signal net, since each of the five routes
-of only the touched nets on this RTL had stopped on DRT-1231. The final drop has been globally routed on the
-current RTL (-54.0 ps at SS, hold -40.7 ps at FF) and not detail-routed. signoff/pending, row `relayout`, holds
-these figures. `.ci/run` passed on a clean clone of commit `221b62f` with an empty HOME (exit status 0, in 30
-minutes beside the final drop's detailed route).
+of only the touched nets on this RTL had stopped on DRT-1231. The final drop has been detail-routed on the current
+RTL to 0 violations, with setup -36.1 ps at SS and hold -26.0 ps at FF on its extraction, and its routed rounds
+were not run. signoff/pending, row `relayout`, holds these figures. `.ci/run` passed on a clean clone of commit
+`221b62f` with an empty HOME (exit status 0, in 30 minutes beside the final drop's detailed route).
 
 The base (`l1pf`) was taken through the flow again on the 522-row outline with stacked macros 1.1 um apart, the
 L2 request registers on an enable instead of a clock gate, and a post-route ECO in routed rounds (repeaters on
@@ -247,7 +247,7 @@ Open (signoff/pending lists the project's own misses with their figures):
   Liberty must be renewed. Until then views/l1pf_final holds release 1.0's models, which a new layout's views
   will not equal. The base's layout built at commit `e6fa0f4` fails sign-off on clock slew only (75.1 ps at TT
   on two registers, 60 allowed), and must be taken again from its repair round with the scripts of commit
-  `cc5d0db`; the final drop has been globally routed. The runs reached so far are in the record Allocation of
+  `cc5d0db`; the final drop has been detail-routed, and its routed rounds were not run. The runs reached so far are in the record Allocation of
   full ready streams;
 - the final drop's utilization: 56.97% of the free core area on its final layout, against the specification's
   54% in the frozen outline (12,069.8 um2 of cells against the plan's 11,400). Three attempts missed it: logic
