@@ -175,6 +175,68 @@ dict for {name entry} $fixes {
 puts $report [format "eco: %d delay cells in front of short register pins, hold %.1f ps at SS and %.1f ps at FF" \
     $count [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
 
+# SLEW BEHIND DELAY CELLS
+# Hold repair in the port round puts a delay cell beside the driver of a short path, and the long wire to the
+# register then hangs on the delay cell's weak output. On the base's port round for the RTL of allocation step 3
+# with its lookup rule, two HB4xp67 stood 60 to 70 um from the register pins they alone fed, whose slew read 339
+# and 348 ps at SS against sign-off's 320, while hold on those paths read 123 and 132 ps at FF. A delay cell
+# that feeds one register or gate pin 20 um or more away, whose output or load reads over 300 ps at SS, is
+# replaced by one of its master beside that load, so that the long wire hangs on the stronger driver in front
+# of it. The shorter output net takes a few tens of ps off the cell's delay, so a load whose hold reads 40 ps or
+# less at either corner keeps its cell where it is and is listed.
+set slew_moves {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^HB[1-4]xp67_} [$master getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} continue
+    set loads {}
+    foreach term [$output getITerms] {
+        if {[$term isInputSignal]} { lappend loads $term }
+    }
+    if {[llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    set own_pin [get_pins [$inst getName]/Y]
+    set slew 0.0
+    foreach pin [list $own_pin $load_pin] {
+        set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$slew <= 300.0} continue
+    set here [$inst getBBox]
+    set there [[$load getInst] getBBox]
+    set distance [expr {(abs([$here xMin] - [$there xMin]) + abs([$here yMin] - [$there yMin])) / 1000.0}]
+    set hold [get_property $load_pin slack_min]
+    if {$distance < 20.0 || $hold <= 40.0} {
+        puts $report [format "eco: %s %s feeds %s at %.1f ps of slew, %.1f um away, hold %.1f ps: left in place" \
+            [$inst getName] [$master getName] [get_full_name $load_pin] $slew $distance $hold]
+        continue
+    }
+    lappend slew_moves [list $inst $load $input $output $slew $distance $hold]
+}
+set count_slew 0
+foreach move $slew_moves {
+    lassign $move inst load input output slew distance hold
+    set master [$inst getMaster]
+    set old [$inst getName]
+    set load_name [get_full_name [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    set box [[$load getInst] getBBox]
+    set cell [odb::dbInst_create $block $master slew_fix_$count_slew]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $input
+    [$cell findITerm Y] connect $output
+    puts $report [format "eco: %s %s before %s (%.1f ps of slew at SS, %.1f um away, hold %.1f ps) replaced by slew_fix_%d beside it" \
+        $old [$master getName] $load_name $slew $distance $hold $count_slew]
+    incr count_slew
+}
+if {$count_slew} { global_connect }
+puts $report [format "eco: %d delay cells moved beside their loads for slew" $count_slew]
+
 if {[cell_states] eq $cells_before && [net_pins] eq $pins_before} {
     puts $report "eco: nothing misses, the layout is written back unchanged"
 } else {
