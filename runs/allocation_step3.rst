@@ -400,3 +400,40 @@ final drop's settings, at commit ``221b62f``, beside ``.ci/run``) ended with 0 v
 database, setup -36.1 ps at SS (TNS -919.3 ps), hold -10.0 ps at SS and -26.0 ps at FF; the worst endpoints are
 the accuracy unit's ``open_taken``, ``open_held`` and ``open_filled`` of streams 5 and 6 and
 ``u_issue.choice_index[0]``. Its routed rounds were not run.
+
+The base taken again from its repair round
+------------------------------------------
+
+``make signoff`` went on at commit ``9993820`` (scripts of ``cc5d0db`` and ``d157f77``) from the repair round,
+whose stage inputs those commits had changed. The repair round read the clock round's extraction as before and
+left both late port registers of LK1 where they were, behind ``clock_split_19514594``, whose input read 91.8 ps
+of slew (``eco: 2 port registers more than 40 ps after the mean, 0 moved``); it repaired to setup +0.1 ps at SS
+and hold -6.7 ps at SS and -6.3 ps at FF, and routed every signal net to 0 violations in 63 minutes of detailed
+route (33.0 GB at its peak). Its swaps' extraction read setup +0.6 ps at SS, hold -7.5 ps at SS and -5.4 ps at
+FF; the threshold swaps changed 136 cells.
+
+The port round's trial session planned one move: the two registers, 73.1 ps after the mean, went onto a new
+buffer ``clock_late_0`` of the leaf's kind on the input net of ``clock_split_19514594``
+(``clknet_2_0_0_u_lookup.g_lk1[0].lane_clk``), about 5.3 ps after the mean on the extraction and 29.5 ps on
+the trial's estimate, and the verdict kept it. The round's own session applied that verdict, split 28
+scan-enable nets behind 177 buffers for 33 slew misses, repaired setup and hold (570 hold buffers) to setup
++6.0 ps at SS and hold +3.1 ps at SS and +5.7 ps at FF, and routed every signal net to 0 violations in 62
+minutes of detailed route (32.9 GB at its peak). Its swaps' extraction read setup +3.5 ps at SS, hold +3.7 ps at
+SS and +0.6 ps at FF (36 cells swapped). The last round, the last swaps and the clock-buffer swaps found nothing
+to do.
+
+``signoff run signoff/l1pf.toml --record`` on that layout ends SIGNOFF FAIL with 27 checks passed. Clocks now
+pass; the one failure is electrical, 4 pins over the slew limit at SS in func and shift:
+``u_deliver.d1_index[5]_reg/D`` 347.8 ps, ``hold21633/Y`` 345.0 ps, ``u_deliver.d1_index[0]_reg/D`` 338.8 ps and
+``hold21879/Y`` 334.0 ps (320 allowed). Setup is +3.5 ps at SS and hold +0.6 ps at FF; 18 figures were written to
+runs/signoff.csv and not committed. The project's own checks pass on that layout (utilization, Vt, clocks,
+frozen outline and start, power sources, 16 of 16 scan chains, X check).
+
+The two cells are HB4xp67 delay cells from the port round's hold repair, placed beside the buffers that drive
+the paths (``place8549``, ``place8916``) and 70 to 80 um from the register pins they alone feed, with 14.5 fF on
+their outputs. Hold on those two paths reads 131.6 and 123.0 ps at FF, so the cells' delay is needed (the
+capture clock is about 100 ps later than the launch there) but a shorter output wire costs little of it. The
+port round's slew check comes before its hold repair, and the last round looked only at setup and hold, so
+neither saw them. From commit ``731a8fc`` the last round replaces such a delay cell by one of its master beside
+its load (flow/eco_fix.tcl, SLEW BEHIND DELAY CELLS), and the long wire then hangs on the stronger buffer in
+front of it. In this layout's last round it moved exactly these two cells (79.7 and 69.7 um).
