@@ -1,6 +1,5 @@
 source flow/common.tcl
 source flow/eco_common.tcl
-source flow/eco_access.tcl
 read_stage 5_7_eco
 set_routing_layers -signal M2-M7 -clock M5-M7
 set block [ord::get_db_block]
@@ -241,7 +240,6 @@ if {[cell_states] eq $cells_before && [net_pins] eq $pins_before} {
     puts $report "eco: nothing misses, the layout is written back unchanged"
 } else {
     report_slack $report "extracted wires, edited cells, before the new route"
-    clear_beside_edits $cells_before $report
     lassign [route_touched $cells_before $pins_before $build/5_8_fix_drc.rpt] moved changed
     puts $report "eco: $moved cells added, moved or resized, $changed nets routed again"
 }
