@@ -24,10 +24,13 @@ and the final drop ended SIGNOFF PASS but missed the specification's utilization
 taken by `make signoff` at commit `e6fa0f4` to a final layout on which `signoff run signoff/l1pf.toml --record`
 ends SIGNOFF FAIL with 27 checks passed: setup +5.9 ps at SS, hold +2.1 ps at SS and +3.4 ps at FF, port-register
 skew 31.1 ps (52.1 allowed), but clock slew 75.1 ps at TT against 60 on two port registers of LK1 that the repair
-round had moved onto a long clock net. The project's own checks pass on that layout (utilization 51.04%). The
-repair round now leaves such a register in place, and the port round times its moves in a session of its own,
-since its placement estimate had stopped repair_design with EST-0104; the base has not been taken again from its
-repair round with these changes. The repair and port rounds routed every signal net, since each of the five routes
+round had moved onto a long clock net. The project's own checks pass on that layout (utilization 51.04%). Taken again
+from its repair round at commit `9993820`, where the repair round leaves such a register in place and the port
+round moves it in a session of its own, the base's new layout passes clocks, setup (+3.5 ps at SS) and hold (+0.6
+ps at FF), and its sign-off run ends SIGNOFF FAIL on slew alone: 4 pins at SS, up to 347.8 ps against 320, behind
+two delay cells of the port round's hold repair 70 to 80 um from the register pins they feed. The last round now
+moves such a cell beside its load (commits `731a8fc`, `28a5a26`); the base's layout with that round has not yet
+been signed off. Every routed round routes every signal net, since each of the five routes
 of only the touched nets on this RTL had stopped on DRT-1231. The final drop has been detail-routed on the current
 RTL to 0 violations, with setup -36.1 ps at SS and hold -26.0 ps at FF on its extraction, and its routed rounds
 were not run. signoff/pending, row `relayout`, holds these figures. `.ci/run` passed on a clean clone of commit
@@ -245,9 +248,9 @@ Open (signoff/pending lists the project's own misses with their figures):
 - both layouts on the current RTL (row `relayout`): the base and the final drop must be taken through the flow
   again, `make signoff` and `make drop-signoff` must end SIGNOFF PASS, and the final drop's committed LEF and
   Liberty must be renewed. Until then views/l1pf_final holds release 1.0's models, which a new layout's views
-  will not equal. The base's layout built at commit `e6fa0f4` fails sign-off on clock slew only (75.1 ps at TT
-  on two registers, 60 allowed), and must be taken again from its repair round with the scripts of commit
-  `cc5d0db`; the final drop has been detail-routed, and its routed rounds were not run. The runs reached so far are in the record Allocation of
+  will not equal. The base's layout built at commit `9993820` fails sign-off on slew only (4 pins at SS behind two delay cells,
+  347.8 ps at most, 320 allowed), and must be taken again from its last round with the scripts of commit `28a5a26`;
+  the final drop has been detail-routed, and its routed rounds were not run. The runs reached so far are in the record Allocation of
   full ready streams;
 - the final drop's utilization: 56.97% of the free core area on its final layout, against the specification's
   54% in the frozen outline (12,069.8 um2 of cells against the plan's 11,400). Three attempts missed it: logic
@@ -325,7 +328,12 @@ Open (signoff/pending lists the project's own misses with their figures):
   repair round after a stop).
 - The port round's moves of late port registers are timed in a session of their own, since a placement
   estimate in the round's own session stopped repair_design with EST-0104. The two sessions were run together
-  only on the base's layout with the lateness bound lowered to 20 ps, not in a whole flow run.
+  on the base's layout with the lateness bound lowered to 20 ps, and in the base's run from its repair round at
+  commit `9993820` (one move kept: two registers behind a new buffer, and clocks passed in sign-off).
+- The port round checks slew before its hold repair, so a delay cell that repair puts far from its load is seen
+  only by the last round, which moves a delay cell with one load over 300 ps at SS beside that load when hold
+  there reads over 40 ps. A slow net behind any other cell, or behind a delay cell with several loads, is not
+  mended by any round.
 - The repair round can move a port register onto a clock net whose far end is slow: the base's layout on the
   current RTL failed sign-off on clock slew at two such registers. The round now reads the slew at the tapped
   buffer's input first (50 ps at most); the port round does not read slew before tapping a net, and a register
