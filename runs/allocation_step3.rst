@@ -437,3 +437,41 @@ port round's slew check comes before its hold repair, and the last round looked 
 neither saw them. From commit ``731a8fc`` the last round replaces such a delay cell by one of its master beside
 its load (flow/eco_fix.tcl, SLEW BEHIND DELAY CELLS), and the long wire then hangs on the stronger buffer in
 front of it. In this layout's last round it moved exactly these two cells (79.7 and 69.7 um).
+
+The last round stopped at once, before its route: eco_fix.tcl still sourced an older pin-access helper whose
+two-argument ``clear_beside_edits`` replaced the one that ``route_touched`` calls (``wrong # args``); no edit of
+that round had reached its route since the helper was superseded. From commit ``28a5a26`` the round legalises and
+clears through ``route_touched`` alone, as the other rounds do, and ``make signoff`` went on from the last round
+at that commit. It moved the same two delay cells (``slew_fix_0``, ``slew_fix_1``) and routed every signal net to
+0 violations. The last swaps' extraction read setup +4.2 ps at SS, hold +3.8 ps at SS and +1.0 ps at FF, and the
+views read setup -0.9 ps at SS on their own extraction with the SDC read after it.
+
+``signoff run signoff/l1pf.toml --record`` on that layout (commit ``28a5a26``; figures not committed to
+runs/signoff.csv) ends SIGNOFF FAIL with 27 checks passed and electrical failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off run on the base at ``28a5a26``
+   * - Setup, hold
+     - +4.2 ps at SS; +1.0 ps at FF
+   * - Port-register skew, clock slew at TT
+     - 30.3 ps (52.1 allowed); 46.9 ps (60 allowed)
+   * - Slew
+     - **13 pins over at FF** in func and shift, 329.8 ps at most (320 allowed), all on one scan-enable net; the
+       two register pins of the last layout now pass
+   * - Static IR drop
+     - VDD 2.00%, VSS 2.45%
+   * - Cell area, power on the workload at TT
+     - 10,724 um2, 103.5 mW
+
+The 13 pins are scan-enable pins of ``u_stream_table.g_state[*].id`` registers, all 88 loads of net ``net16229``
+behind ``wire16258`` (BUFx24) in a box of 24 by 6.8 um; at SS the same net reads 315.4 ps. On the layout before
+the last round's route the driver's pins read 309.6 ps at most, so the last round's route of every signal net
+took this net over the limit. The port round splits a scan-enable net only above 256 ps on the extraction it
+reads, and the last round does not look at scan-enable slew. The project's own checks pass on this layout:
+utilization 51.32% (10,872.5 um2 of cells by check_utilization), SLVT 1.60% of 79,666 cells, register insertion
+spread 113.5 ps at SS for clk (placement parasitics), axi_clk against clk +1.9 ps at SS, the frozen outline and
+start, the power sources, 16 of 16 scan chains flushed, and the X check. The next step is a last round that
+also splits scan-enable nets within a margin of the limit at either corner; it was not written or run.

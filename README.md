@@ -8,8 +8,8 @@ drop, `l1pf_final`, adds per-stream accuracy feedback and a memory-pressure thro
 
 ![Final layout of the base on the current RTL, not signed off: cells coloured by unit, macros named, the worst setup path at SS in red](doc/l1pf_routed.png)
 
-The picture shows the base's final layout on the current RTL, built at commit `e6fa0f4`, which is not signed
-off (clock slew on two pins), its cells coloured by unit and the worst setup path at SS drawn in red (`make
+The picture shows the base's final layout on the current RTL, built at commit `28a5a26`, which is not signed
+off (slew on 13 scan-enable pins at FF), its cells coloured by unit and the worst setup path at SS drawn in red (`make
 picture`, from the run Allocation of full ready streams in runs/). doc/l1pf_final_routed.png shows
 the final drop's routed layout the same way (`make drop-picture`, run Last round of the final drop).
 
@@ -25,12 +25,14 @@ taken by `make signoff` at commit `e6fa0f4` to a final layout on which `signoff 
 ends SIGNOFF FAIL with 27 checks passed: setup +5.9 ps at SS, hold +2.1 ps at SS and +3.4 ps at FF, port-register
 skew 31.1 ps (52.1 allowed), but clock slew 75.1 ps at TT against 60 on two port registers of LK1 that the repair
 round had moved onto a long clock net. The project's own checks pass on that layout (utilization 51.04%). Taken again
-from its repair round at commit `9993820`, where the repair round leaves such a register in place and the port
-round moves it in a session of its own, the base's new layout passes clocks, setup (+3.5 ps at SS) and hold (+0.6
-ps at FF), and its sign-off run ends SIGNOFF FAIL on slew alone: 4 pins at SS, up to 347.8 ps against 320, behind
-two delay cells of the port round's hold repair 70 to 80 um from the register pins they feed. The last round now
-moves such a cell beside its load (commits `731a8fc`, `28a5a26`); the base's layout with that round has not yet
-been signed off. Every routed round routes every signal net, since each of the five routes
+from its repair round at commit `9993820`, with the repair round leaving such a register in place and the port
+round moving it in a session of its own, the base's layout passed clocks but failed slew at 4 pins behind two
+delay cells of the port round's hold repair 70 to 80 um from their loads. The last round now moves such a cell
+beside its load (commits `731a8fc`, `28a5a26`). The base's layout built so at commit `28a5a26` ends SIGNOFF FAIL
+with 27 checks passed and only electrical failed: 13 scan-enable pins of one net (88 loads) at FF, 329.8 ps
+against 320, which the last round's new route of every net took over the limit; setup +4.2 ps at SS, hold +1.0 ps
+at FF, port-register skew 30.3 ps, clock slew 46.9 ps at TT, and the project's own checks pass (utilization
+51.32%). Every routed round routes every signal net, since each of the five routes
 of only the touched nets on this RTL had stopped on DRT-1231. The final drop has been detail-routed on the current
 RTL to 0 violations, with setup -36.1 ps at SS and hold -26.0 ps at FF on its extraction, and its routed rounds
 were not run. signoff/pending, row `relayout`, holds these figures. `.ci/run` passed on a clean clone of commit
@@ -248,8 +250,8 @@ Open (signoff/pending lists the project's own misses with their figures):
 - both layouts on the current RTL (row `relayout`): the base and the final drop must be taken through the flow
   again, `make signoff` and `make drop-signoff` must end SIGNOFF PASS, and the final drop's committed LEF and
   Liberty must be renewed. Until then views/l1pf_final holds release 1.0's models, which a new layout's views
-  will not equal. The base's layout built at commit `9993820` fails sign-off on slew only (4 pins at SS behind two delay cells,
-  347.8 ps at most, 320 allowed), and must be taken again from its last round with the scripts of commit `28a5a26`;
+  will not equal. The base's layout built at commit `28a5a26` fails sign-off on slew only (13 scan-enable pins of one net at FF,
+  329.8 ps at most, 320 allowed), and needs a last round that also splits scan-enable nets near the limit;
   the final drop has been detail-routed, and its routed rounds were not run. The runs reached so far are in the record Allocation of
   full ready streams;
 - the final drop's utilization: 56.97% of the free core area on its final layout, against the specification's
@@ -333,7 +335,9 @@ Open (signoff/pending lists the project's own misses with their figures):
 - The port round checks slew before its hold repair, so a delay cell that repair puts far from its load is seen
   only by the last round, which moves a delay cell with one load over 300 ps at SS beside that load when hold
   there reads over 40 ps. A slow net behind any other cell, or behind a delay cell with several loads, is not
-  mended by any round.
+  mended by any round. Scan-enable nets are split only in the port round, above 256 ps; since the last round
+  routes every net again when it edits anything, one scan-enable net of 88 loads went from 309.6 ps to 329.8 ps
+  at FF in it, and no round looks at it afterwards.
 - The repair round can move a port register onto a clock net whose far end is slow: the base's layout on the
   current RTL failed sign-off on clock slew at two such registers. The round now reads the slew at the tapped
   buffer's input first (50 ps at most); the port round does not read slew before tapping a net, and a register
