@@ -1,5 +1,5 @@
 # Counts the cells on one net that lie beside a routed round's edits, as the rounds' clearing of pin access
-# (flow/eco_access.tcl, flow/eco_ports.tcl) finds them: a cell is edited when it is new, or its master or
+# (clear_beside_edits in flow/eco_common.tcl, and flow/eco_ports.tcl) finds them: a cell is edited when it is new, or its master or
 # place changed between the round's input and output databases, and a cell is beside it when its box meets
 # the edited box widened by 0.5 um on the left and right within the same rows. The rounds compare cell states
 # inside their own session, this script the saved databases, so its count of edited cells can differ from theirs.
