@@ -236,6 +236,69 @@ foreach move $slew_moves {
 if {$count_slew} { global_connect }
 puts $report [format "eco: %d delay cells moved beside their loads for slew" $count_slew]
 
+# SCAN-ENABLE NETS NEAR THE LIMIT
+# The port round splits scan-enable nets by the rule below only where some pin misses slew or capacitance, and
+# its repair_design can then put a new driver on a whole scan-enable net whose wires its timer does not have. In
+# the base's port round on the RTL of allocation step 3 with its lookup rule, wire16258 (BUFx24) came so in front
+# of 88 scan-enable pins, which read 309.6 ps after the port round's route and 329.8 ps at FF after the last
+# round's route of every net (320 allowed). So this round too splits every scan-enable net of more than 24 loads
+# whose pins pass 80% of the limit at either corner, by the port round's rule: loads grouped by 10 um squares, at
+# most 24 a group, each group behind a BUFx4 at its centre. No repair_design follows, so no new net goes unsplit.
+set enable_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set enable_plans {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set loads {}
+    set slew 0.0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [[$term getMTerm] getName] eq "SE"} {
+            set pin [get_pins [[$term getInst] getName]/SE]
+            lappend loads $term
+            set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+    }
+    if {[llength $loads] <= 24 || $slew <= 256.0} continue
+    lappend enable_plans [list $net $loads $slew]
+}
+set enable_buffers 0
+foreach plan $enable_plans {
+    lassign $plan net loads slew
+    set squares {}
+    foreach term $loads {
+        set box [[$term getInst] getBBox]
+        dict lappend squares "[expr {[$box xMin] / 10000}],[expr {[$box yMin] / 10000}]" $term
+    }
+    set groups 0
+    dict for {square terms} $squares {
+        for {set first 0} {$first < [llength $terms]} {incr first 24} {
+            set group [lrange $terms $first [expr {$first + 23}]]
+            set x 0
+            set y 0
+            foreach term $group {
+                set box [[$term getInst] getBBox]
+                incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+                incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            set buffer [odb::dbInst_create $block $enable_buffer enable_last_$enable_buffers]
+            set output [odb::dbNet_create $block enable_last_${enable_buffers}_net]
+            $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            foreach term $group {
+                $term disconnect
+                $term connect $output
+            }
+            incr enable_buffers
+            incr groups
+        }
+    }
+    puts $report [format "eco: scan-enable net %s, %d loads at %.1f ps of slew, split behind %d buffers" \
+        [$net getName] [llength $loads] $slew $groups]
+}
+if {$enable_buffers} { global_connect }
+puts $report "eco: [llength $enable_plans] scan-enable nets split behind $enable_buffers buffers"
+
 if {[cell_states] eq $cells_before && [net_pins] eq $pins_before} {
     puts $report "eco: nothing misses, the layout is written back unchanged"
 } else {
