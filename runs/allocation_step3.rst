@@ -473,5 +473,10 @@ took this net over the limit. The port round splits a scan-enable net only above
 reads, and the last round does not look at scan-enable slew. The project's own checks pass on this layout:
 utilization 51.32% (10,872.5 um2 of cells by check_utilization), SLVT 1.60% of 79,666 cells, register insertion
 spread 113.5 ps at SS for clk (placement parasitics), axi_clk against clk +1.9 ps at SS, the frozen outline and
-start, the power sources, 16 of 16 scan chains flushed, and the X check. The next step is a last round that
-also splits scan-enable nets within a margin of the limit at either corner; it was not written or run.
+start, the power sources, 16 of 16 scan chains flushed, and the X check. From commit ``164d15a`` the last round
+also splits every scan-enable net of more than 24 loads whose pins pass 256 ps at either corner, by the port
+round's rule (flow/eco_fix.tcl, SCAN-ENABLE NETS NEAR THE LIMIT), with no repair_design after it. Its edits alone
+were run, in a session that stops before the route, on this layout's last-round input (5_7_eco.odb with its
+extraction): beside the two delay-cell moves it split 13 scan-enable nets (58 to 87 loads, 259.3 to 312.5 ps,
+``net16229`` at 309.6 ps among them) behind 80 buffers, with setup +3.5 ps at SS and hold +0.6 ps at FF before any
+route. The round with its route, the views and the sign-off run were not run on it.

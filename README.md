@@ -32,7 +32,8 @@ beside its load (commits `731a8fc`, `28a5a26`). The base's layout built so at co
 with 27 checks passed and only electrical failed: 13 scan-enable pins of one net (88 loads) at FF, 329.8 ps
 against 320, which the last round's new route of every net took over the limit; setup +4.2 ps at SS, hold +1.0 ps
 at FF, port-register skew 30.3 ps, clock slew 46.9 ps at TT, and the project's own checks pass (utilization
-51.32%). Every routed round routes every signal net, since each of the five routes
+51.32%). The last round now also splits scan-enable nets over 256 ps (commit `164d15a`); the base has not been
+taken again from its last round with it. Every routed round routes every signal net, since each of the five routes
 of only the touched nets on this RTL had stopped on DRT-1231. The final drop has been detail-routed on the current
 RTL to 0 violations, with setup -36.1 ps at SS and hold -26.0 ps at FF on its extraction, and its routed rounds
 were not run. signoff/pending, row `relayout`, holds these figures. `.ci/run` passed on a clean clone of commit
@@ -251,7 +252,8 @@ Open (signoff/pending lists the project's own misses with their figures):
   again, `make signoff` and `make drop-signoff` must end SIGNOFF PASS, and the final drop's committed LEF and
   Liberty must be renewed. Until then views/l1pf_final holds release 1.0's models, which a new layout's views
   will not equal. The base's layout built at commit `28a5a26` fails sign-off on slew only (13 scan-enable pins of one net at FF,
-  329.8 ps at most, 320 allowed), and needs a last round that also splits scan-enable nets near the limit;
+  329.8 ps at most, 320 allowed), and must be taken again from its last round, which from commit `164d15a` also
+  splits scan-enable nets over 256 ps (its edits run, 13 nets behind 80 buffers; its route and sign-off not run);
   the final drop has been detail-routed, and its routed rounds were not run. The runs reached so far are in the record Allocation of
   full ready streams;
 - the final drop's utilization: 56.97% of the free core area on its final layout, against the specification's
@@ -337,7 +339,8 @@ Open (signoff/pending lists the project's own misses with their figures):
   there reads over 40 ps. A slow net behind any other cell, or behind a delay cell with several loads, is not
   mended by any round. Scan-enable nets are split only in the port round, above 256 ps; since the last round
   routes every net again when it edits anything, one scan-enable net of 88 loads went from 309.6 ps to 329.8 ps
-  at FF in it, and no round looks at it afterwards.
+  at FF in it. From commit `164d15a` the last round splits such nets too, by the same rule, but its own route
+  can move a net near 256 ps over the limit and no round looks at it afterwards.
 - The repair round can move a port register onto a clock net whose far end is slow: the base's layout on the
   current RTL failed sign-off on clock slew at two such registers. The round now reads the slew at the tapped
   buffer's input first (50 ps at most); the port round does not read slew before tapping a net, and a register
