@@ -480,3 +480,12 @@ were run, in a session that stops before the route, on this layout's last-round 
 extraction): beside the two delay-cell moves it split 13 scan-enable nets (58 to 87 loads, 259.3 to 312.5 ps,
 ``net16229`` at 309.6 ps among them) behind 80 buffers, with setup +3.5 ps at SS and hold +0.6 ps at FF before any
 route. The round with its route, the views and the sign-off run were not run on it.
+
+``make signoff`` went on from the last round at commit ``f330686`` (scripts of ``164d15a``). The round moved the
+two delay cells, split the 13 scan-enable nets behind 80 buffers and routed every signal net again; the views read
+setup +2.4 ps at SS and hold +0.7 ps at FF on their own extraction. ``signoff run signoff/l1pf.toml --record`` on
+that layout ends **SIGNOFF PASS** with 28 checks passed: setup +1.9 ps at SS, hold +0.7 ps at FF, port-register
+skew 30.5 ps, clock slew 47.3 ps at TT, static IR drop 2.45% at most, 10,732 um2 of cells, 103.5 mW; its 18
+figures are committed in runs/signoff.csv. The project's own checks pass on it: utilization 51.36%, SLVT 1.59% of
+79,746 cells, register insertion spread 113.5 ps at SS for clk, the frozen outline and start, the power sources,
+16 of 16 scan chains flushed and the X check. The final drop's routed rounds on the current RTL were not run.

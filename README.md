@@ -6,14 +6,18 @@ lines, and answers two L1 lookups a cycle from them, with the lines held in SEC-
 flat level, `l1pf`, in ASAP7 at 960 MHz, with 15 SRAM macros and an AXI4-Lite register port at 480 MHz. The final
 drop, `l1pf_final`, adds per-stream accuracy feedback and a memory-pressure throttle in the same outline.
 
-![Final layout of the base on the current RTL, not signed off: cells coloured by unit, macros named, the worst setup path at SS in red](doc/l1pf_routed.png)
+![Final layout of the base on the current RTL, signed off: cells coloured by unit, macros named, the worst setup path at SS in red](doc/l1pf_routed.png)
 
-The picture shows the base's final layout on the current RTL, built at commit `28a5a26`, which is not signed
-off (slew on 13 scan-enable pins at FF), its cells coloured by unit and the worst setup path at SS drawn in red (`make
+The picture shows the base's final layout on the current RTL, built from commit `f330686`, which is signed
+off, its cells coloured by unit and the worst setup path at SS drawn in red (`make
 picture`, from the run Allocation of full ready streams in runs/). doc/l1pf_final_routed.png shows
 the final drop's routed layout the same way (`make drop-picture`, run Last round of the final drop).
 
-**Status: neither revision is signed off on the current RTL.** Allocation step 3 (Variscite-L1PF plan, Filter and
+**Status: the base is signed off on the current RTL; the final drop is not.** The base's layout built by `make
+signoff` from commit `f330686` ends SIGNOFF PASS with 28 checks passed (setup +1.9 ps at SS, hold +0.7 ps at FF,
+port-register skew 30.5 ps, clock slew 47.3 ps at TT; runs/signoff.csv), and the project's own checks pass on it
+(utilization 51.36%); the targets table below still lists release 1.0's figures (run: Allocation of full ready
+streams). The account that follows of the earlier layouts on this RTL stands as the record of how it got there. Allocation step 3 (Variscite-L1PF plan, Filter and
 allocation) now reallocates, for a candidate in the range of streams with no open slot, the lowest-numbered of
 them whose eight slots are all ready and none of whose lines a lookup in LK2 names (commits `37dc3e5` and
 `e314dd8`). Ready lines that the L1 never looks up therefore no longer stop prefetching in their range, even while
