@@ -252,12 +252,9 @@ Closed, with the figures above:
   drop's own utilization check fails there as listed below.
 
 Open (signoff/pending lists the project's own misses with their figures):
-- both layouts on the current RTL (row `relayout`): the base and the final drop must be taken through the flow
-  again, `make signoff` and `make drop-signoff` must end SIGNOFF PASS, and the final drop's committed LEF and
+- the final drop's layout on the current RTL (row `relayout`): `make drop-signoff` must end SIGNOFF PASS, and the final drop's committed LEF and
   Liberty must be renewed. Until then views/l1pf_final holds release 1.0's models, which a new layout's views
-  will not equal. The base's layout built at commit `28a5a26` fails sign-off on slew only (13 scan-enable pins of one net at FF,
-  329.8 ps at most, 320 allowed), and must be taken again from its last round, which from commit `164d15a` also
-  splits scan-enable nets over 256 ps (its edits run, 13 nets behind 80 buffers; its route and sign-off not run);
+  will not equal. The base's layout built from commit `f330686` ends SIGNOFF PASS and its own checks pass;
   the final drop has been detail-routed, and its routed rounds were not run. The runs reached so far are in the record Allocation of
   full ready streams;
 - the final drop's utilization: 56.97% of the free core area on its final layout, against the specification's
