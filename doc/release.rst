@@ -8,8 +8,11 @@ was first marked at ``b137468``; it moved because a clean rebuild showed that th
 had read a pin list that a clean checkout of that commit lacks (see Clean rebuilds below).
 
 Allocation step 3 changed after the release, so that full streams of ready lines that the L1 never looks up are
-reallocated (Variscite-L1PF plan, Filter and allocation). That RTL is not part of release 1.0, and neither
-revision is signed off on it yet. The README states its status.
+reallocated (Variscite-L1PF plan, Filter and allocation). That RTL is not part of release 1.0. Since then the
+base is signed off on it: ``make signoff`` from commit ``f330686`` ends SIGNOFF PASS with 28 checks passed (setup
++1.9 ps at SS, hold +0.7 ps at FF; runs: Allocation of full ready streams), and the project's own checks pass.
+The final drop is not signed off on it; its last signed-off layout is the one below. The README states the
+status of both.
 
 What is signed off
 ------------------
