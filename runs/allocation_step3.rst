@@ -489,3 +489,43 @@ skew 30.5 ps, clock slew 47.3 ps at TT, static IR drop 2.45% at most, 10,732 um2
 figures are committed in runs/signoff.csv. The project's own checks pass on it: utilization 51.36%, SLVT 1.59% of
 79,746 cells, register insertion spread 113.5 ps at SS for clk, the frozen outline and start, the power sources,
 16 of 16 scan chains flushed and the X check. The final drop's routed rounds on the current RTL were not run.
+
+The final drop rebuilt from an empty build folder
+-------------------------------------------------
+
+On a new machine (Intel Xeon at 2.0 GHz, 15 cores, 47 GB), with nothing built, ``make drop-gds drop-views`` was
+started at commit ``731f134`` with the flow's default of 8 threads, beside ``.ci/run`` on a clean clone of the
+same commit during synthesis, placement and the tree. Every stage figure came out as in the final drop's earlier
+build on this RTL, stage for stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+     - Time
+   * - Synthesis
+     - 9,448.4 um2
+     - 3 minutes
+   * - Floorplan, scan swap, grid, placement, stitch
+     - 81,400 cells, 10,606.4 um2; setup +15.4 ps at SS, hold -12.7 ps at FF
+     - 29 minutes
+   * - Tree
+     - setup -14.8 ps at SS (TNS -29.5 ps), hold -7.7 ps at FF
+     - 110 minutes
+   * - Global route
+     - setup -54.0 ps at SS (TNS -1,040.8 ps), hold -22.5 ps at SS and -40.7 ps at FF
+     - 42 minutes
+   * - Detailed route
+     - 0 violations (22,831, 2,903, 1,934, 19, 1, 1, 0 after its passes), 850,837 um of wire, 31.5 GB at its peak
+     - 110 minutes
+
+The detailed route took 110 minutes here against 52 for the same route on the earlier machine, and the tree 110
+against about 75; at these rates a rebuild of the final drop from an empty build folder through its four routed
+rounds, each of which routes every signal net again, views and sign-off, takes some 11 to 12 hours.
+
+The extraction (5_3_route.spef) as read at the start of the clock round's session: setup -36.1 ps at SS (TNS
+-1,699.1 ps), hold +5.2 ps at SS and -10.6 ps at FF. The clock round put 13 repeaters on 168 clock nets over 40
+um (17 cells edited, 255 nets cleared beside them) and, from the mark of a first route, began routing all
+89,940 signal nets again; that route, the later rounds, the views and the sign-off run had not ended when
+this record was written, so the final drop is still not signed off on the current RTL.

@@ -504,3 +504,13 @@ Runs
      - not reached
      - 10,556.0 placed
      - Allocation of full ready streams
+   * - final drop on allocation step 3 with the lookup rule, rebuilt from an empty build folder
+     - ``e314dd8``, scripts ``731f134``
+     - detailed route and its extraction; the clock round's route was running
+     - -36.1 (extracted)
+     - -1,699.1 (extracted)
+     - -10.6 (FF, extracted)
+     - 0
+     - 0 router violations
+     - 10,606.4 placed
+     - Allocation of full ready streams

@@ -21,9 +21,11 @@ run Last round of the final drop).
 - Final drop (`l1pf_final`): not signed off on the current RTL. Its last finished, signed-off layout is release
   1.0's, on the RTL before the change to allocation step 3: `signoff run signoff/l1pf_final.toml --record` at
   commit `7b38715` ended SIGNOFF PASS with 30 checks passed, and the project's own checks passed there but
-  utilization (56.97% against the specification's 54%). On the current RTL its layout was detail-routed to 0 violations,
-  reading setup -36.1 ps at SS and hold -26.0 ps at FF on its extraction, and its routed rounds were not run
-  (run Allocation of full ready streams). Row `relayout` of signoff/pending holds
+  utilization (56.97% against the specification's 54%). On the current RTL its layout, rebuilt from an empty build folder at
+  commit `731f134`, is detail-routed to 0 violations, with setup -36.1 ps at SS and hold -10.6 ps at FF on its
+  extraction; its clock round had begun and its other routed rounds, views and sign-off were not run (run
+  Allocation of full ready streams, section The final drop rebuilt from an empty build folder). Such a rebuild
+  takes some 11 to 12 hours on the machine it ran on. Row `relayout` of signoff/pending holds
   the figures reached, and views/l1pf_final still holds release 1.0's LEF and Liberty, which a layout of the
   current RTL will not equal.
 - The RTL: allocation step 3 (Variscite-L1PF plan, Filter and allocation) reallocates, for a candidate in the
