@@ -495,8 +495,9 @@ The final drop rebuilt from an empty build folder
 
 On a new machine (Intel Xeon at 2.0 GHz, 15 cores, 47 GB), with nothing built, ``make drop-gds drop-views`` was
 started at commit ``731f134`` with the flow's default of 8 threads, beside ``.ci/run`` on a clean clone of the
-same commit during synthesis, placement and the tree. Every stage figure came out as in the final drop's earlier
-build on this RTL, stage for stage:
+same commit during synthesis, placement and the tree. The figures of synthesis, placement, the tree and global
+route came out as in the final drop's earlier build on this RTL, and the detailed route again ended with 0
+violations (31.9 GB at its peak there):
 
 .. list-table::
    :header-rows: 1
@@ -525,7 +526,9 @@ against about 75; at these rates a rebuild of the final drop from an empty build
 rounds, each of which routes every signal net again, views and sign-off, takes some 11 to 12 hours.
 
 The extraction (5_3_route.spef) as read at the start of the clock round's session: setup -36.1 ps at SS (TNS
--1,699.1 ps), hold +5.2 ps at SS and -10.6 ps at FF. The clock round put 13 repeaters on 168 clock nets over 40
+-1,699.1 ps), hold +5.2 ps at SS and -10.6 ps at FF. The earlier build's extraction, read in a separate timing session, gave
+setup -36.1 ps at SS (TNS -919.3 ps), hold -10.0 ps at SS and -26.0 ps at FF; the two sessions' readings were not
+compared further. The clock round put 13 repeaters on 168 clock nets over 40
 um (17 cells edited, 255 nets cleared beside them) and, from the mark of a first route, began routing all
 89,940 signal nets again; that route, the later rounds, the views and the sign-off run had not ended when
 this record was written, so the final drop is still not signed off on the current RTL.
