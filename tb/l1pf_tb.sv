@@ -1183,6 +1183,8 @@ module l1pf_tb;
   int cov_limit_block = 0;
   int cov_t6_hold = 0;
   int cov_throttle_block = 0;
+  int cov_limit_owed = 0;                    // requests owed beside slots of a stream at its lookahead
+  int cov_limit_owed_after_take = 0;         // the same, in the cycle after a take
   int cov_double_useful = 0;
   int cov_evict_counted = 0;
   int cov_evict_ignored_stream = 0;
@@ -2374,12 +2376,14 @@ module l1pf_tb;
     int left;
     bit direct;
     bit open;
+    bit made;
+    int owed;
+    int closed;
     if (pend_last_cycle != t - 1 || pend_now_cycle != t)
       return;
-    if (new_request(t + 1)) begin
+    made = new_request(t + 1);
+    if (made)
       note_issue_pair(t);
-      return;
-    end
 
     kept = 0;
     left = 0;
@@ -2393,22 +2397,44 @@ module l1pf_tb;
         direct = 1'b1;
     end
     open = (!ob_rq_valid[ix(t)] || ob_rq_ready[ix(t)]) && !busy_view_full(t - 1) && !busy_view_full(t);
-    // The final drop owes the request only where the throttle surely lets the take through and every
-    // stream with a slot kept pending is surely below its lookahead in both cycles.
+
+    // The final drop owes the request only where the throttle surely lets the take through. The choice of
+    // cycle t - 1 leaves out every stream surely at its lookahead then, so their slots are set aside. Every
+    // other stream with a slot kept pending must be surely below its lookahead in both cycles, and at least
+    // one such slot must remain.
+    owed = 0;
+    closed = 0;
     if (FINAL && kept > 0) begin
       if (throttle_gate(t) != 1) begin
-        cov_throttle_block++;
+        if (!made)
+          cov_throttle_block++;
         open = 1'b0;
       end
-      for (int i = 0; i < SLOTS; i++)
-        if (pend_last[i] && pend_now[i] && (gate_last[i / 8] != 1 || gate_now[i / 8] != 1))
+      for (int i = 0; i < SLOTS; i++) begin
+        if (!pend_last[i] || !pend_now[i])
+          continue;
+        if (gate_last[i / 8] == 0)
+          closed++;
+        else if (gate_last[i / 8] != 1 || gate_now[i / 8] != 1)
           open = 1'b0;
+        else
+          owed++;
+      end
+      if (owed == 0)
+        open = 1'b0;
     end
-    if (kept > 0 && left <= int'(new_request(t)) && !direct && open) begin
-      if (issue_stall_misses++ == 0)
-        fail($sformatf("no request in cycle %0d, with %0d slots pending since cycle %0d or earlier, an ID free and the request registers open",
-                       t + 1, kept, t - 1));
+    if (kept == 0 || left > int'(new_request(t)) || direct || !open)
+      return;
+    if (FINAL && closed > 0) begin
+      cov_limit_owed++;
+      if (new_request(t))
+        cov_limit_owed_after_take++;
     end
+    if (made)
+      return;
+    if (issue_stall_misses++ == 0)
+      fail($sformatf("no request in cycle %0d, with %0d slots pending since cycle %0d or earlier, an ID free and the request registers open",
+                     t + 1, FINAL ? owed : kept, t - 1));
   endfunction
 
   // First and second choice of a background request, where every counter involved is known exactly
@@ -3778,6 +3804,8 @@ module l1pf_tb;
       $display("note: cycles at a lookahead with slots pending %0d, T6 held %0d, throttled %0d, requests by level %0d %0d %0d %0d, reallocated with counts %0d",
                cov_limit_block, cov_t6_hold, cov_throttle_block, cov_level_takes[0], cov_level_takes[1],
                cov_level_takes[2], cov_level_takes[3], cov_realloc_kept);
+      $display("note: background requests owed beside pending slots of a stream at its lookahead %0d, in the cycle after a take %0d",
+               cov_limit_owed, cov_limit_owed_after_take);
     end
     if (victims_unresolved > 0)
       $display("note: %0d victim choices rested on a priority counter that the specification leaves open at its limits",
@@ -3871,6 +3899,8 @@ module l1pf_tb;
         require(cov_limit_block > 50, "slots pending in streams at their lookahead");
         require(cov_t6_hold > 0, "a candidate leaving T5 at its stream's lookahead");
         require(cov_pending_killed > 0, "a pending slot invalidated at pressure level 3");
+        require(cov_limit_owed_after_take >= 4,
+                "background requests owed in the cycle after a take, beside pending slots of a stream at its lookahead");
       end
       "fb_realloc": begin
         require(cov_realloc_kept > 0, "a stream reallocated with its lookahead and counts");
@@ -6238,6 +6268,10 @@ module l1pf_tb;
     bit hit1;
     int stream;
     bit streams_seen [STREAMS];
+    int ranked;
+    longint first;
+    int below;
+    int above;
 
     full_stream_cases();
 
@@ -6415,6 +6449,67 @@ module l1pf_tb;
     l2_hold = 1'b0;
     release_held(3);
     wait_quiet();
+    set_all_lookaheads(8);
+
+    // A stream at its lookahead that ranks first in the background choice is left out of it, also in the
+    // cycle of a take. The throttle holds issue while two streams collect six pending slots each. The
+    // later one (counter 4, the other 3) gets lookahead 2, takes its two requests and stops, and the six
+    // of the other stream then go out in six consecutive cycles with l2_req_ready high.
+    l2_hold = 1'b1;
+    mc_pressure = 2'd3;
+    tick(4);
+    prime(16'h7601, 42'h1A5_0000_0000);
+    for (int step = 0; step < 6; step++)
+      train_now(42'h1A5_0000_0003 + 42'(step), 16'h7601);
+    prime(16'h7602, 42'h1A5_8000_0000);
+    for (int step = 0; step < 6; step++)
+      train_now(42'h1A5_8000_0003 + 42'(step), 16'h7602);
+    tick(LAG + 20);
+    stream = -1;
+    ranked = -1;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (stream_holds(s, 42'h1A5_0000_0004))
+        stream = s;
+      if (stream_holds(s, 42'h1A5_8000_0004))
+        ranked = s;
+    end
+    if (stream < 0 || ranked < 0 || ranked == stream)
+      fail("the two streams of the lookahead choice case were not allocated");
+    la_set = '{default: 8};
+    if (ranked >= 0)
+      la_set[ranked] = 2;
+    write_lookaheads();
+    tick(4);
+    request_log.delete();
+    log_requests = 1'b1;
+    mc_pressure = 2'd0;
+    tick(40);
+    log_requests = 1'b0;
+    first = -1;
+    below = 0;
+    above = 0;
+    foreach (request_log[n]) begin
+      if (request_log[n].stream == ranked)
+        above++;
+      if (request_log[n].stream != stream)
+        continue;
+      if (first < 0)
+        first = request_log[n].cycle;
+      else if (request_log[n].cycle != first + below)
+        fail($sformatf("request %0d of stream %0d first on the port in cycle %0d, %0d cycles after its first; stream %0d above it at its lookahead of 2",
+                       below, stream, request_log[n].cycle, request_log[n].cycle - first, ranked));
+      below++;
+    end
+    if (above != 2 || below != 6)
+      fail($sformatf("%0d requests of stream %0d at lookahead 2 and %0d of stream %0d at lookahead 8, expected 2 and 6",
+                     above, ranked, below, stream));
+    l2_hold = 1'b0;
+    release_held(3);
+    wait_quiet();
+    for (int step = 4; step < 10; step++) begin
+      forget_filled(42'h1A5_0000_0000 + 42'(step));
+      forget_filled(42'h1A5_8000_0000 + 42'(step));
+    end
     set_all_lookaheads(8);
     reg_write(REG_FB_CTRL, 32'hF);
 
