@@ -12,7 +12,8 @@ window's 1,024th handshake, ``SAMPLES``, the lookaheads and ``FB_CTRL``. Every r
 drop is compared with it. At each request the shadow also checks the lookahead (fewer slots requested than
 the lookahead in the cycle before the request is first on the port) and the throttle (spacing by the level of
 two cycles before). Where both surely allow a take and a slot has waited, it requires the request, so that a
-throttle or a limit that holds back too much fails as well.
+throttle or a limit that holds back too much fails as well. Slots of a stream surely at its lookahead in the
+cycle of the choice are set aside there, since the choice leaves them out.
 
 Runs
 ----
@@ -44,7 +45,8 @@ Runs
    * - ``fb_inflight``
      - every slot of every stream at lookahead 7; level 3 with the hit queue full, fills returning, an
        invalidation of a pending slot; a lookahead lowered below the requests in flight; lookahead 1 with
-       ready lines never looked up; ``limit_en`` clear; a raised lookahead letting pending slots go
+       ready lines never looked up; ``limit_en`` clear; a raised lookahead letting pending slots go; a stream
+       at its lookahead ranked above another whose pending slots must then go in consecutive cycles
    * - ``fb_realloc``
      - a stream reallocated with its lookahead and counts, then reported for its old lines: kept at 60% use,
        lowered by one at 35%
@@ -178,6 +180,67 @@ bit 0 so that requested does). Every one fails, and the unchanged RTL passes. Th
 Sign-off's own mutants run with the case catches mutant 21 in ``ids`` at seed 5 with the first line above. The
 hand mutants were run on the final drop only, and not on the bench before the case.
 
+Background choice beside a stream at its lookahead
+--------------------------------------------------
+
+A copy of the RTL with one line of ``l1pf_issue`` changed passed all twelve runs of the final drop at commit
+``caf97ed``::
+
+    rtl/l1pf_issue.sv, line 96
+    old: end else if (FEEDBACK != 0) begin : g_loading_limit
+    new: end else if (!(FEEDBACK != 0)) begin : g_loading_limit
+
+In the final drop the choice formed for the cycle of a take (variant 1, which leaves out the slot that loads)
+then no longer reads ``stream_open``. A stream at its lookahead that ranks first wins that choice, its slot
+cannot load in the next cycle, and that cycle makes no request. The plan (Variscite-L1PF plan, Final drop,
+Lookahead) has the background choice leave out every pending slot of a stream at its limit in the cycle in
+which it chooses, and a choice made in cycle x is on ``l2_req_*`` from x+2 (Pipelines). With the
+change, a stream below a stream at its lookahead issues every other cycle instead of in every cycle.
+
+The bench's progress check for background issue owes a request in the cycle after a choice made from slots
+that stay pending. In the final drop it owed nothing in any cycle in which a stream with a pending slot was not
+surely below its lookahead, so a stream at its lookahead switched the check off exactly where the change
+shows. We changed the bench in two places:
+
+- The check sets aside the pending slots of a stream that is surely at its lookahead in the cycle of the
+  choice, since the choice leaves them out, and owes the request when at least one other slot stays pending
+  and every other stream with such a slot is surely below its lookahead in both cycles. Cycles with a stream
+  whose count is not known exactly (a slot leaves the count 4 to 10 cycles after its fill, and the exact cycle
+  is free) are still not judged.
+- ``fb_inflight`` gains a case. With the throttle at level 3 and the fills held, two streams collect six
+  pending slots each. The later one, at counter 4 against 3, is given lookahead 2. With the level back at 0
+  and ``l2_req_ready`` high it takes two requests and stops, and the six requests of the other stream must be
+  first on the port in six consecutive cycles. The run also requires at least four cycles in which the
+  check owed a request in the cycle after a take beside a stream at its lookahead.
+
+The changed line builds the same logic in the base: ``stream_open`` is tied high there, so the mask that the
+change adds to the base's choice has no effect, and no output of ``l1pf`` can show it. This follows from the RTL
+and was not run.
+
+.. list-table:: The twelve runs of the final drop on the changed copy (tests/seeds/run.py, one call a run at its
+   sign-off seed)
+   :header-rows: 1
+
+   * - Bench
+     - Runs failing
+     - First failure
+   * - ``caf97ed``
+     - none
+     -
+   * - ``860e139``
+     - ``random`` (seed 8), ``fb_inflight`` (seed 16)
+     - ``random``: ``cycle 7433: no request in cycle 7338, with 1 slots pending since cycle 7336 or earlier,
+       an ID free and the request registers open``; ``fb_inflight``: ``cycle 9849: request 1 of stream 9 first
+       on the port in cycle 9816, 2 cycles after its first; stream 10 above it at its lookahead of 2``
+
+On the unchanged RTL the check owed such a request in 6 cycles of ``fb_inflight``, 5 of them after a take, and in
+4 cycles of ``random``, 2 after a take. No other run of the final drop meets the case.
+``signoff run signoff/l1pf_final.toml --only lock,design,bench,mutants,coverage`` at ``860e139`` ended with every
+check that ran passed: bench 16 of 16, coverage 99.78% of lines (910 of 912) and 99.72% of branches (351 of
+352), mutants 30 of 30 and 20 of 20 in control logic, ``rtl_simulation_s`` 26.0 s with other runs on the machine.
+The same groups of ``signoff/l1pf.toml`` passed as well: bench 16 of 16, coverage 99.75% and 99.66%, mutants 30
+of 30 and 20 of 20.
+
 Checks shown to fail
 --------------------
 
@@ -232,6 +295,10 @@ given.
    * - a candidate leaving T5 ignores its lookahead
      - ``fb_inflight``
      - ``stream 0 at lookahead 7 has 8 requests outstanding with 8 candidates``
+   * - the choice in the cycle of a take reads no lookahead (line 96 of ``l1pf_issue`` above)
+     - ``fb_inflight``, ``random``
+     - ``request 1 of stream 9 first on the port in cycle 9816, 2 cycles after its first; stream 10 above it at
+       its lookahead of 2``
    * - a background choice loads at the limit
      - ``fb_inflight``, ``fb_sample``
      - ``request for line 1a20000000b of stream 5 first on the port in cycle 3585, with 3 of its slots

@@ -188,3 +188,16 @@ At commit ``82d9bf0`` (step 3 passes over a full stream only for a lookup in LK2
 with the bench and the model), ``make seeds`` passed 240 of 240 and ``make drop-seeds`` 380 of 380, the same
 runs on the same seeds as above. The workload's intervals stayed at 2.000 on every seed of both revisions, the
 lookup latency at 3, and the prefetch latency at 7 (8 in ``predict``).
+
+On the bench of the lookahead choice case
+-----------------------------------------
+
+At commit ``860e139`` (the RTL of ``82d9bf0``, and a bench whose background-issue check sets aside the slots of a
+stream at its lookahead and whose ``fb_inflight`` holds the case of Bench of the final drop, Background choice
+beside a stream at its lookahead), the base's twelve runs passed 240 of 240 on seeds 21 to 40
+(``tests/seeds/run.py --jobs 4 --seeds 21-40``), and every run of both design files passed 380 of 380 on the
+final drop on the same seeds (``tests/seeds/run.py --design design_final.json --runs-of
+design.json,design_final.json --jobs 10 --seeds 21-40``, the runs of ``make drop-seeds`` ten at a time). The
+workload's intervals stayed at 2.000 on every seed of both revisions, the lookup latency at 3, the prefetch
+latency at 7 (8 in ``predict``), and the final drop's throttle intervals at 4.000 and 16.000. ``fb_inflight``
+met the new case on every seed, with 6 cycles owed beside a stream at its lookahead, 5 of them after a take.

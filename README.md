@@ -32,7 +32,7 @@ run Last round of the final drop).
   range of streams with no open slot, the lowest-numbered of them whose eight slots are all ready and none of
   whose lines a lookup in LK2 names, so that ready lines that the L1 never looks up no longer stop prefetching in
   their range. The bench, the reference model, coverage, mutants and the seed sweeps pass on it in both revisions
-  (commit `82d9bf0`), and the RTL is unchanged since.
+  (bench of commit `860e139`, RTL of `82d9bf0`, unchanged since).
 
 Release 1.0 is commit `d4fca8b`, on the RTL before that change; its notes, doc/release.rst, say what was and was
 not run for it, and what has been signed off since.
@@ -64,7 +64,7 @@ applies at commit `72226dd` (runs: Hold buffers and scan order of the final drop
 Figures of the base come from `make signoff` from commit `f330686` in build/flow: its layout, `signoff run
 signoff/l1pf.toml --record` on it (SIGNOFF PASS, 28 checks passed; the 18 figures in runs/signoff.csv), and the
 project's own checks on it (run Allocation of full ready streams in runs/). The bench, coverage and mutant figures
-come from the sign-off groups on the sources at commit `82d9bf0`, whose RTL the layout carries. Where a figure
+come from the sign-off groups on the sources at commit `860e139`, whose RTL the layout carries. Where a figure
 below is not in that run's committed record, the row says so. `.ci/run`, which also runs the final drop's sources
 (`signoff run signoff/l1pf_final.toml --only lock,design,bench,mutants,coverage`) and the check of the final
 drop's frozen start, passed on a clean clone of commit `731f134` with an empty HOME in 44 minutes (exit status
@@ -77,9 +77,9 @@ drop's frozen start, passed on a clean clone of commit `731f134` with an empty H
 | Delivery interval | at most 2.0 cycles | 2.000 | sign-off, bench `test=workload` |
 | Lookup to response | at most 6 cycles | 3 cycles | sign-off, every bench run |
 | Miss to first prefetch request | at most 8 cycles | 7 cycles (8 for a second candidate) | sign-off, every bench run |
-| Bench on 20 more seeds | every run passes | 240 of 240 (commit `82d9bf0`) | `make seeds` (Bench seed sweep) |
-| Coverage | 90% of lines and branches | 99.75% of lines, 99.66% of branches (commit `82d9bf0`) | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 | 100% and 100% (commit `82d9bf0`) | sign-off `mutants` |
+| Bench on 20 more seeds | every run passes | 240 of 240 (commit `860e139`) | `make seeds` (Bench seed sweep) |
+| Coverage | 90% of lines and branches | 99.75% of lines, 99.66% of branches (commit `860e139`) | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 | 100% and 100% (commit `860e139`) | sign-off `mutants` |
 | Setup at SS | slack of 0 or more | +1.9 ps (the worst path's endpoints are not in the committed record) | sign-off `slack` |
 | Hold at FF | slack of 0 or more | +0.7 ps | sign-off `slack` |
 | Slew | Liberty's 320 ps | 0 pins over (the worst pin's figure is not in the committed record) | sign-off `electrical` |
@@ -105,7 +105,7 @@ below are those of its last signed-off layout, release 1.0's, on the RTL before 
 `make drop-views` in build/final_flow2 on the RTL of commit `72226dd` and the scripts of commit `2efc7d9`, and
 `signoff run signoff/l1pf_final.toml --record` on that layout at commit `7b38715` (SIGNOFF PASS, 30 checks
 passed; run Last round of the final drop, whose record gives the rounds that made it; runs/signoff.csv). The
-bench, coverage, mutant and seed figures are those of the current RTL (commit `82d9bf0`). The project's own
+bench, coverage, mutant and seed figures are those of the current RTL and bench (commit `860e139`). The project's own
 checks are `make drop-final-checks`, `make drop-final-clocks` and `make drop-scan-flush`.
 
 | Target | Specification | Measured | Run |
@@ -114,9 +114,9 @@ checks are `make drop-final-checks`, `make drop-final-clocks` and `make drop-sca
 | Issue interval at pressure levels 1 and 2 | 4 and 16 cycles (throttle) | 4.000 and 16.000 | sign-off, bench |
 | Lookup to response | at most 6 cycles | 3 cycles | sign-off, every bench run |
 | Miss to first prefetch request | at most 8 cycles | 7 cycles (8 for a second candidate) | sign-off, every bench run |
-| Coverage | 90% of lines and branches | 99.78% of lines, 99.72% of branches (commit `82d9bf0`) | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 | 100% and 100% (commit `82d9bf0`) | sign-off `mutants` |
-| Every base run on the final drop | every run passes | 380 of 380: the 19 runs of both revisions on seeds 21 to 40 (commit `82d9bf0`) | `make drop-seeds` (Bench seed sweep) |
+| Coverage | 90% of lines and branches | 99.78% of lines, 99.72% of branches (commit `860e139`) | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 | 100% and 100% (commit `860e139`) | sign-off `mutants` |
+| Every base run on the final drop | every run passes | 380 of 380: the 19 runs of both revisions on seeds 21 to 40 (commit `860e139`) | `make drop-seeds` (Bench seed sweep) |
 | Setup at SS | slack of 0 or more | +0.5 ps (`lookup0_line[34]` to `u_lookup.g_lk1[0].high[24]_reg`) | sign-off `slack` |
 | Hold at FF | slack of 0 or more | +4.9 ps (`lookup0_line[1]` to `u_lookup.lk0_line[1]_reg`), func and shift; +13.9 ps at SS | sign-off `slack` |
 | Slew | Liberty's 320 ps | 0 pins over, worst 297.1 ps at FF (a scan-enable pin) | sign-off `electrical` |
@@ -180,9 +180,9 @@ Closed, with the figures above:
   notes);
 - the Murphi models of the L2 messages and of the slot pipeline (`make model`, outside CI);
 - the RTL of both revisions with allocation step 3 and its lookup rule, the testbench of each with its reference,
-  coverage and mutants, the seed sweeps of both (`make seeds`, `make drop-seeds`), and the four-state reset check
-  of each (tests/xcheck, with the final drop's pressure and eviction pins driven through reset), all on commit
-  `82d9bf0`;
+  coverage and mutants, and the seed sweeps of both (`make seeds`, `make drop-seeds`), on commit `860e139`, and
+  the four-state reset check of each (tests/xcheck, with the final drop's pressure and eviction pins driven
+  through reset) on the same RTL (commit `82d9bf0`);
 - the base (`l1pf`) on the current RTL: SIGNOFF PASS of `signoff run signoff/l1pf.toml` in both modes at every
   corner on the 522-row outline within the die-area goal, on the layout built by `make signoff` from commit
   `f330686`, with the project's own checks passing on it; its floorplan is frozen for both revisions
@@ -213,6 +213,10 @@ Open (signoff/pending lists the project's own misses with their figures):
 - The four-state reset check misses a lost reset of a stream's lookahead in the accuracy unit, found by a probe
   with that reset removed: the unknown is lost in the issue unit's `if` choice, so Icarus drives known outputs
   (a limit of four-state RTL simulation). A lost reset of the throttle's count is caught.
+- The bench's check that a background request is made when one is owed does not judge a cycle in which a stream
+  with a pending slot may or may not be at its lookahead, which happens for a few cycles after each of its fills
+  (the cycle in which a filled slot leaves the count is free). Where a stream is surely at its lookahead, its
+  slots are set aside and the check still runs.
 - The bench builds the design at its 12 streams, so allocation step 3 beside lookups was not run at 16 streams,
   and no run presents a lookup on lane 0 that names a line of a full stream and is refused for want of a credit.
 - The stale-stream case of the bench does not tell a stream full at seven ready slots from one full at eight,
