@@ -214,8 +214,21 @@ shows. We changed the bench in two places:
   check owed a request in the cycle after a take beside a stream at its lookahead.
 
 The changed line builds the same logic in the base: ``stream_open`` is tied high there, so the mask that the
-change adds to the base's choice has no effect, and no output of ``l1pf`` can show it. This follows from the RTL
-and was not run.
+change adds to the base's choice has no effect, and no output of ``l1pf`` can show it. We checked this with
+Yosys on ``l1pf_issue`` at 12 streams inside a wrapper that ties ``stream_open`` high for ``FEEDBACK`` 0, as
+``l1pf`` does, and passes it in for ``FEEDBACK`` 1, the unchanged and the changed module each read, processed and
+flattened in a design of its own, then ``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct -seq 2`` and
+``equiv_status -assert``. The wrapper and script were run from a scratch folder and are not in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FEEDBACK``
+     - Result
+   * - 0 (base)
+     - 3,833 of 3,833 equivalence cells proven, ``equiv_status -assert`` passes
+   * - 1 (final drop)
+     - 3,753 proven and 96 unproven (one candidate bit a slot), ``equiv_status -assert`` fails
 
 .. list-table:: The twelve runs of the final drop on the changed copy (tests/seeds/run.py, one call a run at its
    sign-off seed)
