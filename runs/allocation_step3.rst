@@ -532,3 +532,44 @@ compared further. The clock round put 13 repeaters on 168 clock nets over 40
 um (17 cells edited, 255 nets cleared beside them) and, from the mark of a first route, began routing all
 89,940 signal nets again; that route, the later rounds, the views and the sign-off run had not ended when
 this record was written, so the final drop is still not signed off on the current RTL.
+
+The final drop built again at commit ``d8b793c``
+------------------------------------------------
+
+On a machine of the same kind (Intel Xeon at 2.0 GHz, 15 cores, 47 GB), with build/final_flow2 empty,
+``make drop-gds`` was started at commit ``d8b793c``, whose RTL is that of ``82d9bf0`` and whose flow, scripts and
+constraints are those of ``731f134``, with the flow's default of 8 threads (12 for detailed routing, as
+flow/detail_route.tcl sets). Nothing else ran beside it. Every stage figure equals the build above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures (``build/final_flow2/*.txt`` and the stage logs)
+     - Time
+   * - Synthesis
+     - 9,448.4 um2
+     - 4 minutes
+   * - Floorplan, scan swap, grid, placement, stitch
+     - 81,400 cells, 10,606.4 um2; setup +15.4 ps at SS, hold -12.7 ps at FF
+     - 30 minutes
+   * - Tree
+     - setup -14.8 ps at SS (TNS -29.5 ps), hold -7.7 ps at FF
+     - 110 minutes
+   * - Global route
+     - setup -54.0 ps at SS (TNS -1,040.8 ps), hold -22.5 ps at SS and -40.7 ps at FF
+     - 43 minutes
+   * - Detailed route
+     - 0 violations (22,831, 2,903, 1,934, 19, 1, 1, 0 after its passes), 850,837 um of wire, 31.9 GB at its peak
+     - 127 minutes (2 hours 0 minutes 44 seconds of routing in its log)
+   * - Extraction (5_3_route.spef)
+     - written
+     - 2 minutes
+
+The clock round then began on the extraction and put repeaters on long clock wires
+(``eco: clknet_4_5__leaf_clk_regs, 12 sinks up to 30.6 ps of wire behind clock_repeater_1`` and on). It had not
+ended when this record was written, and the repair, port and last rounds, the views, ``make drop-signoff`` and
+the own checks were not run, so the final drop is still not signed off on the
+current RTL, and views/l1pf_final still holds release 1.0's LEF and Liberty. The stage databases through the
+extraction are saved in the build folder, and the rounds go on from them when the same ``make drop-gds`` is run
+again on unchanged inputs.

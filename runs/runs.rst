@@ -514,3 +514,13 @@ Runs
      - 0 router violations
      - 10,606.4 placed
      - Allocation of full ready streams
+   * - final drop on allocation step 3 with the lookup rule, built again
+     - ``82d9bf0``, scripts ``731f134`` (commit ``d8b793c``)
+     - detailed route and its extraction; the clock round was running
+     - -54.0 (global route)
+     - -1,040.8 (global route)
+     - -40.7 (FF, global route)
+     - 0
+     - 0 router violations
+     - 10,606.4 placed
+     - Allocation of full ready streams

@@ -24,8 +24,10 @@ run Last round of the final drop).
   utilization (56.97% against the specification's 54%). On the current RTL its layout, rebuilt from an empty build folder at
   commit `731f134`, is detail-routed to 0 violations, with setup -36.1 ps at SS and hold -10.6 ps at FF on its
   extraction; its clock round had begun and its other routed rounds, views and sign-off were not run (run
-  Allocation of full ready streams, section The final drop rebuilt from an empty build folder). Such a rebuild
-  takes some 11 to 12 hours on the machine it ran on. Row `relayout` of signoff/pending holds
+  Allocation of full ready streams, section The final drop rebuilt from an empty build folder). Built again at
+  commit `d8b793c` on the same RTL, flow and scripts, it gave the same figures through detailed route (0
+  violations) and wrote its extraction, and its clock round had not ended when this status was written (same run, section The
+  final drop built again at commit `d8b793c`). Such a rebuild takes some 11 to 12 hours on the machine it ran on. Row `relayout` of signoff/pending holds
   the figures reached, and views/l1pf_final still holds release 1.0's LEF and Liberty, which a layout of the
   current RTL will not equal.
 - The RTL: allocation step 3 (Variscite-L1PF plan, Filter and allocation) reallocates, for a candidate in the
