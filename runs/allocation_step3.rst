@@ -566,9 +566,9 @@ flow/detail_route.tcl sets). Nothing else ran beside it. Every stage figure equa
      - written
      - 2 minutes
 
-The clock round then began on the extraction and put repeaters on long clock wires
-(``eco: clknet_4_5__leaf_clk_regs, 12 sinks up to 30.6 ps of wire behind clock_repeater_1`` and on). It had not
-ended when this record was written, and the repair, port and last rounds, the views, ``make drop-signoff`` and
+The clock round then began on the extraction and, as in the build above, put 13 repeaters on 168 clock nets
+over 40 um (17 cells edited, 255 nets cleared beside them) and began routing all 89,940 signal nets again from
+the mark of a first route (``build/final_flow2/logs/5_3_clock.log``). It had not ended when this record was written, and the repair, port and last rounds, the views, ``make drop-signoff`` and
 the own checks were not run, so the final drop is still not signed off on the
 current RTL, and views/l1pf_final still holds release 1.0's LEF and Liberty. The stage databases through the
 extraction are saved in the build folder, and the rounds go on from them when the same ``make drop-gds`` is run
